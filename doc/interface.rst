@@ -1,0 +1,564 @@
+Floe-GSO interface specification
+================================
+
+Floe-GSO takes vertices from the shader cores, forms triangle strips into
+primitives, compresses each primitive into SEC-DED protected 128-bit lines and
+keeps the lines in a ring of 1,024 lines on chip, with overflow in an L2 ring.
+For every tile pass that the tiler asks for, the block finds the primitives of
+the open batch whose tile box holds the tile, reads their lines back, corrects
+and decompresses them, and sends their vertices to rasterizer setup.
+
+This page gives everything that can be seen at the ports and registers. It is
+written so that you can verify the block from it. The plan (doc/plan.rst) gives
+the clocks, pipeline and floorplan.
+
+Ports
+-----
+
+Every input is registered at the boundary and every output comes from a
+flip-flop, apart from the reset gating of valid and ready outputs described
+under Resets.
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ===== ===============================================================
+Port           Dir   Width Description
+============== ===== ===== ===============================================================
+clk_core       in    1     Core clock, 943.4 ps (1.06 GHz)
+clk_ctrl       in    1     Control clock, core divided by 2, rising on every other core
+                           rising edge, arriving 0 to 100 ps after clk_core at the ports
+clk_fabric     in    1     Fabric clock, 1,000 ps, asynchronous to both others
+rst_core_n     in    1     Core domain reset, active low, asynchronous
+rst_ctrl_n     in    1     Control domain reset, active low, asynchronous
+rst_fabric_n   in    1     Fabric domain reset, active low, asynchronous
+rst_l2_n       in    1     L2 port reset, active low, asynchronous. Asserted at power-up
+                           and whenever L2 is reset, always together with rst_core_n
+scan_en        in    1     Scan shift enable
+test_mode      in    1     Test mode: reset synchronizers bypassed, clock gates follow
+                           scan_en
+scan_in        in    16    Scan chain inputs
+scan_out       out   16    Scan chain outputs
+============== ===== ===== ===============================================================
+
+Vertex emit (north edge, clk_core)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ===== ===============================================================
+Port           Dir   Width Description
+============== ===== ===== ===============================================================
+vtx_in_valid   in    1     A vertex is offered
+vtx_in_ready   out   1     The block accepts the vertex
+vtx_in_data    in    256   Vertex, format under Vertex format
+vtx_in_side    in    16    Sideband: [13:0] primitive ID, [14] strip cut,
+                           [15] end of primitive
+============== ===== ===== ===============================================================
+
+A transfer happens on a rising clk_core edge where valid and ready are both
+high. The shader must hold valid, data and side stable until the transfer.
+
+Rasterizer setup (east edge, clk_core)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================== ===== ===== ===========================================================
+Port               Dir   Width Description
+================== ===== ===== ===========================================================
+setup_out_valid    out   1     A beat is offered
+setup_out_ready    in    1     Setup accepts the beat
+setup_out_data     out   256   Rebuilt vertex, format under Vertex format
+setup_out_side     out   16    Sideband in the input format
+setup_out_pass_end out   1     This beat ends the tile pass
+setup_out_error    out   1     The vertex was built from data that could not be corrected
+================== ===== ===== ===========================================================
+
+The block holds every output of this port stable while valid is high and
+ready is low.
+
+Tiler (south edge, clk_core)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ===== ==============================================================
+Port            Dir   Width Description
+=============== ===== ===== ==============================================================
+tile_req_valid  in    1     A tile pass is requested
+tile_req_ready  out   1     The block accepts the request
+tile_req_data   in    32    Request, format under Tile passes
+tile_emit_idle  out   1     Every accepted vertex is in a committed record
+tile_store_full out   1     Emit is blocked, or about to be, for lack of storage
+=============== ===== ===== ==============================================================
+
+L2 master (west edge, clk_core)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port is an AXI4 master with a single transaction ID, so L2 returns write
+responses in write address order and read data in read address order. AXSIZE
+is 4 (16 bytes), AXBURST is INCR, and AXCACHE, AXPROT, AXLOCK and AXQOS are 0.
+These constants are not ports and are tied at integration.
+
+============== ===== ===== ===============================================================
+Port           Dir   Width Description
+============== ===== ===== ===============================================================
+l2_awvalid     out   1     Write address valid
+l2_awready     in    1     Write address ready
+l2_awaddr      out   32    Byte address of the first line, 16-byte aligned
+l2_awlen       out   8     Beats minus one, 0 to 3
+l2_wvalid      out   1     Write data valid
+l2_wready      in    1     Write data ready
+l2_wdata       out   128   One line
+l2_wstrb       out   16    All ones, or all zeros for beats sent while draining
+l2_wlast       out   1     Last beat of the burst
+l2_bvalid      in    1     Write response valid
+l2_bready      out   1     Write response ready
+l2_bresp       in    2     Write response, OKAY is 0
+l2_arvalid     out   1     Read address valid
+l2_arready     in    1     Read address ready
+l2_araddr      out   32    Byte address of the first line
+l2_arlen       out   8     Beats minus one, 0 to 3
+l2_rvalid      in    1     Read data valid
+l2_rready      out   1     Read data ready
+l2_rdata       in    128   One line
+l2_rresp       in    2     Read response, OKAY is 0
+l2_rlast       in    1     Last beat of the burst
+============== ===== ===== ===============================================================
+
+Registers (south edge, clk_ctrl)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port is an AXI4-Lite slave with 32-bit data and an 8-bit byte address.
+AWPROT and ARPROT are not ports.
+
+============== ===== ===== ===============================================================
+Port           Dir   Width Description
+============== ===== ===== ===============================================================
+cfg_awvalid    in    1     Write address valid
+cfg_awready    out   1     Write address ready
+cfg_awaddr     in    8     Write byte address
+cfg_wvalid     in    1     Write data valid
+cfg_wready     out   1     Write data ready
+cfg_wdata      in    32    Write data
+cfg_wstrb      in    4     Write byte strobes
+cfg_bvalid     out   1     Write response valid
+cfg_bready     in    1     Write response ready
+cfg_bresp      out   2     OKAY, or SLVERR for an unmapped address
+cfg_arvalid    in    1     Read address valid
+cfg_arready    out   1     Read address ready
+cfg_araddr     in    8     Read byte address
+cfg_rvalid     out   1     Read data valid
+cfg_rready     in    1     Read data ready
+cfg_rdata      out   32    Read data
+cfg_rresp      out   2     OKAY, or SLVERR for an unmapped address
+cfg_irq        out   1     Interrupt, level, active high
+============== ===== ===== ===============================================================
+
+The slave accepts one write and one read at a time. A write completes when
+both its address and its data have been accepted, in either order.
+
+Fabric pass-through (west to east edge, clk_fabric)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================ ===== ===== =============================================================
+Port             Dir   Width Description
+================ ===== ===== =============================================================
+fabric_in_valid  in    1     Fabric beat valid
+fabric_in_data   in    288   Fabric beat
+fabric_out_valid out   1     fabric_in_valid delayed by three clk_fabric cycles
+fabric_out_data  out   288   fabric_in_data of the same beat
+================ ===== ===== =============================================================
+
+The bus has no back-pressure. fabric_out_data changes only with a valid beat
+and holds its last value otherwise.
+
+Vertex format
+-------------
+
+Both vtx_in_data and setup_out_data use this format.
+
+========== ===== ==========================================================
+Bits       Name  Description
+========== ===== ==========================================================
+[31:0]     x     Screen X in pixels, IEEE 754 single precision
+[63:32]    y     Screen Y in pixels, IEEE 754 single precision
+[95:64]    z     Depth in [0, 1), IEEE 754 single precision
+[255:96]   attr  Attributes, 160 bits, carried unchanged
+========== ===== ==========================================================
+
+Quantization
+~~~~~~~~~~~~
+
+The block stores positions as fixed point and rebuilds them on the way out,
+so setup receives the quantized positions.
+
+* X and Y become 17-bit two's complement numbers with 4 fraction bits
+  (qx = round(x * 16)), covering -4,096 to 4,095.9375 pixels. Rounding is to
+  nearest with ties away from zero. Values beyond the range are clamped to it,
+  and so are infinities. NaN gives 0.
+* Z becomes a 24-bit unsigned fraction (qz = round(z * 2^24)), rounded the
+  same way and clamped to 0 to 2^24 - 1. Negative values and NaN give 0.
+* A denormal input is taken as zero.
+
+On output, x = qx / 16, y = qy / 16 and z = qz / 2^24, each exactly
+representable in single precision. Zero is output as +0.0.
+
+Tile coordinates
+~~~~~~~~~~~~~~~~
+
+The tile of a vertex is tx = qx >> (4 + s), ty = qy >> (4 + s), with an
+arithmetic shift, where the tile edge is 2^s pixels (TILES.SIZE). A negative
+result is taken as 0, and one beyond the screen as the last tile column or row
+(TILES.X_M1, TILES.Y_M1). Tile index T = ty * (TILES.X_M1 + 1) + tx, which is
+raster order.
+
+Primitives and strips
+---------------------
+
+A primitive is the run of vertices that ends with a vertex whose sideband has
+end of primitive set. It has 1 to 12 vertices: the twelfth vertex ends the
+primitive whatever its sideband says, and the next vertex starts a new one.
+Within a primitive, a vertex with strip cut set starts a new strip; the bit is
+ignored on a primitive's first vertex. The primitive ID of the first vertex is
+kept for the whole primitive.
+
+Each strip of three or more vertices forms triangles from every three
+consecutive vertices. The primitive's tile box is the union of the tile boxes
+(the smallest and largest tx and ty) of its triangles. A primitive with no
+triangle has an empty box and matches no tile. A vertex that belongs to no
+triangle (a strip of one or two vertices) still travels with its primitive.
+
+Setup receives every vertex of a matching primitive in order, with
+setup_out_side holding the primitive ID, the strip cut bit as stored (0 on the
+first vertex) and end of primitive on the last vertex, including a primitive
+ended at twelve vertices.
+
+Line format
+-----------
+
+A line is a 128-bit codeword: 120 payload bits and 8 check bits.
+
+=========== ========= ===============================================================
+Bits        Name      Description
+=========== ========= ===============================================================
+[3:0]       lap       Bits [13:10] of the line number, the low bits of its ring lap
+[119:4]     data      116 bits of the primitive's bit stream
+[126:120]   check     Hamming check bits c0 to c6
+[127]       parity    Overall parity, even over all 128 bits
+=========== ========= ===============================================================
+
+The code is the extended Hamming (128,120) code built as in the reference
+document on fault-tolerant data buses with Hamming and dual-rail codes,
+sections III and IV (encoder, syndrome generator and one-hot syndrome decoder,
+with 2^k >= m + k + 1 check bits), extended by one overall parity bit for
+double-error detection. Payload bit i takes Hamming position p(i), the i-th
+number in 3, 5, 6, 7, 9, ..., 127 that is not a power of two. Check bit cj is
+the XOR of the payload bits whose position has bit j set. The decoder
+recomputes the checks, forms the 7-bit syndrome S and the parity P of all 128
+bits:
+
+=========== ======== ==============================================================
+S           P        Outcome
+=========== ======== ==============================================================
+0           0        Clean
+any         1        Single error, corrected: at payload bit p^-1(S), at check bit
+                     j when S = 2^j, or at the parity bit when S = 0
+not 0       0        Double error, uncorrectable
+=========== ======== ==============================================================
+
+After correction the decoder compares the lap field with bits [13:10] of the
+line number that was read. A mismatch makes the line uncorrectable, because
+the slot or the L2 location holds a line of another lap.
+
+Bit stream
+~~~~~~~~~~
+
+A primitive's vertices are coded back to back into a bit stream, bit 0 first,
+and the stream fills the data field of consecutive lines, stream bit 116k + j
+in data bit j of the primitive's line k. A primitive starts on a new line, and
+the unused end of its last line is zero.
+
+The first vertex is coded absolutely in 232 bits, so it fills the first two
+lines exactly:
+
+=========== ========================================
+Stream bits Field
+=========== ========================================
+[13:0]      Primitive ID
+[173:14]    attr
+[190:174]   qx
+[207:191]   qy
+[231:208]   qz
+=========== ========================================
+
+Every other vertex is coded as differences from the previous vertex of its
+primitive, modulo 2^17 for X and Y and 2^24 for Z. Each difference takes the
+shortest class that holds it as a two's complement number:
+
+===== ========================= ================
+Class Width for X and Y         Width for Z
+===== ========================= ================
+0     6                         6
+1     10                        10
+2     14                        14
+3     17 (the difference as is) 24
+===== ========================= ================
+
+=============== =========================================
+Field, in order Width
+=============== =========================================
+class of X      2
+class of Y      2
+class of Z      2
+attr            160
+difference of X by its class
+difference of Y by its class
+difference of Z by its class
+=============== =========================================
+
+A vertex after the first therefore takes 184 to 229 bits, and a primitive
+takes at most 2 + 22 = 24 lines.
+
+Records
+-------
+
+Every primitive gets a 64-bit record. Records are numbered in emit order
+(10-bit numbers that wrap), and the record store holds 512 of them.
+
+=========== =============== ===========================================================
+Bits        Name            Description
+=========== =============== ===========================================================
+[14:0]      first_line      Line number of the primitive's first line
+[20:15]     tile_x0         Smallest tile column of the box
+[26:21]     tile_x1         Largest tile column
+[31:27]     tile_y0         Smallest tile row
+[36:32]     tile_y1         Largest tile row
+[47:37]     last_tile       tile_y1 * (TILES.X_M1 + 1) + tile_x1, the highest tile
+                            index in the box
+[51:48]     count_m1        Vertices minus one, 0 to 11
+[62:52]     cuts            Bit j is the strip cut bit of vertex j + 1
+[63]        write_failed    An L2 write of one of its lines did not return OKAY
+=========== =============== ===========================================================
+
+An empty box is stored as tile_x0 = 63, tile_x1 = 0, tile_y0 = 31, tile_y1 = 0
+and last_tile = 0. Lines are numbered with 15-bit numbers that wrap, and a
+primitive's lines run from its first_line to the next record's first_line.
+
+Ring window and L2 ring
+-----------------------
+
+The ring is a sequence of lines in L2, RING_SIZE lines from RING_BASE. Line L
+lives at byte address RING_BASE + 16 * (L mod RING_SIZE). On chip it has the
+slot L mod 1024, in bank L mod 4 at row (L / 4) mod 256.
+
+A line is written to its slot when the slot is free, that is when L minus the
+line number of the oldest unfreed line is below 1,024. Otherwise it is
+written to L2 (spilled). The block later reads spilled lines back into their
+slots (refill) as slots free up, and reads a spilled line that the binner
+needs straight from L2 if refill has not brought it back yet. No line is read
+from L2 before its write response has arrived. At most RING_SIZE lines are in
+use at once, so emit waits when that many are in use.
+
+The block keeps at most four ranges of spilled lines, and emit waits while
+all four are in use and a new range would be needed.
+
+A write response other than OKAY sets write_failed in every record whose lines
+the burst covers, and a read response other than OKAY makes the lines of the
+beat uncorrectable. Either counts in L2_ERRORS and sets IRQ_STATUS.L2.
+
+Commit
+~~~~~~
+
+A record is committed once every one of its lines is in its slot or has a
+write response from L2, OKAY or not. Records commit in order. Only committed
+records are seen by tile passes.
+
+tile_emit_idle is high while no accepted vertex is waiting for its record to
+commit. It can be low for a few cycles after the last vertex of a primitive
+is accepted, and stays low while a primitive is open, that is after a vertex
+without end of primitive.
+
+tile_store_full is high while the record store has no free slot, while the
+lines in use are within 24 lines of RING_SIZE, or while all four spill ranges
+are in use. When it is high, emit can stall until a batch frees storage, so
+the tiler must close the open batch, or open a new one, without waiting for
+tile_emit_idle.
+
+Note that RING_SIZE must hold at least the longest primitive, which the
+smallest setting (1,024 lines) does.
+
+Tile passes
+-----------
+
+============= ============ ==============================================================
+Bits          Name         Description
+============= ============ ==============================================================
+[10:0]        tile         Tile index T, which must equal y * (TILES.X_M1 + 1) + x
+[16:11]       x            Tile column
+[21:17]       y            Tile row
+[22]          batch_last   This is the last pass of its batch
+[31:23]       --           Ignored
+============= ============ ==============================================================
+
+A batch opens with its first pass, which is the first request after reset or
+after a request with batch_last set. The batch holds every record committed
+when that request is accepted and not held by an earlier batch. Within a batch
+the tiler must request tiles in strictly increasing tile index, each at most
+once. A record in a batch is visited by that batch's passes only.
+
+For each pass the block sends, in record order, every vertex of every record
+of the batch whose box holds (x, y). The last beat of a pass has
+setup_out_pass_end high. It is the last vertex of the last matching record, so
+it also has end of primitive set. A pass that matches no record sends one
+token beat with setup_out_pass_end high, setup_out_side, setup_out_data and
+setup_out_error zero. A beat with setup_out_pass_end high and end of primitive
+low is therefore always a token. Passes are answered in request order.
+
+Once a pass of tile T has been sent, the records whose last_tile is at most T
+are freed, in record order. Once the last pass of a batch has been sent, every
+record of the batch is freed. The tiler can send the next batch's first pass
+while the previous batch is still being sent, and the block starts scanning
+it at once.
+
+The tiler closes the last batch of a render pass only while tile_emit_idle is
+high, so that the batch holds every primitive of the render pass. It can close
+a batch early, at any time, and must do so when tile_store_full is high.
+Primitives that miss a batch follow in the next one, in order.
+
+Errors
+~~~~~~
+
+setup_out_error is high on a vertex when its record has write_failed set, or
+when any line that holds bits of this vertex, or an earlier line of the same
+primitive, was uncorrectable. With setup_out_error high, setup_out_data and
+the primitive ID are undefined, while the strip cut and end of primitive bits
+and the number of vertices are still those of the record. A corrected single
+error is invisible at the port and counts in ECC_CORRECTED.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+With READ_LANES at 2 the block takes one vertex per cycle on vtx_in and sends
+one vertex per cycle on setup_out at the same time, as long as setup accepts
+every beat, the lines needed are on chip, and each pass matches enough
+vertices to cover its scan of two records per cycle. With READ_LANES at 1 the
+read side decodes one line per cycle, so it sends about 0.57 vertices per
+cycle.
+
+The first vertex of a pass is offered on setup_out at most 11 cycles after
+the cycle in which the request is accepted (counting that cycle as 0), when
+the first record scanned matches, its lines are on chip and the block is
+otherwise idle.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Reserved bits read as zero and
+ignore writes. An address not listed answers SLVERR, and a write there
+changes nothing.
+
+========= ================== ====== ============ ==========================================
+Address   Name               Access Reset        Description
+========= ================== ====== ============ ==========================================
+0x00      ID                 RO     0x4753_0001  Block identifier and version
+0x04      RING_BASE          RW     0x0000_0000  [31:12] L2 byte address of the ring,
+                                                 4 KiB aligned; [11:0] read as zero
+0x08      RING_SIZE          RW     0x0000_0000  [2:0] log2(lines) - 10. 0 to 4 give
+                                                 1,024 to 16,384 lines; 5 to 7 act as 4
+0x0C      TILES              RW     0x0001_1F3F  [5:0] X_M1, tile columns minus one;
+                                                 [12:8] Y_M1, tile rows minus one;
+                                                 [17:16] SIZE, tile edge 16, 32 or 64
+                                                 pixels for 0, 1, 2 (3 acts as 2)
+0x10      STATUS             RO     --           [9:0] records in use; [16] IDLE, no
+                                                 record or line in use and nothing in
+                                                 flight; [17] EMIT_IDLE; [18] STORE_FULL;
+                                                 [21:19] spill ranges in use
+0x14      ECC_CORRECTED      RO     0            [15:0] corrected single errors,
+                                                 saturating
+0x18      ECC_UNCORRECTABLE  RO     0            [15:0] uncorrectable lines, saturating
+0x1C      L2_ERRORS          RO     0            [15:0] L2 responses other than OKAY,
+                                                 saturating
+0x20      IRQ_STATUS         RW1C   0            [0] UNCORRECTABLE, [1] L2. Set when the
+                                                 counter of that name has grown
+0x24      IRQ_ENABLE         RW     0            [1:0] enables for IRQ_STATUS
+0x28      COMMAND            WO     --           Write 1 to act: [0] clear the three
+                                                 counters; [1] flip bit INJECT_BIT of the
+                                                 next line written; [2] flip bits
+                                                 INJECT_BIT and INJECT_BIT + 1 (mod 128)
+                                                 of the next line written. Reads as zero
+0x2C      INJECT_BIT         RW     0            [6:0] codeword bit for COMMAND
+========= ================== ====== ============ ==========================================
+
+cfg_irq is high while any bit of IRQ_STATUS & IRQ_ENABLE is set. It follows a
+register change within two clk_ctrl cycles.
+
+The counters live in the core domain. The control domain reads them
+directly, since the two clocks are synchronous, and sets an IRQ_STATUS bit
+when a counter has grown since its previous control edge. A COMMAND reaches
+the core domain as one core cycle pulse within three clk_core cycles.
+
+RING_BASE, RING_SIZE and TILES are copied into the core domain only while
+STATUS.IDLE is high. Write them before the first vertex of a render pass.
+A change made while the block is busy takes effect at its next idle cycle.
+
+Where requests meet
+-------------------
+
+* A register write and a read of the same register: the slave serves one
+  read and one write at a time, and when both are accepted in one cycle the
+  read returns the value from before the write.
+* COMMAND clear and a counter event in the same core cycle: the clear wins.
+* Counter events in one cycle (two corrected lines in one cycle): each counts.
+* IRQ_STATUS write-one-to-clear and a new counter increase seen at the same
+  control edge: the bit stays set.
+* Error injection and a line written in the same cycle: the injection applies
+  to the first line written after the core sees the command pulse. When two
+  lines are written in one cycle, the older one takes it.
+* A spilled line read by the binner and refilled at the same time: both are
+  valid, the binner takes whichever arrives first, and the order of vertices
+  does not change.
+* A slot freed while its refill read is in flight: the refill data are dropped.
+* Emit and a pass need the same ring bank: the read goes first, and the write
+  waits in its bank's queue. Emit stalls only when that queue is full.
+* A refill write and an emit write for one bank: the refill write goes first.
+* A pass request and the commit of a record in the same cycle: the record is
+  not in a batch that opens in that cycle.
+* L2 reads and writes: they use independent channels, and their order at L2
+  is free, except that no line is read before its write response arrives.
+
+Resets
+------
+
+Each reset input is asserted asynchronously and is synchronized in its own
+domain by two flip-flops, for assertion as well as release. The synchronized
+reset first closes the domain's ports: the valid and ready outputs listed
+below drop at the clock edge that registers the reset, and the logic behind
+them is reset one cycle later. On release, the logic leaves reset first and
+the ports open in the same cycle as the logic starts. In test_mode the reset
+inputs drive the domain resets directly. Every clock gate is on while its
+domain is in reset.
+
+============== ==================================================================================
+Reset alone    What happens
+============== ==================================================================================
+rst_core_n     vtx_in_ready, tile_req_ready and setup_out_valid drop. Every vertex, record, line
+               and pass in the block is discarded, the counters clear, and tile_emit_idle is
+               high and tile_store_full low once the domain is in reset. The L2 port issues no
+               new address, sends the remaining beats of every write burst whose address was
+               accepted with l2_wstrb zero, and accepts every owed write response and read beat
+               (the drain). The core domain stays in reset, with its ports closed, until the
+               drain is over, even if rst_core_n has been released. The drain ends at most
+               16 W beats plus the L2 response time of the last owed response after it starts.
+               The register block keeps its configuration and answers reads, with STATUS and
+               the counters at their reset values. The fabric pass-through is unaffected.
+rst_ctrl_n     cfg_awready, cfg_wready, cfg_arready, cfg_bvalid and cfg_rvalid drop, and every
+               register returns to its reset value, so cfg_irq falls. The AXI4-Lite master
+               shares this reset. The core domain keeps running with the configuration it has
+               and takes the reset values at its next idle cycle.
+rst_fabric_n   fabric_out_valid drops and the three pipeline stages are emptied. Beats in
+               flight are lost. No other domain is affected.
+rst_l2_n       Clears the L2 port at once, without a drain, and is only asserted while
+               rst_core_n is asserted. It is needed at power-up, when the L2 port's
+               flip-flops hold arbitrary values, and whenever L2 itself is reset, since L2
+               then owes no response.
+============== ==================================================================================
+
+After any reset ends, the first access to any port is served normally: a
+vertex, tile request or register access offered in the first cycle after the
+domain's ports open is accepted.
