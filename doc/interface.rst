@@ -95,6 +95,12 @@ responses in write address order and read data in read address order. AXSIZE
 is 4 (16 bytes), AXBURST is INCR, and AXCACHE, AXPROT, AXLOCK and AXQOS are 0.
 These constants are not ports and are tied at integration.
 
+At most four write bursts and four read bursts are outstanding. A burst
+covers one to four consecutive lines that lie within one aligned group of
+four lines, so it never crosses a 4 KiB boundary or the end of the ring. An
+address or data valid, once asserted, is held with its payload until it is
+accepted, in a drain too.
+
 ============== ===== ===== ===============================================================
 Port           Dir   Width Description
 ============== ===== ===== ===============================================================
@@ -202,8 +208,9 @@ representable in single precision. Zero is output as +0.0.
 Tile coordinates
 ~~~~~~~~~~~~~~~~
 
-The tile of a vertex is tx = qx >> (4 + s), ty = qy >> (4 + s), with an
-arithmetic shift, where the tile edge is 2^s pixels (TILES.SIZE). A negative
+The tile of a vertex is tx = qx >> (8 + TILES.SIZE), ty = qy >> (8 + TILES.SIZE),
+with an arithmetic shift, since the tile edge is 2^(4 + TILES.SIZE) pixels and
+qx and qy carry 4 fraction bits. A negative
 result is taken as 0, and one beyond the screen as the last tile column or row
 (TILES.X_M1, TILES.Y_M1). Tile index T = ty * (TILES.X_M1 + 1) + tx, which is
 raster order.
@@ -264,7 +271,10 @@ not 0       0        Double error, uncorrectable
 
 After correction the decoder compares the lap field with bits [13:10] of the
 line number that was read. A mismatch makes the line uncorrectable, because
-the slot or the L2 location holds a line of another lap.
+the slot holds a line of another lap. Note that the check cannot expose a
+stale L2 line of a 16,384-line ring, which is exactly 16 laps older. That case
+is covered by the rule that no line is read before its write response, and
+by write_failed.
 
 Bit stream
 ~~~~~~~~~~
@@ -312,7 +322,7 @@ difference of Y by its class
 difference of Z by its class
 =============== =========================================
 
-A vertex after the first therefore takes 184 to 229 bits, and a primitive
+A vertex after the first therefore takes 184 to 224 bits, and a primitive
 takes at most 2 + 22 = 24 lines.
 
 Records
@@ -436,10 +446,14 @@ Throughput and latency
 
 With READ_LANES at 2 the block takes one vertex per cycle on vtx_in and sends
 one vertex per cycle on setup_out at the same time, as long as setup accepts
-every beat, the lines needed are on chip, and each pass matches enough
-vertices to cover its scan of two records per cycle. With READ_LANES at 1 the
-read side decodes one line per cycle, so it sends about 0.57 vertices per
-cycle.
+every beat, the lines needed are on chip, each pass matches enough vertices
+to cover its scan of two records per cycle, and the primitives average no
+more than 1.75 lines per vertex. Strips of eight or more vertices whose
+differences fit class 2 meet that. Short primitives (three vertices or fewer)
+and differences of class 3 take up to two lines per vertex, which needs all
+four bank accesses of a cycle, so the block then runs below one vertex per
+cycle each way. With READ_LANES at 1 the read side decodes one line per cycle,
+so it sends about 0.57 vertices per cycle.
 
 The first vertex of a pass is offered on setup_out at most 11 cycles after
 the cycle in which the request is accepted (counting that cycle as 0), when
@@ -558,6 +572,9 @@ rst_l2_n       Clears the L2 port at once, without a drain, and is only asserted
                flip-flops hold arbitrary values, and whenever L2 itself is reset, since L2
                then owes no response.
 ============== ==================================================================================
+
+A reset must be asserted for at least four rising edges of its own clock, and
+every clock must run while a reset is asserted.
 
 After any reset ends, the first access to any port is served normally: a
 vertex, tile request or register access offered in the first cycle after the

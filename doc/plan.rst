@@ -199,10 +199,298 @@ not reading in that cycle. The credit to emit is registered after the loop.
 Throughput
 ~~~~~~~~~~
 
-A vertex after the first takes 184 to 229 bits, about 1.7 lines. Writing and
+A vertex after the first takes 184 to 224 bits, about 1.7 lines. Writing and
 reading one vertex per cycle each therefore needs about 3.4 of the four bank
 accesses in each cycle. Reads go first, and the per-bank write queues absorb
 the conflicts. The line packer can produce three lines in the cycle that ends
 a primitive, but the encoders take two a cycle, so a line queue of six
 entries sits between them and the packer stalls only when it has no room for
 three.
+
+Memories
+--------
+
+============= ===================== ===== ============ ========== ========
+Store         Macro                 Count Size (um)    Area (um2) Ports
+============= ===================== ===== ============ ========== ========
+ring window   fakeram_256x128       4     16.72 x 84   5,617.9    1RW
+records       fakeregfile_128x64    4     8.36 x 33.6  1,123.6    1R1W
+total                               8                  6,741.5
+============= ===================== ===== ============ ========== ========
+
+Both macros block M1 to M4 over their whole area. Their signal pins are on
+M4 along one long edge, and their supply pins are M4 stripes across the
+macro. Each has a single Liberty view, typical at 0.7 V, with 218 ps from
+clock to output and 50 ps of setup on every input. Timing closure derates
+these figures by 10 %, and every figure below that rests on them is an
+estimate until the macros have slow and fast views.
+
+Sizes and margins
+-----------------
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The logic is planned at about 48,000 cells. About 12,000 of them are scan
+flip-flops (SDFHx1, 0.36 um2 each, 4,400 um2 in all) and the rest are gates
+of about 0.07 um2 on average (2,600 um2). The plan's estimate is therefore
+7,000 um2 of logic with scan, which the first synthesis replaces. With the
+macros, 13,742 um2 must be placed. At 52 % utilization the core needs
+26,430 um2, which at 1.6:1 is 205.6 um wide and 128.5 um high.
+
+The core is laid out in units of 2.16 um, which hold whole rows (0.27 um),
+sites (0.054 um) and M4 and M5 tracks (0.048 um). An exact 1.6:1 ratio needs
+a multiple of 8 by 5 units, and the nearest such core is 96 by 60 units.
+
+=============================== ===================================
+Item                            Value
+=============================== ===================================
+Macros                          6,741.5 um2
+Logic with scan (estimate)      7,000 um2
+Core                            207.36 x 129.6 um, 26,874 um2
+Utilization (estimate)          51.1 %
+Core offset, east and west      3.456 um (72 M5 tracks, 64 sites)
+Core offset, north and south    2.16 um (8 rows, 45 M4 tracks)
+Die                             214.272 x 133.92 um, 28,695 um2
+=============================== ===================================
+
+The offsets hold the pins and keep cells clear of them. They are in the
+ratio 1.6:1 as well, so the die has the core's aspect ratio exactly, and the
+core's corner stays on the rows, sites and tracks. The cells fill about 35 %
+of the core area that the macros leave free, before keep-outs. The outline is
+fixed at RTL freeze from the first synthesis.
+
+Pins per edge
+~~~~~~~~~~~~~
+
+Pins on the east and west edges are placed on M4 and those on the north and
+south edges on M5, both at a pitch of 0.048 um.
+
+====== ========================================== ===== ======= ======
+Edge   Ports                                      Pins  Tracks  Share
+====== ========================================== ===== ======= ======
+north  vertex emit                                274   4,320   6.3 %
+east   rasterizer setup, fabric out               565   2,700   20.9 %
+west   L2 port, fabric in                         657   2,700   24.3 %
+south  tiler, registers, test, clocks, resets     176   4,320   4.1 %
+====== ========================================== ===== ======= ======
+
+The west edge is the fullest. The AXI4 constants are tied at integration, so
+the L2 port has 368 pins, and the fabric input adds 289.
+
+Ring bank load
+~~~~~~~~~~~~~~
+
+A later vertex takes 6 class bits, 160 attribute bits and 18 to 58
+difference bits, so 184 to 224 bits, or 1.59 to 1.93 data fields of
+116 bits. The first vertex fills two lines and every primitive starts on a new
+line, so a primitive of n vertices takes 2 + ceil(B / 116) lines, where B is
+the bit count of its later vertices. One vertex written and one read in each
+cycle need twice the lines per vertex in bank accesses, out of the four that
+the single-port banks give.
+
+================================= ======= ====== ================ ==============
+Primitive                         Bits    Lines  Lines per vertex Accesses
+                                  a later                         per cycle
+                                  vertex
+================================= ======= ====== ================ ==============
+12-vertex strip, class 0          184     20     1.67             3.33
+10-vertex strip, class 0          184     17     1.70             3.40
+12-vertex strip, class 1          196     21     1.75             3.50
+10-vertex strip, class 1          196     18     1.80             3.60
+12-vertex strip, class 3          224     24     2.00             4.00
+triangle or shorter, any class    any     2 n    2.00             4.00
+================================= ======= ====== ================ ==============
+
+Long strips with small differences load the banks to 3.3 to 3.6 accesses a
+cycle, which leaves 10 to 17 % of the bank cycles for conflicts. Lines rotate
+over the four banks, so each bank sees the same share. Separate triangles,
+primitives of one or two vertices, and strips whose differences all need
+class 3 take two lines for every vertex and all four accesses. The banks then
+cannot sustain one vertex in and one out per cycle, so the workload run must
+use strips like those in the upper rows. The two read lanes and the two
+encoders are loaded in the same ratio, 1.7 of 2 lines a cycle at 1.7 lines a
+vertex.
+
+Retire FIFO depth
+~~~~~~~~~~~~~~~~~
+
+The tail frees one record a cycle, and each free needs two entries of the
+retire FIFO, the head and the record after it, whose first_line ends the
+head's lines. The FIFO is refilled by reads of two records from the bank pair
+that the scanner is not reading, and the data arrive two cycles after the
+read. The fill's room check is registered, so an entry that the tail frees
+counts as held until the next cycle. The scanner alternates pairs
+every cycle, and so does the pair that the fill needs next. Once the fill
+pauses for one cycle, the pair it needs next is the one that the scanner
+holds, so it loses a second cycle. With six entries the steady state repeats
+every four cycles:
+
+===== ============ ============= ================= ========= ============================
+Cycle Scanner pair Fill needs    Entries at start  In flight Fill
+===== ============ ============= ================= ========= ============================
+n     A            B             3                 0         reads B
+n+1   B            A             2                 2         reads A, using all 6 places
+n+2   A            B             3 (2 arrive)      2         no room
+n+3   B            B             4 (2 arrive)      0         waits for the scanner
+===== ============ ============= ================= ========= ============================
+
+Four records arrive and four are freed in every four cycles, so the loop
+sustains one free per cycle. With five entries the fill cannot issue its
+second read in cycle n+1 and the loop frees six records in seven cycles. With
+four it frees two in three.
+
+First vertex of a pass
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline table above reaches setup_out_valid in cycle 9, so 2 of the
+specification's 11 cycles are spare. With READ_LANES at 1 the second line of
+the first vertex is read one cycle later, which gives 10 cycles and 1 spare.
+A scan that starts on an odd record uses one lane in its first cycle and adds
+nothing, because that record is still read in cycle 2.
+
+SRAM read stage
+~~~~~~~~~~~~~~~
+
+Cycle 5 is the longest stage. It runs from the clock of a ring bank through
+the wire to the decoders east of the ring, the bank-to-lane select and the
+syndrome, to the register that ends the cycle. Each of the seven Hamming
+checks is the XOR of 64 bits (63 payload bits and the check bit itself), which
+takes 6 levels of two-input XOR. The overall parity covers all 128 bits and
+takes 7 levels, which set the depth. The budget below is at SS, 0.63 V and
+100 C, with the XOR delay read from the kit's Liberty at 40 ps input slew and
+2.9 fF load.
+
+======================================================= ============
+Item                                                    ps
+======================================================= ============
+Clock period                                            943.4
+Setup uncertainty                                       28
+Available                                               915.4
+SRAM clock to output, 218 ps plus 10 %                  240
+Wire from the western pair to the decoders, 100 to      90
+120 um with repeaters (estimate)
+Bank-to-lane select, 4 to 1 in two levels (estimate)    80
+Parity tree, 7 levels at 40 ps (LVT) to 50 ps (RVT)     280 to 350
+Capture flip-flop setup                                 20
+5 % OCV on the path                                     35 to 40
+Total                                                   745 to 820
+Margin                                                  95 to 170
+======================================================= ============
+
+If the stage still misses after closure, the last level of the parity tree
+moves into cycle 6, which holds only the syndrome decode and the correcting
+XOR. The record read in cycle 3 has the same 240 ps from the macro but only
+the tile compare behind it, and the records sit next to the tile scanner.
+
+L2 drain
+~~~~~~~~
+
+``l2_master`` keeps at most four write bursts outstanding, counting a burst
+from the cycle in which its address is offered until its write response
+arrives, and a burst has at most four beats. When rst_core_n asserts alone, at
+most 4 x 4 = 16 W beats remain to be sent, one in every cycle in which
+l2_wready is high. An address that is already offered stays valid until L2
+accepts it, as AXI4 requires, and is among the four. l2_bready and l2_rready
+stay high throughout, so owed read beats are taken as they come. The drain
+therefore ends at most 16 W beats after it starts plus the time that L2 takes
+to return the last owed response, and a reset of the core alone lasts at least
+that long.
+
+Floorplan
+---------
+
+The ring is the centre of the floorplan, because the vertex paths run into it
+from the north and out of it to the east. Its four banks stand in one row
+across the middle of the core as two mirrored pairs. In each pair the western
+bank is flipped so that the pins of both banks face a logic channel of 12 um
+between them, and the channel holds that pair's write queues and its address
+and enable registers. The two pairs stand back to back, so the row is
+90.88 um wide and 84 um high.
+
+Above the ring, in a band under the vertex pins, lie the vertex input slice,
+the strip assembler, the compressor, the encoders and the line queue. The
+record banks stand east of the ring in two columns, one bank pair to a row,
+with their pins facing a channel between the columns where the tile scanner
+reads them. The space manager lies beside them. The binner, its decoders and
+the setup slice fill the east of the core, with the setup pins on the east
+edge. ``l2_master`` and its spill and refill buffers lie along the west edge
+next to the L2 pins.
+
+The fabric bus runs in a corridor along the south edge, clear of the macros.
+Its first stage sits at the west pins, its second at mid-width and its third
+at the east pins, so each stage drives about 100 um. The fabric pins take the
+southern end of the west and east edges, below the L2 and setup pins. The
+register block, the tiler input and the test, clock and reset pins share the
+south band. With the ring row centred in a core 129.6 um high, the north and
+south bands are each about 23 um high.
+
+Read data of the western ring pair cross the eastern pair on M6, which is the
+only horizontal layer over a macro. The track budget for that crossing is
+given under Power grid.
+
+Power grid
+----------
+
+Rails are on M1 and M2, and straps on M5 and M7 (vertical) and M6
+(horizontal). M5 straps cross the macros' M4 supply stripes and connect to
+them. The grid starts at the values below and is then sized from the IR map.
+A strap 0.544 um wide, with the 0.072 um spacing that a wide wire needs on
+each side, holds 11 tracks of 0.064 um.
+
+====== ============ ======== ============================ ==================
+Layer  Direction    Width    Pitch of a VDD and VSS pair  Tracks, both rails
+====== ============ ======== ============================ ==================
+M5     vertical     0.12 um  2.16 um                      not reported
+M6     horizontal   0.544 um 8.448 um (132 tracks)        22 of 132, 16.7 %
+M7     vertical     0.544 um 5.632 um (88 tracks)         22 of 88, 25.0 %
+====== ============ ======== ============================ ==================
+
+IR budget
+~~~~~~~~~
+
+The supply is taken as 0.7 V nominal at the typical corner, which is the
+macros' Liberty condition and the corner of the static IR check. The limit is
+3 % of it, 21 mV on each rail.
+
+================ ============ ====================================================
+Load             Power (mW)   Basis
+================ ============ ====================================================
+ring macros      24           4 x 6 mW at full activity, the specification's figure
+record macros    8            4 x 2 mW at full activity, the specification's figure
+logic            20           estimate, below
+total            52           74 mA on each rail at 0.7 V
+================ ============ ====================================================
+
+The logic figure is the plan's estimate. About 12,000 flip-flops at 1.1 fJ of
+clock energy a cycle (the TT Liberty of DFFHQNx1) take 14 mW at 1.06 GHz, and
+the clock tree and the data logic at 15 % activity add about 6 mW. The power
+of the workload run replaces it.
+
+Each rail is fed from bumps on a 50 um square array, with the VSS array offset
+by 25 um from the VDD array, and each pad is 16 um across. A pad feeds every
+M7 strap of its rail that runs under it, which at a pair pitch of 5.632 um is
+two or three straps. Over the 207.36 x 129.6 um core, 4 or 5 columns and 2 or
+3 rows of each rail's bumps fall on the block, so 8 to 15 bumps feed each
+rail. The grid is sized for the worst case of 8 bumps in two rows, about
+9.3 mA per bump, where a block edge lies up to 50 um from the nearest row
+along the M7 straps.
+
+The budget gives 12 mV to the M6 and M7 straps and 9 mV to M5, the via stacks
+and the rails. An estimate that treats the starting M6 and M7 straps as a
+resistive sheet (0.38 to 0.40 ohm per square, from the kit's RC settings),
+with the macro and logic currents above and the pads held at the supply,
+gives 7 to 12 mV over 20 offsets of the array, the highest with 8 bumps. It
+leaves out M5, the vias and the rails. The static IR check on the routed grid
+replaces it.
+
+M6 over the eastern ring pair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+About 560 to 710 signals cross the eastern ring pair, and over a macro M6 is
+their only horizontal layer. The pair is 84 um high, which gives 1,312 M6
+tracks. The grid holds a sixth of them, about 220, and leaves 1,092, so the
+crossing uses 51 to 65 % of the free tracks. The grid's M6 share over the
+macros therefore cannot grow much beyond a sixth. If the IR map asks for
+more metal, M7 is widened first, because few signals cross the ring row from
+north to south.
