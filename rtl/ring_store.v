@@ -1,0 +1,279 @@
+// Ring line store
+
+module ring_store (
+  input  wire         clk,
+  input  wire         rst,
+
+  input  wire [1:0]   line_write,
+  input  wire [14:0]  wr_line_num,
+  input  wire [127:0] wr_line_word0,
+  input  wire [127:0] wr_line_word1,
+  output wire [3:0]   queue_ready,
+  output wire [3:0]   queue_pending,
+  output wire [59:0]  queue_oldest_line,
+
+  input  wire         refill_valid,
+  input  wire [14:0]  refill_line,
+  input  wire [127:0] refill_word,
+  output wire         refill_ready,
+  output reg          refill_done,
+  output reg  [14:0]  refill_done_next,
+  output wire         refill_held,
+  output wire [14:0]  refill_held_line,
+  input  wire [14:0]  line_tail,
+
+  input  wire [1:0]   lr_valid,
+  input  wire [14:0]  lr_line,
+  input  wire [1:0]   lr_spilled,
+  output wire [1:0]   lr_ready,
+  output reg  [1:0]   lr_rvalid,
+  output reg  [14:0]  lr_rline0,
+  output wire [127:0] lr_rword0,
+  output wire [127:0] lr_rword1,
+  output reg  [1:0]   lr_rerror,
+
+  output reg          direct_request_valid,
+  output reg  [14:0]  direct_request_line,
+  output reg  [2:0]   direct_request_length,
+  input  wire         direct_request_ready,
+  input  wire         spill_oldest_valid,
+  input  wire [14:0]  spill_oldest_line,
+  input  wire         staging_write,
+  input  wire [14:0]  staging_line,
+  input  wire [127:0] staging_word,
+  input  wire         staging_error,
+  input  wire         staging_last,
+  input  wire         pd_valid,
+
+  output wire         idle
+);
+
+  // Refill register
+  reg         refill_full;
+  reg [14:0]  refill_held_number;
+  reg [127:0] refill_held_word;
+  reg [1:0]   refill_wait;
+
+  // Staging buffer for lines read straight from L2
+  reg [12:0]  staging_group;
+  reg [3:0]   staging_valid;
+  reg [3:0]   staging_failed;
+  reg [127:0] staging_data [0:3];
+  reg         staging_pending;
+
+  // Read lanes
+  wire [14:0] lane1_line = lr_line + 15'd1;
+  wire [1:0]  lane0_bank = lr_line[1:0];
+  wire [1:0]  lane1_bank = lane1_line[1:0];
+
+  // Drop refill data whose line was freed while in flight
+  wire [14:0] refill_distance = refill_held_number - line_tail;
+  wire        refill_freed = refill_distance[14];
+  wire        refill_live = refill_full & !refill_freed;
+  wire [1:0]  refill_bank = refill_held_number[1:0];
+
+  // A refill write that waited three cycles takes its bank from the reads
+  wire        refill_forced = refill_live & (refill_wait == 2'd3);
+  wire        lane0_forced = refill_forced & (refill_bank == lane0_bank);
+  wire        lane1_forced = refill_forced & (refill_bank == lane1_bank);
+
+  wire        lane0_hit = (staging_group == lr_line[14:2]) & staging_valid[lr_line[1:0]];
+  wire        lane1_hit = (staging_group == lane1_line[14:2]) & staging_valid[lane1_line[1:0]];
+
+  wire        take0 = lr_valid[0] & (lr_spilled[0] ? lane0_hit : !lane0_forced);
+  wire        take1 = take0 & lr_valid[1] & (lr_spilled[1] ? lane1_hit : !lane1_forced);
+  wire        bank_read0 = take0 & !lr_spilled[0];
+  wire        bank_read1 = take1 & !lr_spilled[1];
+
+  assign lr_ready = {take1, take0};
+
+  // Emit lanes
+  wire [14:0] write_line1 = wr_line_num + 15'd1;
+  wire [1:0]  write_bank0 = wr_line_num[1:0];
+  wire [1:0]  write_bank1 = write_line1[1:0];
+
+  wire [127:0] bank_data [0:3];
+  wire [3:0]   refill_written;
+
+  genvar bank;
+  generate
+    for (bank = 0; bank < 4; bank = bank + 1) begin : banks
+      reg [127:0] queue_data [0:3];
+      reg [14:0]  queue_line [0:3];
+      reg [1:0]   queue_read;
+      reg [1:0]   queue_write;
+      reg [2:0]   queue_count;
+
+      wire from_lane0 = line_write[0] & (write_bank0 == bank);
+      wire from_lane1 = line_write[1] & (write_bank1 == bank);
+      wire push = from_lane0 | from_lane1;
+
+      // Reads first, then refill writes, then emit writes
+      wire read0 = bank_read0 & (lane0_bank == bank);
+      wire read1 = bank_read1 & (lane1_bank == bank);
+      wire reading = read0 | read1;
+      wire refill_here = refill_live & (refill_bank == bank) & (refill_forced | !reading);
+      wire emit_here = !reading & !refill_here & (queue_count != 3'd0);
+      wire pop = emit_here;
+
+      wire [7:0] read_row = read0 ? lr_line[9:2] : lane1_line[9:2];
+      wire [7:0] write_row = refill_here ? refill_held_number[9:2] : queue_line[queue_read][9:2];
+      wire [127:0] write_word = refill_here ? refill_held_word : queue_data[queue_read];
+
+      always @(posedge clk) begin
+        if (rst) begin
+          queue_read <= 2'd0;
+          queue_write <= 2'd0;
+          queue_count <= 3'd0;
+        end else begin
+          if (push)
+            queue_write <= queue_write + 2'd1;
+          if (pop)
+            queue_read <= queue_read + 2'd1;
+          queue_count <= queue_count + {2'd0, push} - {2'd0, pop};
+        end
+      end
+
+      always @(posedge clk) begin
+        if (push) begin
+          queue_data[queue_write] <= from_lane0 ? wr_line_word0 : wr_line_word1;
+          queue_line[queue_write] <= from_lane0 ? wr_line_num : write_line1;
+        end
+      end
+
+      ring_sram sram (
+        .clk(clk),
+        .enable(reading | refill_here | emit_here),
+        .write(!reading),
+        .address(reading ? read_row : write_row),
+        .write_data(write_word),
+        .read_data(bank_data[bank])
+      );
+
+      assign queue_ready[bank] = queue_count != 3'd4;
+      assign queue_pending[bank] = queue_count != 3'd0;
+      assign queue_oldest_line[15 * bank +: 15] = queue_line[queue_read];
+      assign refill_written[bank] = refill_here;
+    end
+  endgenerate
+
+  // Refill register
+  wire refill_leaving = refill_full & (refill_freed | (refill_written != 4'd0));
+  assign refill_ready = !refill_full;
+  assign refill_held = refill_full;
+  assign refill_held_line = refill_held_number;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      refill_full <= 1'b0;
+      refill_wait <= 2'd0;
+      refill_done <= 1'b0;
+    end else begin
+      refill_done <= refill_leaving;
+      if (refill_valid & !refill_full) begin
+        refill_full <= 1'b1;
+        refill_wait <= 2'd0;
+      end else if (refill_leaving) begin
+        refill_full <= 1'b0;
+      end else if (refill_full & (refill_wait != 2'd3)) begin
+        refill_wait <= refill_wait + 2'd1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (refill_valid & !refill_full) begin
+      refill_held_number <= refill_line;
+      refill_held_word <= refill_word;
+    end
+    refill_done_next <= refill_held_number + 15'd1;
+  end
+
+  // Read return, one cycle after the take
+  reg       lane0_staged;
+  reg       lane1_staged;
+  reg [1:0] lane0_bank_held;
+  reg [1:0] lane1_bank_held;
+  reg [1:0] lane0_index;
+  reg [1:0] lane1_index;
+
+  always @(posedge clk) begin
+    if (rst)
+      lr_rvalid <= 2'b00;
+    else
+      lr_rvalid <= {take1, take0};
+  end
+
+  always @(posedge clk) begin
+    lr_rline0 <= lr_line;
+    lane0_staged <= lr_spilled[0];
+    lane1_staged <= lr_spilled[1];
+    lane0_bank_held <= lane0_bank;
+    lane1_bank_held <= lane1_bank;
+    lane0_index <= lr_line[1:0];
+    lane1_index <= lane1_line[1:0];
+    lr_rerror <= {take1 & lr_spilled[1] & staging_failed[lane1_line[1:0]], take0 & lr_spilled[0] & staging_failed[lr_line[1:0]]};
+  end
+
+  // Staged entries are not rewritten until a new direct read, which only
+  // starts after a refused lane, so they can be read a cycle after the take
+  assign lr_rword0 = lane0_staged ? staging_data[lane0_index] : bank_data[lane0_bank_held];
+  assign lr_rword1 = lane1_staged ? staging_data[lane1_index] : bank_data[lane1_bank_held];
+
+  // Direct read for a refused lane 0, clipped to its group and to lines
+  // that have their write response
+  wire        lane0_miss = lr_valid[0] & lr_spilled[0] & !lane0_hit;
+  wire [14:0] acked_lines = spill_oldest_line - lr_line;
+  wire [2:0]  group_lines = 3'd4 - {1'b0, lr_line[1:0]};
+  wire        acked_short = spill_oldest_valid & (acked_lines[14:2] == 13'd0) & ({1'b0, acked_lines[1:0]} < group_lines);
+  wire        direct_accept = direct_request_valid & direct_request_ready;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      direct_request_valid <= 1'b0;
+      staging_pending <= 1'b0;
+    end else begin
+      if (direct_accept)
+        direct_request_valid <= 1'b0;
+      else if (lane0_miss & !staging_pending & !direct_request_valid)
+        direct_request_valid <= 1'b1;
+      if (direct_accept)
+        staging_pending <= 1'b1;
+      else if (staging_write & staging_last)
+        staging_pending <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (lane0_miss & !staging_pending & !direct_request_valid) begin
+      direct_request_line <= lr_line;
+      direct_request_length <= acked_short ? {1'b0, acked_lines[1:0]} : group_lines;
+    end
+  end
+
+  // Staging entries fill as beats arrive and clear at each pass end
+  always @(posedge clk) begin
+    if (rst) begin
+      staging_valid <= 4'd0;
+    end else begin
+      if (direct_accept)
+        staging_valid <= 4'd0;
+      else if (staging_write)
+        staging_valid <= (pd_valid ? 4'd0 : staging_valid) | (4'd1 << staging_line[1:0]);
+      else if (pd_valid)
+        staging_valid <= 4'd0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (direct_accept)
+      staging_group <= direct_request_line[14:2];
+    if (staging_write) begin
+      staging_data[staging_line[1:0]] <= staging_word;
+      staging_failed[staging_line[1:0]] <= staging_error;
+    end
+  end
+
+  assign idle = (queue_pending == 4'd0) & !refill_full & !staging_pending & !direct_request_valid;
+
+endmodule

@@ -1,0 +1,331 @@
+// Tile pass scanner
+module tile_scanner #(
+  parameter READ_LANES = 2
+) (
+  input clk,
+  input rst,
+  input ports_open,
+  input tile_req_valid,
+  output tile_req_ready,
+  input [31:0] tile_req_data,
+  input [9:0] sm_tail,
+  input [9:0] sm_committed,
+  input [14:0] sm_committed_line,
+  output rec_rd_valid,
+  output rec_rd_pair,
+  output [6:0] rec_rd_row,
+  input [63:0] rec_rd_data0,
+  input [63:0] rec_rd_data1,
+  output sc_scan_active,
+  output [9:0] sc_scan_pos,
+  output [1:0] mq_valid,
+  output [54:0] mq_entry0,
+  output [54:0] mq_entry1,
+  input [1:0] mq_pop,
+  output eq_valid,
+  output [14:0] eq_line,
+  input eq_pop,
+  output busy
+);
+
+  localparam MATCH_DEPTH = 6;
+  localparam END_DEPTH = 8;
+
+  integer j;
+
+  // Request register, two entries so that a request can be taken every cycle
+  reg [1:0] request_count;
+  reg request_ready;
+  reg [48:0] request0;
+  reg [48:0] request1;
+
+  reg batch_open;
+  reg [9:0] open_end;
+  reg [14:0] open_end_line;
+
+  wire accept = tile_req_valid & tile_req_ready;
+  wire opens = !batch_open;
+  wire [9:0] entry_end = opens ? sm_committed : open_end;
+  wire [14:0] entry_end_line = opens ? sm_committed_line : open_end_line;
+  wire [48:0] incoming = {entry_end_line, entry_end, opens, tile_req_data[22:0]};
+
+  assign tile_req_ready = request_ready & ports_open;
+
+  always @(posedge clk) begin
+    if (rst)
+      batch_open <= 1'b0;
+    else if (accept)
+      batch_open <= !tile_req_data[22];
+  end
+
+  // Latch the batch end when its first pass is accepted
+  always @(posedge clk) begin
+    if (accept & opens) begin
+      open_end <= sm_committed;
+      open_end_line <= sm_committed_line;
+    end
+  end
+
+  // Scan state of the pass in progress
+  reg scan_valid;
+  reg [9:0] scan_pos;
+  reg [9:0] scan_left;
+  reg [10:0] scan_tile;
+  reg [5:0] scan_x;
+  reg [4:0] scan_y;
+  reg scan_batch_last;
+  reg [9:0] scan_batch_end;
+  reg [14:0] scan_end_line;
+
+  reg [9:0] batch_start;
+  reg [9:0] batch_end;
+  reg [9:0] batch_size;
+
+  reg [2:0] match_count;
+  reg d_valid;
+
+  // Lanes of the aligned pair at the scan position
+  wire odd = scan_pos[0];
+  wire has_one = scan_left != 10'd0;
+  wire has_two = scan_left > 10'd1;
+  wire lane0 = !odd & has_one;
+  wire lane1 = (READ_LANES == 2) ? (odd ? has_one : has_two) : (odd & has_one);
+  wire [1:0] step = {1'b0, lane0} + {1'b0, lane1};
+  wire final_read = scan_left == {8'd0, step};
+
+  // Leave room for the matches of the read in flight and this one
+  wire room = d_valid ? (match_count <= 3'd2) : (match_count <= 3'd4);
+  wire issue = scan_valid & room;
+  wire finishing = issue & final_read;
+
+  assign rec_rd_valid = issue & (lane0 | lane1);
+  assign rec_rd_pair = scan_pos[1];
+  assign rec_rd_row = scan_pos[8:2];
+  assign sc_scan_active = scan_valid;
+  assign sc_scan_pos = scan_pos;
+
+  // Start position: the batch start, or the tail once it is inside the batch
+  wire start = (request_count != 2'd0) & (!scan_valid | finishing);
+  wire request_opens = request0[23];
+  wire [9:0] request_end = request0[33:24];
+  wire [9:0] end_from_tail = batch_end - sm_tail;
+  wire tail_inside = end_from_tail <= batch_size;
+  wire [9:0] new_size = request_end - batch_end;
+  wire [9:0] start_pos = request_opens ? batch_end : (tail_inside ? sm_tail : batch_start);
+  wire [9:0] start_left = request_opens ? new_size : (tail_inside ? end_from_tail : batch_size);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      request_count <= 2'd0;
+      request_ready <= 1'b1;
+    end else begin
+      request_count <= request_count + {1'b0, accept} - {1'b0, start};
+      request_ready <= (request_count + {1'b0, accept} - {1'b0, start}) < 2'd2;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (start) begin
+      if (request_count == 2'd2)
+        request0 <= request1;
+      else if (accept)
+        request0 <= incoming;
+    end else if (accept & (request_count == 2'd0)) begin
+      request0 <= incoming;
+    end
+    if (accept & (request_count == (start ? 2'd2 : 2'd1)))
+      request1 <= incoming;
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      batch_end <= 10'd0;
+    else if (start & request_opens)
+      batch_end <= request_end;
+  end
+
+  always @(posedge clk) begin
+    if (start & request_opens) begin
+      batch_start <= batch_end;
+      batch_size <= new_size;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      scan_valid <= 1'b0;
+    else if (start)
+      scan_valid <= 1'b1;
+    else if (finishing)
+      scan_valid <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (start) begin
+      scan_pos <= start_pos;
+      scan_left <= start_left;
+      scan_tile <= request0[10:0];
+      scan_x <= request0[16:11];
+      scan_y <= request0[21:17];
+      scan_batch_last <= request0[22];
+      scan_batch_end <= request_end;
+      scan_end_line <= request0[48:34];
+    end else if (issue) begin
+      scan_pos <= scan_pos + {8'd0, step};
+      scan_left <= scan_left - {8'd0, step};
+    end
+  end
+
+  // Record data stage
+  reg [1:0] d_lanes;
+  reg [1:0] d_last;
+  reg d_final;
+  reg [10:0] d_tile;
+  reg [5:0] d_x;
+  reg [4:0] d_y;
+  reg d_batch_last;
+  reg [9:0] d_batch_end;
+  reg [14:0] d_end_line;
+
+  always @(posedge clk) begin
+    if (rst)
+      d_valid <= 1'b0;
+    else
+      d_valid <= issue;
+  end
+
+  always @(posedge clk) begin
+    if (issue) begin
+      d_lanes <= {lane1, lane0};
+      d_last <= {final_read & lane1, final_read & lane0 & !lane1};
+      d_final <= final_read;
+      d_tile <= scan_tile;
+      d_x <= scan_x;
+      d_y <= scan_y;
+      d_batch_last <= scan_batch_last;
+      d_batch_end <= scan_batch_end;
+      d_end_line <= scan_end_line;
+    end
+  end
+
+  // Tile test
+  wire fits0 = (rec_rd_data0[20:15] <= d_x) & (d_x <= rec_rd_data0[26:21]) & (rec_rd_data0[31:27] <= d_y) & (d_y <= rec_rd_data0[36:32]);
+  wire fits1 = (rec_rd_data1[20:15] <= d_x) & (d_x <= rec_rd_data1[26:21]) & (rec_rd_data1[31:27] <= d_y) & (d_y <= rec_rd_data1[36:32]);
+  wire hit0 = d_valid & d_lanes[0] & fits0;
+  wire hit1 = d_valid & d_lanes[1] & fits1;
+  wire marker = d_valid & d_final & !hit0 & !hit1;
+
+  // Match entries: record fields, pass end flag and the pass for completion
+  wire [21:0] pass_fields = {d_batch_end, d_batch_last, d_tile};
+  wire [54:0] entry0 = {pass_fields, d_final & !hit1, 1'b0, rec_rd_data0[63], rec_rd_data0[62:48], rec_rd_data0[14:0]};
+  wire [54:0] entry1 = {pass_fields, d_final, 1'b0, rec_rd_data1[63], rec_rd_data1[62:48], rec_rd_data1[14:0]};
+  wire [54:0] marker_entry = {pass_fields, 1'b1, 1'b1, 31'd0};
+
+  wire [1:0] push_count = {1'b0, hit0} + {1'b0, hit1} + {1'b0, marker};
+  wire [54:0] push_a = hit0 ? entry0 : (hit1 ? entry1 : marker_entry);
+  wire [54:0] push_b = entry1;
+
+  // Match queue, head first, with write-through to the line fetcher
+  reg [54:0] match_entry [0:MATCH_DEPTH-1];
+  reg [54:0] match_next [0:MATCH_DEPTH-1];
+
+  assign mq_valid[0] = (match_count != 3'd0) | (push_count != 2'd0);
+  assign mq_valid[1] = ({1'b0, match_count} + {2'd0, push_count}) >= 4'd2;
+  assign mq_entry0 = (match_count != 3'd0) ? match_entry[0] : push_a;
+  assign mq_entry1 = (match_count >= 3'd2) ? match_entry[1] : ((match_count == 3'd1) ? push_a : push_b);
+
+  always @(*) begin
+    for (j = 0; j < MATCH_DEPTH; j = j + 1) begin
+      match_next[j] = match_entry[j];
+      if (j + mq_pop < match_count)
+        match_next[j] = match_entry[j + mq_pop];
+      else if (j + mq_pop == match_count)
+        match_next[j] = push_a;
+      else if (j + mq_pop == match_count + 1)
+        match_next[j] = push_b;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (j = 0; j < MATCH_DEPTH; j = j + 1)
+      match_entry[j] <= match_next[j];
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      match_count <= 3'd0;
+    else
+      match_count <= match_count + {1'b0, push_count} - {1'b0, mq_pop};
+  end
+
+  // Line ranges: a record ends at the first line of the next record, or
+  // at the batch end line. The odd lane waits one cycle for the next pair.
+  reg pend_valid;
+  reg pend_known;
+  reg [14:0] pend_line;
+
+  wire read_data = d_valid & (d_lanes != 2'd0);
+  wire [14:0] first_read_line = d_lanes[0] ? rec_rd_data0[14:0] : rec_rd_data1[14:0];
+  wire pend_resolved = pend_valid & (pend_known | read_data);
+  wire [14:0] pend_end = pend_known ? pend_line : first_read_line;
+
+  wire lane0_end_now = (READ_LANES == 2) & hit0;
+  wire [14:0] lane0_end = d_lanes[1] ? rec_rd_data1[14:0] : d_end_line;
+  wire new_pend = (READ_LANES == 2) ? hit1 : (hit0 | hit1);
+  wire new_pend_known = (READ_LANES == 2) ? d_last[1] : (d_last != 2'd0);
+
+  always @(posedge clk) begin
+    if (rst)
+      pend_valid <= 1'b0;
+    else if (new_pend)
+      pend_valid <= 1'b1;
+    else if (pend_resolved)
+      pend_valid <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (new_pend) begin
+      pend_known <= new_pend_known;
+      pend_line <= d_end_line;
+    end
+  end
+
+  wire [1:0] end_push_count = {1'b0, pend_resolved} + {1'b0, lane0_end_now};
+  wire [14:0] end_push_a = pend_resolved ? pend_end : lane0_end;
+  wire [14:0] end_push_b = lane0_end;
+
+  // End queue, same order as the matches
+  reg [3:0] end_count;
+  reg [14:0] end_entry [0:END_DEPTH-1];
+  reg [14:0] end_next [0:END_DEPTH-1];
+
+  assign eq_valid = (end_count != 4'd0) | (end_push_count != 2'd0);
+  assign eq_line = (end_count != 4'd0) ? end_entry[0] : end_push_a;
+
+  always @(*) begin
+    for (j = 0; j < END_DEPTH; j = j + 1) begin
+      end_next[j] = end_entry[j];
+      if (j + eq_pop < end_count)
+        end_next[j] = end_entry[j + eq_pop];
+      else if (j + eq_pop == end_count)
+        end_next[j] = end_push_a;
+      else if (j + eq_pop == end_count + 1)
+        end_next[j] = end_push_b;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (j = 0; j < END_DEPTH; j = j + 1)
+      end_entry[j] <= end_next[j];
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      end_count <= 4'd0;
+    else
+      end_count <= end_count + {2'd0, end_push_count} - {3'd0, eq_pop};
+  end
+
+  assign busy = (request_count != 2'd0) | scan_valid | d_valid | (match_count != 3'd0) | (end_count != 4'd0) | pend_valid;
+
+endmodule
