@@ -81,8 +81,7 @@ module floe_gso #(
     output wire [287:0] fabric_out_data
 );
 
-
-    // Domain resets
+    // Nets
     wire core_reset_request;
     wire core_ports_open;
     wire core_rst;
@@ -92,6 +91,168 @@ module floe_gso #(
     wire ctrl_rst;
     wire fabric_ports_open;
     wire fabric_rst;
+    wire [19:0] cfg_ring_base;
+    wire [2:0]  cfg_ring_log2;
+    wire [5:0]  cfg_tiles_x_m1;
+    wire [4:0]  cfg_tiles_y_m1;
+    wire [1:0]  cfg_tile_shift;
+    wire        cmd_clear;
+    wire        cmd_inject;
+    wire        cmd_inject_double;
+    wire [6:0]  cfg_inject_bit;
+    wire [13:0] sm_status;
+    wire [1:0]  ecc_corrected;
+    wire [1:0]  ecc_uncorrectable;
+    wire        l2_error;
+    wire         advance;
+    wire         slice_valid;
+    wire [255:0] slice_data;
+    wire [15:0]  slice_side;
+    wire         slice_busy;
+    wire         quant_valid;
+    wire [16:0]  quant_qx;
+    wire [16:0]  quant_qy;
+    wire [23:0]  quant_qz;
+    wire [5:0]   quant_tile_x;
+    wire [4:0]   quant_tile_y;
+    wire [159:0] quant_attr;
+    wire [15:0]  quant_side;
+    wire         quant_busy;
+    wire         strip_valid;
+    wire         strip_first;
+    wire         strip_last;
+    wire [13:0]  strip_prim_id;
+    wire [16:0]  strip_qx;
+    wire [16:0]  strip_qy;
+    wire [23:0]  strip_qz;
+    wire [159:0] strip_attr;
+    wire [47:0]  rec_fields;
+    wire         strip_busy;
+    wire         code_valid;
+    wire         code_first;
+    wire         code_last;
+    wire [231:0] code_bits;
+    wire [7:0]   code_length;
+    wire         code_busy;
+    wire [1:0]   line_load;
+    wire [119:0] line_payload0;
+    wire [119:0] line_payload1;
+    wire [127:0] line_flip;
+    wire [1:0]   wr_line_valid;
+    wire         wr_line_ready;
+    wire [14:0]  wr_line_num;
+    wire [127:0] wr_line_word0;
+    wire [127:0] wr_line_word1;
+    wire         wr_rec_valid;
+    wire         wr_rec_ready;
+    wire [62:0]  wr_rec_data;
+    wire [4:0]   wr_rec_lines;
+    wire         wr_busy;
+    wire [1:0]   line_write;
+    wire [1:0]   spill_push;
+    wire [3:0]   queue_ready;
+    wire [3:0]   queue_pending;
+    wire [59:0]  queue_oldest_line;
+    wire         spill_room;
+    wire         spill_oldest_valid;
+    wire [14:0]  spill_oldest_line;
+    wire         write_fail_valid;
+    wire [14:0]  write_fail_line;
+    wire [2:0]   write_fail_length;
+    wire         record_write_valid;
+    wire [9:0]   record_write_number;
+    wire [62:0]  record_write_data;
+    wire         failed_write_valid;
+    wire [9:0]   failed_write_number;
+    wire         retire_rd_valid;
+    wire         retire_rd_pair;
+    wire [6:0]   retire_rd_row;
+    wire [63:0]  retire_rd_data0;
+    wire [63:0]  retire_rd_data1;
+    wire [1:0]   lr_spilled;
+    wire         refill_request_valid;
+    wire [14:0]  refill_request_line;
+    wire [2:0]   refill_request_length;
+    wire         refill_request_ready;
+    wire         refill_valid;
+    wire [14:0]  refill_line;
+    wire [127:0] refill_word;
+    wire         refill_ready;
+    wire         refill_done;
+    wire [14:0]  refill_done_next;
+    wire         refill_held;
+    wire [14:0]  refill_held_line;
+    wire [14:0]  line_tail;
+    wire         refill_oldest_valid;
+    wire [14:0]  refill_oldest_line;
+    wire         direct_request_valid;
+    wire [14:0]  direct_request_line;
+    wire [2:0]   direct_request_length;
+    wire         direct_request_ready;
+    wire         staging_write;
+    wire [14:0]  staging_line;
+    wire [127:0] staging_word;
+    wire         staging_error;
+    wire         staging_last;
+    wire         ring_idle;
+    wire         l2_quiet;
+    wire         rec_rd_valid;
+    wire         rec_rd_pair;
+    wire [6:0]   rec_rd_row;
+    wire [63:0]  rec_rd_data0;
+    wire [63:0]  rec_rd_data1;
+    wire [9:0]   sm_tail;
+    wire [9:0]   sm_committed;
+    wire [14:0]  sm_committed_line;
+    wire         sc_scan_active;
+    wire [9:0]   sc_scan_pos;
+    wire [1:0]   match_valid;
+    wire [54:0]  match_entry0;
+    wire [54:0]  match_entry1;
+    wire [1:0]   match_pop;
+    wire         end_valid;
+    wire [14:0]  end_line;
+    wire         end_pop;
+    wire         scanner_busy;
+    wire [1:0]   lr_valid;
+    wire [14:0]  lr_line;
+    wire [1:0]   lr_ready;
+    wire [1:0]   lr_rvalid;
+    wire [14:0]  lr_rline0;
+    wire [127:0] lr_rword0;
+    wire [127:0] lr_rword1;
+    wire [1:0]   lr_rerror;
+    wire         pd_valid;
+    wire [10:0]  pd_tile;
+    wire         pd_last;
+    wire [9:0]   pd_batch_end;
+    wire [3:0]   chunk_free;
+    wire [3:0]   desc_free;
+    wire [1:0]   tag_valid;
+    wire [1:0]   tag_first;
+    wire [1:0]   tag_last;
+    wire         desc_record;
+    wire [3:0]   desc_count_m1;
+    wire [10:0]  desc_cuts;
+    wire         desc_write_failed;
+    wire         desc_pass_end;
+    wire         fetcher_busy;
+    wire [1:0]   decoded_valid;
+    wire [115:0] decoded_data0;
+    wire [115:0] decoded_data1;
+    wire [1:0]   decoded_uncorrectable;
+    wire         vertex_valid;
+    wire         vertex_ready;
+    wire [255:0] vertex_data;
+    wire [15:0]  vertex_side;
+    wire         vertex_pass_end;
+    wire         vertex_error;
+    wire         decompressor_busy;
+    wire         output_busy;
+    wire rd_busy;
+
+
+    // Domain resets
 
     reset_sync u_core_reset (
         .clk           (clk_core),
@@ -134,26 +295,8 @@ module floe_gso #(
     );
 
     // Configuration and commands
-    wire [19:0] cfg_ring_base;
-    wire [2:0]  cfg_ring_log2;
-    wire [5:0]  cfg_tiles_x_m1;
-    wire [4:0]  cfg_tiles_y_m1;
-    wire [1:0]  cfg_tile_shift;
-    wire        cmd_clear;
-    wire        cmd_inject;
-    wire        cmd_inject_double;
-    wire [6:0]  cfg_inject_bit;
-    wire [13:0] sm_status;
-    wire [1:0]  ecc_corrected;
-    wire [1:0]  ecc_uncorrectable;
-    wire        l2_error;
 
     // Write path
-    wire         advance;
-    wire         slice_valid;
-    wire [255:0] slice_data;
-    wire [15:0]  slice_side;
-    wire         slice_busy;
 
     vtx_in_slice u_vtx_in_slice (
         .clk          (clk_core),
@@ -170,16 +313,6 @@ module floe_gso #(
         .out_side     (slice_side),
         .busy         (slice_busy)
     );
-
-    wire         quant_valid;
-    wire [16:0]  quant_qx;
-    wire [16:0]  quant_qy;
-    wire [23:0]  quant_qz;
-    wire [5:0]   quant_tile_x;
-    wire [4:0]   quant_tile_y;
-    wire [159:0] quant_attr;
-    wire [15:0]  quant_side;
-    wire         quant_busy;
 
     position_quantizer u_position_quantizer (
         .clk            (clk_core),
@@ -202,17 +335,6 @@ module floe_gso #(
         .out_side       (quant_side),
         .busy           (quant_busy)
     );
-
-    wire         strip_valid;
-    wire         strip_first;
-    wire         strip_last;
-    wire [13:0]  strip_prim_id;
-    wire [16:0]  strip_qx;
-    wire [16:0]  strip_qy;
-    wire [23:0]  strip_qz;
-    wire [159:0] strip_attr;
-    wire [47:0]  rec_fields;
-    wire         strip_busy;
 
     strip_assembler u_strip_assembler (
         .clk            (clk_core),
@@ -240,13 +362,6 @@ module floe_gso #(
         .busy           (strip_busy)
     );
 
-    wire         code_valid;
-    wire         code_first;
-    wire         code_last;
-    wire [231:0] code_bits;
-    wire [7:0]   code_length;
-    wire         code_busy;
-
     delta_coder u_delta_coder (
         .clk         (clk_core),
         .rst         (core_rst),
@@ -267,21 +382,6 @@ module floe_gso #(
         .out_length  (code_length),
         .busy        (code_busy)
     );
-
-    wire [1:0]   line_load;
-    wire [119:0] line_payload0;
-    wire [119:0] line_payload1;
-    wire [127:0] line_flip;
-    wire [1:0]   wr_line_valid;
-    wire         wr_line_ready;
-    wire [14:0]  wr_line_num;
-    wire [127:0] wr_line_word0;
-    wire [127:0] wr_line_word1;
-    wire         wr_rec_valid;
-    wire         wr_rec_ready;
-    wire [62:0]  wr_rec_data;
-    wire [4:0]   wr_rec_lines;
-    wire         wr_busy;
 
     line_packer u_line_packer (
         .clk               (clk_core),
@@ -333,54 +433,6 @@ module floe_gso #(
     );
 
     // Storage
-    wire [1:0]   line_write;
-    wire [1:0]   spill_push;
-    wire [3:0]   queue_ready;
-    wire [3:0]   queue_pending;
-    wire [59:0]  queue_oldest_line;
-    wire         spill_room;
-    wire         spill_oldest_valid;
-    wire [14:0]  spill_oldest_line;
-    wire         write_fail_valid;
-    wire [14:0]  write_fail_line;
-    wire [2:0]   write_fail_length;
-    wire         record_write_valid;
-    wire [9:0]   record_write_number;
-    wire [62:0]  record_write_data;
-    wire         failed_write_valid;
-    wire [9:0]   failed_write_number;
-    wire         retire_rd_valid;
-    wire         retire_rd_pair;
-    wire [6:0]   retire_rd_row;
-    wire [63:0]  retire_rd_data0;
-    wire [63:0]  retire_rd_data1;
-    wire [1:0]   lr_spilled;
-    wire         refill_request_valid;
-    wire [14:0]  refill_request_line;
-    wire [2:0]   refill_request_length;
-    wire         refill_request_ready;
-    wire         refill_valid;
-    wire [14:0]  refill_line;
-    wire [127:0] refill_word;
-    wire         refill_ready;
-    wire         refill_done;
-    wire [14:0]  refill_done_next;
-    wire         refill_held;
-    wire [14:0]  refill_held_line;
-    wire [14:0]  line_tail;
-    wire         refill_oldest_valid;
-    wire [14:0]  refill_oldest_line;
-    wire         direct_request_valid;
-    wire [14:0]  direct_request_line;
-    wire [2:0]   direct_request_length;
-    wire         direct_request_ready;
-    wire         staging_write;
-    wire [14:0]  staging_line;
-    wire [127:0] staging_word;
-    wire         staging_error;
-    wire         staging_last;
-    wire         ring_idle;
-    wire         l2_quiet;
 
     space_manager u_space_manager (
         .clk                   (clk_core),
@@ -570,26 +622,7 @@ module floe_gso #(
         .l2_rlast              (l2_rlast)
     );
 
-
     // Read path
-    wire         rec_rd_valid;
-    wire         rec_rd_pair;
-    wire [6:0]   rec_rd_row;
-    wire [63:0]  rec_rd_data0;
-    wire [63:0]  rec_rd_data1;
-    wire [9:0]   sm_tail;
-    wire [9:0]   sm_committed;
-    wire [14:0]  sm_committed_line;
-    wire         sc_scan_active;
-    wire [9:0]   sc_scan_pos;
-    wire [1:0]   match_valid;
-    wire [54:0]  match_entry0;
-    wire [54:0]  match_entry1;
-    wire [1:0]   match_pop;
-    wire         end_valid;
-    wire [14:0]  end_line;
-    wire         end_pop;
-    wire         scanner_busy;
 
     tile_scanner #(
         .READ_LANES (READ_LANES)
@@ -619,30 +652,6 @@ module floe_gso #(
         .eq_pop            (end_pop),
         .busy              (scanner_busy)
     );
-
-    wire [1:0]   lr_valid;
-    wire [14:0]  lr_line;
-    wire [1:0]   lr_ready;
-    wire [1:0]   lr_rvalid;
-    wire [14:0]  lr_rline0;
-    wire [127:0] lr_rword0;
-    wire [127:0] lr_rword1;
-    wire [1:0]   lr_rerror;
-    wire         pd_valid;
-    wire [10:0]  pd_tile;
-    wire         pd_last;
-    wire [9:0]   pd_batch_end;
-    wire [3:0]   chunk_free;
-    wire [3:0]   desc_free;
-    wire [1:0]   tag_valid;
-    wire [1:0]   tag_first;
-    wire [1:0]   tag_last;
-    wire         desc_record;
-    wire [3:0]   desc_count_m1;
-    wire [10:0]  desc_cuts;
-    wire         desc_write_failed;
-    wire         desc_pass_end;
-    wire         fetcher_busy;
 
     line_fetcher #(
         .READ_LANES (READ_LANES)
@@ -675,11 +684,6 @@ module floe_gso #(
         .dp_pass_end     (desc_pass_end),
         .busy            (fetcher_busy)
     );
-
-    wire [1:0]   decoded_valid;
-    wire [115:0] decoded_data0;
-    wire [115:0] decoded_data1;
-    wire [1:0]   decoded_uncorrectable;
 
     secded_decoder #(
         .LANE (0)
@@ -724,15 +728,6 @@ module floe_gso #(
             assign ecc_uncorrectable[1] = 1'b0;
         end
     endgenerate
-
-    wire         vertex_valid;
-    wire         vertex_ready;
-    wire [255:0] vertex_data;
-    wire [15:0]  vertex_side;
-    wire         vertex_pass_end;
-    wire         vertex_error;
-    wire         decompressor_busy;
-    wire         output_busy;
 
     vertex_decompressor #(
         .READ_LANES (READ_LANES)
@@ -782,8 +777,7 @@ module floe_gso #(
         .busy               (output_busy)
     );
 
-    wire rd_busy = scanner_busy | fetcher_busy | decompressor_busy | output_busy;
-
+    assign rd_busy = scanner_busy | fetcher_busy | decompressor_busy | output_busy;
 
     // Registers
     reg_block u_reg_block (
