@@ -400,6 +400,7 @@ module floe_gso_tb;
   int core_epoch_base_next;
   int core_release_edge;
   int drain_done_edge;
+  bit powered;
 
   // L2 model
   int l2_ready_percent;
@@ -443,6 +444,8 @@ module floe_gso_tb;
   int read_upper [BURST_SLOTS];
   int aw_rise_edge;
   int ar_rise_edge;
+  int ar_offer_epoch;
+  int edge_epoch;
   int l2_write_bursts;
   int l2_read_bursts;
   int l2_zero_beats;
@@ -671,15 +674,17 @@ module floe_gso_tb;
     ar_handshake = sample_arvalid && l2_arready;
     r_handshake = l2_rvalid && sample_rready;
     if (clocks_on) begin
+      edge_epoch = epoch;
       core_reset_monitor();
       if (sample_emit_idle) idle_edge = core_now;
       if (sample_emit_idle && primitive_open && core_now - primitive_open_edge >= 3 && core_state == CORE_RUN)
         fail($sformatf("tile_emit_idle is high while primitive %0d is open (first vertex at cycle %0d)",
                        primitives_done, primitive_open_edge));
       if (sample_store_full && core_state == CORE_RUN) full_seen++;
-      if (tile_handshake) pass_accepted();
-      if (vtx_handshake) vertex_accepted();
-      if (setup_handshake) setup_beat();
+      // Outputs mean nothing before the power-up reset has acted
+      if (powered && tile_handshake) pass_accepted();
+      if (powered && vtx_handshake) vertex_accepted();
+      if (powered && setup_handshake) setup_beat();
       l2_monitor();
       core_hold_rules();
       if (core_now > max_cycles) fail($sformatf("watchdog: the run did not end within %0d core cycles", max_cycles));
@@ -774,7 +779,8 @@ module floe_gso_tb;
       if (!sample_emit_idle || sample_store_full)
         fail($sformatf("in rst_core_n tile_emit_idle is %0b and tile_store_full %0b", sample_emit_idle, sample_store_full));
     end
-    if (!rst_l2_n && core_reset_posedges >= 3) begin
+    // The L2 port is not gated like the others, so its flip-flops clear one edge after the logic reset
+    if (!rst_l2_n && core_reset_posedges >= 4) begin
       checks++;
       if (sample_awvalid || sample_wvalid || sample_arvalid) fail("L2 port drives a valid while rst_l2_n is asserted");
     end
@@ -796,6 +802,7 @@ module floe_gso_tb;
         if (!l2_reset_with_core && l2_outstanding() != 0)
           fail($sformatf("core ports reopened with %0d L2 transactions still owed (drain not over)", l2_outstanding()));
         core_state = CORE_RUN;
+        powered = 1;
         l2_reset_with_core = 0;
         progress($sformatf("core ports open again after %0d cycles", core_now - core_assert_edge));
       end
@@ -1484,7 +1491,10 @@ module floe_gso_tb;
     // New addresses are not allowed once the core domain is in reset
     if (sample_awvalid && (!last_awvalid || last_aw_handshake)) aw_rise_edge = core_now;
     if (sample_wvalid && (!last_wvalid || last_w_handshake)) w_present_edge = core_now;
-    if (sample_arvalid && (!last_arvalid || last_ar_handshake)) ar_rise_edge = core_now;
+    if (sample_arvalid && (!last_arvalid || last_ar_handshake)) begin
+      ar_rise_edge = core_now;
+      ar_offer_epoch = edge_epoch;
+    end
     if (core_state != CORE_RUN && !l2_reset_with_core) begin
       if (sample_awvalid && aw_rise_edge > core_assert_edge + 3) fail("new L2 write address during the drain");
       if (sample_arvalid && ar_rise_edge > core_assert_edge + 3) fail("new L2 read address during the drain");
@@ -1548,17 +1558,19 @@ module floe_gso_tb;
       if (ar_total - r_burst >= BURST_SLOTS) fail("more read bursts outstanding than the L2 model holds");
       for (int beat = 0; beat <= int'(sample_arlen); beat++) begin
         line_slot = l2_slot(sample_araddr) + beat;
-        if (l2_written_epoch[line_slot] != epoch)
-          fail($sformatf("L2 read of %h, a line not written since the core reset", sample_araddr + 16 * beat));
+        if (l2_written_epoch[line_slot] != ar_offer_epoch)
+          fail($sformatf("L2 read burst at %h of %0d beats reads ring slot %0d, which no write has filled since the core reset (%0d lines produced)",
+                         sample_araddr, sample_arlen + 1, line_slot, lines_upper));
         if (!l2_answered[line_slot])
-          fail($sformatf("L2 read of %h before its write response", sample_araddr + 16 * beat));
+          fail($sformatf("L2 read burst at %h of %0d beats reads ring slot %0d before its write response", sample_araddr,
+                         sample_arlen + 1, line_slot));
       end
       slot = ar_total % BURST_SLOTS;
       read_address[slot] = sample_araddr;
       read_length[slot] = sample_arlen;
       read_due[slot] = core_now + $urandom_range(l2_latency_max, l2_latency_min);
       read_error_beat[slot] = int'($urandom_range(99)) < l2_read_error_percent ? $urandom_range(sample_arlen) : -1;
-      read_epoch[slot] = epoch;
+      read_epoch[slot] = ar_offer_epoch;
       read_upper[slot] = lines_upper;
       ar_total++;
       l2_read_bursts++;
@@ -3075,6 +3087,7 @@ module floe_gso_tb;
     core_epoch_base_next = 0;
     core_release_edge = 0;
     drain_done_edge = 0;
+    powered = 0;
     l2_ready_percent = 100;
     l2_rvalid_percent = 100;
     l2_latency_min = 2;
@@ -3092,6 +3105,8 @@ module floe_gso_tb;
     l2_clear();
     aw_rise_edge = 0;
     ar_rise_edge = 0;
+    ar_offer_epoch = 0;
+    edge_epoch = 0;
     l2_write_bursts = 0;
     l2_read_bursts = 0;
     l2_zero_beats = 0;
