@@ -12,23 +12,26 @@ module reset_sync (
 
   reg first_stage;
   reg second_stage;
-  reg held;
+  reg reset_flop;
+  reg open_flop;
 
   // Synchronize assertion and release alike
   always @(posedge clk) begin
     first_stage <= reset_n_in;
     second_stage <= first_stage;
-    held <= second_stage;
   end
 
-  // Close the ports one cycle before the logic resets
-  wire functional_request = ~second_stage;
-  wire functional_reset = ~held | hold;
-  wire functional_open = second_stage & held & ~hold;
+  // Register the domain reset and the port enable from the next state of the
+  // synchronizer, so that both leave a flip-flop. The ports then close at the
+  // edge that registers the reset, and the logic resets one cycle later.
+  always @(posedge clk) begin
+    reset_flop <= ~second_stage | hold;
+    open_flop <= first_stage & second_stage & ~hold;
+  end
 
   // Let the reset port drive the outputs in test mode
-  assign reset_request = test_mode ? ~reset_n_in : functional_request;
-  assign logic_reset = test_mode ? ~reset_n_in : functional_reset;
-  assign ports_open = test_mode ? reset_n_in : functional_open;
+  assign reset_request = test_mode ? ~reset_n_in : ~second_stage;
+  assign logic_reset = test_mode ? ~reset_n_in : reset_flop;
+  assign ports_open = test_mode ? reset_n_in : open_flop;
 
 endmodule
