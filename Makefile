@@ -1,0 +1,120 @@
+# Floe-GSO build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+PROJECT_DIR := $(CURDIR)
+BUILD ?= $(PROJECT_DIR)/build
+FLOW_HOME ?= /opt/orfs/flow
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+PLATFORM_DIR := $(BUILD)/platform
+STAMPS := $(BUILD)/stamps
+STAGE := $(PROJECT_DIR)/flow/scripts/stage.sh
+THREADS := 8
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+READ_LANES ?= 2
+SLVT_LIMIT := 28
+
+# Keep the flow's own don't-use list and add DFFHQx4, which has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ifeq ($(READ_LANES),2)
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+else
+SYNTH_DIR := $(BUILD)/synth/lanes$(READ_LANES)
+FLOW_DIR := $(BUILD)/flow/lanes$(READ_LANES)
+endif
+NETLIST := $(SYNTH_DIR)/floe_gso.v
+
+export PROJECT_DIR FLOW_HOME PLATFORM_DIR RTL_DIR READ_LANES FLOW_DIR NETLIST
+export NUM_CORES := $(THREADS)
+export DONT_USE_CELLS
+export TMPDIR := /tmp
+
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
+SETTINGS := flow/scripts/settings.tcl flow/scripts/open.tcl
+SDC_FILES := constraints/func.sdc constraints/shift.sdc
+
+.PHONY: all platform synth floorplan scan tapcell pdn place detail_place report flow ci-flow floorplan-check clean-flow
+
+all: report
+
+# Reduced platform
+platform:
+	@$(STAGE) platform $(STAMPS)/platform.stamp $(PLATFORM_DIR)/lef/asap7_tech_m7.lef -- \
+		flow/platform/derive.tcl flow/platform/check.tcl \
+		$(KIT_DIR)/config.mk $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/setRC.tcl \
+		$(KIT_DIR)/openRoad/make_tracks.tcl $(KIT_DIR)/KLayout/asap7.lyt $(KIT_DIR)/KLayout/asap7.lyp -- \
+		bash -c 'tclsh flow/platform/derive.tcl $(KIT_DIR) $(PLATFORM_DIR) && $(OPENROAD) flow/platform/check.tcl'
+
+# Synthesis
+synth: platform
+	@test -f $(RTL_DIR)/floe_gso.v || { echo "synth: $(RTL_DIR)/floe_gso.v is missing"; exit 1; }
+	@$(STAGE) synth $(STAMPS)/synth_lanes$(READ_LANES).stamp $(NETLIST) -- \
+		$(STAMPS)/platform.stamp flow/config.mk flow/scripts/synth.sh constraints/func.sdc $(RTL_FILES) \
+		"READ_LANES=$(READ_LANES)" "DONT_USE_CELLS=$(DONT_USE_CELLS)" -- \
+		flow/scripts/synth.sh $(SYNTH_DIR)/orfs $(NETLIST)
+	@tclsh flow/scripts/check_vt.tcl $(NETLIST) $(SLVT_LIMIT)
+
+# Own stages from floorplan on, each saving a database
+define stage_rule
+$(1): $(2)
+	@$$(STAGE) $(1) $$(STAMPS)/$(1)_lanes$$(READ_LANES).stamp $$(FLOW_DIR)/$(1).odb -- \
+		$$(STAMPS)/$(3)_lanes$$(READ_LANES).stamp flow/scripts/$(1).tcl $$(SETTINGS) $$(SDC_FILES) $(4) -- \
+		$$(OPENROAD) flow/scripts/$(1).tcl
+endef
+
+$(eval $(call stage_rule,floorplan,synth,synth,$(STAMPS)/platform.stamp))
+$(eval $(call stage_rule,scan,floorplan,floorplan,))
+$(eval $(call stage_rule,tapcell,scan,scan,))
+$(eval $(call stage_rule,pdn,tapcell,tapcell,))
+$(eval $(call stage_rule,place,pdn,pdn,))
+$(eval $(call stage_rule,detail_place,place,place,))
+
+report: detail_place
+	@$(STAGE) report $(STAMPS)/report_lanes$(READ_LANES).stamp $(FLOW_DIR)/report_shift.txt -- \
+		$(STAMPS)/detail_place_lanes$(READ_LANES).stamp flow/scripts/report.tcl $(SETTINGS) $(SDC_FILES) -- \
+		bash -c 'for mode in func shift; do REPORT_MODE=$$mode QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/report.tcl || exit 1; done'
+	@tclsh flow/scripts/check_vt.tcl $(FLOW_DIR)/detail_place.v $(SLVT_LIMIT)
+	@cat $(FLOW_DIR)/layout.txt
+	@head -3 $(FLOW_DIR)/report_func.txt
+	@head -3 $(FLOW_DIR)/report_shift.txt
+
+flow: report
+
+# Checks that CI runs on the placed design
+floorplan-check: place
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+ci-flow: place
+	@for mode in func shift; do CI_MODE=$$mode $(OPENROAD) flow/scripts/ci_checks.tcl > $(FLOW_DIR)/ci_$$mode.log 2>&1 \
+		|| { grep "^ci:" $(FLOW_DIR)/ci_$$mode.log; exit 1; }; grep "^ci:" $(FLOW_DIR)/ci_$$mode.log; done
+	@$(OPENROAD) scripts/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(FLOW_DIR) $(STAMPS)/*_lanes$(READ_LANES).stamp
+
+# Stages from scan stitching to GDS, and the own checks on them
+include flow/late.mk
+
+# Protocol models, outside CI
+.PHONY: model fourstate bench ci signoff
+model:
+	$(MAKE) -C model model
+
+# Four-state reset simulation
+fourstate:
+	bash scripts/fourstate/run.sh
+
+# Bench on the RTL through sign-off
+bench:
+	signoff run signoff/floe_gso.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# Test command of the README
+ci:
+	signoff run signoff/floe_gso.toml --only lock,design,bench --out $(BUILD)/signoff/ci-bench
+	$(MAKE) ci-flow
+	signoff run signoff/floe_gso.toml --early $(FLOW_DIR)/place.odb --out $(BUILD)/signoff/ci-early

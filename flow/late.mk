@@ -1,0 +1,102 @@
+# Floe-GSO stages after placement, hand-off views and own checks
+#
+# Included by the top-level Makefile, whose variables (STAGE, STAMPS,
+# FLOW_DIR, READ_LANES, SETTINGS, SDC_FILES, PLATFORM_DIR, KIT_DIR) it uses.
+
+# Four threads on four pinned cores
+LATE_THREADS := 4
+LATE_CPUS ?= 0-3
+LATE_OPENROAD := taskset -c $(LATE_CPUS) openroad -no_init -no_splash -threads $(LATE_THREADS) -exit
+HANDOFF_DIR := $(BUILD)/handoff
+CHECKS_DIR := $(BUILD)/checks
+LATE_STAMP = $(STAMPS)/$(1)_lanes$(READ_LANES).stamp
+CORNER_SETTINGS := $(SETTINGS) flow/scripts/cts_corners.tcl $(SDC_FILES)
+
+export HANDOFF_DIR
+
+.PHONY: scan_stitch cts cts-report route_global route finish handoff \
+	scan-shift grid-tracks gds-layers recycle-loop layout-figures late-checks
+
+# Scan chains
+scan_stitch: detail_place
+	@$(STAGE) scan_stitch $(call LATE_STAMP,scan_stitch) $(FLOW_DIR)/scan_stitch.odb -- \
+		$(call LATE_STAMP,detail_place) flow/scripts/scan_stitch.tcl flow/scripts/scan_stitch_chains.tcl \
+		$(SETTINGS) $(SDC_FILES) -- \
+		$(LATE_OPENROAD) flow/scripts/scan_stitch.tcl
+	@grep "^scan_stitch: chain\|WARNING" $(STAMPS)/scan_stitch.log || true
+
+# Clock trees and timing repair
+cts: scan_stitch
+	@$(STAGE) cts $(call LATE_STAMP,cts) $(FLOW_DIR)/4_cts.odb -- \
+		$(call LATE_STAMP,scan_stitch) flow/scripts/cts.tcl scripts/clock_report.tcl $(CORNER_SETTINGS) -- \
+		$(LATE_OPENROAD) flow/scripts/cts.tcl
+	@grep "^cts: \(before\|after\)\|^clock " $(STAMPS)/cts.log || true
+
+# Timing of the built tree in each mode at SS and FF, one session each, as
+# sign-off times them
+cts-report: cts
+	@mkdir -p $(FLOW_DIR)/reports
+	@for mode in func shift; do for corner in SS FF; do \
+		REPORT_DATABASE=$(FLOW_DIR)/4_cts.odb REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+		REPORT_FILE=$(FLOW_DIR)/reports/cts_$${mode}_$$corner.txt \
+		$(LATE_OPENROAD) flow/scripts/cts_report.tcl > $(FLOW_DIR)/reports/cts_$${mode}_$$corner.log 2>&1 \
+		|| { tail -n 20 $(FLOW_DIR)/reports/cts_$${mode}_$$corner.log; exit 1; }; \
+		grep "^cts_report:" $(FLOW_DIR)/reports/cts_$${mode}_$$corner.log; done; done
+
+# Global routing, judged by its overflow
+route_global: cts
+	@$(STAGE) route_global $(call LATE_STAMP,route_global) $(FLOW_DIR)/5_1_grt.odb -- \
+		$(call LATE_STAMP,cts) flow/scripts/route_global.tcl $(CORNER_SETTINGS) -- \
+		$(LATE_OPENROAD) flow/scripts/route_global.tcl \
+		|| { grep "^route_global:" $(STAMPS)/route_global.log; exit 1; }
+	@grep "^route_global:" $(STAMPS)/route_global.log || true
+
+# Detailed routing
+route: route_global
+	@$(STAGE) route $(call LATE_STAMP,route) $(FLOW_DIR)/5_route.odb -- \
+		$(call LATE_STAMP,route_global) flow/scripts/route.tcl $(CORNER_SETTINGS) -- \
+		$(LATE_OPENROAD) flow/scripts/route.tcl
+	@grep "^route:" $(STAMPS)/route.log || true
+
+# Fill, final database, netlist, DEF, GDS and picture
+finish: route
+	@$(STAGE) finish $(call LATE_STAMP,finish) $(FLOW_DIR)/final.gds -- \
+		$(call LATE_STAMP,route) flow/scripts/finish.tcl flow/scripts/finish_image.py \
+		$(PLATFORM_DIR)/KLayout/asap7_m7.lyt $(CORNER_SETTINGS) -- \
+		$(LATE_OPENROAD) flow/scripts/finish.tcl
+
+# Hand-off views, each timing view in a session of its own
+HANDOFF_VIEWS := layout func shift SS TT FF
+handoff: finish
+	@$(STAGE) handoff $(call LATE_STAMP,handoff) $(HANDOFF_DIR)/floe_gso_FF.lib -- \
+		$(call LATE_STAMP,finish) flow/scripts/handoff.tcl $(CORNER_SETTINGS) -- \
+		bash -c 'for view in $(HANDOFF_VIEWS); do echo "handoff: $$view"; \
+			HANDOFF_VIEW=$$view $(LATE_OPENROAD) flow/scripts/handoff.tcl || exit 1; done'
+	@ls $(HANDOFF_DIR)
+
+# Own checks on the final layout
+scan-shift: finish
+	@scripts/scan_shift.sh $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.txt $(CHECKS_DIR)/scan_shift
+
+grid-tracks: finish
+	@GRID_DATABASE=$(FLOW_DIR)/final.odb GRID_REPORT=$(CHECKS_DIR)/grid_tracks.txt \
+		$(LATE_OPENROAD) scripts/grid_tracks.tcl 2>&1 | grep "^grid_tracks\|^layer\|^M[67]"
+
+gds-layers: finish
+	@klayout -zz -rd gds=$(FLOW_DIR)/final.gds -rd derived=$(PLATFORM_DIR)/KLayout/asap7_m7.lyt \
+		-rd kit=$(KIT_DIR)/KLayout/asap7.lyt -r scripts/gds_layers.py
+
+recycle-loop: handoff
+	@mkdir -p $(CHECKS_DIR)
+	@LOOP_DATABASE=$(FLOW_DIR)/final.odb LOOP_SPEF=$(HANDOFF_DIR)/floe_gso_SS.spef \
+		LOOP_REPORT=$(CHECKS_DIR)/recycle_loop.txt \
+		$(LATE_OPENROAD) scripts/recycle_loop.tcl 2>&1 | grep "^recycle_loop"
+
+layout-figures: handoff
+	@mkdir -p $(CHECKS_DIR)
+	@for corner in SS FF; do \
+		FIGURES_DATABASE=$(FLOW_DIR)/final.odb FIGURES_CORNER=$$corner \
+		FIGURES_SPEF=$(HANDOFF_DIR)/floe_gso_$$corner.spef FIGURES_REPORT=$(CHECKS_DIR)/layout_figures_$$corner.txt \
+		$(LATE_OPENROAD) scripts/layout_figures.tcl 2>&1 | grep "^layout_figures\|^clock\|^utilization"; done
+
+late-checks: scan-shift grid-tracks gds-layers recycle-loop layout-figures

@@ -1,0 +1,198 @@
+# Clock trees
+
+source $::env(PROJECT_DIR)/flow/scripts/cts_corners.tcl
+source $project/scripts/clock_report.tcl
+open_corners $flow_dir/scan_stitch.odb {SS FF}
+read_sdc $func_sdc
+set block [ord::get_db_block]
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+
+# Take the SRAM clock pins off their nets, so that the tree builder does not
+# put them on a macro tree of their own, clocked well before the registers
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {![sta::is_clock $pin]} {
+            continue
+        }
+        set registers 0
+        foreach other [$net getITerms] {
+            if {![[[$other getInst] getMaster] isBlock] && [$other isInputSignal]} {
+                incr registers
+            }
+        }
+        if {$registers == 0} {
+            puts "cts: [get_full_name $pin] has no registers on [$net getName], left on its net"
+            continue
+        }
+        lappend macro_pins [list $iterm $net]
+    }
+}
+foreach entry $macro_pins {
+    [lindex $entry 0] disconnect
+}
+puts "cts: [llength $macro_pins] SRAM clock pins taken off the tree"
+
+# Build the trees
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
+    -sink_clustering_enable -repair_clock_nets
+
+# Collect the nets at the bottom of a tree, each with its driver's location
+proc leaf_nets {root} {
+    set leaves {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set has_sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            } else {
+                set has_sinks 1
+            }
+        }
+        if {$has_sinks} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+# Hang each SRAM clock pin on the leaf net whose driver is nearest to it
+foreach entry $macro_pins {
+    lassign $entry iterm root
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach net [leaf_nets $root] {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [$driver getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean register insertion delay of one clock at SS
+proc mean_insertion {clock} {
+    set values {}
+    foreach sink [dict get [clock_sink_latencies SS] $clock] {
+        if {![lindex $sink 2]} {
+            lappend values [lindex $sink 1]
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Delay the root of a clock by one buffer placed at its port
+proc delay_clock_root {port_name master_name} {
+    global block
+    set bterm [$block findBTerm $port_name]
+    set port_net [$bterm getNet]
+    set master [[ord::get_db] findMaster $master_name]
+    set serial 0
+    while {[$block findInst ${port_name}_delay_$serial] ne "NULL"} {
+        incr serial
+    }
+    set buffer [odb::dbInst_create $block $master ${port_name}_delay_$serial]
+    set net [odb::dbNet_create $block ${port_name}_delayed_$serial]
+    $net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    set core [$block getCoreArea]
+    lassign [$bterm getFirstPinLocation] found x y
+    $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+        [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setPlacementStatus PLACED
+}
+
+# Balance clk_ctrl to clk_core at their ports. The crossings between them are
+# register to register and timed with the source latency window of the SDC,
+# so the two trees must match. The earlier tree gets buffers at its root, as
+# many at a time as the gap holds, until the means are within half a buffer.
+set balance_buffer BUFx4_ASAP7_75t_L
+set step_delay 0.0
+for {set step 0} {$step < 10} {incr step} {
+    set core_delay [mean_insertion clk_core]
+    set ctrl_delay [mean_insertion clk_ctrl]
+    set gap [expr {$core_delay - $ctrl_delay}]
+    puts [format "cts: clk_core %.1f ps, clk_ctrl %.1f ps, gap %.1f ps" $core_delay $ctrl_delay $gap]
+    if {abs($gap) < max(5.0, $step_delay / 2.0)} {
+        break
+    }
+    set earlier [expr {$gap > 0 ? "clk_ctrl" : "clk_core"}]
+    set count [expr {$step_delay > 0 ? max(1, round(abs($gap) / $step_delay)) : 1}]
+    set before [mean_insertion $earlier]
+    for {set index 0} {$index < $count} {incr index} {
+        delay_clock_root $earlier $balance_buffer
+    }
+    estimate_parasitics -placement
+    set step_delay [expr {([mean_insertion $earlier] - $before) / $count}]
+}
+detailed_placement
+
+write_db $flow_dir/4_1_cts_tree.odb
+
+# Time against the built tree, with the port budgets taken again from it
+read_mode_sdc func
+estimate_parasitics -placement
+report_corner_slack "cts: before repair"
+
+# Repair slew and load on the built tree, then setup, then hold, at SS and
+# FF together. Setup repair takes the worst tenth of the failing endpoints
+# in ten passes. The placed design misses by hundreds of picoseconds at
+# thousands of endpoints, and a repair of all of them gained little in 25
+# minutes; this one takes about six.
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 10 -max_passes 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_corner_slack "cts: after repair"
+report_clock_figures
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $flow_dir/4_cts.odb
+write_sdc $flow_dir/4_cts.sdc
+puts "cts: wrote $flow_dir/4_cts.odb"

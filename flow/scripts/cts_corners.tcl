@@ -1,0 +1,61 @@
+# Corners for the stages after placement
+
+source $::env(PROJECT_DIR)/flow/scripts/settings.tcl
+source $platform/liberty_suppressions.tcl
+
+# Cell libraries of one corner (SS, TT or FF), macros last. The kit holds a
+# second, later SIMPLE library at FF only, whose arcs differ from the other
+# corners' release, so the oldest release of each family is taken.
+proc corner_libs {corner} {
+    global platform flavours macro_libs
+    set libs {}
+    foreach flavour $flavours {
+        foreach family {AO INVBUF OA SEQ SIMPLE} {
+            set releases [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_*.lib*]]
+            lappend libs [lindex $releases 0]
+        }
+    }
+    return [concat $libs $macro_libs]
+}
+
+# Open a database with the corners named. The SRAM views are typical only, so
+# every corner reads the same ones, and the SDC derates them. Clock wires are
+# estimated on M5, since the platform's clock estimate is an average of
+# 51 ohm/um while M5 has 19.
+proc open_corners {database corners} {
+    global platform dont_use
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $database
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set_dont_use $dont_use
+    puts "stage: opened [file tail $database] at $corners"
+}
+
+# Read a mode's constraints once the tree is built, so that port budgets
+# count from the registers' mean clock arrival
+proc read_mode_sdc {mode} {
+    global project
+    set ::clock_tree_built 1
+    read_sdc $project/constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
+    puts "stage: read $mode.sdc with the tree built"
+}
+
+# Print setup and hold at every corner of the session
+proc report_corner_slack {label} {
+    foreach scene [sta::scenes] {
+        set line "$label $scene:"
+        foreach {check side} {setup max hold min} {
+            set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+            append line [format " %s WNS %.1f TNS %.1f ps," $check $worst $total]
+        }
+        puts [string trimright $line ,]
+    }
+}
