@@ -13,11 +13,24 @@ the interface specification and the plan.
 Each finding is covered by a testbench run (named by its plusarg, for
 example test=batches), a property of one of the two protocol models, or a
 check of the signoff flow. The covering item must fail on the design without
-the fix. The last column says whether that item exists yet.
+the fix. The last column says whether the items are in place and, if so,
+whether they pass.
+
+The status is that of the RTL as it stands. The bench is run as signoff runs
+it, under Verilator with the default seed: every run passes except
+test=reset_ctrl, whose refill fault (see R7) is an open item in
+signoff/pending. The workload run gives 1.000 written and 1.000 binned
+vertices per cycle, and the latency run 9 cycles. With seeds 4, 9 and 12
+(+verilator+seed+N), test=l2_errors hangs. You run both models with make model:
+model/ring_messages.m explores 13,616,971 states with no error in 163 s, and
+model/space_pipeline.m 8,259,138 states with no error in 157 s. You run the
+four-state reset simulation with make fourstate (scripts/fourstate/run.sh).
+The signoff checks that need a routed design (timing, ir, crossings,
+gatesim) have not been run yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 22 7
+   :widths: 5 27 7 27 22 12
 
    * - Case
      - Failing case
@@ -36,10 +49,11 @@ the fix. The last column says whether that item exists yet.
        batch end. A record slot is credited to emit only after the tail and
        the lowest record that the scan in progress can still read
        (sc_scan_pos) have both passed it.
-     - test=batches, test=backpressure, assertion "pass reads a record slot
-       that emit has reused" in model/ring_messages.m and, cycle by cycle, in
+     - test=batches (passes that free slots while emit goes on),
+       test=backpressure, assertion "pass reads a record slot that emit has
+       reused" in model/ring_messages.m and, cycle by cycle, in
        model/space_pipeline.m
-     - planned
+     - in place, passes
    * - R2
      - When the last pass of batch 1 (tile 2,039) completes, the tail moves on
        to record 300, the first of batch 2. Its last tile is lower, so it and
@@ -48,9 +62,9 @@ the fix. The last column says whether that item exists yet.
      - A completed pass frees records only up to its own batch end. The last
        pass of a batch frees the rest of that batch without the tile compare,
        and the completed tile is cleared for the next batch.
-     - test=batches, assertion "pass misses a matching record of its batch"
-       in model/ring_messages.m and model/space_pipeline.m
-     - planned
+     - test=batches, assertion "pass misses a matching record of its batch" in
+       model/ring_messages.m
+     - in place, passes
    * - R3
      - In a batch of one primitive, the record is written while its last line
        still waits in a bank write queue behind reads. The first pass reads
@@ -61,10 +75,11 @@ the fix. The last column says whether that item exists yet.
        L2 write response. Refill advances only on the bank write. Every line
        carries lap bits [13:10] of its line number, and a mismatch after
        correction makes the line uncorrectable.
-     - test=batches, test=ecc, assertions "pass reads a line before its bank
-       write" and "pass reads a line of another lap without an error" in
-       model/ring_messages.m
-     - planned
+     - test=batches, test=ecc, the L2 model of every run, which fails on a read
+       of a line before its write response, assertions "pass reads a line before
+       its bank write", "pass reads a line of another lap" and "line read from
+       L2 before its write response" in model/ring_messages.m
+     - in place, passes
    * - R4
      - Once one line had spilled, every later line spilled too, so emit was
        held to the L2 write rate of 1 / 1.7 = 0.59 vertex a cycle with the
@@ -74,9 +89,10 @@ the fix. The last column says whether that item exists yet.
        lines wait in L2. Spilled lines are kept as at most four ranges that
        refill closes in order, and refill writes have a guaranteed share of
        bank cycles.
-     - test=spill, which requires emit to return to one vertex a cycle once
-       refill has closed the ranges
-     - planned
+     - test=spill, where lines go to their slots while older lines wait in L2,
+       each checked against its codeword. No run measures the emit rate once
+       refill has closed the ranges, and no model property covers the rate.
+     - in place, passes; the rate is not checked
    * - R5
      - The last primitive of a render pass is still in the compressor when
        the tiler's first pass is accepted three cycles later. It falls into
@@ -87,8 +103,9 @@ the fix. The last column says whether that item exists yet.
        record to commit, and the tiler closes the last batch of a render pass
        only while it is high.
      - test=batches, whose scoreboard requires every primitive in exactly one
-       batch
-     - planned
+       batch; every run fails if tile_emit_idle is high while a primitive is
+       open
+     - in place, passes
    * - R6
      - rst_core_n falls with two W beats of a four-beat spill accepted. After
        reset, the next burst's beats complete the old burst, and stale B and R
@@ -98,9 +115,11 @@ the fix. The last column says whether that item exists yet.
        remaining beats of every accepted burst with l2_wstrb zero and accepts
        every owed response. The core domain stays in reset until this drain
        is over.
-     - test=resets, whose L2 model fails on a stray W beat or an unexpected
-       B or R
-     - planned
+     - test=reset_core, whose L2 model fails on a new address or a data beat
+       after rst_core_n, a beat with l2_wstrb zero outside a drain, or ports
+       that reopen with responses still owed. At the default seed no reset falls
+       inside a write burst, so no beat is drained.
+     - in place, passes
    * - R7
      - rst_ctrl_n falls between edges. At the next edge cfg_awready, still
        high, accepts a write while the register block clears, and cfg_bvalid
@@ -111,9 +130,14 @@ the fix. The last column says whether that item exists yet.
        registers it, and the logic behind them is reset one cycle later.
        Every clock gate is on while its domain is in reset. The AXI4-Lite
        master shares rst_ctrl_n.
-     - test=resets, four-state reset simulation (no control output unknown
-       after reset)
-     - planned
+     - test=reset_ctrl (rst_ctrl_n between edges during an AXI4-Lite write and
+       read, and rst_fabric_n with beats in flight), four-state reset simulation
+       (no control output unknown in or after reset)
+     - in place, fails: test=reset_ctrl, after its reset checks pass, where a
+       refill burst reads the whole aligned group of four lines past the end
+       of its spilled range, so L2 is read for a line that no write has
+       filled; the four-state simulation, with l2_wstrb and l2_wlast unknown
+       in and after reset
    * - R8
      - A spill write gets SLVERR, and the refill returns the previous lap's
        line, a valid codeword. A DECERR read returns zeros, which are a
@@ -123,10 +147,12 @@ the fix. The last column says whether that item exists yet.
        that the burst covers, and a read response other than OKAY makes the
        beat's line uncorrectable. Both count in L2_ERRORS, set IRQ_STATUS.L2
        and give setup_out_error. The lap bits expose a stale line.
-     - test=spill, with a random-latency L2 model that answers SLVERR and
-       DECERR, assertion "pass reads a line of another lap without an error"
-       in model/ring_messages.m
-     - planned
+     - test=l2_errors, whose random-latency L2 model answers SLVERR or DECERR to
+       8 % of write bursts, SLVERR to 8 % of read bursts and zeros for stale
+       lines, and which checks setup_out_error, L2_ERRORS, IRQ_STATUS.L2 and the
+       stale line counted as uncorrectable. model/ring_messages.m leaves out L2
+       errors.
+     - in place, passes at the default seed; hangs at seeds 4, 9 and 12 (see S5)
    * - R9
      - With 32 mW of macros, about 20 mW of logic and one feed point per
        bump, a mesh model over 25 offsets of the bump array read a static
@@ -138,9 +164,9 @@ the fix. The last column says whether that item exists yet.
        the grid is sized for the worst offset of the array (two bump rows
        over the block). The grid starts at a quarter of the M7 tracks and a
        sixth of the M6 tracks for both rails.
-     - signoff ir check fed at the M7 straps under the pads of the worst
-       offset, and the project's track-share report
-     - planned
+     - signoff ir check fed at the M7 straps under the pads of the worst offset,
+       and the track-share report of the grid stage (flow/scripts/pdn.tcl)
+     - ir not run yet; track-share report in place
    * - R10
      - With the scanner alternating bank pairs every cycle and a record read
        of two cycles, a retire FIFO of four entries frees two records every
@@ -149,8 +175,11 @@ the fix. The last column says whether that item exists yet.
      - The retire FIFO has six entries, and the scanner reads aligned even
        and odd pairs (a scan that starts on an odd record uses one lane in
        its first cycle).
-     - test=frees, which requires one free a cycle while the scanner is busy
-     - planned
+     - test=batches, whose burst of frees requires at least 0.85 free per cycle,
+       with the scanner idle; assertions "retire reads wait two cycles running"
+       and "retire FIFO overflows" in model/space_pipeline.m, which runs the
+       six-entry FIFO against the scanner cycle by cycle
+     - in place, passes
    * - R11
      - The divider outside the block puts clk_ctrl 31 to 88 ps behind
        clk_core. A core-to-control path of 36 ps fails hold for any delay
@@ -158,34 +187,39 @@ the fix. The last column says whether that item exists yet.
      - serious
      - clk_ctrl arrives 0 to 100 ps after clk_core at the ports, and the SDC
        states this window as early and late source latency on clk_ctrl.
-     - signoff timing, sdc and slack checks (hold at both ends of the window,
-       SS and FF)
-     - planned
+     - constraints/func.sdc, source latency on clk_ctrl with early 0 and late
+       100 ps; signoff sdc and slack checks (hold at both ends of the window, SS
+       and FF)
+     - constraints in place; sdc and slack not run yet
    * - R12
      - A 14-bit primitive ID, strip cut, end of primitive and end of pass do
        not fit in setup_out_side[15:0].
      - serious
      - setup_out_side keeps the input sideband's format, and
        setup_out_pass_end and setup_out_error are ports of their own.
-     - test=strips, test=nomatch
-     - planned
+     - test=strips (strip cuts), test=batches (token beats of passes with no
+       match); the scoreboard of every run compares setup_out_side,
+       setup_out_pass_end and setup_out_error
+     - in place, passes
    * - R13
      - The newest record has no next record to end its lines, so the last
        primitive of a frame is never freed.
      - lesser
      - The lines of the newest committed record end at the committed line
        pointer (sm_committed_line).
-     - test=batches, which requires STATUS.IDLE after the last pass of a
-       frame, liveness "storage can empty" in model/ring_messages.m
-     - planned
+     - test=batches, which like every run requires STATUS.IDLE with no record in
+       use after the last pass, liveness "storage can empty" in
+       model/ring_messages.m
+     - in place, passes
    * - R14
      - The shipped fakeram_256x128 model ORs each write into the old word and
        drives X without a chip enable, so every line is corrupt from the
        first wrap of the ring.
      - lesser
      - The project supplies its own simulation models of both macros.
-     - test=workload, which runs through several wraps of the ring
-     - planned
+     - test=workload, which runs through several wraps of the ring; every run
+       uses the project's macro models
+     - in place, passes
    * - R15
      - A one-cycle core event registered into the control domain is lost
        between control edges, and a command one control cycle long is seen
@@ -196,7 +230,7 @@ the fix. The last column says whether that item exists yet.
        previous edge. A COMMAND reaches the core as one pulse, by toggle
        detection.
      - test=registers, test=ecc
-     - planned
+     - in place, passes
    * - S1
      - Records 0 to 199 form a batch, and record 0 covers every tile, so the
        tail stays at 0 until the last pass completes. The next batch's first
@@ -207,9 +241,10 @@ the fix. The last column says whether that item exists yet.
        scans from the later of the start and the tail. Once the last pass of
        a batch is sent, the tail frees everything before that batch's end
        without the tile compare.
-     - test=batches, assertion "pass reads a record of another batch" in
-       model/ring_messages.m
-     - planned
+     - test=batches (a record over every tile holds the tail), assertion "pass
+       reads a record of another batch" in model/ring_messages.m and
+       model/space_pipeline.m
+     - in place, passes
    * - S2
      - A 4,096-line L2 ring filled with 10-vertex strips of about 17 lines
        runs out of lines after about 240 primitives, while the record store
@@ -221,10 +256,11 @@ the fix. The last column says whether that item exists yet.
        lines of RING_SIZE or all four spill ranges are in use, and the tiler
        must then close the open batch. Every RING_SIZE setting (1,024 lines
        or more) holds the longest primitive of 24 lines.
-     - test=spill (RING_SIZE of 4,096 lines, tiler closing batches only on
-       tile_store_full), deadlock check and liveness "storage can empty" in
-       model/ring_messages.m
-     - planned
+     - test=ring_full (1,024-line ring; fails if tile_store_full never rises),
+       test=spill (RING_SIZE of 4,096 lines, tiler closing the open batch on
+       tile_store_full), deadlock check, invariant "lines in use within the
+       ring" and liveness "storage can empty" in model/ring_messages.m
+     - in place, passes
    * - S3
      - rst_core_n was the only reset of l2_master, which cleared only after
        it had received every owed response. At power-up its flip-flops hold
@@ -234,9 +270,10 @@ the fix. The last column says whether that item exists yet.
      - rst_l2_n, asserted at power-up and with every L2 reset and always
        together with rst_core_n, clears the L2 port at once. The drain is
        used only when rst_core_n is asserted alone.
-     - test=resets in signoff gatesim (random and all-ones starts),
-       four-state reset simulation
-     - planned
+     - test=reset_core (rst_l2_n with rst_core_n in its third reset) in signoff
+       gatesim (random and all-ones starts), four-state reset simulation
+     - test=reset_core passes on the RTL; gatesim not run yet; the four-state
+       simulation fails, with l2_wstrb and l2_wlast unknown in and after reset
    * - S4
      - A token beat at the end of every pass and a stop at each batch change
        keep setup below one vertex a cycle. A pass of 50 vertices reaches
@@ -246,9 +283,10 @@ the fix. The last column says whether that item exists yet.
        beat is sent only for a pass with no match. The next batch's first
        pass is accepted and scanned while the previous batch is still being
        fetched and sent.
-     - test=workload (FIGURE vertices_binned_per_cycle at least 1.0 over
-       passes and batch changes), test=nomatch
-     - planned
+     - test=workload (FIGURE vertices_binned_per_cycle over whole batches of up
+       to four passes, so that pass ends and batch changes count), test=batches
+       (a token beat only for a pass with no match)
+     - in place, passes: 1.000 binned vertices per cycle
    * - S5
      - A spill write of line 20,000 gets SLVERR. If its record waits for an
        OKAY, no later record ever commits. If it commits, the stale line at
@@ -258,10 +296,13 @@ the fix. The last column says whether that item exists yet.
      - A record commits on any write response. A response other than OKAY
        sets write_failed in every record whose lines the burst covers, and
        every vertex of such a record has setup_out_error high.
-     - test=spill (RING_SIZE of 16,384 lines, SLVERR on a spill write),
-       assertion "pass reads a line of another lap without an error" in
-       model/ring_messages.m
-     - planned
+     - test=l2_errors (RING_SIZE of 4,096 lines, SLVERR or DECERR on 8 % of
+       spill writes), whose scoreboard requires setup_out_error on every vertex
+       of a record that such a burst covers. No run uses a 16,384-line ring, and
+       model/ring_messages.m leaves out L2 errors.
+     - in place, passes at the default seed; with seeds 4, 9 and 12 the block
+       stops taking vertices after write error responses while tile_store_full
+       is low (not yet understood), a case against this fix
    * - S6
      - rst_core_n falls 300 ps before an edge while vtx_in_valid and
        vtx_in_ready are high. Gating ready from the asynchronous reset drops
@@ -272,9 +313,12 @@ the fix. The last column says whether that item exists yet.
      - Assertion is synchronized as well as release. The ports close from
        the registered reset, the L2 drain starts from it, and the logic is
        reset one cycle later.
-     - test=resets (reset asserted 300 ps before an edge with valid and ready
-       high), signoff timing port budgets and crossings check
-     - planned
+     - test=reset_core (rst_core_n asserted 342 ps before an edge, with the
+       source stopped, so vtx_in_valid is low), test=reset_ctrl (rst_ctrl_n
+       between edges), signoff timing port budgets (constraints/func.sdc) and
+       crossings check
+     - test=reset_core passes; test=reset_ctrl fails (refill, see R7); timing
+       and crossings not run yet
 
 Checked and holding
 -------------------
