@@ -181,8 +181,16 @@ module l2_master (
   end
 
   always @(posedge clk) begin
-    if (load_beat) begin
+    if (load_beat)
       l2_wdata <= spill_data[send_pointer[2:0]];
+  end
+
+  // Write strobes and last, known from reset on
+  always @(posedge clk) begin
+    if (rst) begin
+      l2_wstrb <= 16'h0000;
+      l2_wlast <= 1'b0;
+    end else if (load_beat) begin
       l2_wstrb <= drain_mode ? 16'h0000 : 16'hffff;
       l2_wlast <= beat_last;
     end
