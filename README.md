@@ -9,26 +9,37 @@ lines back, corrects and decompresses them, and sends the vertices to
 rasterizer setup. It is one flat block, `floe_gso`, on ASAP7 with M8 and M9
 removed, with a 1.06 GHz core clock and eight SRAM macros.
 
-![Placed floe_gso](doc/images/placed.png)
+![Placed floe_gso, run place-2](doc/images/placed.png)
 
-The design is **not signed off**: it has been placed, not yet routed, and
-the open items stand in `signoff/pending`.
+The design is **not signed off**. It has been placed at the real clock but
+misses setup there by 281 ps, and it has not been routed. The open items
+stand in `signoff/pending` and in the run records.
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`).
+Each figure names the run that made it; the records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Vertices written per cycle (workload) | at least 1.0 | 1.000 | bench `test=workload`, RTL |
-| Vertices binned per cycle (workload) | at least 1.0 | 1.000 | bench `test=workload`, RTL |
-| First vertex of a pass | at most 11 cycles | 9 | bench `test=latency`, RTL |
-| Placed cells | about 48,000 (estimate) | 93,718 synthesized | synth-1 |
-| SLVT share of cells | at most 28% | 12.1% | synth-1 |
-| Setup at SS 0.63 V 100 C, placed | WNS within 5% of 943.4 ps for this stage | see runs/ | place-1 |
-| Setup and hold, signed off at SS and FF | met | not yet run | -- |
-| Static IR drop per rail | at most 3% | not yet run | -- |
-| Geometry above M7 | none | not yet routed | -- |
+| Vertices written per cycle | at least 1.0 | 1.000 | bench `test=workload` on the RTL, commit b25fbeb |
+| Vertices binned per cycle | at least 1.0 | 1.000 | bench `test=workload` on the RTL, commit b25fbeb |
+| First vertex of a pass | at most 11 cycles | 9 | bench `test=latency` on the RTL, commit b25fbeb |
+| Bench runs | all pass | 11 of 12 (`test=reset_ctrl` fails) | `signoff --only bench`, commit af73fcc |
+| Cells | about 48,000 (estimate) | 93,465 synthesized, 103,169 placed | synth-1, place-2 |
+| SLVT share of cells | at most 28% | 12.2% synthesized, 5.9% placed | place-2 |
+| Utilization, outline | 52%, 1.6 : 1 | 52.0% at floorplan, 53.9% placed; die 250.56 x 157.68 um | place-2 |
+| Setup at SS 0.63 V 100 C, placed | WNS no worse than -47 ps (5% of 943.4 ps) | -281.5 ps func, +1,435 ps shift | place-2 |
+| Hold at SS, placed, before repair | met after repair | -76.7 ps func, +11.6 ps shift | place-2 |
+| Setup and hold signed off at SS and FF | met | not run | -- |
+| Static IR drop per rail | at most 3% | not run | -- |
+| Grid share of M6 and M7 tracks | reported per rail | M6 6.9% VDD, 7.2% VSS; M7 11.3% VDD, 11.8% VSS | place-2 |
+| Geometry above M7 | none | not routed yet | -- |
+| Recycle loop | one cycle, no exception | no exception in the SDC; not yet timed on its own | -- |
+
+The synthesized design is about twice the specification's estimate of
+48,000 cells. runs/synth-1.rst gives the breakdown and why READ_LANES stays
+at 2. The locked limits plan for 96,000 cells, so the size check itself is
+not at risk.
 
 ## Repository
 
