@@ -157,7 +157,12 @@ cfg_irq        out   1     Interrupt, level, active high
 ============== ===== ===== ===============================================================
 
 The slave accepts one write and one read at a time. A write completes when
-both its address and its data have been accepted, in either order.
+both its address and its data have been accepted, in either order, and its
+response follows on the next control edge, so the slave serves at most one
+write and one read every three control cycles. Address bits [1:0] are
+ignored. A write to a read-only register answers OKAY and changes nothing.
+Byte strobes apply to the read-write fields byte by byte, and IRQ_STATUS and
+COMMAND act only when cfg_wstrb[0] is set.
 
 Fabric pass-through (west to east edge, clk_fabric)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -233,7 +238,7 @@ triangle (a strip of one or two vertices) still travels with its primitive.
 
 Setup receives every vertex of a matching primitive in order, with
 setup_out_side holding the primitive ID, the strip cut bit as stored (0 on the
-first vertex) and end of primitive on the last vertex, including a primitive
+first vertex, and 0 above the last vertex in the record's cuts field) and end of primitive on the last vertex, including a primitive
 ended at twelve vertices.
 
 Line format
@@ -502,6 +507,8 @@ Address   Name               Access Reset        Description
 cfg_irq is high while any bit of IRQ_STATUS & IRQ_ENABLE is set. It follows a
 register change within two clk_ctrl cycles.
 
+A counter has grown when it differs from the value sampled at the previous
+control edge and is not zero, so a saturated counter raises its bit once.
 The counters live in the core domain. The control domain reads them
 directly, since the two clocks are synchronous, and sets an IRQ_STATUS bit
 when a counter has grown since its previous control edge. A COMMAND reaches
@@ -522,8 +529,10 @@ Where requests meet
 * IRQ_STATUS write-one-to-clear and a new counter increase seen at the same
   control edge: the bit stays set.
 * Error injection and a line written in the same cycle: the injection applies
-  to the first line written after the core sees the command pulse. When two
-  lines are written in one cycle, the older one takes it.
+  to the first line loaded into the encoders in or after the cycle of the
+  core's command pulse. When two lines are loaded in one cycle, the older one
+  takes it. INJECT_BIT is sampled at the pulse, a second command before the
+  flip lands replaces the first, and a core reset cancels a pending flip.
 * A spilled line read by the binner and refilled at the same time: both are
   valid, the binner takes whichever arrives first, and the order of vertices
   does not change.
@@ -538,6 +547,8 @@ Where requests meet
 
 Resets
 ------
+
+Line and record numbers start at 0 after every core reset.
 
 Each reset input is asserted asynchronously and is synchronized in its own
 domain by two flip-flops, for assertion as well as release. The synchronized

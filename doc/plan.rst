@@ -20,7 +20,10 @@ clk_fabric   1,000 ps, asynchronous   5 ns     fabric_pipeline
 
 clk_ctrl is a generated clock (divide by 2) of clk_core, defined on its own
 port, so paths between the two are timed as synchronous. Its arrival window
-of 0 to 100 ps after clk_core is given as early and late source latency.
+of 0 to 100 ps after clk_core is given as inter-clock uncertainty: 100 ps
+more hold on core to control paths and 100 ps more setup on control to core
+paths. signoff measures the latency of a generated clock itself and rejects a
+source latency set on it, so the window cannot be written as source latency.
 A core event is counted in the core domain until a control edge samples it,
 and a control command is a toggle that the core domain turns into one pulse.
 No path joins clk_fabric to the other clocks.
