@@ -10,6 +10,7 @@ LATE_OPENROAD := taskset -c $(LATE_CPUS) openroad -no_init -no_splash -threads $
 HANDOFF_DIR := $(BUILD)/handoff
 CHECKS_DIR := $(BUILD)/checks
 LATE_STAMP = $(STAMPS)/$(1)_lanes$(READ_LANES).stamp
+LATE_LOG = $(STAMPS)/$(1)_lanes$(READ_LANES).log
 CORNER_SETTINGS := $(SETTINGS) flow/scripts/cts_corners.tcl $(SDC_FILES)
 
 export HANDOFF_DIR
@@ -23,14 +24,14 @@ scan_stitch: detail_place
 		$(call LATE_STAMP,detail_place) flow/scripts/scan_stitch.tcl flow/scripts/scan_stitch_chains.tcl \
 		$(SETTINGS) $(SDC_FILES) -- \
 		$(LATE_OPENROAD) flow/scripts/scan_stitch.tcl
-	@grep "^scan_stitch: chain\|WARNING" $(STAMPS)/scan_stitch.log || true
+	@grep "^scan_stitch: \(chain\|WARNING\)" $(call LATE_LOG,scan_stitch) || true
 
 # Clock trees and timing repair
 cts: scan_stitch
 	@$(STAGE) cts $(call LATE_STAMP,cts) $(FLOW_DIR)/4_cts.odb -- \
 		$(call LATE_STAMP,scan_stitch) flow/scripts/cts.tcl scripts/clock_report.tcl $(CORNER_SETTINGS) -- \
 		$(LATE_OPENROAD) flow/scripts/cts.tcl
-	@grep "^cts: \(before\|after\)\|^clock " $(STAMPS)/cts.log || true
+	@grep "^cts: \(before\|after\)\|^clock " $(call LATE_LOG,cts) || true
 
 # Timing of the built tree in each mode at SS and FF, one session each, as
 # sign-off times them
@@ -48,15 +49,15 @@ route_global: cts
 	@$(STAGE) route_global $(call LATE_STAMP,route_global) $(FLOW_DIR)/5_1_grt.odb -- \
 		$(call LATE_STAMP,cts) flow/scripts/route_global.tcl $(CORNER_SETTINGS) -- \
 		$(LATE_OPENROAD) flow/scripts/route_global.tcl \
-		|| { grep "^route_global:" $(STAMPS)/route_global.log; exit 1; }
-	@grep "^route_global:" $(STAMPS)/route_global.log || true
+		|| { grep "^route_global:" $(call LATE_LOG,route_global); exit 1; }
+	@grep "^route_global:" $(call LATE_LOG,route_global) || true
 
 # Detailed routing
 route: route_global
 	@$(STAGE) route $(call LATE_STAMP,route) $(FLOW_DIR)/5_route.odb -- \
 		$(call LATE_STAMP,route_global) flow/scripts/route.tcl $(CORNER_SETTINGS) -- \
 		$(LATE_OPENROAD) flow/scripts/route.tcl
-	@grep "^route:" $(STAMPS)/route.log || true
+	@grep "^route:" $(call LATE_LOG,route) || true
 
 # Fill, final database, netlist, DEF, GDS and picture
 finish: route

@@ -24,12 +24,6 @@ proc clock_arrivals {pin scene} {
 # mean of its early and late delay.
 proc clock_sink_latencies {scene} {
     sta::worst_slack_cmd max
-    set macros {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            lappend macros [$inst getName]
-        }
-    }
     set roots {}
     foreach clock [all_clocks] {
         set name [get_name $clock]
@@ -38,7 +32,7 @@ proc clock_sink_latencies {scene} {
     }
     set found {}
     foreach pin [sta::all_registers -clock_pins] {
-        set is_macro [expr {[get_full_name [$pin instance]] in $macros}]
+        set is_macro [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
         dict for {clock sides} [clock_arrivals $pin $scene] {
             if {![dict exists $roots $clock] || [dict size $sides] < 2} {
                 continue

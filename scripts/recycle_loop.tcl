@@ -108,7 +108,7 @@ proc pin_label {pin} {
     global register_name
     set cell [get_full_name [get_cells -of_objects $pin]]
     set label [get_full_name $pin]
-    if {[dict exists $register_name $cell]} {
+    if {[dict exists $register_name $cell] && [dict get $register_name $cell] ne $cell} {
         append label " ([dict get $register_name $cell])"
     }
     return $label

@@ -41,12 +41,12 @@ foreach entry $macro_pins {
 }
 puts "cts: [llength $macro_pins] SRAM clock pins taken off the tree"
 
-# Build the trees
+# Build the trees from BUFx12 roots
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_enable -repair_clock_nets
 
-# Collect the nets at the bottom of a tree, each with its driver's location
+# Find the nets at the bottom of a tree that drive registers directly
 proc leaf_nets {root} {
     set leaves {}
     set pending [list $root]
@@ -59,12 +59,13 @@ proc leaf_nets {root} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV)} $master]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} {
                     lappend pending $output
                 }
-            } else {
+            } elseif {![string match ICG* $master]} {
                 set has_sinks 1
             }
         }
@@ -168,6 +169,7 @@ for {set step 0} {$step < 10} {incr step} {
 }
 detailed_placement
 
+# Keep the balanced tree before repair
 write_db $flow_dir/4_1_cts_tree.odb
 
 # Time against the built tree, with the port budgets taken again from it

@@ -17,10 +17,11 @@ global_connect
 check_placement -verbose
 
 # Write the database and its views before any extraction, which would drop
-# the router's patches
+# the router's patches. The netlist leaves out fill and tap cells, which
+# carry no logic.
 write_db $flow_dir/final.odb
 write_def $flow_dir/final.def
-write_verilog $flow_dir/final.v
+write_verilog -remove_cells {FILLER* TAPCELL*} $flow_dir/final.v
 write_sdc -no_timestamp $flow_dir/final.sdc
 puts "finish: wrote final.odb, final.def, final.v and final.sdc"
 

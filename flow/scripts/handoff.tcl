@@ -9,7 +9,7 @@ file mkdir $handoff
 if {$view eq "layout"} {
     open_corners $flow_dir/final.odb {SS}
     write_abstract_lef -bloat_occupied_layers $handoff/floe_gso.lef
-    write_verilog $handoff/floe_gso.v
+    write_verilog -remove_cells {FILLER* TAPCELL*} $handoff/floe_gso.v
     file copy -force $flow_dir/final.gds $handoff/floe_gso.gds
     puts "handoff: wrote floe_gso.lef, floe_gso.v and floe_gso.gds"
     exit 0

@@ -54,14 +54,15 @@ if {$overflow > 0} {
     exit 1
 }
 
-# Repair with routed parasitics, rerouting only the nets that change. Setup
-# repair is bounded as after the tree.
+# Repair slew and hold with routed parasitics, rerouting only the nets that
+# change. Setup is left as the tree stage repaired it: with routed
+# parasitics a single pass over the worst endpoints had not finished after
+# 15 minutes.
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 10 -max_passes 10
 repair_timing -hold -hold_margin 8 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement

@@ -8,6 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 set chain_count 16
 set domains {clk_core clk_ctrl clk_fabric}
 set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set tie_master [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L]
 
 # Find the instance that drives a net, or NULL
 proc net_driver {net} {
@@ -138,12 +139,22 @@ foreach inst [$block getInsts] {
 
     # Keep every synchronizer's first stage out of the chains. It sees the
     # asynchronous reset port, and the crossing check allows it no load but
-    # the second stage. Its scan input takes its own data, so it samples the
-    # port in every mode.
+    # the second stage. Its scan input is tied low, so that the reset port
+    # reaches no scan input either.
     if {[string match rst_* [source_port [[$inst findITerm D] getNet]]]} {
         set scan_input [$inst findITerm SI]
+        set old_net [$scan_input getNet]
         $scan_input disconnect
-        $scan_input connect [[$inst findITerm D] getNet]
+        if {$old_net ne "NULL"} {
+            sweep_dangling $old_net
+        }
+        set tie [odb::dbInst_create $block $tie_master scan_tie_[llength $first_stages]]
+        set tie_net [odb::dbNet_create $block scan_tie_[llength $first_stages]]
+        [$tie findITerm L] connect $tie_net
+        $scan_input connect $tie_net
+        lassign [$inst getLocation] x y
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
         lappend first_stages [$inst getName]
         continue
     }
