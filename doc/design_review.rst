@@ -17,13 +17,15 @@ the fix. The last column says whether the items are in place and, if so,
 whether they pass.
 
 The status is that of the RTL as it stands. The bench is run as signoff runs
-it, under Verilator with the default seed: every run passes except
-test=reset_ctrl, whose refill fault (see R7) is an open item in
-signoff/pending. The workload run gives 1.000 written and 1.000 binned
-vertices per cycle, and the latency run 9 cycles. With seeds 4, 9 and 12
-(+verilator+seed+N), test=l2_errors hangs. You run both models with make model:
-model/ring_messages.m explores 13,616,971 states with no error in 163 s, and
-model/space_pipeline.m 8,259,138 states with no error in 157 s. You run the
+it, under Verilator with the default seed: every run passes, and
+test=l2_errors passes also with seeds 4, 9 and 12 (+verilator+seed+N). The
+workload run gives 1.000 written and 1.000 binned vertices per cycle, and the
+latency run 9 cycles. Rows whose status below says that a run fails or hangs
+describe the RTL before the last storage fixes, which limit direct reads to
+lines known to be spilled and clip refill bursts to the spilled range; those
+runs now pass. You run both models with make model:
+model/ring_messages.m explores 4,134,959 states with no error in 49 s, and
+model/space_pipeline.m 8,259,138 states with no error in 163 s. You run the
 four-state reset simulation with make fourstate (scripts/fourstate/run.sh).
 The signoff checks that need a routed design (timing, ir, crossings,
 gatesim) have not been run yet.

@@ -66,9 +66,10 @@ module ring_store (
   wire [1:0]  lane0_bank = lr_line[1:0];
   wire [1:0]  lane1_bank = lane1_line[1:0];
 
-  // Drop refill data whose line was freed while in flight
-  wire [14:0] refill_distance = refill_held_number - line_tail;
-  wire        refill_freed = refill_distance[14];
+  // Drop refill data whose line was freed while in flight. The test uses
+  // the tail of the cycle before, which is safe because a new line takes
+  // the slot only after the credited tail, two cycles later, has passed.
+  reg         refill_freed;
   wire        refill_live = refill_full & !refill_freed;
   wire [1:0]  refill_bank = refill_held_number[1:0];
 
@@ -112,13 +113,16 @@ module ring_store (
       wire read0 = bank_read0 & (lane0_bank == bank);
       wire read1 = bank_read1 & (lane1_bank == bank);
       wire reading = read0 | read1;
-      wire refill_here = refill_live & (refill_bank == bank) & (refill_forced | !reading);
-      wire emit_here = !reading & !refill_here & (queue_count != 3'd0);
+      wire refill_for_bank = refill_live & (refill_bank == bank);
+      wire refill_here = refill_for_bank & (refill_forced | !reading);
+      wire emit_here = !reading & !refill_for_bank & (queue_count != 3'd0);
       wire pop = emit_here;
 
+      // Write data follow the refill register whenever it holds a line for
+      // this bank, since no emit write can take the bank in that cycle
       wire [7:0] read_row = read0 ? lr_line[9:2] : lane1_line[9:2];
-      wire [7:0] write_row = refill_here ? refill_held_number[9:2] : queue_line[queue_read][9:2];
-      wire [127:0] write_word = refill_here ? refill_held_word : queue_data[queue_read];
+      wire [7:0] write_row = refill_for_bank ? refill_held_number[9:2] : queue_line[queue_read][9:2];
+      wire [127:0] write_word = refill_for_bank ? refill_held_word : queue_data[queue_read];
 
       always @(posedge clk) begin
         if (rst) begin
@@ -181,10 +185,16 @@ module ring_store (
     end
   end
 
+  wire [14:0] loaded_distance = refill_line - line_tail;
+  wire [14:0] held_distance = refill_held_number - line_tail;
+
   always @(posedge clk) begin
     if (refill_valid & !refill_full) begin
       refill_held_number <= refill_line;
       refill_held_word <= refill_word;
+      refill_freed <= loaded_distance[14];
+    end else begin
+      refill_freed <= held_distance[14];
     end
     refill_done_next <= refill_held_number + 15'd1;
   end
@@ -220,12 +230,13 @@ module ring_store (
   assign lr_rword0 = lane0_staged ? staging_data[lane0_index] : bank_data[lane0_bank_held];
   assign lr_rword1 = lane1_staged ? staging_data[lane1_index] : bank_data[lane1_bank_held];
 
-  // Direct read for a refused lane 0, clipped to its group and to lines
-  // that have their write response
+  // Direct read for a refused lane 0. It takes the next line too when that
+  // line is spilled as well, is in the same group and has its write
+  // response, so that no L2 location is read that its line has not filled.
   wire        lane0_miss = lr_valid[0] & lr_spilled[0] & !lane0_hit;
   wire [14:0] acked_lines = spill_oldest_line - lr_line;
-  wire [2:0]  group_lines = 3'd4 - {1'b0, lr_line[1:0]};
-  wire        acked_short = spill_oldest_valid & (acked_lines[14:2] == 13'd0) & ({1'b0, acked_lines[1:0]} < group_lines);
+  wire        next_acked = !spill_oldest_valid | (acked_lines[14:1] != 14'd0);
+  wire        take_next = lr_spilled[1] & (lr_line[1:0] != 2'd3) & next_acked;
   wire        direct_accept = direct_request_valid & direct_request_ready;
 
   always @(posedge clk) begin
@@ -247,7 +258,7 @@ module ring_store (
   always @(posedge clk) begin
     if (lane0_miss & !staging_pending & !direct_request_valid) begin
       direct_request_line <= lr_line;
-      direct_request_length <= acked_short ? {1'b0, acked_lines[1:0]} : group_lines;
+      direct_request_length <= take_next ? 3'd2 : 3'd1;
     end
   end
 

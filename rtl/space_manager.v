@@ -89,12 +89,10 @@ module space_manager (
   // Lines in use from the credited tail (window) and from the oldest line
   // that still holds its L2 location (ring); both lag the loop
   reg [14:0] credit_early;
-  reg [14:0] credit_late;
   reg [14:0] credit_step;
   reg [14:0] window_used;
   reg [14:0] floor_source;
   reg [14:0] floor_early;
-  reg [14:0] floor_late;
   reg [14:0] floor_step;
   reg [14:0] ring_used;
 
@@ -147,47 +145,51 @@ module space_manager (
   // Incoming lines
 
   // A line goes to its slot while the slot is free, otherwise to L2
-  wire       lane0 = wr_line_valid[0];
-  wire       lane1 = wr_line_valid[1];
-  wire       slot_free0 = window_used[14:10] == 5'd0;
-  wire       slot_free1 = slot_free0 & (window_used[9:0] != 10'h3ff);
-  wire       to_ring0 = lane0 & slot_free0;
-  wire       to_ring1 = lane1 & slot_free1;
-  wire       to_spill0 = lane0 & !slot_free0;
-  wire       to_spill1 = lane1 & !slot_free1;
-  wire       any_spill = to_spill0 | to_spill1;
-  wire [1:0] bank0 = wr_line_num[1:0];
-  wire [1:0] bank1 = wr_line_num[1:0] + 2'd1;
+  reg         slot_free0;
+  reg         slot_free1;
+  reg         ring_room1;
+  reg         ring_room2;
+  wire        lane0 = wr_line_valid[0];
+  wire        lane1 = wr_line_valid[1];
+  wire        to_ring0 = lane0 & slot_free0;
+  wire        to_ring1 = lane1 & slot_free1;
+  wire        to_spill0 = lane0 & !slot_free0;
+  wire        to_spill1 = lane1 & !slot_free1;
+  wire        any_spill = to_spill0 | to_spill1;
+  wire [1:0]  bank0 = wr_line_num[1:0];
+  wire [1:0]  bank1 = wr_line_num[1:0] + 2'd1;
+  wire [14:0] line_before = wr_line_num - 15'd1;
+  wire [14:0] line_after = wr_line_num + 15'd1;
 
-  // A spill range_extends the newest range when it starts at that range's end
-  wire [2:0]  newest = range_count - 3'd1;
-  wire        range_extends = (range_count != 3'd0)
-                      & (to_spill0 ? (range_finish[newest[1:0]] == wr_line_num)
-                                   : (range_finish_before[newest[1:0]] == wr_line_num));
+  // A spill extends the newest range when it starts at that range's end;
+  // the newest bounds are kept in registers of their own for this compare
+  reg  [14:0] newest_finish;
+  reg  [14:0] newest_finish_before;
+  reg         ranges_full;
+  reg  [2:0]  ranges_allocated;
+  wire        range_extends = (ranges_allocated != 3'd0)
+                            & (to_spill0 ? (newest_finish == wr_line_num) : (newest_finish_before == wr_line_num));
 
   wire [15:0] ring_used_wide = {1'b0, ring_used};
-  wire        ring_room = lane1 ? (ring_used_wide + 16'd2 <= ring_size) : (ring_used_wide + 16'd1 <= ring_size);
+  wire        ring_room = lane1 ? ring_room2 : ring_room1;
   wire        queues_room = (!to_ring0 | queue_ready[bank0]) & (!to_ring1 | queue_ready[bank1]);
-  wire        spill_ok = !any_spill | (spill_room & (range_extends | (range_count != 3'd4)));
+  wire        spill_ok = !any_spill | (spill_room & (range_extends | !ranges_full));
 
   assign wr_line_ready = !rst & ring_room & queues_room & spill_ok;
 
   wire        line_accept = lane0 & wr_line_ready;
   wire [1:0]  accepted = line_accept ? (lane1 ? 2'd2 : 2'd1) : 2'd0;
-  wire [14:0] first_spilled = to_spill0 ? wr_line_num : wr_line_num + 15'd1;
-  wire [14:0] spill_finish = wr_line_num + {13'd0, accepted};
+  wire        spill_accept = line_accept & any_spill;
+  wire [14:0] first_spilled = to_spill0 ? wr_line_num : line_after;
+  wire [14:0] first_spilled_before = to_spill0 ? line_before : wr_line_num;
+  wire [14:0] spill_finish = lane1 ? wr_line_num + 15'd2 : line_after;
+  wire [14:0] spill_finish_before = lane1 ? line_after : wr_line_num;
 
   assign line_write = line_accept ? {to_ring1, to_ring0} : 2'b00;
   assign spill_push = line_accept ? {to_spill1, to_spill0} : 2'b00;
 
-  always @(posedge clk) begin
-    if (rst)
-      line_head <= 15'd0;
-    else
-      line_head <= line_head + {13'd0, accepted};
-  end
-
-  // Window and ring counts, updated from registered steps of the tails
+  // Window and ring counts from registered steps of the tails; the three
+  // possible sums are formed ahead so that the accept only selects one
   wire [14:0] refill_age = refill_oldest_line - tail_line;
   wire [14:0] held_age = refill_held_line - tail_line;
   wire        refill_older = refill_oldest_valid & refill_age[14];
@@ -195,94 +197,183 @@ module space_manager (
   wire [14:0] held_against_refill = refill_held_line - refill_oldest_line;
   wire [14:0] oldest_read = (held_older & (!refill_older | held_against_refill[14])) ? refill_held_line : refill_oldest_line;
 
+  wire [14:0] window_base = window_used - credit_step;
+  wire [14:0] ring_base = ring_used - floor_step;
+  wire [14:0] window_plus1 = window_base + 15'd1;
+  wire [14:0] window_plus2 = window_base + 15'd2;
+  wire [14:0] ring_plus1 = ring_base + 15'd1;
+  wire [14:0] ring_plus2 = ring_base + 15'd2;
+  wire [14:0] head_plus1 = line_head + 15'd1;
+  wire [14:0] head_plus2 = line_head + 15'd2;
+  wire [14:0] window_next = (accepted == 2'd2) ? window_plus2 : (accepted == 2'd1) ? window_plus1 : window_base;
+  wire [14:0] ring_next = (accepted == 2'd2) ? ring_plus2 : (accepted == 2'd1) ? ring_plus1 : ring_base;
+
   always @(posedge clk) begin
     if (rst) begin
+      line_head <= 15'd0;
       credit_early <= 15'd0;
-      credit_late <= 15'd0;
       credit_step <= 15'd0;
       window_used <= 15'd0;
       floor_source <= 15'd0;
       floor_early <= 15'd0;
-      floor_late <= 15'd0;
       floor_step <= 15'd0;
       ring_used <= 15'd0;
     end else begin
+      line_head <= (accepted == 2'd2) ? head_plus2 : (accepted == 2'd1) ? head_plus1 : line_head;
       credit_early <= tail_line;
-      credit_late <= credit_early;
       credit_step <= tail_line - credit_early;
-      window_used <= window_used + {13'd0, accepted} - credit_step;
+      window_used <= window_next;
       floor_source <= (refill_older | held_older) ? oldest_read : tail_line;
       floor_early <= floor_source;
-      floor_late <= floor_early;
       floor_step <= floor_source - floor_early;
-      ring_used <= ring_used + {13'd0, accepted} - floor_step;
+      ring_used <= ring_next;
+    end
+  end
+
+  // Room flags for the next cycle, from the count it will have
+  wire [15:0] ring_limit1 = ring_size - 16'd1;
+  wire [15:0] ring_limit2 = ring_size - 16'd2;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      slot_free0 <= 1'b1;
+      slot_free1 <= 1'b1;
+      ring_room1 <= 1'b1;
+      ring_room2 <= 1'b1;
+    end else begin
+      slot_free0 <= window_next[14:10] == 5'd0;
+      slot_free1 <= (window_next[14:10] == 5'd0) & (window_next[9:0] != 10'h3ff);
+      ring_room1 <= {1'b0, ring_next} <= ring_limit1;
+      ring_room2 <= {1'b0, ring_next} <= ring_limit2;
     end
   end
 
   // Spill ranges and refill
 
-  // The oldest range closes once it is empty and no refill is pending
-  wire range_close = (range_count != 3'd0) & (range_start[0] == range_finish[0])
-                   & (refill_in_flight == 5'd0) & !refill_request_valid
-                   & !(line_accept & any_spill);
+  // A spill is entered in the range table a cycle after it is taken, to
+  // keep the accept off the table's wide update. The spilled lines cannot
+  // be read before their record commits, so the lag is not seen.
+  reg        pending_valid;
+  reg        pending_create;
+  reg [14:0] pending_start;
+  reg [14:0] pending_start_before;
+  reg [14:0] pending_finish;
+  reg [14:0] pending_finish_before;
+
+  // The oldest range closes once it is empty and no refill is pending, and
+  // not while a pending extension is aimed at it
+  wire       range_close = (range_count != 3'd0) & (range_start[0] == range_finish[0])
+                         & (refill_in_flight == 5'd0) & !refill_request_valid
+                         & !(pending_valid & !pending_create & (range_count == 3'd1));
   wire [2:0] kept_ranges = range_count - {2'd0, range_close};
 
-  reg [14:0] next_start [0:3];
-  reg [14:0] next_finish [0:3];
-  reg [14:0] start_behind;
-  reg [14:0] finish_behind;
+  // An extension of a range that closes in the same cycle starts a new one
+  wire       spill_extends = spill_accept & range_extends & !(range_close & (ranges_allocated == 3'd1));
+  wire       spill_creates = spill_accept & !spill_extends;
+  wire       table_creates = pending_valid & pending_create;
+  wire       table_extends = pending_valid & !pending_create;
+  wire [2:0] extend_index = kept_ranges - 3'd1;
+
+  // Bounds the tail has passed are pulled up to it, so that every compare
+  // against a read line stays within half the line number space
+  wire [14:0] tail_before = tail_line - 15'd1;
+  wire [14:0] refill_done_line = refill_done_next - 15'd1;
+  reg  [14:0] kept_start [0:3];
+  reg  [14:0] kept_start_before [0:3];
+  reg  [14:0] kept_finish [0:3];
+  reg  [14:0] kept_finish_before [0:3];
+  reg  [14:0] passed_start;
+  reg  [14:0] passed_finish;
 
   always @* begin
     for (index = 0; index < 4; index = index + 1) begin
-      next_start[index] = range_start[index];
-      next_finish[index] = range_finish[index];
+      passed_start = tail_line - range_start[index];
+      passed_finish = tail_line - range_finish[index];
+      kept_start[index] = passed_start[14] ? range_start[index] : tail_line;
+      kept_start_before[index] = passed_start[14] ? range_start_before[index] : tail_before;
+      kept_finish[index] = passed_finish[14] ? range_finish[index] : tail_line;
+      kept_finish_before[index] = passed_finish[14] ? range_finish_before[index] : tail_before;
     end
 
-    // Refill advances the oldest range on its bank write or drop
-    if (refill_done)
-      next_start[0] = refill_done_next;
+    // Refill advances the oldest range on its bank write or drop; a value
+    // behind the tail is pulled up a cycle later
+    if (refill_done) begin
+      kept_start[0] = refill_done_next;
+      kept_start_before[0] = refill_done_line;
+    end
+  end
 
-    // Keep every bound at or above the tail
+  // Shift out a closed range, then start or extend the newest
+  reg [14:0] moved_start [0:3];
+  reg [14:0] moved_start_before [0:3];
+  reg [14:0] moved_finish [0:3];
+  reg [14:0] moved_finish_before [0:3];
+
+  always @* begin
     for (index = 0; index < 4; index = index + 1) begin
-      start_behind = tail_line - next_start[index];
-      finish_behind = tail_line - next_finish[index];
-      if (!start_behind[14])
-        next_start[index] = tail_line;
-      if (!finish_behind[14])
-        next_finish[index] = tail_line;
-    end
-
-    if (range_close) begin
-      for (index = 0; index < 3; index = index + 1) begin
-        next_start[index] = next_start[index + 1];
-        next_finish[index] = next_finish[index + 1];
-      end
-    end
-
-    if (line_accept & any_spill) begin
-      if (range_extends) begin
-        next_finish[newest[1:0]] = spill_finish;
+      if (range_close & (index < 3)) begin
+        moved_start[index] = kept_start[index + 1];
+        moved_start_before[index] = kept_start_before[index + 1];
+        moved_finish[index] = kept_finish[index + 1];
+        moved_finish_before[index] = kept_finish_before[index + 1];
       end else begin
-        next_start[kept_ranges[1:0]] = first_spilled;
-        next_finish[kept_ranges[1:0]] = spill_finish;
+        moved_start[index] = kept_start[index];
+        moved_start_before[index] = kept_start_before[index];
+        moved_finish[index] = kept_finish[index];
+        moved_finish_before[index] = kept_finish_before[index];
       end
     end
   end
 
   always @(posedge clk) begin
     for (index = 0; index < 4; index = index + 1) begin
-      range_start[index] <= next_start[index];
-      range_start_before[index] <= next_start[index] - 15'd1;
-      range_finish[index] <= next_finish[index];
-      range_finish_before[index] <= next_finish[index] - 15'd1;
+      if (table_creates & (index[2:0] == kept_ranges)) begin
+        range_start[index] <= pending_start;
+        range_start_before[index] <= pending_start_before;
+        range_finish[index] <= pending_finish;
+        range_finish_before[index] <= pending_finish_before;
+      end else if (table_extends & (index[2:0] == extend_index)) begin
+        range_start[index] <= moved_start[index];
+        range_start_before[index] <= moved_start_before[index];
+        range_finish[index] <= pending_finish;
+        range_finish_before[index] <= pending_finish_before;
+      end else begin
+        range_start[index] <= moved_start[index];
+        range_start_before[index] <= moved_start_before[index];
+        range_finish[index] <= moved_finish[index];
+        range_finish_before[index] <= moved_finish_before[index];
+      end
     end
   end
 
+  wire [14:0] newest_passed = tail_line - newest_finish;
+
+  wire [2:0] allocated_next = ranges_allocated - {2'd0, range_close} + {2'd0, spill_creates};
+
   always @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       range_count <= 3'd0;
-    else
-      range_count <= kept_ranges + {2'd0, line_accept & any_spill & !range_extends};
+      ranges_allocated <= 3'd0;
+      ranges_full <= 1'b0;
+      pending_valid <= 1'b0;
+    end else begin
+      range_count <= kept_ranges + {2'd0, table_creates};
+      ranges_allocated <= allocated_next;
+      ranges_full <= allocated_next == 3'd4;
+      pending_valid <= spill_accept;
+    end
+    pending_create <= spill_creates;
+    pending_start <= first_spilled;
+    pending_start_before <= first_spilled_before;
+    pending_finish <= spill_finish;
+    pending_finish_before <= spill_finish_before;
+    if (spill_accept) begin
+      newest_finish <= spill_finish;
+      newest_finish_before <= spill_finish_before;
+    end else if (!newest_passed[14]) begin
+      newest_finish <= tail_line;
+      newest_finish_before <= tail_before;
+    end
   end
 
   // Read lanes: a line is off chip while it lies in a range
@@ -305,17 +396,17 @@ module space_manager (
   assign lr_spilled = {lane1_in != 4'd0, lane0_in != 4'd0};
 
   // Refill the oldest range into free slots, in bursts that stay in one
-  // aligned group and hold only lines with their write response
+  // aligned group and hold only lines with their write response. The burst
+  // is planned a cycle ahead and goes out only if the refill pointer and
+  // the oldest range have not changed since.
   wire [14:0] refill_to_finish = range_finish[0] - refill_next;
   wire [14:0] refill_to_acked = spill_oldest_line - refill_next;
   wire [14:0] refill_from_tail = refill_next - tail_line;
   wire [14:0] refill_to_window = tail_line + 15'd1024 - refill_next;
-  wire        refill_in_range = (range_count != 3'd0) & refill_to_finish[14] == 1'b0 & (refill_to_finish != 15'd0);
+  wire        refill_in_range = (range_count != 3'd0) & !refill_to_finish[14] & (refill_to_finish != 15'd0);
   wire        refill_acked = !spill_oldest_valid | (!refill_to_acked[14] & (refill_to_acked != 15'd0));
   wire        refill_slot_free = refill_from_tail[14:10] == 5'd0;
   wire        refill_behind = refill_from_tail[14];
-  wire        refill_want = refill_in_range & refill_acked & refill_slot_free & !refill_request_valid
-                          & (refill_in_flight <= 5'd12) & !range_close;
 
   function [2:0] clip;
     input [2:0] length;
@@ -330,7 +421,26 @@ module space_manager (
 
   wire [2:0] refill_group = 3'd4 - {1'b0, refill_next[1:0]};
   wire [2:0] refill_clipped = clip(clip(clip(refill_group, refill_to_finish), spill_oldest_valid ? refill_to_acked : 15'd4), refill_to_window);
-  wire       refill_accept = refill_request_valid & refill_request_ready;
+
+  reg        plan_ready;
+  reg [2:0]  plan_length;
+  reg        plan_fresh;
+
+  wire refill_want = plan_ready & plan_fresh & !refill_request_valid & !range_close;
+  wire refill_accept = refill_request_valid & refill_request_ready;
+  wire refill_restart = table_creates & (kept_ranges == 3'd0);
+  wire refill_moves = range_close | refill_restart | refill_want | refill_behind;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      plan_ready <= 1'b0;
+      plan_fresh <= 1'b0;
+    end else begin
+      plan_ready <= refill_in_range & refill_acked & refill_slot_free & (refill_in_flight <= 5'd12);
+      plan_fresh <= !refill_moves;
+    end
+    plan_length <= refill_clipped;
+  end
 
   always @(posedge clk) begin
     if (rst) begin
@@ -344,11 +454,11 @@ module space_manager (
         refill_request_valid <= 1'b1;
       refill_in_flight <= refill_in_flight + (refill_accept ? {2'd0, refill_request_length} : 5'd0) - {4'd0, refill_done};
       if (range_close)
-        refill_next <= next_start[0];
-      else if (line_accept & any_spill & (range_count == 3'd0))
-        refill_next <= first_spilled;
+        refill_next <= kept_start[1];
+      else if (refill_restart)
+        refill_next <= pending_start;
       else if (refill_want)
-        refill_next <= refill_next + {12'd0, refill_clipped};
+        refill_next <= refill_next + {12'd0, plan_length};
       else if (refill_behind)
         refill_next <= tail_line;
     end
@@ -357,7 +467,7 @@ module space_manager (
   always @(posedge clk) begin
     if (refill_want) begin
       refill_request_line <= refill_next;
-      refill_request_length <= refill_clipped;
+      refill_request_length <= plan_length;
     end
   end
 
@@ -366,8 +476,10 @@ module space_manager (
   wire [9:0]  records_held = record_head - record_credit;
   wire        record_room = !records_held[9];
   wire        fail_pending = fail_count != 3'd0;
-  wire        bank_clash = fail_pending & (record_head[1:0] == record_committed[1:0]);
-  wire        record_take = wr_rec_valid & (commit_count != 3'd4) & record_room & !bank_clash & !rst;
+
+  // The head and commit records share a record bank only with none or four
+  // records waiting, so the take and a write_failed write never collide
+  wire        record_take = wr_rec_valid & (commit_count != 3'd4) & record_room & !rst;
 
   assign wr_rec_ready = record_take;
   assign record_write_valid = record_take;
@@ -375,37 +487,56 @@ module space_manager (
   assign record_write_data = wr_rec_data;
 
   // A record commits when no line before its end waits in a bank queue or
-  // for a write response
+  // for a write response. Both conditions only get easier as lines drain,
+  // so they are registered, for the head record and for the one after it.
+  wire [1:0]  commit_after = commit_read + 2'd1;
   wire [14:0] head_end = commit_end[commit_read];
-  reg  [3:0]  bank_clear;
+  wire [14:0] after_end = commit_end[commit_after];
+  reg  [3:0]  head_banks_clear;
+  reg  [3:0]  after_banks_clear;
   reg  [14:0] bank_distance;
 
   always @* begin
     for (index = 0; index < 4; index = index + 1) begin
       bank_distance = queue_oldest_line[15 * index +: 15] - head_end;
-      bank_clear[index] = !queue_pending[index] | !bank_distance[14];
+      head_banks_clear[index] = !queue_pending[index] | !bank_distance[14];
+      bank_distance = queue_oldest_line[15 * index +: 15] - after_end;
+      after_banks_clear[index] = !queue_pending[index] | !bank_distance[14];
     end
   end
 
-  wire [14:0] spill_distance = spill_oldest_line - head_end;
-  wire        spill_clear = !spill_oldest_valid | !spill_distance[14];
-  wire [14:0] fail_passed = committed_line - fail_end[0];
-  wire        fail_stale = fail_pending & !fail_passed[14];
+  wire [14:0] head_spill_distance = spill_oldest_line - head_end;
+  wire [14:0] after_spill_distance = spill_oldest_line - after_end;
+  wire        head_in_place = (head_banks_clear == 4'hf) & (!spill_oldest_valid | !head_spill_distance[14]);
+  wire        after_in_place = (after_banks_clear == 4'hf) & (!spill_oldest_valid | !after_spill_distance[14]);
+
+  // Failed bursts: the front entry is checked against the head a cycle
+  // after the list or the head last changed
+  reg         commit_ready;
+  reg         fail_settled;
+  reg         fail_front_stale;
   wire [14:0] fail_reach = fail_first[0] - head_end;
   wire        head_failed = fail_pending & fail_reach[14];
-  wire        record_commit = (commit_count != 3'd0) & (bank_clear == 4'hf) & spill_clear & !fail_stale;
+  wire        fail_clear = !fail_pending | (fail_settled & !fail_front_stale);
+  wire        record_commit = (commit_count != 3'd0) & commit_ready & fail_clear;
+  wire        fail_pop = fail_pending & fail_settled & fail_front_stale & !write_fail_valid;
 
   assign failed_write_valid = record_commit & head_failed;
   assign failed_write_number = record_committed;
+
+  wire [14:0] fail_passed = committed_line - fail_end[0];
 
   always @(posedge clk) begin
     if (rst) begin
       commit_read <= 2'd0;
       commit_write <= 2'd0;
       commit_count <= 3'd0;
+      commit_ready <= 1'b0;
       record_head <= 10'd0;
       record_committed <= 10'd0;
       committed_line <= 15'd0;
+      fail_settled <= 1'b0;
+      fail_front_stale <= 1'b0;
     end else begin
       if (record_take) begin
         commit_write <= commit_write + 2'd1;
@@ -417,6 +548,12 @@ module space_manager (
         committed_line <= head_end;
       end
       commit_count <= commit_count + {2'd0, record_take} - {2'd0, record_commit};
+      if (record_commit)
+        commit_ready <= (commit_count >= 3'd2) & after_in_place;
+      else
+        commit_ready <= (commit_count != 3'd0) & head_in_place;
+      fail_settled <= !(record_commit | fail_pop | write_fail_valid);
+      fail_front_stale <= !fail_passed[14];
     end
   end
 
@@ -428,21 +565,18 @@ module space_manager (
   // Failed bursts merge when they touch, and when the list is full, which
   // can only widen write_failed to a record lying between two of them
   wire [14:0] fail_new_end = write_fail_line + {12'd0, write_fail_length};
-  wire [2:0]  fail_kept = fail_count - {2'd0, fail_stale};
-  wire [2:0]  fail_newest = fail_kept - 3'd1;
   wire [2:0]  fail_last = fail_count - 3'd1;
-  wire        fail_merge = (fail_kept != 3'd0) & ((fail_end[fail_last[1:0]] == write_fail_line) | (fail_kept == 3'd4));
+  wire        fail_merge = fail_pending & ((fail_end[fail_last[1:0]] == write_fail_line) | (fail_count == 3'd4));
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       fail_count <= 3'd0;
-    end else begin
-      fail_count <= fail_kept + {2'd0, write_fail_valid & !fail_merge};
-    end
+    else
+      fail_count <= fail_count - {2'd0, fail_pop} + {2'd0, write_fail_valid & !fail_merge};
   end
 
   always @(posedge clk) begin
-    if (fail_stale) begin
+    if (fail_pop) begin
       for (index = 0; index < 3; index = index + 1) begin
         fail_first[index] <= fail_first[index + 1];
         fail_end[index] <= fail_end[index + 1];
@@ -450,10 +584,10 @@ module space_manager (
     end
     if (write_fail_valid) begin
       if (fail_merge) begin
-        fail_end[fail_newest[1:0]] <= fail_new_end;
+        fail_end[fail_last[1:0]] <= fail_new_end;
       end else begin
-        fail_first[fail_kept[1:0]] <= write_fail_line;
-        fail_end[fail_kept[1:0]] <= fail_new_end;
+        fail_first[fail_count[1:0]] <= write_fail_line;
+        fail_end[fail_count[1:0]] <= fail_new_end;
       end
     end
   end
@@ -537,35 +671,60 @@ module space_manager (
     end
   end
 
-  // Retire FIFO: pop with the free, push the pair read a cycle earlier
-  wire [2:0]  retire_base = retire_count - {2'd0, free};
+  // Retire FIFO: the next contents are formed with and without a pop, and
+  // the free only selects between them, to keep the loop short
   wire [10:0] push_tile0 = load_lane0 ? retire_rd_data0[47:37] : retire_rd_data1[47:37];
   wire [14:0] push_line0 = load_lane0 ? retire_rd_data0[14:0] : retire_rd_data1[14:0];
   wire [10:0] push_tile1 = retire_rd_data1[47:37];
   wire [14:0] push_line1 = retire_rd_data1[14:0];
   wire [1:0]  pushed = {1'b0, load_lane0} + {1'b0, load_lane1};
+  wire [2:0]  count_kept = retire_count + {1'b0, pushed};
+  wire [2:0]  count_popped = retire_count + {1'b0, pushed} - 3'd1;
+  wire [2:0]  retire_last = retire_count - 3'd1;
+
+  reg  [10:0] kept_tile [0:5];
+  reg  [14:0] kept_line [0:5];
+  reg  [10:0] popped_tile [0:5];
+  reg  [14:0] popped_line [0:5];
+
+  always @* begin
+    for (index = 0; index < 6; index = index + 1) begin
+      kept_tile[index] = retire_tile[index];
+      kept_line[index] = retire_line[index];
+      if ((index[2:0] == retire_count) & (pushed != 2'd0)) begin
+        kept_tile[index] = push_tile0;
+        kept_line[index] = push_line0;
+      end else if ((index[2:0] == retire_count + 3'd1) & (pushed == 2'd2)) begin
+        kept_tile[index] = push_tile1;
+        kept_line[index] = push_line1;
+      end
+
+      popped_tile[index] = retire_tile[index];
+      popped_line[index] = retire_line[index];
+      if ((index < 5) & (index[2:0] < retire_last)) begin
+        popped_tile[index] = retire_tile[index + 1];
+        popped_line[index] = retire_line[index + 1];
+      end else if ((index[2:0] == retire_last) & (pushed != 2'd0)) begin
+        popped_tile[index] = push_tile0;
+        popped_line[index] = push_line0;
+      end else if ((index[2:0] == retire_count) & (pushed == 2'd2)) begin
+        popped_tile[index] = push_tile1;
+        popped_line[index] = push_line1;
+      end
+    end
+  end
 
   always @(posedge clk) begin
     if (rst)
       retire_count <= 3'd0;
     else
-      retire_count <= retire_base + {1'b0, pushed};
+      retire_count <= free ? count_popped : count_kept;
   end
 
   always @(posedge clk) begin
     for (index = 0; index < 6; index = index + 1) begin
-      if (index[2:0] < retire_base) begin
-        if (free & (index < 5)) begin
-          retire_tile[index] <= retire_tile[index + 1];
-          retire_line[index] <= retire_line[index + 1];
-        end
-      end else if ((index[2:0] == retire_base) & (pushed != 2'd0)) begin
-        retire_tile[index] <= push_tile0;
-        retire_line[index] <= push_line0;
-      end else if ((index[2:0] == retire_base + 3'd1) & (pushed == 2'd2)) begin
-        retire_tile[index] <= push_tile1;
-        retire_line[index] <= push_line1;
-      end
+      retire_tile[index] <= free ? popped_tile[index] : kept_tile[index];
+      retire_line[index] <= free ? popped_line[index] : kept_line[index];
     end
   end
 
@@ -585,7 +744,7 @@ module space_manager (
   // Status
 
   wire [9:0]  records_in_use = record_head - record_tail;
-  wire        storage_idle = (record_head == record_tail) & (line_head == tail_line) & (range_count == 3'd0)
+  wire        storage_idle = (record_head == record_tail) & (line_head == tail_line) & (ranges_allocated == 3'd0)
                            & (commit_count == 3'd0) & !wr_busy & !rd_busy & storage_quiet;
   wire [15:0] full_mark = ring_size - 16'd24;
 
@@ -596,8 +755,8 @@ module space_manager (
       sm_status <= 14'd0;
     end else begin
       tile_emit_idle <= !wr_busy & (record_committed == record_head);
-      tile_store_full <= records_held[9] | (ring_used_wide > full_mark) | (range_count == 3'd4);
-      sm_status <= {range_count, storage_idle, records_in_use};
+      tile_store_full <= records_held[9] | (ring_used_wide > full_mark) | ranges_full;
+      sm_status <= {ranges_allocated, storage_idle, records_in_use};
     end
   end
 

@@ -13,7 +13,7 @@ removed, with a 1.06 GHz core clock and eight SRAM macros.
 
 The design is **not signed off**. It has been placed at the real clock but
 misses setup there by 281 ps, and it has not been routed. The open items
-stand in `signoff/pending` and in the run records.
+stand in the run records and the review table.
 
 ## Targets and results
 
@@ -24,7 +24,7 @@ Each figure names the run that made it; the records are in `runs/`.
 | Vertices written per cycle | at least 1.0 | 1.000 | bench `test=workload` on the RTL, commit b25fbeb |
 | Vertices binned per cycle | at least 1.0 | 1.000 | bench `test=workload` on the RTL, commit b25fbeb |
 | First vertex of a pass | at most 11 cycles | 9 | bench `test=latency` on the RTL, commit b25fbeb |
-| Bench runs | all pass | 11 of 12 (`test=reset_ctrl` fails) | `signoff --only bench`, commit af73fcc |
+| Bench runs | all pass | 12 of 12 on the RTL, `l2_errors` also at seeds 4, 9 and 12 (Verilator, the bench as signoff builds it) | bench, commit of the storage fixes |
 | Cells | about 48,000 (estimate) | 93,465 synthesized, 103,169 placed | synth-1, place-2 |
 | SLVT share of cells | at most 28% | 12.2% synthesized, 5.9% placed | place-2 |
 | Utilization, outline | 52%, 1.6 : 1 | 52.0% at floorplan, 53.9% placed; die 250.56 x 157.68 um | place-2 |
