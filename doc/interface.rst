@@ -551,11 +551,12 @@ Resets
 Line and record numbers start at 0 after every core reset.
 
 Each reset input is asserted asynchronously and is synchronized in its own
-domain by two flip-flops, for assertion as well as release. The synchronized
-reset first closes the domain's ports: the valid and ready outputs listed
-below drop at the clock edge that registers the reset, and the logic behind
-them is reset one cycle later. On release, the logic leaves reset first and
-the ports open in the same cycle as the logic starts. In test_mode the reset
+domain by two flip-flops, for assertion as well as release. The first of
+them feeds only the second. The synchronized reset first closes the
+domain's ports: the valid and ready outputs listed below drop at the third
+rising edge of the domain's clock after the reset input falls, and the logic
+behind them is reset one cycle later. On release, the logic leaves reset
+and the ports open at the same edge, the third after the reset input rises. In test_mode the reset
 inputs drive the domain resets directly. Every clock gate is on while its
 domain is in reset.
 

@@ -30,8 +30,9 @@ No path joins clk_fabric to the other clocks.
 
 Each domain has one ``reset_sync`` (two flip-flops, assertion and release
 both synchronized, bypassed by the reset port in test_mode). Its output
-closes the domain's ports at once, and a third flip-flop resets the logic one
-cycle later. Every other flip-flop takes a synchronous reset, because ASAP7
+closes the domain's ports through a flip-flop, and the logic reset follows
+one cycle later from a flip-flop that waits for a third stage as well. The
+first stage feeds only the second, to keep a metastable value out of logic. Every other flip-flop takes a synchronous reset, because ASAP7
 has no scan flip-flop with an asynchronous reset. rst_l2_n has its own
 synchronizer in the core domain and clears ``l2_master`` alone. The core
 domain's logic reset is held while ``l2_master`` drains.

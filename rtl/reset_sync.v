@@ -12,6 +12,7 @@ module reset_sync (
 
   reg first_stage;
   reg second_stage;
+  reg third_stage;
   reg reset_flop;
   reg open_flop;
 
@@ -21,12 +22,15 @@ module reset_sync (
     second_stage <= first_stage;
   end
 
-  // Register the domain reset and the port enable from the next state of the
-  // synchronizer, so that both leave a flip-flop. The ports then close at the
-  // edge that registers the reset, and the logic resets one cycle later.
+  // Register the port enable from the synchronizer's output, and hold the
+  // domain reset until both the output and one stage later are low. The
+  // ports then close at the edge that registers the reset, the logic resets
+  // one cycle later, and both open at the same edge on release. The first
+  // stage feeds only the second.
   always @(posedge clk) begin
-    reset_flop <= ~second_stage | hold;
-    open_flop <= first_stage & second_stage & ~hold;
+    third_stage <= second_stage;
+    reset_flop <= ~(second_stage | third_stage) | hold;
+    open_flop <= second_stage & ~hold;
   end
 
   // Let the reset port drive the outputs in test mode

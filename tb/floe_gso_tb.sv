@@ -764,7 +764,7 @@ module floe_gso_tb;
       for (int i = w_complete; i < aw_total; i++) write_drain[i % BURST_SLOTS] = 1;
     end
     if (core_state == CORE_RUN) return;
-    if (core_state == CORE_RESET && core_reset_posedges >= 2) begin
+    if (core_state == CORE_RESET && core_reset_posedges >= 3) begin
       checks++;
       if (sample_vtx_ready || sample_tile_ready || sample_setup_valid)
         fail($sformatf("core port open %0d cycles into rst_core_n (vtx_in_ready %0b tile_req_ready %0b setup_out_valid %0b)",
@@ -774,13 +774,13 @@ module floe_gso_tb;
         core_flushed = 1;
       end
     end
-    if (core_state == CORE_RESET && core_reset_posedges >= 4) begin
+    if (core_state == CORE_RESET && core_reset_posedges >= 5) begin
       checks++;
       if (!sample_emit_idle || sample_store_full)
         fail($sformatf("in rst_core_n tile_emit_idle is %0b and tile_store_full %0b", sample_emit_idle, sample_store_full));
     end
     // The L2 port is not gated like the others, so its flip-flops clear one edge after the logic reset
-    if (!rst_l2_n && core_reset_posedges >= 4) begin
+    if (!rst_l2_n && core_reset_posedges >= 5) begin
       checks++;
       if (sample_awvalid || sample_wvalid || sample_arvalid) fail("L2 port drives a valid while rst_l2_n is asserted");
     end
@@ -1668,12 +1668,12 @@ module floe_gso_tb;
     cfg_ar_handshake = cfg_arvalid && sample_cfg_arready;
     cfg_r_handshake = sample_cfg_rvalid && cfg_rready;
     if (clocks_on) begin
-      if (!rst_ctrl_n && ctrl_reset_posedges >= 2) begin
+      if (!rst_ctrl_n && ctrl_reset_posedges >= 3) begin
         checks++;
         if (sample_cfg_awready || sample_cfg_wready || sample_cfg_arready || sample_cfg_bvalid || sample_cfg_rvalid)
           fail($sformatf("AXI4-Lite port open %0d cycles into rst_ctrl_n", ctrl_reset_posedges));
       end
-      if (!rst_ctrl_n && ctrl_reset_posedges >= 5 && sample_cfg_irq) fail("cfg_irq high in rst_ctrl_n");
+      if (!rst_ctrl_n && ctrl_reset_posedges >= 6 && sample_cfg_irq) fail("cfg_irq high in rst_ctrl_n");
       if (rst_ctrl_n && ctrl_reset_posedges == 0) begin
         if (last_cfg_bvalid && !last_cfg_b_handshake) begin
           checks++;
@@ -1960,7 +1960,7 @@ module floe_gso_tb;
           if (fabric_out_valid) fabric_beats_checked++;
         end
         FABRIC_RESET: begin
-          if (fabric_reset_posedges >= 2) begin
+          if (fabric_reset_posedges >= 3) begin
             checks++;
             if (fabric_out_valid) fail($sformatf("fabric_out_valid high %0d cycles into rst_fabric_n", fabric_reset_posedges));
           end

@@ -5,6 +5,7 @@ open_stage detail_place
 
 # Stitch the chains afresh on the legal placement
 source $project/flow/scripts/scan_stitch_chains.tcl
+set block [ord::get_db_block]
 
 # Take the scan enable back to one net, so that repair builds it afresh as a
 # tree. Slew repair alone strings its buffers one after another across the
@@ -45,6 +46,18 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_max_fanout 24 [current_design]
 repair_design
 global_connect
+
+# Check that every port's net carries the port's name, as the netlist needs
+set misnamed {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getName] ne [$bterm getName] && [$bterm getIoType] eq "INPUT"} {
+        lappend misnamed "[$bterm getName] ([$net getName])"
+    }
+}
+if {[llength $misnamed]} {
+    error "scan_stitch: input ports on nets of other names: [lrange $misnamed 0 9]"
+}
 
 # Legalize the port buffers and whatever repair added
 detailed_placement

@@ -10,7 +10,7 @@ set domains {clk_core clk_ctrl clk_fabric}
 set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set tie_master [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L]
 
-# Find the instance that drives a net, or NULL
+# Find the pin that drives a net, or NULL
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -149,7 +149,7 @@ foreach inst [$block getInsts] {
             sweep_dangling $old_net
         }
         set tie [odb::dbInst_create $block $tie_master scan_tie_[llength $first_stages]]
-        set tie_net [odb::dbNet_create $block scan_tie_[llength $first_stages]]
+        set tie_net [odb::dbNet_create $block scan_tie_low_[llength $first_stages]]
         [$tie findITerm L] connect $tie_net
         $scan_input connect $tie_net
         lassign [$inst getLocation] x y
@@ -293,11 +293,14 @@ proc buffer_port {bterm {inner_net NULL}} {
     }
     regsub -all {[\[\]]} $name _ plain
     set plain [string trimright $plain _]
-    if {[$block findNet $name] eq "NULL"} {
-        set port_net [odb::dbNet_create $block $name]
-    } else {
-        set port_net [odb::dbNet_create $block ${plain}_port]
+
+    # Give the port net the port's name. The Verilog writer joins an input
+    # port only to a net of its own name, and leaves any other one floating.
+    set old_port_net [$block findNet $name]
+    if {$old_port_net ne "NULL"} {
+        $old_port_net rename ${plain}_unstitched
     }
+    set port_net [odb::dbNet_create $block $name]
     $bterm connect $port_net
     if {$inner_net eq "NULL"} {
         set inner_net [odb::dbNet_create $block ${plain}_scan]
