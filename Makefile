@@ -111,10 +111,35 @@ fourstate:
 
 # Bench on the RTL through sign-off
 bench:
-	signoff run signoff/floe_gso.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run signoff/floe_gso.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+
+# Full sign-off: GDS and hand-off views from the committed files, the
+# sign-off run, then every own check. Each check runs whatever the others
+# gave, and its miss replaces its own row in signoff/pending.
+OWN_CHECKS := scan-shift slvt-share grid-tracks gds-layers recycle-loop layout-figures fourstate
+signoff: handoff
+	@mkdir -p $(CHECKS_DIR)
+	@touch signoff/pending
+	@status=0; \
+	signoff run signoff/floe_gso.toml --out $(BUILD)/signoff/full || status=1; \
+	for check in $(OWN_CHECKS); do \
+		echo "signoff: own check $$check, log in $(CHECKS_DIR)/$$check.log"; \
+		sed -i "/^$$check[[:space:]]/d" signoff/pending; \
+		if FOURSTATE_DIR=$(CHECKS_DIR)/fourstate $(MAKE) --no-print-directory $$check \
+				GRID_IR_REPORT=$(BUILD)/signoff/full/report.json > $(CHECKS_DIR)/$$check.log 2>&1; then \
+			grep -h "PASS" $(CHECKS_DIR)/$$check.log | tail -n 1; \
+		else \
+			status=1; \
+			miss=$$(grep -h "FAIL" $(CHECKS_DIR)/$$check.log | head -n 1); \
+			miss=$${miss:-no verdict, see $(CHECKS_DIR)/$$check.log}; \
+			echo "signoff: $$check missed: $$miss"; \
+			printf '%-16s %s\n' $$check "$$miss" >> signoff/pending; \
+		fi; \
+	done; \
+	exit $$status
 
 # Test command of the README
 ci:
-	signoff run signoff/floe_gso.toml --only lock,design,bench --out $(BUILD)/signoff/ci-bench
+	signoff run signoff/floe_gso.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-bench
 	$(MAKE) ci-flow
 	signoff run signoff/floe_gso.toml --early $(FLOW_DIR)/place.odb --out $(BUILD)/signoff/ci-early

@@ -119,8 +119,8 @@ gatesim) have not been run yet.
        is over.
      - test=reset_core, whose L2 model fails on a new address or a data beat
        after rst_core_n, a beat with l2_wstrb zero outside a drain, or ports
-       that reopen with responses still owed. At the default seed no reset falls
-       inside a write burst, so no beat is drained.
+       that reopen with responses still owed. Two of its three core resets fall
+       in mid-traffic, and at the default seed one W beat is drained.
      - in place, passes
    * - R7
      - rst_ctrl_n falls between edges. At the next edge cfg_awready, still
@@ -315,10 +315,13 @@ gatesim) have not been run yet.
      - Assertion is synchronized as well as release. The ports close from
        the registered reset, the L2 drain starts from it, and the logic is
        reset one cycle later.
-     - test=reset_core (rst_core_n asserted 342 ps before an edge, with the
-       source stopped, so vtx_in_valid is low), test=reset_ctrl (rst_ctrl_n
-       between edges), signoff timing port budgets (constraints/func.sdc) and
-       crossings check
+     - test=reset_core (rst_core_n asserted 342 ps before an edge at which
+       vtx_in_valid, vtx_in_ready, tile_req_valid and tile_req_ready are all
+       high, once alone and once with rst_l2_n, and once with the source
+       stopped), test=reset_ctrl (rst_ctrl_n between edges, once during a
+       write response and a read, and once before an edge that takes a write
+       address, write data and a read address), signoff timing port budgets
+       (constraints/func.sdc) and crossings check
      - test=reset_core passes; test=reset_ctrl fails (refill, see R7); timing
        and crossings not run yet
 
@@ -331,3 +334,84 @@ stage, the first-vertex table, the ring bank load for strips and the size of
 the (128,120) code, and found that they hold. The plan derives each of them
 under Sizes and margins, where the bank load is also given for short
 primitives, which use all four bank accesses of a cycle.
+
+Mutants
+-------
+
+The signoff mutant check draws 30 mutants over all modules and 20 in control
+logic, and needs 26 and 14 of them caught. With the bench as it stands, 24 of
+30 and 17 of 20 are caught, so the check fails on the first count. The proof
+that replaces a mutant which changes no output did not run, because yosys-abc
+stops on an internal assertion (Abc_ObjAddFanin). Four of the six survivors
+in the first count can't be reached by any input, and one more changes only a
+latency that the specification bounds, so the first count can't exceed 25
+until that proof runs.
+
+Two survivors of an earlier bench are now caught. Mutant 5 left cfg_arready
+high after a read was accepted. The control monitor now requires cfg_awready,
+cfg_wready and cfg_arready low from the handshake until the response is
+taken, because the slave accepts one write and one read at a time. Mutant 19
+left the vertex input slice out of tile_emit_idle. Every core monitor now
+fails when tile_emit_idle is high two to four cycles after a vertex
+handshake, which allows the flag one cycle to register it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 42 20
+
+   * - Mutant
+     - Change
+     - Why it survives
+     - Answer
+   * - 1
+     - line_packer, queue entry 4 takes line 2 with line 0
+     - Entry 4 takes line 0 only when four lines stay queued while a vertex
+       is pushed, but the packer pushes only with three or fewer queued.
+     - none, unreachable
+   * - 3
+     - line_fetcher takes a stale end line as the limit of a record whose end
+       is not yet known
+     - The fetch of the record's first two lines waits one cycle for its end.
+       The first vertex of a pass that opens on an odd record takes 10 cycles
+       instead of 9 in test=latency, within the bound of 11.
+     - none, latency only
+   * - 9
+     - space_manager misjudges whether the second read lane lies in the
+       fourth spill range
+     - It needs four spill ranges open at once and a two-lane fetch at the
+       start of the fourth. No case produces that.
+     - not answered, needs a case built for it
+   * - 24
+     - vertex_decompressor window_first[1] stuck at 1
+     - The flag is moved along the window but never read.
+     - none, unused logic
+   * - 28
+     - vertex_decompressor descriptor entry 0 gets cut bit 6 set
+     - The changed term selects entry 0 only when more descriptors are
+       popped than are queued, which the pop logic never does.
+     - none, unreachable
+   * - 29
+     - vertex_decompressor marks a record exhausted at its first vertex when
+       its last line is the third in the window
+     - That needs a primitive of exactly three lines. One vertex takes two
+       lines and two vertices take at least four.
+     - none, unreachable
+   * - 95
+     - tile_scanner loads d_x in every cycle
+     - d_x is read only while d_valid is set, in the cycle after a record
+       read is issued, and it is loaded in that read cycle either way.
+     - none, no output changes
+   * - 100
+     - ring_store gives a refill write the bank at once instead of after
+       three cycles of reads
+     - Only the timing of binner reads during refill changes. The
+       specification orders refill writes against emit writes only.
+     - none, timing the specification leaves free
+   * - 104
+     - line_fetcher reports a completed pass with the tile of the next pass
+       when that pass's matches are already queued
+     - Records are freed one pass early. The next pass, already scanning,
+       still reads them, because a slot is credited to emit only after the
+       scan has passed it, and no pass after that one can match them. Only
+       STATUS records in use and the emit credit differ, for a few cycles.
+     - not answered

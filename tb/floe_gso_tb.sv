@@ -299,6 +299,7 @@ module floe_gso_tb;
   int emit_rewind_to;
   int idle_edge;
   int first_accept_edge;
+  int last_vertex_edge;
 
   // Expected errors per primitive of the stream
   bit primitive_error_all [STREAM_PRIMITIVES];
@@ -401,6 +402,9 @@ module floe_gso_tb;
   int core_release_edge;
   int drain_done_edge;
   bit powered;
+  int closing_vertices;
+  int closing_passes;
+  bit reopen_offered;
 
   // L2 model
   int l2_ready_percent;
@@ -484,6 +488,9 @@ module floe_gso_tb;
   int cfg_w_edge;
   int cfg_ar_edge;
   int cfg_b_edge;
+  bit cfg_address_open;
+  bit cfg_data_open;
+  bit cfg_read_open;
   logic [31:0] shadow_ring_base;
   logic [31:0] shadow_ring_size;
   logic [31:0] shadow_tiles;
@@ -677,6 +684,12 @@ module floe_gso_tb;
       edge_epoch = epoch;
       core_reset_monitor();
       if (sample_emit_idle) idle_edge = core_now;
+
+      // The idle flag may lag a vertex handshake by one cycle, not more
+      if (sample_emit_idle && core_state == CORE_RUN && powered && core_now - last_vertex_edge >= 2 &&
+          core_now - last_vertex_edge <= 4)
+        fail($sformatf("tile_emit_idle high %0d cycles after a vertex was accepted", core_now - last_vertex_edge));
+      if (vtx_handshake) last_vertex_edge = core_now;
       if (sample_emit_idle && primitive_open && core_now - primitive_open_edge >= 3 && core_state == CORE_RUN)
         fail($sformatf("tile_emit_idle is high while primitive %0d is open (first vertex at cycle %0d)",
                        primitives_done, primitive_open_edge));
@@ -684,6 +697,10 @@ module floe_gso_tb;
       // Outputs mean nothing before the power-up reset has acted
       if (powered && tile_handshake) pass_accepted();
       if (powered && vtx_handshake) vertex_accepted();
+      if (core_state == CORE_RESET && !core_flushed) begin
+        if (tile_handshake) closing_passes++;
+        if (vtx_handshake) closing_vertices++;
+      end
       if (powered && setup_handshake) setup_beat();
       l2_monitor();
       core_hold_rules();
@@ -801,6 +818,7 @@ module floe_gso_tb;
           fail($sformatf("core ports reopened apart: vtx_in_ready %0b tile_req_ready %0b", sample_vtx_ready, sample_tile_ready));
         if (!l2_reset_with_core && l2_outstanding() != 0)
           fail($sformatf("core ports reopened with %0d L2 transactions still owed (drain not over)", l2_outstanding()));
+        reopen_offered = vtx_in_valid && tile_req_valid;
         core_state = CORE_RUN;
         powered = 1;
         l2_reset_with_core = 0;
@@ -1685,6 +1703,24 @@ module floe_gso_tb;
         end
         if (sample_cfg_bvalid && !cfg_write_busy) fail("cfg_bvalid with no write in flight");
         if (sample_cfg_rvalid && !cfg_read_busy) fail("cfg_rvalid with no read in flight");
+
+        // One write and one read at a time: a ready stays low until the response is taken
+        checks++;
+        if (cfg_address_open && sample_cfg_awready) fail("cfg_awready high while a write is in flight");
+        if (cfg_data_open && sample_cfg_wready) fail("cfg_wready high while a write is in flight");
+        if (cfg_read_open && sample_cfg_arready) fail("cfg_arready high while a read is in flight");
+        if (cfg_aw_handshake) cfg_address_open = 1;
+        if (cfg_w_handshake) cfg_data_open = 1;
+        if (cfg_ar_handshake) cfg_read_open = 1;
+        if (cfg_b_handshake) begin
+          cfg_address_open = 0;
+          cfg_data_open = 0;
+        end
+        if (cfg_r_handshake) cfg_read_open = 0;
+      end else begin
+        cfg_address_open = 0;
+        cfg_data_open = 0;
+        cfg_read_open = 0;
       end
       last_cfg_bvalid = sample_cfg_bvalid;
       last_cfg_bresp = sample_cfg_bresp;
@@ -2541,28 +2577,50 @@ module floe_gso_tb;
     read_register(REG_COMMAND, value);
   endtask
 
-  // Stop the source two vertices into the first record of the next epoch, then reset the core domain
-  task automatic core_reset(input int next_epoch_primitive, input int low_cycles, input bit with_l2);
+  // Reset the core domain, either with the source stopped two vertices into the first record of the
+  // next epoch, or in mid-traffic just before an edge that takes both a vertex and a tile pass
+  task automatic core_reset(input int next_epoch_primitive, input int low_cycles, input bit with_l2, input bit in_traffic);
     logic [31:0] value;
     string which;
-    emit_to(next_epoch_primitive);
-    emit_limit = emit_limit + 2;
-    wait_emitted(40000);
-    for (int i = 0; i < 400 && l2_outstanding() == 0; i++) core_cycles(1);
-    checks++;
-    if (l2_outstanding() == 0) fail("no L2 burst in flight to reset into");
+    bit found;
+    if (in_traffic) begin
+      emit_to(next_epoch_primitive + 40);
+      while (emit_next < primitive_first(next_epoch_primitive)) core_cycles(1);
+      for (int t = 0; t < tiles_columns * tiles_rows; t += 3) enqueue_pass(t, 0);
+      found = 0;
+      for (int i = 0; i < 4000 && !found; i++) begin
+        @(negedge clk_core);
+        #0.05;
+        found = vtx_handshake && tile_handshake && (with_l2 || l2_outstanding() != 0);
+      end
+      checks++;
+      if (!found) fail("no cycle with a vertex and a tile pass handed over to reset into");
+      #0.08;
+    end else begin
+      emit_to(next_epoch_primitive);
+      emit_limit = emit_limit + 2;
+      wait_emitted(40000);
+      for (int i = 0; i < 400 && l2_outstanding() == 0; i++) core_cycles(1);
+      checks++;
+      if (l2_outstanding() == 0) fail("no L2 burst in flight to reset into");
+      @(negedge clk_core);
+      #0.13;
+    end
     core_epoch_base_next = next_epoch_primitive;
-    @(negedge clk_core);
-    #0.13;
     if (with_l2) which = "rst_core_n and rst_l2_n";
     else which = "rst_core_n";
-    progress($sformatf("%s asserted for %0d cycles with %0d L2 bursts owed", which, low_cycles, l2_outstanding()));
+    progress($sformatf("%s asserted for %0d cycles with %0d L2 bursts owed%s", which, low_cycles, l2_outstanding(),
+                       in_traffic ? ", a vertex and a tile pass handed over at the next edge" : ""));
     rst_core_n = 0;
     if (with_l2) begin
       rst_l2_n = 0;
       l2_reset_with_core = 1;
     end
+    closing_vertices = in_traffic;
+    closing_passes = in_traffic;
     while (core_state != CORE_RESET || !core_flushed) core_cycles(1);
+    if (in_traffic)
+      progress($sformatf("%0d vertices and %0d tile passes taken while the core ports closed", closing_vertices, closing_passes));
 
     // Offer a vertex and a pass for the first cycle after the ports open
     emit_rewind_to = primitive_first(next_epoch_primitive);
@@ -2583,6 +2641,8 @@ module floe_gso_tb;
     if (with_l2) rst_l2_n = 1;
     for (int i = 0; i < 2000 && core_state != CORE_RUN; i++) core_cycles(1);
     if (core_state != CORE_RUN) fail("core ports did not reopen after rst_core_n");
+    checks++;
+    if (!reopen_offered) fail("no vertex and tile pass waiting in the first cycle after the core ports opened");
     l2_latency_min = 2;
     l2_latency_max = 40;
   endtask
@@ -2616,10 +2676,10 @@ module floe_gso_tb;
     wait_passes(4000);
     expect_register(REG_ECC_CORRECTED, 32'hFFFF, 1, "corrected line before the core reset");
 
-    // Reset while write bursts are in flight
+    // Reset in mid-traffic while write bursts are in flight
     emit_to(first);
     wait_emitted(60000);
-    core_reset(first, 60, 0);
+    core_reset(first, 60, 0, 1);
     progress("epoch 1");
 
     // A short reset pulse while reads wait for slow responses
@@ -2635,13 +2695,13 @@ module floe_gso_tb;
     l2_latency_max = 90;
     tiler_batch(64, 0, 0);
     for (int i = 0; i < 20000 && (l2_read_bursts == 0 || r_burst == ar_total); i++) core_cycles(1);
-    core_reset(second, 5, 0);
+    core_reset(second, 5, 0, 0);
     progress("epoch 2");
 
-    // Reset of the core and of L2 together
+    // Reset of the core and of L2 together, in mid-traffic
     emit_to(third);
     wait_emitted(60000);
-    core_reset(third, 20, 1);
+    core_reset(third, 20, 1, 1);
     progress("epoch 3");
 
     // Normal traffic after the resets
@@ -2732,6 +2792,48 @@ module floe_gso_tb;
     check_shadow_registers();
     expect_register(REG_IRQ_STATUS, 32'hFFFF_FFFF, 0, "IRQ_STATUS after rst_ctrl_n");
     expect_irq(0, "registers back at their reset values");
+
+    // Reset just before an edge that takes a write address, write data and a read address
+    write_register(REG_INJECT_BIT, 32'h21);
+    cfg_response_delay = 30;
+    cfg_aborted = 0;
+    fork
+      cfg_write(REG_IRQ_ENABLE, 32'h3, 4'hF, write_response);
+      cfg_read(REG_INJECT_BIT, value, read_response);
+      begin
+        @(posedge clk_ctrl);
+        @(negedge clk_ctrl);
+        #0.05;
+        checks++;
+        if (!(cfg_aw_handshake && cfg_w_handshake && cfg_ar_handshake))
+          fail("the AXI4-Lite port did not take a write and a read at the edge after rst_ctrl_n fell");
+        #0.3;
+        progress("rst_ctrl_n asserted with a write and a read handed over at the next edge");
+        rst_ctrl_n = 0;
+      end
+    join
+    cfg_response_delay = -1;
+    shadow_reset();
+    repeat (6) @(posedge clk_ctrl);
+    checks++;
+    if (!cfg_aborted) fail("the AXI4-Lite accesses were not in flight at rst_ctrl_n");
+    #0.3;
+    rst_ctrl_n = 1;
+    release_edge = ctrl_now;
+
+    // The port opens at the third edge after release, so accesses offered at release are taken at the fourth
+    fork
+      read_register(REG_INJECT_BIT, value);
+      write_register(REG_INJECT_BIT, 32'h12);
+    join
+    progress($sformatf("read and write taken %0d and %0d control cycles after release", cfg_ar_edge - release_edge,
+                       cfg_aw_edge - release_edge));
+    checks++;
+    if (cfg_ar_edge - release_edge != 4 || cfg_aw_edge - release_edge != 4 || cfg_w_edge - release_edge != 4)
+      fail($sformatf("AXI4-Lite accesses offered at release were taken at edges %0d, %0d and %0d after it, not at the fourth",
+                     cfg_ar_edge - release_edge, cfg_aw_edge - release_edge, cfg_w_edge - release_edge));
+    check_shadow_registers();
+    expect_register(REG_IRQ_STATUS, 32'hFFFF_FFFF, 0, "IRQ_STATUS after rst_ctrl_n");
 
     // The core finishes the segment with the configuration it had
     emit_to(segment_end);
@@ -3030,6 +3132,7 @@ module floe_gso_tb;
     emit_rewind_to = 0;
     idle_edge = -10;
     first_accept_edge = 0;
+    last_vertex_edge = -10;
     for (int p = 0; p < STREAM_PRIMITIVES; p++) begin
       done_edge[p] = 0;
       primitive_error_all[p] = 0;
@@ -3088,6 +3191,9 @@ module floe_gso_tb;
     core_release_edge = 0;
     drain_done_edge = 0;
     powered = 0;
+    closing_vertices = 0;
+    closing_passes = 0;
+    reopen_offered = 0;
     l2_ready_percent = 100;
     l2_rvalid_percent = 100;
     l2_latency_min = 2;
@@ -3135,6 +3241,9 @@ module floe_gso_tb;
     cfg_w_edge = 0;
     cfg_ar_edge = 0;
     cfg_b_edge = 0;
+    cfg_address_open = 0;
+    cfg_data_open = 0;
+    cfg_read_open = 0;
     shadow_reset();
     fabric_percent = 60;
     fabric_state = FABRIC_OFF;
