@@ -16,7 +16,7 @@ CORNER_SETTINGS := $(SETTINGS) flow/scripts/cts_corners.tcl $(SDC_FILES)
 export HANDOFF_DIR
 
 .PHONY: scan_stitch cts cts-report route_global route finish handoff \
-	scan-shift grid-tracks gds-layers recycle-loop layout-figures late-checks
+	scan-shift slvt-share grid-tracks gds-layers recycle-loop layout-figures late-checks
 
 # Scan chains
 scan_stitch: detail_place
@@ -77,14 +77,20 @@ handoff: finish
 
 # Own checks on the final layout
 scan-shift: finish
-	@scripts/scan_shift.sh $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.txt $(CHECKS_DIR)/scan_shift
+	@taskset -c $(LATE_CPUS) scripts/scan_shift.sh $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.txt $(CHECKS_DIR)/scan_shift
 
+slvt-share: finish
+	@tclsh flow/scripts/check_vt.tcl $(FLOW_DIR)/final.v $(SLVT_LIMIT)
+
+# Give GRID_IR_REPORT a sign-off report.json to list each rail's IR drop
+# beside the track shares
 grid-tracks: finish
 	@GRID_DATABASE=$(FLOW_DIR)/final.odb GRID_REPORT=$(CHECKS_DIR)/grid_tracks.txt \
-		$(LATE_OPENROAD) scripts/grid_tracks.tcl 2>&1 | grep "^grid_tracks\|^layer\|^M[67]"
+		$(if $(GRID_IR_REPORT),GRID_IR_REPORT=$(GRID_IR_REPORT)) \
+		$(LATE_OPENROAD) scripts/grid_tracks.tcl 2>&1 | grep "^grid_tracks\|^layer\|^M[67] \|^Static\|^V[DS][DS] "
 
 gds-layers: finish
-	@klayout -zz -rd gds=$(FLOW_DIR)/final.gds -rd derived=$(PLATFORM_DIR)/KLayout/asap7_m7.lyt \
+	@taskset -c $(LATE_CPUS) klayout -zz -rd gds=$(FLOW_DIR)/final.gds -rd derived=$(PLATFORM_DIR)/KLayout/asap7_m7.lyt \
 		-rd kit=$(KIT_DIR)/KLayout/asap7.lyt -r scripts/gds_layers.py
 
 recycle-loop: handoff
@@ -98,6 +104,6 @@ layout-figures: handoff
 	@for corner in SS FF; do \
 		FIGURES_DATABASE=$(FLOW_DIR)/final.odb FIGURES_CORNER=$$corner \
 		FIGURES_SPEF=$(HANDOFF_DIR)/floe_gso_$$corner.spef FIGURES_REPORT=$(CHECKS_DIR)/layout_figures_$$corner.txt \
-		$(LATE_OPENROAD) scripts/layout_figures.tcl 2>&1 | grep "^layout_figures\|^clock\|^utilization"; done
+		$(LATE_OPENROAD) scripts/layout_figures.tcl 2>&1 | grep "^layout_figures\|^clock\|^utilization" || exit 1; done
 
-late-checks: scan-shift grid-tracks gds-layers recycle-loop layout-figures
+late-checks: scan-shift slvt-share grid-tracks gds-layers recycle-loop layout-figures

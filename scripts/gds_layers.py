@@ -54,6 +54,11 @@ print("gds_layers: %s, top cell %s with %d instances" % (gds, top.name, instance
 if instances == 0:
     fail("the top cell holds no cell instances")
 
+# Name the cells without layout, such as the kit's abstract-only macros
+empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
+if empty:
+    print("gds_layers: %d cells hold no layout, so their contents are not checked: %s" % (len(empty), " ".join(empty)))
+
 offending = 0
 for index in layout.layer_indexes():
     info = layout.get_info(index)

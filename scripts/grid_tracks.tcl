@@ -1,16 +1,24 @@
 # Power grid share of M6 and M7 tracks
 #
 # Usage: openroad -exit scripts/grid_tracks.tcl, with GRID_DATABASE and
-# GRID_REPORT set. A routing track counts as held where a minimum-width wire
-# on it would overlap a strap or come closer than the layer's minimum
-# spacing. Shares are of track length, per rail, over the whole core and over
-# the macros together.
+# GRID_REPORT set, and optionally GRID_M6_LIMIT and GRID_IR_REPORT. A routing
+# track counts as held where a minimum-width wire on it would overlap a strap
+# or come closer than the layer's minimum spacing. Shares are of track
+# length, per rail, over the whole core and over the macros together.
 
 set database $::env(GRID_DATABASE)
 set report_path $::env(GRID_REPORT)
 set rails {VDD VSS}
 set layers {M6 M7}
 
+# The signals that cross the eastern ring pair need up to 710 of its 1,312 M6
+# tracks, so the grid may hold at most 45% of the M6 tracks over the macros.
+set m6_limit [expr {[info exists ::env(GRID_M6_LIMIT)] ? $::env(GRID_M6_LIMIT) : 45.0}]
+
+if {![file exists $database]} {
+    puts "grid_tracks: FAIL $database is missing"
+    exit 1
+}
 puts "grid_tracks: reading $database"
 read_db $database
 set block [ord::get_db_block]
@@ -63,8 +71,7 @@ proc clipped_length {intervals low high} {
 set rows {}
 foreach layer_name $layers {
     set layer [$tech findLayer $layer_name]
-    set grid [$block findTrackGrid $layer]
-    if {$layer eq "NULL" || $grid eq "NULL"} {
+    if {$layer eq "NULL" || [set grid [$block findTrackGrid $layer]] eq "NULL"} {
         lappend failures "$layer_name has no tracks"
         continue
     }
@@ -147,8 +154,16 @@ foreach layer_name $layers {
                 incr index
             }
         }
+        if {$total == 0} {
+            lappend failures "$layer_name has no track length over the $region"
+            continue
+        }
         foreach rail {VDD VSS both} {
-            set share [expr {$total ? 100.0 * [dict get $lengths $rail] / $total : 0.0}]
+            set share [expr {100.0 * [dict get $lengths $rail] / $total}]
+            if {$layer_name eq "M6" && $region eq "macros" && $rail eq "both" && $share > $m6_limit} {
+                lappend failures [format "the grid holds %.1f%% of the M6 tracks over the macros, above %s%%" \
+                    $share $m6_limit]
+            }
             lappend rows [list $layer_name $region $rail $share [expr {[dict get $lengths $rail] / double($dbu)}] \
                 [expr {$total / double($dbu)}]]
         }
@@ -161,6 +176,27 @@ set channel [open $report_path w]
 puts $channel [format "%-6s %-7s %-5s %8s %14s %14s" layer region rail share held_um track_um]
 foreach row $rows {
     puts $channel [format "%-6s %-7s %-5s %7.1f%% %14.0f %14.0f" {*}$row]
+}
+
+# Put the static IR drop of each rail from a sign-off report beside the table
+if {[info exists ::env(GRID_IR_REPORT)]} {
+    set ir_path $::env(GRID_IR_REPORT)
+    set ir_text ""
+    if {[file exists $ir_path]} {
+        set ir_channel [open $ir_path]
+        set ir_text [read $ir_channel]
+        close $ir_channel
+    }
+    puts $channel "\nStatic IR drop from $ir_path"
+    foreach rail $rails {
+        set pattern [format {"name":\s*"drop/%s",\s*"status":\s*"(\w+)",\s*"text":\s*"([^"]*)"} $rail]
+        if {[regexp $pattern $ir_text -> status text]} {
+            puts $channel "$rail $status, $text"
+        } else {
+            puts $channel "$rail no result"
+            lappend failures "$ir_path holds no IR result for $rail"
+        }
+    }
 }
 close $channel
 set channel [open $report_path]

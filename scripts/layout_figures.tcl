@@ -3,7 +3,8 @@
 # Usage: openroad -exit scripts/layout_figures.tcl, with FIGURES_DATABASE,
 # FIGURES_CORNER (SS, TT or FF), FIGURES_REPORT and optionally FIGURES_SPEF
 # set. Times the functional mode at one corner, as sign-off does, and fails
-# when a clock has no tree or a figure cannot be measured.
+# when a clock has no tree or a figure cannot be measured. Without
+# FIGURES_SPEF the wires are estimated from the placement.
 
 source $::env(PROJECT_DIR)/flow/scripts/cts_corners.tcl
 source $project/scripts/clock_report.tcl
@@ -11,10 +12,20 @@ set corner $::env(FIGURES_CORNER)
 set report_path $::env(FIGURES_REPORT)
 set failures {}
 
+if {![file exists $::env(FIGURES_DATABASE)]} {
+    puts "layout_figures: FAIL $::env(FIGURES_DATABASE) is missing"
+    exit 1
+}
 open_corners $::env(FIGURES_DATABASE) [list $corner]
 set ::env(SIGNOFF_MODE) func
 read_mode_sdc func
-if {[info exists ::env(FIGURES_SPEF)] && [file exists $::env(FIGURES_SPEF)]} {
+
+# Read the parasitics. A SPEF that is named must be there.
+if {[info exists ::env(FIGURES_SPEF)]} {
+    if {![file exists $::env(FIGURES_SPEF)]} {
+        puts "layout_figures: FAIL $::env(FIGURES_SPEF) is missing"
+        exit 1
+    }
     read_spef $::env(FIGURES_SPEF)
     set parasitics "extracted, [file tail $::env(FIGURES_SPEF)]"
 } else {

@@ -1,21 +1,38 @@
 # Recycle loop timing
 #
 # Usage: openroad -exit scripts/recycle_loop.tcl, with LOOP_DATABASE,
-# LOOP_REPORT and optionally LOOP_SPEF and LOOP_PATTERN set. Times the
-# functional mode at SS, as sign-off does, and fails unless the tail
+# LOOP_REPORT and optionally LOOP_SPEF, LOOP_SDC and LOOP_PATTERN set. Times
+# the functional mode at SS, as sign-off does, and fails unless the tail
 # registers of the space manager are found, every path into, out of and
 # around them is timed as a plain single-cycle path, and the loop meets setup
 # and hold.
 
 source $::env(PROJECT_DIR)/flow/scripts/cts_corners.tcl
 set pattern [expr {[info exists ::env(LOOP_PATTERN)] ? $::env(LOOP_PATTERN) : "*space_manager*tail*"}]
+set sdc [expr {[info exists ::env(LOOP_SDC)] ? $::env(LOOP_SDC) : $func_sdc}]
 set report_path $::env(LOOP_REPORT)
 set failures {}
 
+# Open the database with the functional constraints, as read_mode_sdc does
+foreach input [list $::env(LOOP_DATABASE) $sdc] {
+    if {![file exists $input]} {
+        puts "recycle_loop: FAIL $input is missing"
+        exit 1
+    }
+}
 open_corners $::env(LOOP_DATABASE) {SS}
 set ::env(SIGNOFF_MODE) func
-read_mode_sdc func
-if {[info exists ::env(LOOP_SPEF)] && [file exists $::env(LOOP_SPEF)]} {
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+puts "recycle_loop: constraints $sdc"
+
+# Read the parasitics. A SPEF that is named must be there.
+if {[info exists ::env(LOOP_SPEF)]} {
+    if {![file exists $::env(LOOP_SPEF)]} {
+        puts "recycle_loop: FAIL $::env(LOOP_SPEF) is missing"
+        exit 1
+    }
     read_spef $::env(LOOP_SPEF)
     set parasitics "extracted, [file tail $::env(LOOP_SPEF)]"
 } else {
@@ -113,9 +130,11 @@ proc pin_label {pin} {
     }
     return $label
 }
-proc write_paths {channel title path_ends} {
+proc write_header {channel title} {
     puts $channel "\n$title"
     puts $channel [format "%-10s %-60s %-60s" slack_ps startpoint endpoint]
+}
+proc write_paths {channel path_ends} {
     foreach path_end $path_ends {
         set start [pin_label [[[$path_end path] start_path] pin]]
         puts $channel [format "%10.1f %-60s %-60s" [sta::time_sta_ui [$path_end slack]] $start \
@@ -123,25 +142,32 @@ proc write_paths {channel title path_ends} {
     }
 }
 
-# The loop itself, tail to tail, for setup and hold
+# The loop itself, tail to tail, for setup and hold. Each tail register is
+# searched as a start point of its own, because the worst path to an
+# endpoint hides any other start point's path that an exception relaxed.
 set worst_setup ""
 foreach {side title} {max "Loop, setup" min "Loop, hold"} {
-    set path_ends [find_timing_paths -from $clock_pins -to $data_pins -path_delay $side \
-        -group_path_count 10000 -endpoint_path_count 1]
-    if {![llength $path_ends]} {
-        lappend failures "no $side path runs from a tail register to a tail register"
-    }
-    foreach path_end $path_ends {
-        judge $path_end "loop $side"
-        if {[$path_end slack] < 0} {
-            lappend failures [format "loop %s slack %.1f ps at %s" $side [sta::time_sta_ui [$path_end slack]] \
-                [get_full_name [$path_end pin]]]
+    write_header $channel $title
+    set endpoints {}
+    foreach clock_pin $clock_pins {
+        set path_ends [find_timing_paths -from $clock_pin -to $data_pins -path_delay $side \
+            -group_path_count 10000 -endpoint_path_count 1]
+        foreach path_end $path_ends {
+            judge $path_end "loop $side"
+            dict set endpoints [get_full_name [$path_end pin]] 1
+            if {[$path_end slack] < 0} {
+                lappend failures [format "loop %s slack %.1f ps at %s" $side [sta::time_sta_ui [$path_end slack]] \
+                    [get_full_name [$path_end pin]]]
+            }
+            if {$side eq "max" && ($worst_setup eq "" || [$path_end slack] < $worst_setup)} {
+                set worst_setup [$path_end slack]
+            }
         }
-        if {$side eq "max" && ($worst_setup eq "" || [$path_end slack] < $worst_setup)} {
-            set worst_setup [$path_end slack]
-        }
+        write_paths $channel $path_ends
     }
-    write_paths $channel $title $path_ends
+    if {[dict size $endpoints] < [llength $data_pins]} {
+        lappend failures "only [dict size $endpoints] of [llength $data_pins] tail registers end a timed $side loop path"
+    }
 }
 
 # Everything else into and out of the tail registers
@@ -151,7 +177,8 @@ foreach {title arguments} [list "Into the tail registers, setup" [list -to $data
     foreach path_end $path_ends {
         judge $path_end "setup"
     }
-    write_paths $channel $title $path_ends
+    write_header $channel $title
+    write_paths $channel $path_ends
 }
 
 # Nothing out of the tail registers may go untimed
@@ -159,12 +186,17 @@ foreach path_end [find_timing_paths -from $clock_pins -unconstrained -group_path
     judge $path_end "unconstrained search"
 }
 
-puts $channel "\nWorst loop setup slack [format %.1f [sta::time_sta_ui $worst_setup]] ps"
+set worst_text [expr {$worst_setup eq "" ? "not found" : [format "%.1f ps" [sta::time_sta_ui $worst_setup]]}]
+puts $channel "\nWorst loop setup slack $worst_text"
 foreach failure $failures {
     puts $channel "FAIL $failure"
 }
 close $channel
-puts "recycle_loop: worst loop setup slack [format %.1f [sta::time_sta_ui $worst_setup]] ps, report in $report_path"
+
+# Append the worst loop path in full
+puts "recycle_loop: worst loop setup slack $worst_text, report in $report_path"
+report_checks -from $clock_pins -to $data_pins -path_delay max -format full_clock_expanded \
+    -fields {slew cap input_pins} -digits 1 >> $report_path
 if {[llength $failures]} {
     foreach failure [lrange $failures 0 19] {
         puts "recycle_loop: FAIL $failure"

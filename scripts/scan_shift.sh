@@ -15,8 +15,14 @@ project=$(cd "$(dirname "$0")/.." && pwd)
 export TMPDIR=/tmp
 mkdir -p "$work"
 
+fail() {
+    echo "scan_shift: $1"
+    echo "SCAN SHIFT FAIL"
+    exit 1
+}
+
 for file in "$netlist" "$chains"; do
-    [ -f "$file" ] || { echo "scan_shift: $file is missing"; echo "SCAN SHIFT FAIL"; exit 1; }
+    [ -f "$file" ] || fail "$file is missing"
 done
 
 # Model the cells from Liberty
@@ -57,22 +63,34 @@ MODEL
             echo "module $cell; endmodule" >> "$work/extra_cells.v"
             ;;
         *)
-            echo "scan_shift: no model for cell $cell"
-            echo "SCAN SHIFT FAIL"
-            exit 1
+            fail "no model for cell $cell"
             ;;
     esac
 done
 echo "scan_shift: $(grep -c '^module' "$work/extra_cells.v") cells modelled by hand"
 
 # Take the chain lengths from the stitching record
-grep -v '^#' "$chains" | awk '{printf "%x\n", $3}' > "$work/lengths.hex"
-count=$(wc -l < "$work/lengths.hex")
-if [ "$count" -ne 16 ]; then
-    echo "scan_shift: $chains records $count chains, not 16"
-    echo "SCAN SHIFT FAIL"
-    exit 1
-fi
+: > "$work/lengths.hex"
+count=0
+chained=0
+while read -r chain domain flops first last; do
+    [[ $chain == \#* ]] && continue
+    if [ "$chain" != "$count" ] || ! [[ $flops =~ ^[0-9]+$ ]] || [ -z "$last" ]; then
+        fail "unparsed line in $chains: $chain $domain $flops $first $last"
+    fi
+    printf '%x\n' "$flops" >> "$work/lengths.hex"
+    count=$((count + 1))
+    chained=$((chained + flops))
+done < "$chains"
+[ "$count" -eq 16 ] || fail "$chains records $count chains, not 16"
+
+# Count the scan flops that no chain holds. Only the synchronizers' first
+# stages may stay out, since a chain must not end on one.
+scan_flops=$(grep -cE '^\s*SDF\w+_ASAP7_75t_\w+\s' "$netlist" || true)
+first_stages=$(grep -cE '^\s*SDF\w+_ASAP7_75t_\w+\s+\S*first_stage\S*\s' "$netlist" || true)
+echo "scan_shift: $scan_flops scan flops, $chained in chains, $first_stages synchronizer first stages"
+[ $((scan_flops - chained)) -eq "$first_stages" ] || \
+    fail "$((scan_flops - chained)) scan flops lie in no chain, against $first_stages synchronizer first stages"
 
 # Build and run
 echo "scan_shift: compiling $netlist"
@@ -81,7 +99,11 @@ iverilog -g2005 -o "$work/scan_shift.vvp" -s scan_shift_tb \
     "$project/scripts/scan_shift_tb.v" "$work/cells.v" "$work/extra_cells.v" \
     "$project"/tb/macros/*.v "$netlist" 2>&1 | grep -v "warning: Some design elements have no explicit" \
     | grep -v "timescale" | head -n 20 || true
-[ -f "$work/scan_shift.vvp" ] || { echo "SCAN SHIFT FAIL"; exit 1; }
+[ -f "$work/scan_shift.vvp" ] || fail "compiling $netlist failed"
 echo "scan_shift: simulating"
 vvp -n "$work/scan_shift.vvp" +lengths="$work/lengths.hex" | tee "$work/scan_shift.log"
-tail -n 1 "$work/scan_shift.log" | grep -q "^SCAN SHIFT PASS$"
+
+# Judge by the verdict line, which vvp's own end message follows
+if ! grep -q "^SCAN SHIFT PASS$" "$work/scan_shift.log" || grep -q "^SCAN SHIFT FAIL" "$work/scan_shift.log"; then
+    fail "no pass verdict in $work/scan_shift.log"
+fi

@@ -18,9 +18,15 @@ if [ ! -f "$cells" ]; then
   exit 1
 fi
 
-# Take the RTL list from design.json
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-echo "fourstate: ${#rtl[@]} RTL files, macro models from tb/macros, cells from $cells"
+# Take the RTL list from design.json, from RTL_DIR when that is set
+rtl_dir=${RTL_DIR:-$root/rtl}
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' \
+  | sed "s|^rtl/|$rtl_dir/|")
+if [ "${#rtl[@]}" -eq 0 ]; then
+  echo "FOURSTATE FAIL: design.json lists no RTL files"
+  exit 1
+fi
+echo "fourstate: ${#rtl[@]} RTL files from $rtl_dir, macro models from tb/macros, cells from $cells"
 
 # Compile, keeping the kit model's specify notes out of the way
 if ! iverilog -g2012 -s floe_gso_fourstate_tb -o "$out/fourstate.vvp" \
