@@ -24,3 +24,45 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+
+# Scan added after synthesis, compared in functional mode
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and chains stitched after synthesis; the scan ports stand in the RTL tied off"
+
+# Reset inputs, asynchronous by the specification
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.first_stage"]
+modes = ["func"]
+reason = "asynchronous core reset into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ctrl_n"]
+to = ["u_ctrl_reset.first_stage"]
+modes = ["func"]
+reason = "asynchronous control reset into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+to = ["u_fabric_reset.first_stage"]
+modes = ["func"]
+reason = "asynchronous fabric reset into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_l2_n"]
+to = ["u_l2_reset.first_stage"]
+modes = ["func"]
+reason = "asynchronous L2 port reset into its two-stage synchronizer"
+
+# Bump feed points on the M7 straps, as written by the power grid stage
+# (flow/scripts/pdn.tcl writes the same list to power_sources.toml)
+[power]
+sources.VDD = [["M7", 16.592, 40.000], ["M7", 11.216, 40.000], ["M7", 5.840, 40.000], ["M7", 16.592, 90.000], ["M7", 11.216, 90.000], ["M7", 5.840, 90.000], ["M7", 16.592, 140.000], ["M7", 11.216, 140.000], ["M7", 5.840, 140.000], ["M7", 64.976, 40.000], ["M7", 59.600, 40.000], ["M7", 54.224, 40.000], ["M7", 64.976, 90.000], ["M7", 59.600, 90.000], ["M7", 54.224, 90.000], ["M7", 64.976, 140.000], ["M7", 59.600, 140.000], ["M7", 54.224, 140.000], ["M7", 113.360, 40.000], ["M7", 107.984, 40.000], ["M7", 102.608, 40.000], ["M7", 113.360, 90.000], ["M7", 107.984, 90.000], ["M7", 102.608, 90.000], ["M7", 113.360, 140.000], ["M7", 107.984, 140.000], ["M7", 102.608, 140.000], ["M7", 167.120, 40.000], ["M7", 161.744, 40.000], ["M7", 156.368, 40.000], ["M7", 167.120, 90.000], ["M7", 161.744, 90.000], ["M7", 156.368, 90.000], ["M7", 167.120, 140.000], ["M7", 161.744, 140.000], ["M7", 156.368, 140.000], ["M7", 215.504, 40.000], ["M7", 210.128, 40.000], ["M7", 204.752, 40.000], ["M7", 215.504, 90.000], ["M7", 210.128, 90.000], ["M7", 204.752, 90.000], ["M7", 215.504, 140.000], ["M7", 210.128, 140.000], ["M7", 204.752, 140.000]]
+sources.VSS = [["M7", 40.784, 15.000], ["M7", 35.408, 15.000], ["M7", 30.032, 15.000], ["M7", 40.784, 65.000], ["M7", 35.408, 65.000], ["M7", 30.032, 65.000], ["M7", 40.784, 115.000], ["M7", 35.408, 115.000], ["M7", 30.032, 115.000], ["M7", 89.168, 15.000], ["M7", 83.792, 15.000], ["M7", 78.416, 15.000], ["M7", 89.168, 65.000], ["M7", 83.792, 65.000], ["M7", 78.416, 65.000], ["M7", 89.168, 115.000], ["M7", 83.792, 115.000], ["M7", 78.416, 115.000], ["M7", 142.928, 15.000], ["M7", 137.552, 15.000], ["M7", 132.176, 15.000], ["M7", 142.928, 65.000], ["M7", 137.552, 65.000], ["M7", 132.176, 65.000], ["M7", 142.928, 115.000], ["M7", 137.552, 115.000], ["M7", 132.176, 115.000], ["M7", 191.312, 15.000], ["M7", 185.936, 15.000], ["M7", 180.560, 15.000], ["M7", 191.312, 65.000], ["M7", 185.936, 65.000], ["M7", 180.560, 65.000], ["M7", 191.312, 115.000], ["M7", 185.936, 115.000], ["M7", 180.560, 115.000], ["M7", 239.696, 15.000], ["M7", 234.320, 15.000], ["M7", 228.944, 15.000], ["M7", 239.696, 65.000], ["M7", 234.320, 65.000], ["M7", 228.944, 65.000], ["M7", 239.696, 115.000], ["M7", 234.320, 115.000], ["M7", 228.944, 115.000]]
