@@ -28,8 +28,11 @@ module tile_scanner #(
   output busy
 );
 
-  localparam MATCH_DEPTH = 6;
-  localparam END_DEPTH = 8;
+  // Two reads in flight (data and test stages) besides the one issued,
+  // each pushing up to two entries; a record's end is queued at most once
+  // more than the matches (the record being fetched)
+  localparam MATCH_DEPTH = 8;
+  localparam END_DEPTH = 10;
 
   integer j;
 
@@ -81,8 +84,9 @@ module tile_scanner #(
   reg [9:0] batch_end;
   reg [9:0] batch_size;
 
-  reg [2:0] match_count;
+  reg [3:0] match_count;
   reg d_valid;
+  reg t_valid;
 
   // Lanes of the aligned pair at the scan position
   wire odd = scan_pos[0];
@@ -93,8 +97,9 @@ module tile_scanner #(
   wire [1:0] step = {1'b0, lane0} + {1'b0, lane1};
   wire final_read = scan_left == {8'd0, step};
 
-  // Leave room for the matches of the read in flight and this one
-  wire room = d_valid ? (match_count <= 3'd2) : (match_count <= 3'd4);
+  // Leave room for the matches of the reads in flight and this one
+  wire [1:0] in_flight = {1'b0, d_valid} + {1'b0, t_valid};
+  wire room = match_count <= (4'd6 - {1'b0, in_flight, 1'b0});
   wire issue = scan_valid & room;
   wire finishing = issue & final_read;
 
@@ -208,17 +213,54 @@ module tile_scanner #(
     end
   end
 
+  // Test stage: the record data are registered as they leave the banks,
+  // so that the tile test and the queues start from flip-flops
+  reg [1:0] t_lanes;
+  reg [1:0] t_last;
+  reg t_final;
+  reg [10:0] t_tile;
+  reg [5:0] t_x;
+  reg [4:0] t_y;
+  reg t_batch_last;
+  reg [9:0] t_batch_end;
+  reg [14:0] t_end_line;
+  reg [63:0] t_data0;
+  reg [63:0] t_data1;
+
+  always @(posedge clk) begin
+    if (rst)
+      t_valid <= 1'b0;
+    else
+      t_valid <= d_valid;
+  end
+
+  always @(posedge clk) begin
+    if (d_valid) begin
+      t_lanes <= d_lanes;
+      t_last <= d_last;
+      t_final <= d_final;
+      t_tile <= d_tile;
+      t_x <= d_x;
+      t_y <= d_y;
+      t_batch_last <= d_batch_last;
+      t_batch_end <= d_batch_end;
+      t_end_line <= d_end_line;
+      t_data0 <= rec_rd_data0;
+      t_data1 <= rec_rd_data1;
+    end
+  end
+
   // Tile test
-  wire fits0 = (rec_rd_data0[20:15] <= d_x) & (d_x <= rec_rd_data0[26:21]) & (rec_rd_data0[31:27] <= d_y) & (d_y <= rec_rd_data0[36:32]);
-  wire fits1 = (rec_rd_data1[20:15] <= d_x) & (d_x <= rec_rd_data1[26:21]) & (rec_rd_data1[31:27] <= d_y) & (d_y <= rec_rd_data1[36:32]);
-  wire hit0 = d_valid & d_lanes[0] & fits0;
-  wire hit1 = d_valid & d_lanes[1] & fits1;
-  wire marker = d_valid & d_final & !hit0 & !hit1;
+  wire fits0 = (t_data0[20:15] <= t_x) & (t_x <= t_data0[26:21]) & (t_data0[31:27] <= t_y) & (t_y <= t_data0[36:32]);
+  wire fits1 = (t_data1[20:15] <= t_x) & (t_x <= t_data1[26:21]) & (t_data1[31:27] <= t_y) & (t_y <= t_data1[36:32]);
+  wire hit0 = t_valid & t_lanes[0] & fits0;
+  wire hit1 = t_valid & t_lanes[1] & fits1;
+  wire marker = t_valid & t_final & !hit0 & !hit1;
 
   // Match entries: record fields, pass end flag and the pass for completion
-  wire [21:0] pass_fields = {d_batch_end, d_batch_last, d_tile};
-  wire [54:0] entry0 = {pass_fields, d_final & !hit1, 1'b0, rec_rd_data0[63], rec_rd_data0[62:48], rec_rd_data0[14:0]};
-  wire [54:0] entry1 = {pass_fields, d_final, 1'b0, rec_rd_data1[63], rec_rd_data1[62:48], rec_rd_data1[14:0]};
+  wire [21:0] pass_fields = {t_batch_end, t_batch_last, t_tile};
+  wire [54:0] entry0 = {pass_fields, t_final & !hit1, 1'b0, t_data0[63], t_data0[62:48], t_data0[14:0]};
+  wire [54:0] entry1 = {pass_fields, t_final, 1'b0, t_data1[63], t_data1[62:48], t_data1[14:0]};
   wire [54:0] marker_entry = {pass_fields, 1'b1, 1'b1, 31'd0};
 
   wire [1:0] push_count = {1'b0, hit0} + {1'b0, hit1} + {1'b0, marker};
@@ -229,10 +271,10 @@ module tile_scanner #(
   reg [54:0] match_entry [0:MATCH_DEPTH-1];
   reg [54:0] match_next [0:MATCH_DEPTH-1];
 
-  assign mq_valid[0] = (match_count != 3'd0) | (push_count != 2'd0);
-  assign mq_valid[1] = ({1'b0, match_count} + {2'd0, push_count}) >= 4'd2;
-  assign mq_entry0 = (match_count != 3'd0) ? match_entry[0] : push_a;
-  assign mq_entry1 = (match_count >= 3'd2) ? match_entry[1] : ((match_count == 3'd1) ? push_a : push_b);
+  assign mq_valid[0] = (match_count != 4'd0) | (push_count != 2'd0);
+  assign mq_valid[1] = ({1'b0, match_count} + {3'd0, push_count}) >= 5'd2;
+  assign mq_entry0 = (match_count != 4'd0) ? match_entry[0] : push_a;
+  assign mq_entry1 = (match_count >= 4'd2) ? match_entry[1] : ((match_count == 4'd1) ? push_a : push_b);
 
   always @(*) begin
     for (j = 0; j < MATCH_DEPTH; j = j + 1) begin
@@ -253,9 +295,9 @@ module tile_scanner #(
 
   always @(posedge clk) begin
     if (rst)
-      match_count <= 3'd0;
+      match_count <= 4'd0;
     else
-      match_count <= match_count + {1'b0, push_count} - {1'b0, mq_pop};
+      match_count <= match_count + {2'd0, push_count} - {2'd0, mq_pop};
   end
 
   // Line ranges: a record ends at the first line of the next record, or
@@ -264,15 +306,15 @@ module tile_scanner #(
   reg pend_known;
   reg [14:0] pend_line;
 
-  wire read_data = d_valid & (d_lanes != 2'd0);
-  wire [14:0] first_read_line = d_lanes[0] ? rec_rd_data0[14:0] : rec_rd_data1[14:0];
+  wire read_data = t_valid & (t_lanes != 2'd0);
+  wire [14:0] first_read_line = t_lanes[0] ? t_data0[14:0] : t_data1[14:0];
   wire pend_resolved = pend_valid & (pend_known | read_data);
   wire [14:0] pend_end = pend_known ? pend_line : first_read_line;
 
   wire lane0_end_now = (READ_LANES == 2) & hit0;
-  wire [14:0] lane0_end = d_lanes[1] ? rec_rd_data1[14:0] : d_end_line;
+  wire [14:0] lane0_end = t_lanes[1] ? t_data1[14:0] : t_end_line;
   wire new_pend = (READ_LANES == 2) ? hit1 : (hit0 | hit1);
-  wire new_pend_known = (READ_LANES == 2) ? d_last[1] : (d_last != 2'd0);
+  wire new_pend_known = (READ_LANES == 2) ? t_last[1] : (t_last != 2'd0);
 
   always @(posedge clk) begin
     if (rst)
@@ -286,7 +328,7 @@ module tile_scanner #(
   always @(posedge clk) begin
     if (new_pend) begin
       pend_known <= new_pend_known;
-      pend_line <= d_end_line;
+      pend_line <= t_end_line;
     end
   end
 
@@ -326,6 +368,6 @@ module tile_scanner #(
       end_count <= end_count + {2'd0, end_push_count} - {3'd0, eq_pop};
   end
 
-  assign busy = (request_count != 2'd0) | scan_valid | d_valid | (match_count != 3'd0) | (end_count != 4'd0) | pend_valid;
+  assign busy = (request_count != 2'd0) | scan_valid | d_valid | t_valid | (match_count != 4'd0) | (end_count != 4'd0) | pend_valid;
 
 endmodule
