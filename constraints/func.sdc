@@ -114,20 +114,30 @@ set_port_budget clk_fabric $fabric_period 50 {scan_in[15] scan_out[15]}
 # Resets
 # Each reset is asynchronous and enters a two-stage synchronizer in its own
 # domain. Its input delay only names that domain. The path is bounded to one
-# core period instead, and its hold check is cut because the synchronizer
-# takes any arrival.
-set_input_delay 0 -clock clk_core [get_ports {rst_core_n rst_l2_n}]
-set_input_delay 0 -clock clk_ctrl [get_ports rst_ctrl_n]
-set_input_delay 0 -clock clk_fabric [get_ports rst_fabric_n]
+# core period instead. Sign-off times the reset ports in this mode as reset
+# crossings and cuts their hold, since the synchronizer takes any arrival. In
+# shift mode it times them as ports against the registers' mean clock
+# arrival, hold too, over the same path into the first stage. The flow reads
+# this file only, so there the reset ports take that shift-mode reference,
+# and keep their hold check so that the first stages get hold repair.
 set resets [get_ports {rst_core_n rst_ctrl_n rst_fabric_n rst_l2_n}]
+foreach {clock ports} {clk_core {rst_core_n rst_l2_n} clk_ctrl rst_ctrl_n clk_fabric rst_fabric_n} {
+    if {[info exists ::env(SIGNOFF_MODE)]} {
+        set_input_delay 0 -clock $clock [get_ports $ports]
+    } else {
+        set_input_delay 0 {*}[at_mean_arrival $clock] [get_ports $ports]
+    }
+}
 set_max_delay $core_period -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_false_path -hold -from $resets
+}
 
 # Free test controls in the flow
 # Left free, scan_en and test_mode reach all three domains, and clk_fabric has
 # no edge relation to clk_core. They change only between shift and capture,
 # which the tester spaces by at least one shift period, so the flow bounds
-# them by 5 ns and cuts their hold checks, as for the resets.
+# them by 5 ns and cuts their hold checks.
 if {![info exists ::env(SIGNOFF_MODE)]} {
     set test_controls [get_ports {scan_en test_mode}]
     set_max_delay 5000 -ignore_clock_latency -from $test_controls
