@@ -54,31 +54,12 @@ module line_fetcher #(
   wire take0 = offer[0] & lr_ready[0];
   wire take1 = take0 & offer[1] & lr_ready[1];
   wire [1:0] taken = {1'b0, take0} + {1'b0, take1};
-  wire record_done = current & ((take0 & offer_last[0]) | (take1 & offer_last[1]));
-  wire record_pass_done = record_done & pass_end;
-  wire free_after = !current | record_done;
 
   // Start a record only with room for its two descriptor pushes
   wire room = desc_free >= 4'd4;
   wire head0_marker = mq_valid[0] & mq_entry0[31];
   wire head0_record = mq_valid[0] & !mq_entry0[31];
   wire head1_record = mq_valid[1] & !mq_entry1[31];
-  wire take_marker = free_after & room & head0_marker & !record_pass_done;
-  wire load = free_after & room & (take_marker ? head1_record : head0_record);
-  wire [54:0] entry = take_marker ? mq_entry1 : mq_entry0;
-
-  assign mq_pop = {1'b0, take_marker} + {1'b0, load};
-
-  // Record end from the end queue, in match order
-  wire want_end = load | (current & !record_done & !end_known);
-  assign eq_pop = want_end & eq_valid;
-
-  wire current_next = load | (current & !record_done);
-  wire [14:0] line_next = load ? entry[14:0] : line + {13'd0, taken};
-  wire end_known_next = load ? eq_valid : (end_known | eq_pop);
-
-  // Until the end is known, only the two lines of the first vertex are safe
-  wire [14:0] limit_next = load ? (eq_valid ? eq_line : entry[14:0] + 15'd2) : (eq_pop ? eq_line : limit);
 
   // Space left in the decompressor for lines not yet counted there
   wire [4:0] in_flight = {3'd0, taken_before} + {3'd0, taken_earlier} + {4'd0, offer[0]} + {4'd0, offer[1]};
@@ -86,10 +67,62 @@ module line_fetcher #(
   wire space_one = !space[4] & (space != 5'd0);
   wire space_two = !space[4] & (space > 5'd1);
 
-  wire [14:0] line_plus1 = line_next + 15'd1;
-  wire [14:0] line_plus2 = line_next + 15'd2;
-  wire lane0_next = current_next & (line_next != limit_next) & space_one;
-  wire lane1_next = (READ_LANES == 2) & lane0_next & (line_plus1 != limit_next) & space_two;
+  // Work out the next state for none, one and two lines taken. The takes
+  // come late from the ring store's bank and staging checks, so they only
+  // select among the three outcomes.
+  integer outcome;
+  reg [2:0] outcome_done;
+  reg [2:0] outcome_marker;
+  reg [2:0] outcome_load;
+  reg [2:0] outcome_eq_pop;
+  reg [2:0] outcome_current;
+  reg [2:0] outcome_end_known;
+  reg [2:0] outcome_first;
+  reg [1:0] outcome_offer [0:2];
+  reg [1:0] outcome_last [0:2];
+  reg [14:0] outcome_line [0:2];
+  reg [14:0] outcome_limit [0:2];
+  reg [54:0] outcome_entry;
+  reg outcome_free;
+  reg outcome_want_end;
+
+  always @(*) begin
+    for (outcome = 0; outcome < 3; outcome = outcome + 1) begin
+      outcome_done[outcome] = current & (((outcome >= 1) & offer_last[0]) | ((outcome == 2) & offer_last[1]));
+      outcome_free = !current | outcome_done[outcome];
+      outcome_marker[outcome] = outcome_free & room & head0_marker & !(outcome_done[outcome] & pass_end);
+      outcome_load[outcome] = outcome_free & room & (outcome_marker[outcome] ? head1_record : head0_record);
+      outcome_entry = outcome_marker[outcome] ? mq_entry1 : mq_entry0;
+
+      // Record end from the end queue, in match order
+      outcome_want_end = outcome_load[outcome] | (current & !outcome_done[outcome] & !end_known);
+      outcome_eq_pop[outcome] = outcome_want_end & eq_valid;
+      outcome_current[outcome] = outcome_load[outcome] | (current & !outcome_done[outcome]);
+      outcome_line[outcome] = outcome_load[outcome] ? outcome_entry[14:0] : line + outcome[14:0];
+      outcome_end_known[outcome] = outcome_load[outcome] ? eq_valid : (end_known | outcome_eq_pop[outcome]);
+
+      // Until the end is known, only the two lines of the first vertex are safe
+      outcome_limit[outcome] = outcome_load[outcome] ? (eq_valid ? eq_line : outcome_entry[14:0] + 15'd2) :
+                               (outcome_eq_pop[outcome] ? eq_line : limit);
+
+      outcome_offer[outcome][0] = outcome_current[outcome] & (outcome_line[outcome] != outcome_limit[outcome]) & space_one;
+      outcome_offer[outcome][1] = (READ_LANES == 2) & outcome_offer[outcome][0] &
+                                  (outcome_line[outcome] + 15'd1 != outcome_limit[outcome]) & space_two;
+      outcome_last[outcome] = {outcome_end_known[outcome] & (outcome_line[outcome] + 15'd2 == outcome_limit[outcome]),
+                               outcome_end_known[outcome] & (outcome_line[outcome] + 15'd1 == outcome_limit[outcome])};
+      outcome_first[outcome] = outcome_load[outcome] | (first_pending & (outcome == 0));
+    end
+  end
+
+  // Select the outcome of the takes
+  wire record_done = outcome_done[taken];
+  wire record_pass_done = record_done & pass_end;
+  wire take_marker = outcome_marker[taken];
+  wire load = outcome_load[taken];
+  wire [54:0] entry = take_marker ? mq_entry1 : mq_entry0;
+
+  assign mq_pop = {1'b0, take_marker} + {1'b0, load};
+  assign eq_pop = outcome_eq_pop[taken];
 
   always @(posedge clk) begin
     if (rst) begin
@@ -100,9 +133,9 @@ module line_fetcher #(
       pd_valid <= 1'b0;
       first_pending <= 1'b0;
     end else begin
-      first_pending <= load | (first_pending & !take0);
-      current <= current_next;
-      offer <= {lane1_next, lane0_next};
+      first_pending <= outcome_first[taken];
+      current <= outcome_current[taken];
+      offer <= outcome_offer[taken];
       taken_before <= taken;
       taken_earlier <= taken_before;
       pd_valid <= record_pass_done | take_marker;
@@ -110,10 +143,10 @@ module line_fetcher #(
   end
 
   always @(posedge clk) begin
-    line <= line_next;
-    limit <= limit_next;
-    end_known <= end_known_next;
-    offer_last <= {end_known_next & (line_plus2 == limit_next), end_known_next & (line_plus1 == limit_next)};
+    line <= outcome_line[taken];
+    limit <= outcome_limit[taken];
+    end_known <= outcome_end_known[taken];
+    offer_last <= outcome_last[taken];
   end
 
   always @(posedge clk) begin
