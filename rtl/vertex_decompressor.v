@@ -102,15 +102,30 @@ module vertex_decompressor #(
       desc_entry[j] <= desc_next[j];
   end
 
-  wire [3:0] desc_count_next = desc_count + {2'd0, desc_push} - {2'd0, desc_pop};
+  // Count the pops first. The pushes follow the ring store's takes late in
+  // the cycle, so they only select among counts worked out ahead.
+  wire [3:0] desc_kept = desc_count - {2'd0, desc_pop};
+  wire [3:0] desc_kept_free = DESC_DEPTH - desc_kept;
 
   always @(posedge clk) begin
     if (rst) begin
       desc_count <= 4'd0;
       desc_free <= DESC_DEPTH;
     end else begin
-      desc_count <= desc_count_next;
-      desc_free <= DESC_DEPTH - desc_count_next;
+      case (desc_push)
+        2'd0: begin
+          desc_count <= desc_kept;
+          desc_free <= desc_kept_free;
+        end
+        2'd1: begin
+          desc_count <= desc_kept + 4'd1;
+          desc_free <= desc_kept_free - 4'd1;
+        end
+        default: begin
+          desc_count <= desc_kept + 4'd2;
+          desc_free <= desc_kept_free - 4'd2;
+        end
+      endcase
     end
   end
 
