@@ -81,8 +81,17 @@ module ring_store (
   wire        lane0_hit = (staging_group == lr_line[14:2]) & staging_valid[lr_line[1:0]];
   wire        lane1_hit = (staging_group == lane1_line[14:2]) & staging_valid[lane1_line[1:0]];
 
-  wire        take0 = lr_valid[0] & (lr_spilled[0] ? lane0_hit : !lane0_forced);
-  wire        take1 = take0 & lr_valid[1] & (lr_spilled[1] ? lane1_hit : !lane1_forced);
+  // Hold a lane's bank for its read before the spill ranges are known, so
+  // that the bank's address and writes wait only on registers. A held bank
+  // whose line turns out spilled, or whose lane 1 is not taken, stays idle.
+  // No bank is held while a direct read is outstanding, since lane 0 then
+  // waits for the staging buffer.
+  wire        direct_waiting = direct_request_valid | staging_pending;
+  wire        hold0 = lr_valid[0] & !lane0_forced & !direct_waiting;
+  wire        hold1 = lr_valid[0] & lr_valid[1] & !lane1_forced & !direct_waiting;
+
+  wire        take0 = lr_valid[0] & (lr_spilled[0] ? lane0_hit : hold0);
+  wire        take1 = take0 & lr_valid[1] & (lr_spilled[1] ? lane1_hit : hold1);
   wire        bank_read0 = take0 & !lr_spilled[0];
   wire        bank_read1 = take1 & !lr_spilled[1];
 
@@ -110,17 +119,20 @@ module ring_store (
       wire push = from_lane0 | from_lane1;
 
       // Reads first, then refill writes, then emit writes
+      wire held0 = hold0 & (lane0_bank == bank);
+      wire held1 = hold1 & (lane1_bank == bank);
+      wire held = held0 | held1;
       wire read0 = bank_read0 & (lane0_bank == bank);
       wire read1 = bank_read1 & (lane1_bank == bank);
       wire reading = read0 | read1;
       wire refill_for_bank = refill_live & (refill_bank == bank);
-      wire refill_here = refill_for_bank & (refill_forced | !reading);
-      wire emit_here = !reading & !refill_for_bank & (queue_count != 3'd0);
+      wire refill_here = refill_for_bank & (refill_forced | !held);
+      wire emit_here = !held & !refill_for_bank & (queue_count != 3'd0);
       wire pop = emit_here;
 
       // Write data follow the refill register whenever it holds a line for
       // this bank, since no emit write can take the bank in that cycle
-      wire [7:0] read_row = read0 ? lr_line[9:2] : lane1_line[9:2];
+      wire [7:0] read_row = held0 ? lr_line[9:2] : lane1_line[9:2];
       wire [7:0] write_row = refill_for_bank ? refill_held_number[9:2] : queue_line[queue_read][9:2];
       wire [127:0] write_word = refill_for_bank ? refill_held_word : queue_data[queue_read];
 
@@ -148,8 +160,8 @@ module ring_store (
       ring_sram sram (
         .clk(clk),
         .enable(reading | refill_here | emit_here),
-        .write(!reading),
-        .address(reading ? read_row : write_row),
+        .write(!held),
+        .address(held ? read_row : write_row),
         .write_data(write_word),
         .read_data(bank_data[bank])
       );
