@@ -501,6 +501,7 @@ module floe_gso #(
     ring_store u_ring_store (
         .clk                   (clk_core),
         .rst                   (core_rst),
+        .line_offer            (wr_line_valid),
         .line_write            (line_write),
         .wr_line_num           (wr_line_num),
         .wr_line_word0         (wr_line_word0),

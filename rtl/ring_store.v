@@ -4,6 +4,7 @@ module ring_store (
   input  wire         clk,
   input  wire         rst,
 
+  input  wire [1:0]   line_offer,
   input  wire [1:0]   line_write,
   input  wire [14:0]  wr_line_num,
   input  wire [127:0] wr_line_word0,
@@ -118,6 +119,13 @@ module ring_store (
       wire from_lane1 = line_write[1] & (write_bank1 == bank);
       wire push = from_lane0 | from_lane1;
 
+      // Write an offered line into the free entry before it is accepted, so
+      // that the wide data enables wait only on registers. A refused line
+      // is written again in the cycle that it is taken.
+      wire offer0 = line_offer[0] & (write_bank0 == bank);
+      wire offer1 = line_offer[1] & (write_bank1 == bank);
+      wire fill = (offer0 | offer1) & (queue_count != 3'd4);
+
       // Reads first, then refill writes, then emit writes
       wire held0 = hold0 & (lane0_bank == bank);
       wire held1 = hold1 & (lane1_bank == bank);
@@ -151,9 +159,9 @@ module ring_store (
       end
 
       always @(posedge clk) begin
-        if (push) begin
-          queue_data[queue_write] <= from_lane0 ? wr_line_word0 : wr_line_word1;
-          queue_line[queue_write] <= from_lane0 ? wr_line_num : write_line1;
+        if (fill) begin
+          queue_data[queue_write] <= offer0 ? wr_line_word0 : wr_line_word1;
+          queue_line[queue_write] <= offer0 ? wr_line_num : write_line1;
         end
       end
 
