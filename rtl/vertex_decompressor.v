@@ -245,30 +245,10 @@ module vertex_decompressor #(
   wire [347:0] aligned = window_bits >> b;
   wire [231:0] vertex_bits = aligned[231:0];
 
-  // Classes of the next vertex from the end of this one
-  reg [63:0] after_x;
-  reg [63:0] after_y;
-  reg [63:0] after_z;
-  always @(*) begin
-    case (class_now[1:0])
-      2'd0: after_x = vertex_bits[229:166] >> 6;
-      2'd1: after_x = vertex_bits[229:166] >> 10;
-      2'd2: after_x = vertex_bits[229:166] >> 14;
-      default: after_x = vertex_bits[229:166] >> 17;
-    endcase
-    case (class_now[3:2])
-      2'd0: after_y = after_x >> 6;
-      2'd1: after_y = after_x >> 10;
-      2'd2: after_y = after_x >> 14;
-      default: after_y = after_x >> 17;
-    endcase
-    case (class_now[5:4])
-      2'd0: after_z = after_y >> 6;
-      2'd1: after_z = after_y >> 10;
-      2'd2: after_z = after_y >> 14;
-      default: after_z = after_y >> 24;
-    endcase
-  end
+  // Classes of the next vertex, found in one shift from the window by the
+  // sum of this vertex's field widths rather than after its fields
+  wire [8:0] after_at = 9'd166 + {2'd0, b} + {2'd0, width_sum};
+  wire [347:0] after_bits = window_bits >> after_at;
 
   // Slots dropped this cycle
   wire early_tail = tail_present & (tail_index == 2'd0);
@@ -324,7 +304,7 @@ module vertex_decompressor #(
 
   always @(posedge clk) begin
     if (fire)
-      classes <= after_z[5:0];
+      classes <= after_bits[5:0];
   end
 
   always @(*) begin
