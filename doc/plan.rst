@@ -168,9 +168,11 @@ Pipeline
 First vertex of a pass
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The first vertex of a pass is offered 9 cycles after the request is accepted,
-when the first record matches and its lines are on chip. Two cycles of the
-11-cycle bound are spare, and any stage added in closure is paid from them.
+The first vertex of a pass is offered 10 cycles after the request is
+accepted, when the first record matches and its lines are on chip. The
+record data register was added in closure, because the tile test and the
+match queues behind the record banks' read missed setup by 194 ps at
+placement. One cycle of the 11-cycle bound is spare.
 
 ===== ===========================================================
 Cycle Stage
@@ -178,14 +180,19 @@ Cycle Stage
 0     tile_req_valid and tile_req_ready high
 1     request register
 2     record address to the record banks
-3     record data, tile test, match register
-4     line addresses, bank select, ring read
-5     line data, syndrome
-6     correction, lap check
-7     unpack the first vertex
-8     fixed point to single precision
-9     output slice register, setup_out_valid high
+3     record data register
+4     tile test, match register
+5     line addresses, bank select, ring read
+6     line data, syndrome
+7     correction, lap check
+8     unpack the first vertex
+9     fixed point to single precision
+10    output slice register, setup_out_valid high
 ===== ===========================================================
+
+The scanner issues a read only while its match queue (eight entries) has
+room for two entries from each read in flight, and its end queue holds ten,
+one more than the matches can need.
 
 Recycle loop
 ~~~~~~~~~~~~
@@ -206,7 +213,11 @@ Throughput
 A vertex after the first takes 184 to 224 bits, about 1.7 lines. Writing and
 reading one vertex per cycle each therefore needs about 3.4 of the four bank
 accesses in each cycle. Reads go first, and the per-bank write queues absorb
-the conflicts. The line packer can produce three lines in the cycle that ends
+the conflicts. A bank is held for a read as soon as a lane addresses it,
+before the spill ranges tell whether the line is on chip, so that the bank's
+address and writes depend only on registers. A held bank whose line turns
+out to be spilled stays idle for that cycle, and no bank is held while a
+direct read is outstanding. The line packer can produce three lines in the cycle that ends
 a primitive, but the encoders take two a cycle, so a line queue of six
 entries sits between them and the packer stalls only when it has no room for
 three.
@@ -347,9 +358,10 @@ four it frees two in three.
 First vertex of a pass
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The pipeline table above reaches setup_out_valid in cycle 9, so 2 of the
-specification's 11 cycles are spare. With READ_LANES at 1 the second line of
-the first vertex is read one cycle later, which gives 10 cycles and 1 spare.
+The pipeline table above reaches setup_out_valid in cycle 10, so one of the
+specification's 11 cycles is spare. With READ_LANES at 1 the second line of
+the first vertex is read one cycle later, which gives 11 cycles and none
+spare.
 A scan that starts on an odd record uses one lane in its first cycle and adds
 nothing, because that record is still read in cycle 2.
 
