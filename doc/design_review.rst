@@ -339,20 +339,39 @@ Mutants
 -------
 
 The signoff mutant check draws 30 mutants over all modules and 20 in control
-logic, and needs 26 and 14 of them caught. With the bench as it stands, 24 of
-30 and 17 of 20 are caught, so the check fails on the first count. The proof
-that replaces a mutant which changes no output did not run, because yosys-abc
-stops on an internal assertion (Abc_ObjAddFanin). Four of the six survivors
-in the first count can't be reached by any input, and one more changes only a
-latency that the specification bounds, so the first count can't exceed 25
-until that proof runs.
+logic, and needs 26 and 14 of them caught. The bench catches 27 of 30 and 17
+of 20. The proof that replaces a mutant which changes no output did not run,
+because yosys-abc stops on an internal assertion (Abc_ObjAddFanin), so the
+three equivalent mutants in the table below still count as survivors.
 
-Two survivors of an earlier bench are now caught. Mutant 5 left cfg_arready
-high after a read was accepted. The control monitor now requires cfg_awready,
-cfg_wready and cfg_arready low from the handshake until the response is
-taken, because the slave accepts one write and one read at a time. Mutant 19
-left the vertex input slice out of tile_emit_idle. Every core monitor now
-fails when tile_emit_idle is high two to four cycles after a vertex
+Mutant 3 made the line fetcher take a stale end line as the limit of a record
+whose end was not yet known. The record's first two lines were then read a
+cycle late when the record came on the odd lane, and the first vertex of a
+pass that opens on an odd record took 11 cycles instead of 10. That is within
+the bound of 11, but a scan that starts on an odd record reads it in its first
+cycle (plan, First vertex of a pass), so test=latency now fails when a pass
+that opens on an odd record takes longer than one that opens on an even
+record.
+
+Mutant 9 inverted bit 0 of the start of the fourth spill range in the test of
+the second read lane. When that range starts on an odd line, a pair whose
+second line is the first spilled one reads that line from its slot, which
+still holds a line of the previous lap. test=spill and test=l2_errors now
+build four ranges from the case. A batch frees records in three steps, the
+fill overflows the window after each step, and L2 takes no read address
+meanwhile, so refill closes no range. Each range must start exactly 1,024
+lines after the tail, STATUS must show four ranges and tile_store_full must be
+high, and the tiler then closes the batch. The first pass of the next batch
+opens on a record that reads the last on-chip line and the first line of the
+fourth range as one pair, and its vertices must come out without
+setup_out_error.
+
+Two survivors of an earlier bench were caught the same way. Mutant 5 left
+cfg_arready high after a read was accepted. The control monitor now requires
+cfg_awready, cfg_wready and cfg_arready low from the handshake until the
+response is taken, because the slave accepts one write and one read at a time.
+Mutant 19 left the vertex input slice out of tile_emit_idle. Every core
+monitor now fails when tile_emit_idle is high two to four cycles after a vertex
 handshake, which allows the flag one cycle to register it.
 
 .. list-table::
@@ -364,38 +383,25 @@ handshake, which allows the flag one cycle to register it.
      - Why it survives
      - Answer
    * - 1
-     - line_packer, queue entry 4 takes line 2 with line 0
-     - Entry 4 takes line 0 only when four lines stay queued while a vertex
-       is pushed, but the packer pushes only with three or fewer queued.
-     - none, unreachable
-   * - 3
-     - line_fetcher takes a stale end line as the limit of a record whose end
-       is not yet known
-     - The fetch of the record's first two lines waits one cycle for its end.
-       The first vertex of a pass that opens on an odd record takes 10 cycles
-       instead of 9 in test=latency, within the bound of 11.
-     - none, latency only
-   * - 9
-     - space_manager misjudges whether the second read lane lies in the
-       fourth spill range
-     - It needs four spill ranges open at once and a two-lane fetch at the
-       start of the fourth. No case produces that.
-     - not answered, needs a case built for it
+     - line_packer, queue entry 4 takes line 0 as well in every cycle in which
+       the encoders load
+     - Entry 4 gets a new line only in a cycle without a load, because the
+       packer pushes only with three or fewer lines queued. A load pops two
+       lines, so entry 4 is empty after it and is rewritten before it is
+       read again.
+     - none, equivalent
    * - 24
      - vertex_decompressor window_first[1] stuck at 1
-     - The flag is moved along the window but never read.
-     - none, unused logic
-   * - 28
-     - vertex_decompressor descriptor entry 0 gets cut bit 6 set
-     - The changed term selects entry 0 only when more descriptors are
-       popped than are queued, which the pop logic never does.
-     - none, unreachable
+     - The flag is moved along the window but never read. Record starts come
+       from the descriptor queue.
+     - none, equivalent
    * - 29
-     - vertex_decompressor marks a record exhausted at its first vertex when
-       its last line is the third in the window
-     - That needs a primitive of exactly three lines. One vertex takes two
-       lines and two vertices take at least four.
-     - none, unreachable
+     - vertex_decompressor, cut bit 6 set in every descriptor entry past the
+       new record
+     - Such an entry is either the pass-end token pushed with a record, whose
+       cut bits are never read, or lies beyond the queue count and is
+       rewritten by the push that makes it valid.
+     - none, equivalent
    * - 95
      - tile_scanner loads d_x in every cycle
      - d_x is read only while d_valid is set, in the cycle after a record

@@ -455,6 +455,17 @@ module floe_gso_tb;
   int l2_zero_beats;
   int l2_error_responses;
   int l2_poison_reads;
+  bit line_spilled [CASE_LINES];
+  bit l2_read_hold;
+
+  // Four spill ranges built from the case
+  int ranges_tail;
+  int ranges_batch_end;
+  int ranges_pass_tile [4];
+  int ranges_freed [4];
+  int ranges_start [4];
+  int ranges_emit [4];
+  int ranges_straddle;
 
   // Control domain
   logic sample_cfg_awready;
@@ -1474,6 +1485,10 @@ module floe_gso_tb;
     l2_memory[slot] = data;
     l2_written_epoch[slot] = write_epoch[burst];
     l2_answered[slot] = 0;
+    if (write_epoch[burst] == epoch) begin
+      line = l2_line_of(slot, write_upper[burst]);
+      if (line >= 0 && line < CASE_LINES) line_spilled[line] = 1;
+    end
     if (!l2_check_data || case_lines == 0 || write_epoch[burst] < 0) return;
 
     // Compare with the model's codeword of the line that owns the slot
@@ -1642,7 +1657,7 @@ module floe_gso_tb;
                   aw_total - b_total < BURST_SLOTS - 2;
     l2_wready <= l2_ready_percent >= 100 || int'($urandom_range(99)) < l2_ready_percent;
     l2_arready <= (l2_ready_percent >= 100 || int'($urandom_range(99)) < l2_ready_percent) &&
-                  ar_total - r_burst < BURST_SLOTS - 2;
+                  ar_total - r_burst < BURST_SLOTS - 2 && !l2_read_hold;
     if (!l2_bvalid || b_handshake) begin
       burst = b_total % BURST_SLOTS;
       if (b_total < w_complete && write_due[burst] <= core_now) begin
@@ -2259,9 +2274,14 @@ module floe_gso_tb;
     print_ratio("vertices_binned_per_cycle", window_binned, window_end_edge - window_start_edge + 1);
   endtask
 
+  // Each pass is a batch of one record, so scans open on even and odd records in turn
   task automatic run_latency();
     int worst;
+    int even_latency;
+    int odd_latency;
     worst = 0;
+    even_latency = -1;
+    odd_latency = -1;
     for (int p = 0; p < case_primitives; p++) begin
       emit_to(p + 1);
       wait_emitted(2000);
@@ -2271,7 +2291,19 @@ module floe_gso_tb;
       wait_passes(2000);
       progress($sformatf("first vertex of primitive %0d offered %0d cycles after its pass was accepted", p, latency_last));
       if (latency_last > worst) worst = latency_last;
+      checks++;
+      if (latency_last > 11) fail($sformatf("first vertex of record %0d offered %0d cycles after its pass, above 11", p, latency_last));
+
+      // A scan that opens on an odd record reads it in the same cycle as an even one and adds nothing
+      if (p % 2 == 0 && even_latency < 0) even_latency = latency_last;
+      if (p % 2 == 1 && odd_latency < 0) odd_latency = latency_last;
+      if (even_latency >= 0 && odd_latency >= 0 && latency_last != even_latency)
+        fail($sformatf("first vertex of record %0d took %0d cycles, of record 0 %0d: the parity of the first record changed the latency",
+                       p, latency_last, even_latency));
     end
+    checks++;
+    if (even_latency < 0 || odd_latency < 0) fail("no latency pass opened on an even and on an odd record");
+    progress($sformatf("first vertex after %0d cycles from an even record, %0d from an odd one", even_latency, odd_latency));
     $display("FIGURE first_vertex_cycles %0d", worst);
   endtask
 
@@ -2414,10 +2446,95 @@ module floe_gso_tb;
     for (int i = 0; i < plan_count; i++) if (plan_tile[i] != 0) enqueue_pass(plan_tile[i], i == plan_count - 1);
   endtask
 
+  function automatic int primitive_last_tile(input int record);
+    return int'(case_primitive[record % case_primitives][47:37]);
+  endfunction
+
+  // First record that starts at or after a line
+  function automatic int record_after(input int line, input int high);
+    int record;
+    record = 0;
+    while (record < high && primitive_first_line(record) < line) record++;
+    return record;
+  endfunction
+
+  // Plan a batch whose passes free records in three steps, each followed by a fill that overflows the
+  // window again, so that four spill ranges are open. Emit stops 12 lines into each range, and each step
+  // frees 24 lines more than that, so that the next spill starts a range of its own. The start of the
+  // fourth range must be the odd lane of one of the first three read pairs of a record that is the first
+  // match of its tile in the next batch.
+  task automatic plan_four_ranges(input int low, input int high, output bit found);
+    int tail;
+    int freed;
+    int tile;
+    int step;
+    int start;
+    int straddle;
+    int offset;
+    bit shared;
+    found = 0;
+    for (int h = low; h < high && !found; h++) begin
+      if (primitive_last_tile(h) == 0) continue;
+      ranges_tail = h;
+      ranges_batch_end = h;
+      while (ranges_batch_end + 1 < high && primitive_first_line(ranges_batch_end + 1) <= primitive_first_line(h) + 1024)
+        ranges_batch_end++;
+      ranges_pass_tile[0] = 0;
+      ranges_freed[0] = h;
+      ranges_start[0] = primitive_first_line(h) + 1024;
+      ranges_emit[0] = record_after(ranges_start[0] + 12, high);
+      tail = h;
+      tile = 0;
+      step = 1;
+      while (step < 4 && tile < tiles_columns * tiles_rows - 2) begin
+        tile++;
+        freed = tail;
+        while (freed < ranges_batch_end && primitive_last_tile(freed) <= tile) freed++;
+        if (freed >= ranges_batch_end) break;
+        start = primitive_first_line(freed) + 1024;
+        if (start < primitive_first_line(ranges_emit[step - 1]) + 24) continue;
+        if (step == 3) begin
+          if (start % 2 == 0) continue;
+          straddle = record_after(start + 1, high) - 1;
+          if (straddle + 1 >= high || primitive_empty(straddle)) continue;
+          offset = start - primitive_first_line(straddle);
+          if (offset <= 0 || offset % 2 == 0 || offset > 5) continue;
+          shared = 0;
+          for (int k = ranges_batch_end; k < straddle; k++)
+            if (primitive_holds(k, primitive_x0(straddle), primitive_y0(straddle))) shared = 1;
+          if (shared) continue;
+          ranges_straddle = straddle;
+        end
+        ranges_pass_tile[step] = tile;
+        ranges_freed[step] = freed;
+        ranges_start[step] = start;
+        ranges_emit[step] = record_after(start + 12, high);
+        tail = freed;
+        step++;
+      end
+      if (step == 4 && ranges_emit[3] <= ranges_straddle) ranges_emit[3] = ranges_straddle + 1;
+      found = step == 4 && ranges_emit[3] < high;
+    end
+  endtask
+
+  task automatic wait_records_in_use(input int count);
+    logic [31:0] status;
+    for (int i = 0; i < 200; i++) begin
+      read_register(REG_STATUS, status);
+      if (int'(status[9:0]) == count) return;
+    end
+    fail($sformatf("STATUS shows %0d records in use, expected %0d after the pass", status[9:0], count));
+  endtask
+
   task automatic run_spill(input bit errors);
     int holders;
     int fill;
     int total;
+    bit found;
+    int straddle_tile;
+    int later;
+    int accepted;
+    int closed;
     logic [31:0] value;
     holders = case_config[32];
     fill = case_config[33];
@@ -2435,24 +2552,87 @@ module floe_gso_tb;
       for (int i = 0; i < 8; i++) l2_poison[1024 + 97 * i] = 1;
     end
 
-    // Holder records keep the first batch open while the fill overflows the window
-    emit_to(holders);
-    wait_emitted(2000);
+    // First batch with the holders
+    plan_four_ranges(holders, fill, found);
+    checks++;
+    if (!found) fail("the case has no records that build four spill ranges with a read pair across the start of the fourth");
+    progress($sformatf("tail at record %0d, passes of tiles %0d, %0d and %0d free up to records %0d, %0d and %0d",
+                       ranges_tail, ranges_pass_tile[1], ranges_pass_tile[2], ranges_pass_tile[3], ranges_freed[1],
+                       ranges_freed[2], ranges_freed[3]));
+    emit_to(ranges_tail);
+    wait_emitted(4000);
     wait_emit_idle();
-    enqueue_pass(0, 0);
+    plan_clear();
+    plan_boxes(0, ranges_tail, 0);
+    plan_finish(64);
+    send_plan();
+    wait_passes(8000);
+
+    // Window filled, batch opened by a pass that frees nothing
+    emit_to(ranges_batch_end);
+    wait_emitted(8000);
+    wait_emit_idle();
+    enqueue_pass(ranges_pass_tile[0], 0);
+    wait_passes(4000);
+
+    // L2 takes no read address until the straddling pair is read, so that refill closes no range
+    l2_read_hold = 1;
+    tiler_close_on_full = 0;
+    for (int i = 0; i < 4; i++) begin
+      if (i > 0) begin
+        enqueue_pass(ranges_pass_tile[i], 0);
+        wait_passes(4000);
+        wait_records_in_use(ranges_emit[i - 1] - ranges_freed[i]);
+        core_cycles(8);
+      end
+      emit_to(ranges_emit[i]);
+      wait_emitted(20000);
+      wait_emit_idle();
+      checks++;
+      if (!line_spilled[ranges_start[i]] || line_spilled[ranges_start[i] - 1])
+        fail($sformatf("spill range %0d does not start at line %0d, 1,024 after the tail", i, ranges_start[i]));
+      progress($sformatf("spill range %0d starts at line %0d", i, ranges_start[i]));
+    end
+    expect_register(REG_STATUS, 32'h0038_0000, 32'h0020_0000, "four spill ranges in use");
+    checks++;
+    if (!sample_store_full) fail("tile_store_full is low with four spill ranges in use");
+
+    // The tiler closes the batch on tile_store_full
+    closed = closed_early;
+    tiler_close_on_full = 1;
+    for (int i = 0; i < 100 && closed_early == closed; i++) core_cycles(1);
+    tiler_close_on_full = 0;
+    checks++;
+    if (closed_early == closed) fail("the tiler did not close the batch on tile_store_full");
+    wait_passes(8000);
+
+    // The first record of the next batch reads the last on-chip line and the first line of the fourth range as one pair
+    straddle_tile = primitive_y0(ranges_straddle) * tiles_columns + primitive_x0(ranges_straddle);
+    plan_clear();
+    plan_boxes(ranges_batch_end, ranges_emit[3], 0);
+    plan_finish(128);
+    later = 0;
+    for (int i = 0; i < plan_count; i++) if (plan_tile[i] > straddle_tile) later++;
+    progress($sformatf("record %0d reads lines %0d and %0d as a pair in the pass of tile %0d", ranges_straddle,
+                       ranges_start[3] - 1, ranges_start[3], straddle_tile));
+    accepted = passes_accepted;
+    enqueue_pass(straddle_tile, later == 0);
+    for (int i = 0; i < plan_count; i++) begin
+      if (plan_tile[i] <= straddle_tile) continue;
+      later--;
+      enqueue_pass(plan_tile[i], later == 0);
+    end
+    while (passes_accepted == accepted) core_cycles(1);
+    core_cycles(200);
+    l2_read_hold = 0;
+    tiler_close_on_full = 1;
+    wait_passes(20000);
+
+    // Bin the fill in tile order while the rest is written
     emit_to(fill);
     wait_emitted(60000);
     wait_emit_idle();
-    enqueue_pass(tiles_columns * tiles_rows - 1, 1);
-    checks++;
-    if (l2_write_bursts == 0) fail("the fill did not spill to L2");
-    progress($sformatf("%0d lines produced, %0d write bursts so far", lines_upper, l2_write_bursts));
-
-    // Bin the fill in tile order while the rest is written
-    plan_clear();
-    plan_boxes(holders, fill, 0);
-    plan_finish(128);
-    send_plan();
+    tiler_batch(128, 0, 0);
     emit_gap_percent = 60;
     emit_to(total);
     wait_emitted(60000);
@@ -3218,6 +3398,8 @@ module floe_gso_tb;
     l2_zero_beats = 0;
     l2_error_responses = 0;
     l2_poison_reads = 0;
+    l2_read_hold = 0;
+    for (int i = 0; i < CASE_LINES; i++) line_spilled[i] = 0;
     w_present_edge = 0;
     last_setup_valid = 0;
     last_setup_handshake = 0;
