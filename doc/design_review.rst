@@ -18,9 +18,13 @@ whether they pass.
 
 The status is that of the RTL as it stands. The bench is run as signoff runs
 it, under Verilator with the default seed: every run passes, and
-test=l2_errors passes also with seeds 4, 9 and 12 (+verilator+seed+N). The
+test=l2_errors passes also with seeds 2 to 7 (+verilator+seed+N). The
 workload run gives 1.000 written and 1.000 binned vertices per cycle, and the
-latency run 9 cycles. Rows whose status below says that a run fails or hangs
+latency run 10 cycles, one more than planned, for the record data register
+that closure added in front of the tile test. With seeds 2 and 3,
+test=l2_errors once read one error fewer in L2_ERRORS than it expected: a
+failed write response and a failed read beat in one cycle were counted once.
+The l2_error signal now carries the count of both, and those seeds pass. Rows whose status below says that a run fails or hangs
 describe the RTL before the last storage fixes, which limit direct reads to
 lines known to be spilled and clip refill bursts to the spilled range; those
 runs now pass. You run both models with make model:

@@ -158,7 +158,7 @@ cmd_inject_double  reg_block    1     With cmd_inject: two bits
 cfg_inject_bit     reg_block    7     INJECT_BIT
 ecc_corrected      decoders     2     Corrected line, per lane, one-cycle pulses
 ecc_uncorrectable  decoders     2     Uncorrectable line, per lane
-l2_error           l2_master    1     Response other than OKAY, one per response
+l2_error           l2_master    2     Responses other than OKAY in the cycle, write and read
 sm_status          space_mgr    14    [9:0] records in use, [10] idle, [13:11] spill ranges
 ================== ============ ===== ========================================================
 

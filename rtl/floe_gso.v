@@ -103,7 +103,7 @@ module floe_gso #(
     wire [13:0] sm_status;
     wire [1:0]  ecc_corrected;
     wire [1:0]  ecc_uncorrectable;
-    wire        l2_error;
+    wire [1:0]  l2_error;
     wire         advance;
     wire         slice_valid;
     wire [255:0] slice_data;

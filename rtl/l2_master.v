@@ -41,7 +41,7 @@ module l2_master (
 
   output wire         refill_oldest_valid,
   output wire [14:0]  refill_oldest_line,
-  output reg          l2_error,
+  output reg  [1:0]   l2_error,
   output wire         quiet,
 
   output reg          l2_awvalid,
@@ -359,12 +359,15 @@ module l2_master (
                             : refill_at2 ? read_burst_line[read_slot2[1:0]]
                             : read_burst_line[read_slot3[1:0]];
 
-  // One error pulse per response other than OKAY
+  // Count the responses other than OKAY, a write and a read beat in one cycle
+  // counting twice
+  wire read_failed = beat_out & (head_code != 2'b00);
+
   always @(posedge clk) begin
     if (rst)
-      l2_error <= 1'b0;
+      l2_error <= 2'd0;
     else
-      l2_error <= !drain_mode & (write_failed | (beat_out & (head_code != 2'b00)));
+      l2_error <= drain_mode ? 2'd0 : {1'b0, write_failed} + {1'b0, read_failed};
   end
 
   // Drain until nothing is owed in either direction

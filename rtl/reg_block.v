@@ -31,7 +31,7 @@ module reg_block (
   input  wire        store_full,
   input  wire [1:0]  ecc_corrected,
   input  wire [1:0]  ecc_uncorrectable,
-  input  wire        l2_error,
+  input  wire [1:0]  l2_error,
 
   output reg  [19:0] cfg_ring_base,
   output reg  [2:0]  cfg_ring_log2,
@@ -356,7 +356,7 @@ module reg_block (
 
   wire [16:0] corrected_sum = {1'b0, corrected_count} + {15'd0, corrected_events};
   wire [16:0] uncorrectable_sum = {1'b0, uncorrectable_count} + {15'd0, uncorrectable_events};
-  wire [16:0] l2_error_sum = {1'b0, l2_error_count} + {16'd0, l2_error};
+  wire [16:0] l2_error_sum = {1'b0, l2_error_count} + {15'd0, l2_error};
 
   always @(posedge clk_core) begin
     if (rst_core | cmd_clear) begin
