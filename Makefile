@@ -111,7 +111,7 @@ fourstate:
 
 # Bench on the RTL through sign-off
 bench:
-	signoff run signoff/floe_gso.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	signoff run signoff/floe_gso.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
 # Full sign-off: GDS and hand-off views from the committed files, the
 # sign-off run, then every own check. Each check runs whatever the others
@@ -140,6 +140,6 @@ signoff: handoff
 
 # Test command of the README
 ci:
-	signoff run signoff/floe_gso.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-bench
+	signoff run signoff/floe_gso.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench
 	$(MAKE) ci-flow
 	signoff run signoff/floe_gso.toml --early $(FLOW_DIR)/place.odb --out $(BUILD)/signoff/ci-early
