@@ -113,13 +113,13 @@ set_port_budget clk_fabric $fabric_period 50 {scan_in[15] scan_out[15]}
 
 # Resets
 # Each reset is asynchronous and enters a two-stage synchronizer in its own
-# domain. Its input delay only names that domain. The path is bounded to one
-# core period instead. Sign-off times the reset ports in this mode as reset
-# crossings and cuts their hold, since the synchronizer takes any arrival. In
-# shift mode it times them as ports against the registers' mean clock
-# arrival, hold too, over the same path into the first stage. The flow reads
-# this file only, so there the reset ports take that shift-mode reference,
-# and keep their hold check so that the first stages get hold repair.
+# domain. Sign-off times the reset ports in this mode as reset crossings,
+# bounds their paths to one core period and cuts their hold, since the
+# synchronizer takes any arrival. In shift mode it times them as ports
+# against the registers' mean clock arrival, hold too, over the same path
+# into the first stage. The flow reads this file only, so there the reset
+# ports take that shift-mode reference as single-cycle paths, and keep their
+# hold check so that the first stages get hold repair.
 set resets [get_ports {rst_core_n rst_ctrl_n rst_fabric_n rst_l2_n}]
 foreach {clock ports} {clk_core {rst_core_n rst_l2_n} clk_ctrl rst_ctrl_n clk_fabric rst_fabric_n} {
     if {[info exists ::env(SIGNOFF_MODE)]} {
@@ -128,8 +128,8 @@ foreach {clock ports} {clk_core {rst_core_n rst_l2_n} clk_ctrl rst_ctrl_n clk_fa
         set_input_delay 0 {*}[at_mean_arrival $clock] [get_ports $ports]
     }
 }
-set_max_delay $core_period -ignore_clock_latency -from $resets
 if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_max_delay $core_period -ignore_clock_latency -from $resets
     set_false_path -hold -from $resets
 }
 
