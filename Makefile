@@ -72,7 +72,7 @@ $(eval $(call stage_rule,scan,floorplan,floorplan,))
 $(eval $(call stage_rule,tapcell,scan,scan,))
 $(eval $(call stage_rule,pdn,tapcell,tapcell,))
 $(eval $(call stage_rule,place,pdn,pdn,))
-$(eval $(call stage_rule,detail_place,place,place,))
+$(eval $(call stage_rule,detail_place,place,place,flow/scripts/fanout_tree.tcl))
 
 report: detail_place
 	@$(STAGE) report $(STAMPS)/report_lanes$(READ_LANES).stamp $(FLOW_DIR)/report_shift.txt -- \

@@ -21,7 +21,7 @@ export HANDOFF_DIR
 # Scan chains
 scan_stitch: detail_place
 	@$(STAGE) scan_stitch $(call LATE_STAMP,scan_stitch) $(FLOW_DIR)/scan_stitch.odb -- \
-		$(call LATE_STAMP,detail_place) flow/scripts/scan_stitch.tcl flow/scripts/scan_stitch_chains.tcl \
+		$(call LATE_STAMP,detail_place) flow/scripts/scan_stitch.tcl flow/scripts/scan_stitch_chains.tcl flow/scripts/fanout_tree.tcl \
 		$(SETTINGS) $(SDC_FILES) -- \
 		$(LATE_OPENROAD) flow/scripts/scan_stitch.tcl
 	@grep "^scan_stitch: \(chain\|WARNING\)" $(call LATE_LOG,scan_stitch) || true

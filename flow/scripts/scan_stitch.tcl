@@ -7,43 +7,13 @@ open_stage detail_place
 source $project/flow/scripts/scan_stitch_chains.tcl
 set block [ord::get_db_block]
 
-# Take the scan enable back to one net, so that repair builds it afresh as a
-# tree. Slew repair alone strings its buffers one after another across the
-# die, about twenty deep, so a fanout limit is set for this repair only.
-proc flatten_repeaters {root} {
-    set sinks {}
-    set pending [list $root]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-                lappend pending [[$inst findITerm Y] getNet]
-                odb::dbInst_destroy $inst
-            } else {
-                lappend sinks $iterm
-            }
-        }
-        if {$net ne $root} {
-            odb::dbNet_destroy $net
-        }
-    }
-    foreach iterm $sinks {
-        $iterm disconnect
-        $iterm connect $root
-    }
-    return [llength $sinks]
-}
-set scan_enable [[$block findBTerm scan_en] getNet]
-puts "scan_stitch: [flatten_repeaters $scan_enable] scan enable pins on one net"
+# Build the scan enable tree afresh over the stitched flops
+source $project/flow/scripts/fanout_tree.tcl
+build_fanout_tree scan_en
 
-# Buffer the scan enable, the new port nets and long chain hops
+# Buffer the new port nets and long chain hops
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
-set_max_fanout 24 [current_design]
+estimate_parasitics -placement
 repair_design
 global_connect
 
