@@ -216,6 +216,7 @@ module floe_gso #(
     wire         scanner_busy;
     wire [1:0]   lr_valid;
     wire [14:0]  lr_line;
+    wire [14:0]  lr_range_line;
     wire [1:0]   lr_ready;
     wire [1:0]   lr_rvalid;
     wire [14:0]  lr_rline0;
@@ -474,7 +475,7 @@ module floe_gso #(
         .sm_committed_line     (sm_committed_line),
         .sc_scan_active        (sc_scan_active),
         .sc_scan_pos           (sc_scan_pos),
-        .lr_line               (lr_line),
+        .lr_line               (lr_range_line),
         .lr_spilled            (lr_spilled),
         .pd_valid              (pd_valid),
         .pd_tile               (pd_tile),
@@ -668,6 +669,7 @@ module floe_gso #(
         .eq_pop          (end_pop),
         .lr_valid        (lr_valid),
         .lr_line         (lr_line),
+        .lr_range_line   (lr_range_line),
         .lr_ready        (lr_ready),
         .pd_valid        (pd_valid),
         .pd_tile         (pd_tile),

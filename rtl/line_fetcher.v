@@ -13,6 +13,7 @@ module line_fetcher #(
   output eq_pop,
   output [1:0] lr_valid,
   output [14:0] lr_line,
+  output [14:0] lr_range_line,
   input [1:0] lr_ready,
   output reg pd_valid,
   output reg [10:0] pd_tile,
@@ -34,6 +35,10 @@ module line_fetcher #(
   // Current record
   reg current;
   reg [14:0] line;
+
+  // A copy of the line for the spill range check alone, which otherwise
+  // waits on the fanout of the line register to every other user
+  (* keep *) reg [14:0] range_line;
   reg [14:0] limit;
   reg end_known;
   reg first_pending;
@@ -144,6 +149,7 @@ module line_fetcher #(
 
   always @(posedge clk) begin
     line <= outcome_line[taken];
+    range_line <= outcome_line[taken];
     limit <= outcome_limit[taken];
     end_known <= outcome_end_known[taken];
     offer_last <= outcome_last[taken];
@@ -176,6 +182,7 @@ module line_fetcher #(
 
   assign lr_valid = offer;
   assign lr_line = line;
+  assign lr_range_line = range_line;
 
   // Descriptors for the decompressor, record before pass end
   assign dp_record = take0 & first_pending;

@@ -84,7 +84,8 @@ module ring_store (
 
   // Hold a lane's bank for its read before the spill ranges are known, so
   // that the bank's address and writes wait only on registers. A held bank
-  // whose line turns out spilled, or whose lane 1 is not taken, stays idle.
+  // whose line turns out spilled, or whose lane 1 is not taken, is read all
+  // the same and its data dropped.
   // No bank is held while a direct read is outstanding, since lane 0 then
   // waits for the staging buffer.
   wire        direct_waiting = direct_request_valid | staging_pending;
@@ -93,8 +94,6 @@ module ring_store (
 
   wire        take0 = lr_valid[0] & (lr_spilled[0] ? lane0_hit : hold0);
   wire        take1 = take0 & lr_valid[1] & (lr_spilled[1] ? lane1_hit : hold1);
-  wire        bank_read0 = take0 & !lr_spilled[0];
-  wire        bank_read1 = take1 & !lr_spilled[1];
 
   assign lr_ready = {take1, take0};
 
@@ -130,9 +129,6 @@ module ring_store (
       wire held0 = hold0 & (lane0_bank == bank);
       wire held1 = hold1 & (lane1_bank == bank);
       wire held = held0 | held1;
-      wire read0 = bank_read0 & (lane0_bank == bank);
-      wire read1 = bank_read1 & (lane1_bank == bank);
-      wire reading = read0 | read1;
       wire refill_for_bank = refill_live & (refill_bank == bank);
       wire refill_here = refill_for_bank & (refill_forced | !held);
       wire emit_here = !held & !refill_for_bank & (queue_count != 3'd0);
@@ -167,7 +163,7 @@ module ring_store (
 
       ring_sram sram (
         .clk(clk),
-        .enable(reading | refill_here | emit_here),
+        .enable(held | refill_here | emit_here),
         .write(!held),
         .address(held ? read_row : write_row),
         .write_data(write_word),

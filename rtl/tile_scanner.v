@@ -34,8 +34,6 @@ module tile_scanner #(
   localparam MATCH_DEPTH = 8;
   localparam END_DEPTH = 10;
 
-  integer j;
-
   // Request register, two entries so that a request can be taken every cycle
   reg [1:0] request_count;
   reg request_ready;
@@ -267,30 +265,34 @@ module tile_scanner #(
   wire [54:0] push_a = hit0 ? entry0 : (hit1 ? entry1 : marker_entry);
   wire [54:0] push_b = entry1;
 
-  // Match queue, head first, with write-through to the line fetcher
+  // Match queue, a ring with write-through to the line fetcher. The late
+  // pops from the line fetcher move only the read pointer and the count.
   reg [54:0] match_entry [0:MATCH_DEPTH-1];
-  reg [54:0] match_next [0:MATCH_DEPTH-1];
+  reg [2:0] match_read;
+  reg [2:0] match_write;
+  wire [2:0] match_second = match_read + 3'd1;
+  wire [2:0] match_write_b = match_write + 3'd1;
 
   assign mq_valid[0] = (match_count != 4'd0) | (push_count != 2'd0);
   assign mq_valid[1] = ({1'b0, match_count} + {3'd0, push_count}) >= 5'd2;
-  assign mq_entry0 = (match_count != 4'd0) ? match_entry[0] : push_a;
-  assign mq_entry1 = (match_count >= 4'd2) ? match_entry[1] : ((match_count == 4'd1) ? push_a : push_b);
+  assign mq_entry0 = (match_count != 4'd0) ? match_entry[match_read] : push_a;
+  assign mq_entry1 = (match_count >= 4'd2) ? match_entry[match_second] : ((match_count == 4'd1) ? push_a : push_b);
 
-  always @(*) begin
-    for (j = 0; j < MATCH_DEPTH; j = j + 1) begin
-      match_next[j] = match_entry[j];
-      if (j + mq_pop < match_count)
-        match_next[j] = match_entry[j + mq_pop];
-      else if (j + mq_pop == match_count)
-        match_next[j] = push_a;
-      else if (j + mq_pop == match_count + 1)
-        match_next[j] = push_b;
-    end
+  always @(posedge clk) begin
+    if (push_count != 2'd0)
+      match_entry[match_write] <= push_a;
+    if (push_count == 2'd2)
+      match_entry[match_write_b] <= push_b;
   end
 
   always @(posedge clk) begin
-    for (j = 0; j < MATCH_DEPTH; j = j + 1)
-      match_entry[j] <= match_next[j];
+    if (rst) begin
+      match_read <= 3'd0;
+      match_write <= 3'd0;
+    end else begin
+      match_read <= match_read + {1'b0, mq_pop};
+      match_write <= match_write + {1'b0, push_count};
+    end
   end
 
   always @(posedge clk) begin
@@ -336,29 +338,41 @@ module tile_scanner #(
   wire [14:0] end_push_a = pend_resolved ? pend_end : lane0_end;
   wire [14:0] end_push_b = lane0_end;
 
-  // End queue, same order as the matches
+  // End queue, same order as the matches, a ring like the match queue
+  function [3:0] end_step(input [3:0] index, input [1:0] count);
+    reg [4:0] sum;
+    reg [4:0] wrapped;
+    begin
+      sum = {1'b0, index} + {3'd0, count};
+      wrapped = sum - END_DEPTH[4:0];
+      end_step = (sum >= END_DEPTH[4:0]) ? wrapped[3:0] : sum[3:0];
+    end
+  endfunction
+
   reg [3:0] end_count;
   reg [14:0] end_entry [0:END_DEPTH-1];
-  reg [14:0] end_next [0:END_DEPTH-1];
+  reg [3:0] end_read;
+  reg [3:0] end_write;
+  wire [3:0] end_write_b = end_step(end_write, 2'd1);
 
   assign eq_valid = (end_count != 4'd0) | (end_push_count != 2'd0);
-  assign eq_line = (end_count != 4'd0) ? end_entry[0] : end_push_a;
+  assign eq_line = (end_count != 4'd0) ? end_entry[end_read] : end_push_a;
 
-  always @(*) begin
-    for (j = 0; j < END_DEPTH; j = j + 1) begin
-      end_next[j] = end_entry[j];
-      if (j + eq_pop < end_count)
-        end_next[j] = end_entry[j + eq_pop];
-      else if (j + eq_pop == end_count)
-        end_next[j] = end_push_a;
-      else if (j + eq_pop == end_count + 1)
-        end_next[j] = end_push_b;
-    end
+  always @(posedge clk) begin
+    if (end_push_count != 2'd0)
+      end_entry[end_write] <= end_push_a;
+    if (end_push_count == 2'd2)
+      end_entry[end_write_b] <= end_push_b;
   end
 
   always @(posedge clk) begin
-    for (j = 0; j < END_DEPTH; j = j + 1)
-      end_entry[j] <= end_next[j];
+    if (rst) begin
+      end_read <= 4'd0;
+      end_write <= 4'd0;
+    end else begin
+      end_read <= end_step(end_read, {1'b0, eq_pop});
+      end_write <= end_step(end_write, end_push_count);
+    end
   end
 
   always @(posedge clk) begin
