@@ -34,10 +34,10 @@ module line_fetcher #(
 
   // Current record
   reg current;
-  reg [14:0] line;
-
-  // A copy of the line for the spill range check alone, which otherwise
-  // waits on the fanout of the line register to every other user
+  // The line register and its copy for the spill range check alone, which
+  // otherwise waits on the line's fanout to every other user. Both are kept,
+  // since synthesis merges equal registers.
+  (* keep *) reg [14:0] line;
   (* keep *) reg [14:0] range_line;
   reg [14:0] limit;
   reg end_known;
