@@ -35,10 +35,10 @@ module line_fetcher #(
   // Current record
   reg current;
   // The line register and its copy for the spill range check alone, which
-  // otherwise waits on the line's fanout to every other user. Both are kept,
-  // since synthesis merges equal registers.
-  (* keep *) reg [14:0] line;
-  (* keep *) reg [14:0] range_line;
+  // otherwise waits on the line's fanout to every other user. Synthesis
+  // merges equal registers, so the copy alone is reset.
+  reg [14:0] line;
+  reg [14:0] range_line;
   reg [14:0] limit;
   reg end_known;
   reg first_pending;
@@ -149,7 +149,7 @@ module line_fetcher #(
 
   always @(posedge clk) begin
     line <= outcome_line[taken];
-    range_line <= outcome_line[taken];
+    range_line <= rst ? 15'd0 : outcome_line[taken];
     limit <= outcome_limit[taken];
     end_known <= outcome_end_known[taken];
     offer_last <= outcome_last[taken];
