@@ -222,6 +222,8 @@ module floe_gso #(
     wire [14:0]  lr_rline0;
     wire [127:0] lr_rword0;
     wire [127:0] lr_rword1;
+    wire [7:0]   lr_rcheck0;
+    wire [7:0]   lr_rcheck1;
     wire [1:0]   lr_rerror;
     wire         pd_valid;
     wire [10:0]  pd_tile;
@@ -527,6 +529,8 @@ module floe_gso #(
         .lr_rline0             (lr_rline0),
         .lr_rword0             (lr_rword0),
         .lr_rword1             (lr_rword1),
+        .lr_rcheck0            (lr_rcheck0),
+        .lr_rcheck1            (lr_rcheck1),
         .lr_rerror             (lr_rerror),
         .direct_request_valid  (direct_request_valid),
         .direct_request_line   (direct_request_line),
@@ -696,6 +700,7 @@ module floe_gso #(
         .scan_en           (scan_en),
         .in_valid          (lr_rvalid[0]),
         .in_word           (lr_rword0),
+        .in_check          (lr_rcheck0),
         .in_line           (lr_rline0),
         .in_error          (lr_rerror[0]),
         .out_valid         (decoded_valid[0]),
@@ -715,6 +720,7 @@ module floe_gso #(
                 .scan_en           (scan_en),
                 .in_valid          (lr_rvalid[1]),
                 .in_word           (lr_rword1),
+                .in_check          (lr_rcheck1),
                 .in_line           (lr_rline0),
                 .in_error          (lr_rerror[1]),
                 .out_valid         (decoded_valid[1]),

@@ -16,9 +16,9 @@ module line_fetcher #(
   output [14:0] lr_range_line,
   input [1:0] lr_ready,
   output reg pd_valid,
-  output reg [10:0] pd_tile,
-  output reg pd_last,
-  output reg [9:0] pd_batch_end,
+  output [10:0] pd_tile,
+  output pd_last,
+  output [9:0] pd_batch_end,
   input [3:0] chunk_free,
   input [3:0] desc_free,
   output [1:0] lt_valid,
@@ -42,13 +42,13 @@ module line_fetcher #(
   reg [14:0] limit;
   reg end_known;
   reg first_pending;
-  reg [3:0] count_m1;
-  reg [10:0] cuts;
-  reg write_failed;
-  reg pass_end;
-  reg [10:0] pass_tile;
-  reg pass_last;
-  reg [9:0] pass_batch_end;
+  wire [3:0] count_m1;
+  wire [10:0] cuts;
+  wire write_failed;
+  wire pass_end;
+  wire [10:0] pass_tile;
+  wire pass_last;
+  wire [9:0] pass_batch_end;
 
   reg [1:0] offer;
   reg [1:0] offer_last;
@@ -124,7 +124,6 @@ module line_fetcher #(
   wire record_pass_done = record_done & pass_end;
   wire take_marker = outcome_marker[taken];
   wire load = outcome_load[taken];
-  wire [54:0] entry = take_marker ? mq_entry1 : mq_entry0;
 
   assign mq_pop = {1'b0, take_marker} + {1'b0, load};
   assign eq_pop = outcome_eq_pop[taken];
@@ -155,30 +154,44 @@ module line_fetcher #(
     offer_last <= outcome_last[taken];
   end
 
+  // Record fields. Both head entries are registered in every cycle, and the
+  // late takes only register which of them was loaded, so the fields are a
+  // select among registers.
+  reg [1:0] fields_source;
+  reg [38:0] head_fields0;
+  reg [38:0] head_fields1;
+  reg [38:0] kept_fields;
+  wire [38:0] fields = (fields_source == 2'd1) ? head_fields0 :
+                       ((fields_source == 2'd2) ? head_fields1 : kept_fields);
+
+  assign {pass_batch_end, pass_last, pass_tile, pass_end, write_failed, cuts, count_m1} = fields;
+
   always @(posedge clk) begin
-    if (load) begin
-      count_m1 <= entry[18:15];
-      cuts <= entry[29:19];
-      write_failed <= entry[30];
-      pass_end <= entry[32];
-      pass_tile <= entry[43:33];
-      pass_last <= entry[44];
-      pass_batch_end <= entry[54:45];
-    end
+    if (rst)
+      fields_source <= 2'd0;
+    else
+      fields_source <= load ? (take_marker ? 2'd2 : 2'd1) : 2'd0;
   end
 
-  // Pass completion once its last line was taken
   always @(posedge clk) begin
-    if (record_pass_done) begin
-      pd_tile <= pass_tile;
-      pd_last <= pass_last;
-      pd_batch_end <= pass_batch_end;
-    end else if (take_marker) begin
-      pd_tile <= mq_entry0[43:33];
-      pd_last <= mq_entry0[44];
-      pd_batch_end <= mq_entry0[54:45];
-    end
+    head_fields0 <= {mq_entry0[54:32], mq_entry0[30:15]};
+    head_fields1 <= {mq_entry1[54:32], mq_entry1[30:15]};
+    kept_fields <= fields;
   end
+
+  // Pass completion once its last line was taken, from the record's fields
+  // or from a marker at the queue head
+  reg pd_from_record;
+  reg [21:0] pd_record_pass;
+  reg [21:0] pd_marker_pass;
+
+  always @(posedge clk) begin
+    pd_from_record <= record_pass_done;
+    pd_record_pass <= {pass_batch_end, pass_last, pass_tile};
+    pd_marker_pass <= mq_entry0[54:33];
+  end
+
+  assign {pd_batch_end, pd_last, pd_tile} = pd_from_record ? pd_record_pass : pd_marker_pass;
 
   assign lr_valid = offer;
   assign lr_line = line;

@@ -31,6 +31,8 @@ module ring_store (
   output reg  [14:0]  lr_rline0,
   output wire [127:0] lr_rword0,
   output wire [127:0] lr_rword1,
+  output wire [7:0]   lr_rcheck0,
+  output wire [7:0]   lr_rcheck1,
   output reg  [1:0]   lr_rerror,
 
   output reg          direct_request_valid,
@@ -246,6 +248,39 @@ module ring_store (
   assign lr_rword0 = lane0_staged ? staging_data[lane0_index] : bank_data[lane0_bank_held];
   assign lr_rword1 = lane1_staged ? staging_data[lane1_index] : bank_data[lane1_bank_held];
 
+  // Take the decoders' syndrome and parity from each bank's read word and
+  // from each staged line as it is written, so that they do not wait on the
+  // lane's bank select after the banks' late read data
+  function [7:0] check_bits(input [127:0] word);
+    integer index;
+    integer position;
+    reg [6:0] syndrome;
+    begin
+      syndrome = word[126:120];
+      position = 2;
+      for (index = 0; index < 120; index = index + 1) begin
+        position = position + 1;
+        if ((position & (position - 1)) == 0)
+          position = position + 1;
+        syndrome = syndrome ^ ({7{word[index]}} & position[6:0]);
+      end
+      check_bits = {^word, syndrome};
+    end
+  endfunction
+
+  reg [7:0] staging_check [0:3];
+  wire [7:0] bank_check [0:3];
+
+  genvar checked;
+  generate
+    for (checked = 0; checked < 4; checked = checked + 1) begin : bank_checks
+      assign bank_check[checked] = check_bits(bank_data[checked]);
+    end
+  endgenerate
+
+  assign lr_rcheck0 = lane0_staged ? staging_check[lane0_index] : bank_check[lane0_bank_held];
+  assign lr_rcheck1 = lane1_staged ? staging_check[lane1_index] : bank_check[lane1_bank_held];
+
   // Direct read for a refused lane 0. It takes the next line too when that
   // line is spilled as well, is in the same group and has its write
   // response, so that no L2 location is read that its line has not filled.
@@ -297,6 +332,7 @@ module ring_store (
       staging_group <= direct_request_line[14:2];
     if (staging_write) begin
       staging_data[staging_line[1:0]] <= staging_word;
+      staging_check[staging_line[1:0]] <= check_bits(staging_word);
       staging_failed[staging_line[1:0]] <= staging_error;
     end
   end

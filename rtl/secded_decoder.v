@@ -7,6 +7,7 @@ module secded_decoder #(
   input scan_en,
   input in_valid,
   input [127:0] in_word,
+  input [7:0] in_check,
   input [14:0] in_line,
   input in_error,
   output out_valid,
@@ -35,15 +36,9 @@ module secded_decoder #(
 
   integer i;
 
-  // Syndrome and overall parity in the data cycle
-  reg [6:0] syndrome;
-  always @(*) begin
-    syndrome = in_word[126:120];
-    for (i = 0; i < 120; i = i + 1)
-      syndrome = syndrome ^ ({7{in_word[i]}} & payload_position(i));
-  end
-
-  wire parity = ^in_word;
+  // Overall parity and syndrome, worked out by the storage
+  wire parity = in_check[7];
+  wire [6:0] syndrome = in_check[6:0];
 
   // Lap of the line read, lane 1 holds the next line
   wire [14:0] line = LANE ? in_line + 15'd1 : in_line;
