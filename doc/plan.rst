@@ -128,6 +128,8 @@ lr_rvalid          in    2     Read data of the lanes taken one cycle earlier
 lr_rline0          in    15    Line number of lane 0 data
 lr_rword0          in    128   Codeword of lane 0
 lr_rword1          in    128   Codeword of lane 1
+lr_rcheck0         in    8     Overall parity and syndrome of lane 0
+lr_rcheck1         in    8     Overall parity and syndrome of lane 1
 lr_rerror          in    2     The line came from L2 with a response other than OKAY
 pd_valid           out   1     A pass is complete: every line read of it was taken
 pd_tile            out   11    Its tile index
@@ -215,9 +217,11 @@ reading one vertex per cycle each therefore needs about 3.4 of the four bank
 accesses in each cycle. Reads go first, and the per-bank write queues absorb
 the conflicts. A bank is held for a read as soon as a lane addresses it,
 before the spill ranges tell whether the line is on chip, so that the bank's
-address and writes depend only on registers. A held bank whose line turns
-out to be spilled stays idle for that cycle, and no bank is held while a
-direct read is outstanding. The line packer can produce three lines in the cycle that ends
+address, enable and writes depend only on registers. A held bank whose line
+turns out to be spilled is read all the same and its data dropped, and no
+bank is held while a direct read is outstanding. The spill range check takes
+the line from a copy of the line fetcher's line register, which serves that
+check alone. The line packer can produce three lines in the cycle that ends
 a primitive, but the encoders take two a cycle, so a line queue of six
 entries sits between them and the packer stalls only when it has no room for
 three.
@@ -394,9 +398,14 @@ Total                                                   745 to 820
 Margin                                                  95 to 170
 ======================================================= ============
 
-If the stage still misses after closure, the last level of the parity tree
-moves into cycle 6, which holds only the syndrome decode and the correcting
-XOR. The record read in cycle 3 has the same 240 ps from the macro but only
+Placement showed the lane select in front of the trees to cost more than
+the estimate (the lane-1 syndrome missed by 70 ps), so the ring store works
+out the parity and syndrome of each bank's read word, and of each staged line
+as it is written, and the lane select picks 8 check bits instead of 128 data
+bits. This takes four trees at the banks and one at the staging buffer in
+place of one at each decoder. If the stage still misses after closure, the
+last level of the parity tree moves into cycle 6, which holds only the
+syndrome decode and the correcting XOR. The record read in cycle 3 has the same 240 ps from the macro but only
 the tile compare behind it, and the records sit next to the tile scanner.
 
 L2 drain
