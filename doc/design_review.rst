@@ -343,10 +343,13 @@ Mutants
 -------
 
 The signoff mutant check draws 30 mutants over all modules and 20 in control
-logic, and needs 26 and 14 of them caught. The bench catches 27 of 30 and 17
-of 20. The proof that replaces a mutant which changes no output did not run,
-because yosys-abc stops on an internal assertion (Abc_ObjAddFanin), so the
-three equivalent mutants in the table below still count as survivors.
+logic, and needs 26 and 14 of them caught. On the RTL of the last closure
+changes the bench catches 28 of 30 and 18 of 20. The draw follows the RTL, so
+the numbers in the table are those of that run, while mutants 3, 5, 9 and 19
+below were drawn on earlier RTL. The proof that replaces a
+mutant which changes no output did not run, because yosys-abc stops on an
+internal assertion (Abc_ObjAddFanin), so the equivalent mutants in the table
+below still count as survivors.
 
 Mutant 3 made the line fetcher take a stale end line as the limit of a record
 whose end was not yet known. The record's first two lines were then read a
@@ -386,7 +389,7 @@ handshake, which allows the flag one cycle to register it.
      - Change
      - Why it survives
      - Answer
-   * - 1
+   * - 2
      - line_packer, queue entry 4 takes line 0 as well in every cycle in which
        the encoders load
      - Entry 4 gets a new line only in a cycle without a load, because the
@@ -399,29 +402,14 @@ handshake, which allows the flag one cycle to register it.
      - The flag is moved along the window but never read. Record starts come
        from the descriptor queue.
      - none, equivalent
-   * - 29
-     - vertex_decompressor, cut bit 6 set in every descriptor entry past the
-       new record
-     - Such an entry is either the pass-end token pushed with a record, whose
-       cut bits are never read, or lies beyond the queue count and is
-       rewritten by the push that makes it valid.
-     - none, equivalent
    * - 95
      - tile_scanner loads d_x in every cycle
      - d_x is read only while d_valid is set, in the cycle after a record
        read is issued, and it is loaded in that read cycle either way.
      - none, no output changes
-   * - 100
+   * - 99
      - ring_store gives a refill write the bank at once instead of after
        three cycles of reads
      - Only the timing of binner reads during refill changes. The
        specification orders refill writes against emit writes only.
      - none, timing the specification leaves free
-   * - 104
-     - line_fetcher reports a completed pass with the tile of the next pass
-       when that pass's matches are already queued
-     - Records are freed one pass early. The next pass, already scanning,
-       still reads them, because a slot is credited to emit only after the
-       scan has passed it, and no pass after that one can match them. Only
-       STATUS records in use and the emit credit differ, for a few cycles.
-     - not answered
