@@ -39,7 +39,8 @@ puts [format "floorplan: %d cells, %.0f um2 with scan (%d flops), %.0f um2 of ma
     [llength [$block getInsts]] $cell_area $flops $macro_area]
 
 # Size the core for the target utilization and aspect ratio, on a 2.16 um grid
-# that holds whole rows, sites and M4 and M5 tracks
+# that holds whole rows, sites and M4 and M5 tracks, to compare with the
+# frozen outline
 set grid 2.16
 proc snap {value grid} {
     return [expr {round($value / $grid) * $grid}]
@@ -48,8 +49,14 @@ proc snap_up {value grid} {
     return [expr {ceil($value / $grid - 1e-9) * $grid}]
 }
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect)}] $grid]
-set core_width [snap [expr {$core_height * $aspect}] $grid]
+set sized_height [snap [expr {sqrt($core_area / $aspect)}] $grid]
+set sized_width [snap [expr {$sized_height * $aspect}] $grid]
+puts [format "floorplan: the netlist sizes the core at %.2f x %.2f um, the frozen outline is %.2f x %.2f um" \
+    $sized_width $sized_height $frozen_core_width $frozen_core_height]
+
+# Keep the outline fixed at RTL freeze
+set core_width $frozen_core_width
+set core_height $frozen_core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \

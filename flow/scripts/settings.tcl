@@ -30,6 +30,11 @@ set shift_sdc $project/constraints/shift.sdc
 # Floorplan
 set utilization 0.52
 set aspect 1.6
+
+# Core outline, fixed at RTL freeze from the frozen netlist at the target
+# utilization and aspect ratio
+set frozen_core_width 248.40
+set frozen_core_height 155.52
 set core_margin 2.16
 set macro_halo 2.0
 set ring_channel 12.0
