@@ -275,9 +275,34 @@ Die                             214.272 x 133.92 um, 28,695 um2
 
 The offsets hold the pins and keep cells clear of them. They are in the
 ratio 1.6:1 as well, so the die has the core's aspect ratio exactly, and the
-core's corner stays on the rows, sites and tracks. The cells fill about 35 %
-of the core area that the macros leave free, before keep-outs. The outline is
-fixed at RTL freeze from the first synthesis.
+core's corner stays on the rows, sites and tracks. The figures above are the
+plan's estimate. The synthesized design is about twice as large, so the
+outline was sized from the synthesis instead and fixed at RTL freeze.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 6695cc9, after the first full pass (run full-1)
+and the closure changes that its reports called for (runs place-5 and
+place-6). From then on the outline below is fixed, and an RTL change needs a
+reason from a report, a review or a failing test.
+
+=============================== ===================================
+Item                            Value (run place-6)
+=============================== ===================================
+READ_LANES                      2
+Synthesized cells               98,519 (SLVT 13.0 %)
+Synthesized area                18,979 um2, of which macros 6,741.5
+Cells with scan, at floorplan   13,525 um2
+Core                            248.40 x 155.52 um, 38,631 um2
+Die                             252.72 x 159.84 um, 40,395 um2
+Utilization at floorplan        52.5 %
+Aspect ratio of the core        1.597 : 1
+=============================== ===================================
+
+The core is the nearest one on the 2.16 um grid to 52 % utilization at
+1.6:1 for the scan netlist and the macros. The offsets stay at 2.16 um on
+every side.
 
 Pins per edge
 ~~~~~~~~~~~~~
