@@ -128,6 +128,8 @@ lr_rvalid          in    2     Read data of the lanes taken one cycle earlier
 lr_rline0          in    15    Line number of lane 0 data
 lr_rword0          in    128   Codeword of lane 0
 lr_rword1          in    128   Codeword of lane 1
+lr_rcheck0         in    8     Overall parity and syndrome of lane 0
+lr_rcheck1         in    8     Overall parity and syndrome of lane 1
 lr_rerror          in    2     The line came from L2 with a response other than OKAY
 pd_valid           out   1     A pass is complete: every line read of it was taken
 pd_tile            out   11    Its tile index
@@ -215,9 +217,11 @@ reading one vertex per cycle each therefore needs about 3.4 of the four bank
 accesses in each cycle. Reads go first, and the per-bank write queues absorb
 the conflicts. A bank is held for a read as soon as a lane addresses it,
 before the spill ranges tell whether the line is on chip, so that the bank's
-address and writes depend only on registers. A held bank whose line turns
-out to be spilled stays idle for that cycle, and no bank is held while a
-direct read is outstanding. The line packer can produce three lines in the cycle that ends
+address, enable and writes depend only on registers. A held bank whose line
+turns out to be spilled is read all the same and its data dropped, and no
+bank is held while a direct read is outstanding. The spill range check takes
+the line from a copy of the line fetcher's line register, which serves that
+check alone. The line packer can produce three lines in the cycle that ends
 a primitive, but the encoders take two a cycle, so a line queue of six
 entries sits between them and the packer stalls only when it has no room for
 three.
@@ -271,9 +275,34 @@ Die                             214.272 x 133.92 um, 28,695 um2
 
 The offsets hold the pins and keep cells clear of them. They are in the
 ratio 1.6:1 as well, so the die has the core's aspect ratio exactly, and the
-core's corner stays on the rows, sites and tracks. The cells fill about 35 %
-of the core area that the macros leave free, before keep-outs. The outline is
-fixed at RTL freeze from the first synthesis.
+core's corner stays on the rows, sites and tracks. The figures above are the
+plan's estimate. The synthesized design is about twice as large, so the
+outline was sized from the synthesis instead and fixed at RTL freeze.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 6695cc9, after the first full pass (run full-1)
+and the closure changes that its reports called for (runs place-5 and
+place-6). From then on the outline below is fixed, and an RTL change needs a
+reason from a report, a review or a failing test.
+
+=============================== ===================================
+Item                            Value (run place-6)
+=============================== ===================================
+READ_LANES                      2
+Synthesized cells               98,519 (SLVT 13.0 %)
+Synthesized area                18,979 um2, of which macros 6,741.5
+Cells with scan, at floorplan   13,525 um2
+Core                            248.40 x 155.52 um, 38,631 um2
+Die                             252.72 x 159.84 um, 40,395 um2
+Utilization at floorplan        52.5 %
+Aspect ratio of the core        1.597 : 1
+=============================== ===================================
+
+The core is the nearest one on the 2.16 um grid to 52 % utilization at
+1.6:1 for the scan netlist and the macros. The offsets stay at 2.16 um on
+every side.
 
 Pins per edge
 ~~~~~~~~~~~~~
@@ -394,9 +423,14 @@ Total                                                   745 to 820
 Margin                                                  95 to 170
 ======================================================= ============
 
-If the stage still misses after closure, the last level of the parity tree
-moves into cycle 6, which holds only the syndrome decode and the correcting
-XOR. The record read in cycle 3 has the same 240 ps from the macro but only
+Placement showed the lane select in front of the trees to cost more than
+the estimate (the lane-1 syndrome missed by 70 ps), so the ring store works
+out the parity and syndrome of each bank's read word, and of each staged line
+as it is written, and the lane select picks 8 check bits instead of 128 data
+bits. This takes four trees at the banks and one at the staging buffer in
+place of one at each decoder. If the stage still misses after closure, the
+last level of the parity tree moves into cycle 6, which holds only the
+syndrome decode and the correcting XOR. The record read in cycle 3 has the same 240 ps from the macro but only
 the tile compare behind it, and the records sit next to the tile scanner.
 
 L2 drain
