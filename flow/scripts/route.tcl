@@ -10,10 +10,13 @@ if {![grt::have_routes]} {
 }
 puts "route: [sta::thread_count] threads"
 
-# Route on the global routes
+# Route on the global routes. The router's iterations stop at 30: in run
+# full-1 it reached 3 M5 spacing markers by the 30th and held them through
+# the 52nd, at up to 6 minutes an iteration. The markers left are counted
+# below and stand in the stage's report.
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
-    -drc_report_iter_step 10 -verbose 1
+    -drc_report_iter_step 10 -droute_end_iter 30 -verbose 1
 
 # Repair antennas that the wires made, and route the repair
 set antenna_nets [check_antennas]
