@@ -282,9 +282,9 @@ outline was sized from the synthesis instead and fixed at RTL freeze.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 6695cc9, after the first full pass (run full-1)
-and the closure changes that its reports called for (runs place-5 and
-place-6). From then on the outline below is fixed, and an RTL change needs a
+The RTL is frozen at commit 6695cc9, after the first pass through the
+clock trees and routing (run full-1) and the closure changes that its
+reports called for (runs place-5 and place-6). From then on the outline below is fixed, and an RTL change needs a
 reason from a report, a review or a failing test.
 
 =============================== ===================================

@@ -17,6 +17,7 @@ place-4   7d16fdb    placement   -147.9 func       -84,782 func      -17.6 func 
                                  +1,560 shift      0 shift           +10.9 shift
 full-1    7d16fdb    tree        -98.0 func        -66,259 func      +10.2 func    --        --    --
                      global rt.  -129.4 func       -160,659 func     +8.0 func FF  0         --    --
+                     detail rt.  --                --                --            --        3     --
 place-5   0ace83f    placement   -70.1 func        -5,653 func       -20.2 func    --        --    13,755 + 6,742
                                  +1,539 shift      0 shift           +11.6 shift
 place-6   6695cc9    placement   -60.3 func        -2,712 func       -18.9 func    --        --    13,855 + 6,742

@@ -9,11 +9,15 @@ lines back, corrects and decompresses them, and sends the vertices to
 rasterizer setup. It is one flat block, `floe_gso`, on ASAP7 with M8 and M9
 removed, with a 1.06 GHz core clock and eight SRAM macros.
 
-![Placed floe_gso, run place-2](doc/images/placed.png)
+![Placed floe_gso of the frozen RTL, run place-6](doc/images/placed.png)
 
-The design is **not signed off**. It has been placed at the real clock but
-misses setup there by 281 ps, and it has not been routed. The open items
-stand in the run records and the review table.
+The design is **not signed off**. The first full pass (run full-1, commit
+7d16fdb) took the design through scan stitching, clock trees and global
+routing on M1 to M7, and detailed routing had reached 3 router markers when
+the session closed, so no GDS was written and the sign-off run was not made
+on it. The RTL changes that its reports called for followed, and the RTL is
+frozen at commit 6695cc9 with the outline below (doc/plan.rst, RTL freeze).
+That RTL has been placed (run place-6) but not yet routed.
 
 ## Targets and results
 
@@ -21,25 +25,35 @@ Each figure names the run that made it; the records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Vertices written per cycle | at least 1.0 | 1.000 | bench `test=workload` on the RTL, commit b25fbeb |
-| Vertices binned per cycle | at least 1.0 | 1.000 | bench `test=workload` on the RTL, commit b25fbeb |
-| First vertex of a pass | at most 11 cycles | 9 | bench `test=latency` on the RTL, commit b25fbeb |
-| Bench runs | all pass | 12 of 12 on the RTL, `l2_errors` also at seeds 4, 9 and 12 (Verilator, the bench as signoff builds it) | bench, commit of the storage fixes |
-| Cells | about 48,000 (estimate) | 93,465 synthesized, 103,169 placed | synth-1, place-2 |
-| SLVT share of cells | at most 28% | 12.2% synthesized, 5.9% placed | place-2 |
-| Utilization, outline | 52%, 1.6 : 1 | 52.0% at floorplan, 53.9% placed; die 250.56 x 157.68 um | place-2 |
-| Setup at SS 0.63 V 100 C, placed | WNS no worse than -47 ps (5% of 943.4 ps) | -281.5 ps func, +1,435 ps shift | place-2 |
-| Hold at SS, placed, before repair | met after repair | -76.7 ps func, +11.6 ps shift | place-2 |
-| Setup and hold signed off at SS and FF | met | not run | -- |
+| Vertices written per cycle | at least 1.0 | 1.000 | bench `test=workload`, commit 6695cc9 |
+| Vertices binned per cycle | at least 1.0 | 1.000 | bench `test=workload`, commit 6695cc9 |
+| First vertex of a pass | at most 11 cycles | 10 | bench `test=latency`, commit 6695cc9 |
+| Bench runs | all pass | 12 of 12, `l2_errors` also at seeds 2 to 7 | bench, commit 6695cc9 |
+| Mutants caught | 85% overall, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%) | signoff mutants, commit 6695cc9 |
+| Line and branch coverage | at least 90% | 99.3% lines, 98.1% branches | signoff coverage, commit 6695cc9 |
+| Cells | about 48,000 (estimate) | 98,519 synthesized, 104,121 placed | place-6 |
+| SLVT share of cells | at most 28% | 13.0% synthesized, 7.4% placed | place-6 |
+| Utilization, outline | 52%, 1.6 : 1 | 52.5% at floorplan; core 248.40 x 155.52 um, die 252.72 x 159.84 um | place-6 (frozen) |
+| Setup at SS 0.63 V 100 C, placed | WNS no worse than -47 ps (5% of 943.4 ps) | -60.3 ps func, +1,617 ps shift | place-6 |
+| Setup at SS, after the tree and its repair | met | -98.0 ps func | full-1 |
+| Setup at SS, global route | met | -129.4 ps func | full-1 |
+| Setup and hold signed off at SS, TT and FF, both modes | met | not run | -- |
+| DRC and LVS on the GDS | clean | not run; the detailed router left 3 M5 spacing markers at the south pins | full-1 |
 | Static IR drop per rail | at most 3% | not run | -- |
-| Grid share of M6 and M7 tracks | reported per rail | M6 6.9% VDD, 7.2% VSS; M7 11.3% VDD, 11.8% VSS | place-2 |
-| Geometry above M7 | none | not routed yet | -- |
+| Geometry above M7 | none | not run on a GDS | -- |
 | Recycle loop | one cycle, no exception | no exception in the SDC; not yet timed on its own | -- |
 
 The synthesized design is about twice the specification's estimate of
 48,000 cells. runs/synth-1.rst gives the breakdown and why READ_LANES stays
 at 2. The locked limits plan for 96,000 cells, so the size check itself is
 not at risk.
+
+The project's own checks (scan shift through every chain, SLVT share, grid
+share of the M6 and M7 tracks, geometry above M7, the recycle loop and the
+layout figures) run in `make signoff` after the sign-off run and write their
+misses to `signoff/pending` under keys without a colon. Each was seen to fail
+on a bad input (runs/own-checks.rst). They have not yet run on a layout of
+the frozen RTL.
 
 ## Repository
 
@@ -71,9 +85,10 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/floe_gso.toml --only lock,design,bench`, the flow
-through global placement with its constraint and supply checks, `signoff run
---early` on the placed database and the floorplan and scan target check.
+It runs `signoff run signoff/floe_gso.toml --only
+lock,design,bench,mutants,coverage`, the flow through global placement with
+its constraint and supply checks, `signoff run --early` on the placed
+database and the floorplan and scan target check.
 
 Other targets:
 
