@@ -185,8 +185,25 @@ set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$die_width * 0.5
 set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$die_width * 0.1}] [expr {$die_width * 0.45}]] \
     -pin_names [pin_names {cfg_*}] -group -order
 set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$die_width * 0.45}] [expr {$die_width * 0.55}]] \
-    -pin_names [pin_names {clk_* rst_* scan_* test_mode}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1 -min_distance_in_tracks
+    -pin_names [pin_names {rst_* scan_* test_mode}]
+
+# The clock ports go first, 4 um apart in the middle of the south edge, each
+# with 1 um on either side kept free of other pins. The tree's root nets carry
+# a double-spacing rule, and a clock pin on the M5 track next to a reset or
+# scan-enable pin left spacing markers that detailed routing never cleared
+# (full-1: three M5 spacing markers at the south edge from iteration 20 on).
+set m5_pitch 0.048
+set m5_offset 0.012
+set clock_pin_excludes {}
+foreach {clock_port offset} {clk_ctrl -4.0 clk_core 0.0 clk_fabric 4.0} {
+    set x [expr {$m5_offset + $m5_pitch * round(($die_width / 2.0 + $offset - $m5_offset) / $m5_pitch)}]
+    place_pin -pin_name $clock_port -layer $pin_layer_vertical -location [list $x 0.042] \
+        -pin_size {0.024 0.084} -force_to_die_boundary
+    lappend clock_pin_excludes -exclude [format "bottom:%.3f-%.3f" [expr {$x - 1.0}] [expr {$x + 1.0}]]
+    puts [format "floorplan: pin %s at x %.3f um on %s" $clock_port $x $pin_layer_vertical]
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1 -min_distance_in_tracks \
+    {*}$clock_pin_excludes
 
 write_db $flow_dir/floorplan.odb
 puts "floorplan: wrote $flow_dir/floorplan.odb"
