@@ -18,6 +18,11 @@ repair_design
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 
+# Repair setup at SS with placement parasitics: sizing, threshold-voltage
+# swaps, buffering and cloning on the failing paths. Hold waits for the tree.
+report_worst_slack -max -digits 1
+repair_timing -setup -setup_margin 5 -repair_tns 20 -max_passes 10
+
 # Connect the supply pins of the buffers that placement added
 global_connect
 
