@@ -15,7 +15,7 @@ CORNER_SETTINGS := $(SETTINGS) flow/scripts/cts_corners.tcl $(SDC_FILES)
 
 export HANDOFF_DIR
 
-.PHONY: scan_stitch cts cts-report route_global route finish handoff \
+.PHONY: scan_stitch cts cts-report route_global route eco finish handoff \
 	scan-shift slvt-share grid-tracks gds-layers recycle-loop layout-figures late-checks
 
 # Scan chains
@@ -59,10 +59,17 @@ route: route_global
 		$(LATE_OPENROAD) flow/scripts/route.tcl
 	@grep "^route:" $(call LATE_LOG,route) || true
 
+# Timing ECO on the routed database, from its own extraction
+eco: route
+	@$(STAGE) eco $(call LATE_STAMP,eco) $(FLOW_DIR)/5_2_eco.odb -- \
+		$(call LATE_STAMP,route) flow/scripts/eco.tcl $(CORNER_SETTINGS) -- \
+		bash -c 'ECO_STEP=extract $(LATE_OPENROAD) flow/scripts/eco.tcl && ECO_STEP=repair $(LATE_OPENROAD) flow/scripts/eco.tcl'
+	@grep "^eco:" $(call LATE_LOG,eco) || true
+
 # Fill, final database, netlist, DEF, GDS and picture
-finish: route
+finish: eco
 	@$(STAGE) finish $(call LATE_STAMP,finish) $(FLOW_DIR)/final.gds -- \
-		$(call LATE_STAMP,route) flow/scripts/finish.tcl flow/scripts/finish_image.py \
+		$(call LATE_STAMP,eco) flow/scripts/finish.tcl flow/scripts/finish_image.py \
 		$(PLATFORM_DIR)/KLayout/asap7_m7.lyt $(CORNER_SETTINGS) -- \
 		$(LATE_OPENROAD) flow/scripts/finish.tcl
 

@@ -1,7 +1,7 @@
 # Finishing
 
 source $::env(PROJECT_DIR)/flow/scripts/cts_corners.tcl
-open_corners $flow_dir/5_route.odb {SS}
+open_corners $flow_dir/5_2_eco.odb {SS}
 read_mode_sdc func
 set block [ord::get_db_block]
 
