@@ -22,6 +22,8 @@ place-5   0ace83f    placement   -70.1 func        -5,653 func       -20.2 func 
                                  +1,539 shift      0 shift           +11.6 shift
 place-6   6695cc9    placement   -60.3 func        -2,712 func       -18.9 func    --        --    13,855 + 6,742
                                  +1,617 shift      0 shift           +11.1 shift
+place-7   848e030    placement   -0.3 func         -0.3 func         -21.9 func    --        --    13,845 + 6,742
+                                 +1,567 shift      0 shift           +11.0 shift
 ========= ========== =========== ================= ================= ============= ========= ===== =================
 
-Records: synth-1.rst, place-2.rst, place-3.rst, full-1.rst, place-6.rst.
+Records: synth-1.rst, place-2.rst, place-3.rst, full-1.rst, place-6.rst, place-7.rst.
