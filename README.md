@@ -9,7 +9,7 @@ lines back, corrects and decompresses them, and sends the vertices to
 rasterizer setup. It is one flat block, `floe_gso`, on ASAP7 with M8 and M9
 removed, with a 1.06 GHz core clock and eight SRAM macros.
 
-![Placed floe_gso of the frozen RTL, run place-6](doc/images/placed.png)
+![Placed floe_gso of the frozen RTL, run place-7](doc/images/placed.png)
 
 The design is **not signed off**. The first full pass (run full-1, commit
 7d16fdb) took the design through scan stitching, clock trees and global
@@ -17,7 +17,7 @@ routing on M1 to M7, and detailed routing had reached 3 router markers when
 the session closed, so no GDS was written and the sign-off run was not made
 on it. The RTL changes that its reports called for followed, and the RTL is
 frozen at commit 6695cc9 with the outline below (doc/plan.rst, RTL freeze).
-That RTL has been placed (run place-6) but not yet routed.
+That RTL has been placed with setup repair (run place-7) within the placement target.
 
 ## Targets and results
 
@@ -32,9 +32,9 @@ Each figure names the run that made it; the records are in `runs/`.
 | Mutants caught | 85% overall, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%) | signoff mutants, commit 6695cc9 |
 | Line and branch coverage | at least 90% | 99.3% lines, 98.1% branches | signoff coverage, commit 6695cc9 |
 | Cells | about 48,000 (estimate) | 98,519 synthesized, 104,121 placed | place-6 |
-| SLVT share of cells | at most 28% | 13.0% synthesized, 7.4% placed | place-6 |
+| SLVT share of cells | at most 28% | 13.0% synthesized, 7.5% placed | place-7 |
 | Utilization, outline | 52%, 1.6 : 1 | 52.5% at floorplan; core 248.40 x 155.52 um, die 252.72 x 159.84 um | place-6 (frozen) |
-| Setup at SS 0.63 V 100 C, placed | WNS no worse than -47 ps (5% of 943.4 ps) | -60.3 ps func, +1,617 ps shift | place-6 |
+| Setup at SS 0.63 V 100 C, placed | WNS no worse than -47 ps (5% of 943.4 ps) | -0.3 ps func (1 endpoint), +1,567 ps shift | place-7 (flow 848e030, RTL 6695cc9) |
 | Setup at SS, after the tree and its repair | met | -98.0 ps func | full-1 |
 | Setup at SS, global route | met | -129.4 ps func | full-1 |
 | Setup and hold signed off at SS, TT and FF, both modes | met | not run | -- |
