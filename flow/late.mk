@@ -55,14 +55,14 @@ route_global: cts
 # Detailed routing
 route: route_global
 	@$(STAGE) route $(call LATE_STAMP,route) $(FLOW_DIR)/5_route.odb -- \
-		$(call LATE_STAMP,route_global) flow/scripts/route.tcl $(CORNER_SETTINGS) -- \
+		$(call LATE_STAMP,route_global) flow/scripts/route.tcl flow/scripts/route_common.tcl $(CORNER_SETTINGS) -- \
 		$(LATE_OPENROAD) flow/scripts/route.tcl
 	@grep "^route:" $(call LATE_LOG,route) || true
 
 # Timing ECO on the routed database, from its own extraction
 eco: route
 	@$(STAGE) eco $(call LATE_STAMP,eco) $(FLOW_DIR)/5_2_eco.odb -- \
-		$(call LATE_STAMP,route) flow/scripts/eco.tcl $(CORNER_SETTINGS) -- \
+		$(call LATE_STAMP,route) flow/scripts/eco.tcl flow/scripts/route_common.tcl $(CORNER_SETTINGS) -- \
 		bash -c 'ECO_STEP=extract $(LATE_OPENROAD) flow/scripts/eco.tcl && ECO_STEP=repair $(LATE_OPENROAD) flow/scripts/eco.tcl'
 	@grep "^eco:" $(call LATE_LOG,eco) || true
 

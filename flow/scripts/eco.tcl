@@ -80,7 +80,7 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 global_route -start_incremental
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-repair_timing -setup -setup_margin 0 -skip_pin_swap -max_passes 5
+repair_timing -setup -setup_margin 0 -skip_pin_swap -repair_tns 10 -max_passes 5
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -127,23 +127,8 @@ puts "eco: [expr {[llength [$block getInsts]] - [dict size $before_cells]}] cell
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 global_connect
 
-detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -droute_end_iter 30 -verbose 1
-set antenna_nets [check_antennas]
-for {set round 0} {$antenna_nets > 0 && $round < 3} {incr round} {
-    repair_antennas -iterations 5 -ratio_margin 30
-    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-    set antenna_nets [check_antennas -report_file $reports/antenna_eco.rpt]
-}
-set markers 0
-if {[file exists $reports/eco_drc.rpt]} {
-    set channel [open $reports/eco_drc.rpt]
-    foreach line [split [read $channel] \n] {
-        if {[string match "*violation type*" $line]} {
-            incr markers
-        }
-    }
-    close $channel
-}
+source $project/flow/scripts/route_common.tcl
+lassign [route_and_count $reports/eco_drc.rpt $reports/antenna_eco.rpt] markers antenna_nets
 puts "eco: $markers router violations, $antenna_nets nets break antenna rules"
 if {![design_is_routed]} {
     error "eco: nets are left unrouted"
