@@ -116,12 +116,15 @@ bench:
 # Full sign-off: GDS and hand-off views from the committed files, the
 # sign-off run, then every own check. Each check runs whatever the others
 # gave, and its miss replaces its own row in signoff/pending.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, the figures that the
+# record check holds later runs to.
+SIGNOFF_ARGS ?=
 OWN_CHECKS := scan-shift slvt-share grid-tracks gds-layers recycle-loop layout-figures fourstate
 signoff: handoff
 	@mkdir -p $(CHECKS_DIR)
 	@touch signoff/pending
 	@status=0; \
-	signoff run signoff/floe_gso.toml --out $(BUILD)/signoff/full || status=1; \
+	signoff run signoff/floe_gso.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
 	for check in $(OWN_CHECKS); do \
 		echo "signoff: own check $$check, log in $(CHECKS_DIR)/$$check.log"; \
 		sed -i "/^$$check[[:space:]]/d" signoff/pending; \
