@@ -3,8 +3,8 @@
 # Two sessions, chosen by ECO_STEP. "extract" extracts the routed database
 # with the kit's rules and writes the SPEF; the database is not written
 # there, since extraction drops the router's patches. "repair" reads the
-# SPEF at SS and FF, and if either corner misses setup or hold, repairs hold
-# and then setup, legalizes only the new and resized cells, takes the wires
+# SPEF at SS and FF, and if either corner misses setup or hold, repairs setup
+# and then hold, legalizes only the new and resized cells, takes the wires
 # off every net whose pins changed and routes those nets again. If both
 # corners meet timing, the routed database passes through unchanged.
 
@@ -75,12 +75,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Repair hold first, then setup, without pin swaps, which would change nets
-# of cells that keep their place and master
+# Repair setup by sizing and threshold-voltage swaps only, then hold. Moves
+# that rewire a net (buffering, cloning, pin swaps) rebuild its tree from the
+# global routes, which after a hold buffer no longer reach every pin: in
+# full-2, with hold repaired first, setup buffering stopped with RSZ-0074.
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 global_route -start_incremental
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -repair_tns 10 -max_passes 5
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-repair_timing -setup -setup_margin 0 -skip_pin_swap -repair_tns 10 -max_passes 5
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
