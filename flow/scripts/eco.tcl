@@ -6,7 +6,10 @@
 # SPEF at SS and FF, and if either corner misses setup or hold, repairs setup
 # and then hold, legalizes only the new and resized cells, takes the wires
 # off every net whose pins changed and routes those nets again. If both
-# corners meet timing, the routed database passes through unchanged.
+# corners meet timing, or with ECO_REPAIR=0, the routed database passes
+# through unchanged. The repair is off by default: in run full-2 the resizer
+# stopped with RSZ-0074 ("found route to 2 pins, expected 4") on a net whose
+# saved global routes no longer reach all its pins, whichever move came first.
 
 source $::env(PROJECT_DIR)/flow/scripts/cts_corners.tcl
 set eco_dir $flow_dir/eco
@@ -45,6 +48,12 @@ puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $h
 if {$setup_before >= 0 && $hold_before >= 0} {
     file copy -force $flow_dir/5_route.odb $flow_dir/5_2_eco.odb
     puts "eco: timing met at SS and FF, no change; wrote $flow_dir/5_2_eco.odb"
+    exit
+}
+if {$::env(ECO_REPAIR) ne "1"} {
+    file copy -force $flow_dir/5_route.odb $flow_dir/5_2_eco.odb
+    puts "eco: repair off (ECO_REPAIR=$::env(ECO_REPAIR)); the routed database passes through with\
+these misses; wrote $flow_dir/5_2_eco.odb"
     exit
 }
 
