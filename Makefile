@@ -114,17 +114,23 @@ bench:
 	signoff run signoff/floe_gso.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
 # Full sign-off: GDS and hand-off views from the committed files, the
-# sign-off run, then every own check. Each check runs whatever the others
-# gave, and its miss replaces its own row in signoff/pending.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv, the figures that the
-# record check holds later runs to.
+# sign-off run, then every own check. The sign-off run starts as soon as the
+# GDS is written, beside the hand-off views (make -j2 signoff runs both at
+# once). Each own check runs whatever the others gave, and its miss replaces
+# its own row in signoff/pending. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv, the figures that the record check holds later runs to.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := scan-shift slvt-share grid-tracks gds-layers recycle-loop layout-figures fourstate
-signoff: handoff
+.PHONY: signoff-run
+signoff-run: finish
 	@mkdir -p $(CHECKS_DIR)
+	@{ signoff run signoff/floe_gso.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full \
+		> $(CHECKS_DIR)/signoff_run.log 2>&1 && echo 0 || echo $$?; } > $(CHECKS_DIR)/signoff_run.status
+	@tail -n 1 $(CHECKS_DIR)/signoff_run.log
+
+signoff: signoff-run handoff
 	@touch signoff/pending
-	@status=0; \
-	signoff run signoff/floe_gso.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
+	@status=$$(cat $(CHECKS_DIR)/signoff_run.status 2>/dev/null || echo 1); \
 	for check in $(OWN_CHECKS); do \
 		echo "signoff: own check $$check, log in $(CHECKS_DIR)/$$check.log"; \
 		sed -i "/^$$check[[:space:]]/d" signoff/pending; \
