@@ -2,28 +2,41 @@ Runs
 ====
 
 One row per run that decided something. Timing is at SS 0.63 V 100 C, with
-ideal clocks and placement parasitics at the placement stage. A dash means
+ideal clocks and placement parasitics at the placement stage. n.r. means
 that the stage or figure was not reached.
 
 ========= ========== =========== ================= ================= ============= ========= ===== =================
 Run       Commit     Stage       Setup WNS (ps)    Setup TNS (ps)    Hold WNS (ps) Overflow  DRC   Area (um2)
 ========= ========== =========== ================= ================= ============= ========= ===== =================
-synth-1   5d97cdd    synthesis   --                --                --            --        --    18,390
-place-2   af73fcc    placement   -281.5 func       -698,656 func     -76.7 func    --        --    13,604 + 6,742
+synth-1   5d97cdd    synthesis   n.r.              n.r.              n.r.          n.r.      n.r.  18,390
+place-2   af73fcc    placement   -281.5 func       -698,656 func     -76.7 func    n.r.      n.r.  13,604 + 6,742
                                  +1,435 shift      0 shift           +11.6 shift
-place-3   3e314a2    placement   -177.9 func       -141,916 func     --            --        --    --
-                     tree        -297.4 func       -1,197,920 func   +15.0 func    --        --    --
-place-4   7d16fdb    placement   -147.9 func       -84,782 func      -17.6 func    --        --    13,834 + 6,742
+place-3   3e314a2    placement   -177.9 func       -141,916 func     n.r.          n.r.      n.r.  n.r.
+                     tree        -297.4 func       -1,197,920 func   +15.0 func    n.r.      n.r.  n.r.
+place-4   7d16fdb    placement   -147.9 func       -84,782 func      -17.6 func    n.r.      n.r.  13,834 + 6,742
                                  +1,560 shift      0 shift           +10.9 shift
-full-1    7d16fdb    tree        -98.0 func        -66,259 func      +10.2 func    --        --    --
-                     global rt.  -129.4 func       -160,659 func     +8.0 func FF  0         --    --
-                     detail rt.  --                --                --            --        3     --
-place-5   0ace83f    placement   -70.1 func        -5,653 func       -20.2 func    --        --    13,755 + 6,742
+full-1    7d16fdb    tree        -98.0 func        -66,259 func      +10.2 func    n.r.      n.r.  n.r.
+                     global rt.  -129.4 func       -160,659 func     +8.0 func FF  0         n.r.  n.r.
+                     detail rt.  n.r.              n.r.              n.r.          n.r.      3     n.r.
+place-5   0ace83f    placement   -70.1 func        -5,653 func       -20.2 func    n.r.      n.r.  13,755 + 6,742
                                  +1,539 shift      0 shift           +11.6 shift
-place-6   6695cc9    placement   -60.3 func        -2,712 func       -18.9 func    --        --    13,855 + 6,742
+place-6   6695cc9    placement   -60.3 func        -2,712 func       -18.9 func    n.r.      n.r.  13,855 + 6,742
                                  +1,617 shift      0 shift           +11.1 shift
-place-7   848e030    placement   -0.3 func         -0.3 func         -21.9 func    --        --    13,845 + 6,742
+place-7   848e030    placement   -0.3 func         -0.3 func         -21.9 func    n.r.      n.r.  13,845 + 6,742
                                  +1,567 shift      0 shift           +11.0 shift
+full-2    b1a55d3    tree        -13.0 func        -13 func          +10.3 func    n.r.      n.r.  21,829 with macros
+                     global rt.  -94.6 func        -19,192 func      +8.0 func FF  0         n.r.
+                     detail rt.  n.r.              n.r.              n.r.          n.r.      0
+                     sign-off    -88.6 func SS     -12,200 func SS   -0.8 FF       n.r.      pass  14,918 + 6,742
+r8-trial  b1a55d3+   tree        -16.3 func        -20 func          +16.7 func    n.r.      n.r.  n.r.
+                     global rt.  -74.7 func        -16,443 func      +8.0 func FF  0         n.r.  n.r.
 ========= ========== =========== ================= ================= ============= ========= ===== =================
 
-Records: synth-1.rst, place-2.rst, place-3.rst, full-1.rst, place-6.rst, place-7.rst.
+Records: synth-1.rst, place-2.rst, place-3.rst, full-1.rst, place-6.rst, place-7.rst,
+full-2.rst (which also describes r8-trial: full-2's flow with port buffers
+and a slew margin, judged at global route and not committed). DRC reads
+pass where the sign-off run's drc, lvs and routing checks passed.
+
+``runs/signoff.csv`` holds the main figures of full-2's sign-off run. It is
+written by the ``signoff`` command itself (``make -j2 signoff
+SIGNOFF_ARGS=--record``), and later sign-off runs are held to it.

@@ -11,13 +11,18 @@ removed, with a 1.06 GHz core clock and eight SRAM macros.
 
 ![Placed floe_gso of the frozen RTL, run place-7](doc/images/placed.png)
 
-The design is **not signed off**. The first full pass (run full-1, commit
-7d16fdb) took the design through scan stitching, clock trees and global
-routing on M1 to M7, and detailed routing had reached 3 router markers when
-the session closed, so no GDS was written and the sign-off run was not made
-on it. The RTL changes that its reports called for followed, and the RTL is
-frozen at commit 6695cc9 with the outline below (doc/plan.rst, RTL freeze).
-That RTL has been placed with setup repair (run place-7) within the placement target.
+The design is **not signed off**. The frozen RTL (commit 6695cc9) has been
+taken through every stage to a routed GDS and the full sign-off run (run
+full-2, flow commit b1a55d3): `signoff run` ended in SIGNOFF FAIL with 24
+checks passed, DRC, LVS and routing among them, and four failed: slack
+(setup -88.6 ps at SS, hold -0.8 ps at FF), electrical (slew at one
+high-fanout net, 136 ports without a buffer), clocks (clock slew at TT at
+one clock gate's 22 registers) and ir (4.9% against 3%). Each miss stands in
+`signoff/pending` with its figure and cause, and runs/full-2.rst gives the
+diagnosis. The RTL is frozen with the outline below (doc/plan.rst, RTL
+freeze).
+
+![Routed floe_gso, run full-2](doc/images/routed.png)
 
 ## Targets and results
 
@@ -31,17 +36,21 @@ Each figure names the run that made it; the records are in `runs/`.
 | Bench runs | all pass | 12 of 12, `l2_errors` also at seeds 2 to 7 | bench, commit 6695cc9 |
 | Mutants caught | 85% overall, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%) | signoff mutants, commit 6695cc9 |
 | Line and branch coverage | at least 90% | 99.3% lines, 98.1% branches | signoff coverage, commit 6695cc9 |
-| Cells | about 48,000 (estimate) | 98,519 synthesized, 104,121 placed | place-6 |
-| SLVT share of cells | at most 28% | 13.0% synthesized, 7.5% placed | place-7 |
-| Utilization, outline | 52%, 1.6 : 1 | 52.5% at floorplan; core 248.40 x 155.52 um, die 252.72 x 159.84 um | place-6 (frozen) |
+| Cells | about 48,000 (estimate) | 98,519 synthesized, 103,906 placed, 110,150 final | place-7, full-2 |
+| SLVT share of cells | at most 28% | 13.0% synthesized, 7.5% placed, 7.5% final | place-7, full-2 |
+| Utilization, outline | 52%, 1.6 : 1 | 52.5% at floorplan, 56.5% final; core 248.40 x 155.52 um, die 252.72 x 159.84 um | place-6 (frozen), full-2 |
 | Setup at SS 0.63 V 100 C, placed | WNS no worse than -47 ps (5% of 943.4 ps) | -0.3 ps func (1 endpoint), +1,567 ps shift | place-7 (flow 848e030, RTL 6695cc9) |
-| Setup at SS, after the tree and its repair | met | -98.0 ps func | full-1 |
-| Setup at SS, global route | met | -129.4 ps func | full-1 |
-| Setup and hold signed off at SS, TT and FF, both modes | met | not run | -- |
-| DRC and LVS on the GDS | clean | not run; the detailed router left 3 M5 spacing markers at the south pins | full-1 |
-| Static IR drop per rail | at most 3% | not run | -- |
-| Geometry above M7 | none | not run on a GDS | -- |
-| Recycle loop | one cycle, no exception | no exception in the SDC; not yet timed on its own | -- |
+| Setup at SS, after the tree and its repair | met | -13.0 ps func | full-2 |
+| Setup at SS, global route | met | -94.6 ps func | full-2 |
+| Setup and hold signed off at SS, TT and FF, both modes | met | setup -88.6 ps (func, SS, 364 endpoints); hold -0.8 ps (FF, 5 scan-in pins); all else met | full-2 sign-off |
+| DRC and LVS on the GDS; router markers | clean | DRC, LVS and routing pass; 0 router markers | full-2 sign-off |
+| Static IR drop per rail | at most 3% | VDD 4.89%, VSS 4.39% (at the record SRAMs) | full-2 sign-off |
+| Power on the workload | -- | 132.9 mW | full-2 sign-off |
+| Slew and capacitance, port buffers | met | slew over 0.32 ns at 8 pins (SS) to 92 (FF) on one net; 136 ports without a buffer; clock slew at TT over 60 ps at 22 pins | full-2 sign-off |
+| Geometry above M7 | none | none | full-2, `make signoff` |
+| Scan shift through every chain | passes | passes, 16 chains, 15,776 flops | full-2, `make signoff` |
+| Recycle loop | one cycle, no exception | single-cycle, +45.9 ps at SS, no exception | full-2, `make signoff` |
+| Clock skew, clk_core registers | -- | 88.1 ps at SS, 52.5 ps at FF (extracted) | full-2, `make signoff` |
 
 The synthesized design is about twice the specification's estimate of
 48,000 cells. runs/synth-1.rst gives the breakdown and why READ_LANES stays
@@ -52,8 +61,8 @@ The project's own checks (scan shift through every chain, SLVT share, grid
 share of the M6 and M7 tracks, geometry above M7, the recycle loop and the
 layout figures) run in `make signoff` after the sign-off run and write their
 misses to `signoff/pending` under keys without a colon. Each was seen to fail
-on a bad input (runs/own-checks.rst). They have not yet run on a layout of
-the frozen RTL.
+on a bad input (runs/own-checks.rst). Their results on full-2 are in
+runs/full-2.rst.
 
 ## Repository
 
@@ -97,4 +106,5 @@ Other targets:
 | `make model` | the Murphi models of the ring protocol (outside CI) |
 | `make synth` | synthesis |
 | `make flow` | every stage through detailed placement and its timing report |
-| `make signoff` | every stage to GDS, the full sign-off run and the project's own checks |
+| `make -j2 signoff` | every stage to GDS, the full sign-off run beside the hand-off views, then the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, which the `signoff` command writes |
+| `make eco ECO_REPAIR=1` | the timing repair on the routed database, off by default (runs/full-2.rst says why) |
