@@ -182,7 +182,7 @@ report_corner_slack "cts: before repair"
 # in ten passes. The placed design misses by hundreds of picoseconds at
 # thousands of endpoints, and a repair of all of them gained little in 25
 # minutes; this one takes about six.
-repair_design
+repair_design -slew_margin 15
 repair_timing -setup -setup_margin 10 -repair_tns 10 -max_passes 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement

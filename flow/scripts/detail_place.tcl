@@ -12,9 +12,15 @@ foreach port {scan_en test_mode} {
     build_fanout_tree $port
 }
 
-# Buffer long and heavy nets and fix slew and capacitance at SS
+# Buffer every port, so that no port meets logic directly (sign-off's
+# port_buffers item listed 136 ports in full-2)
+buffer_ports -inputs -outputs
+
+# Buffer long and heavy nets and fix slew and capacitance at SS, with 15% of
+# the slew limit kept back for routing: in full-2 a BUFx24 driving 116 loads
+# read 0.322 ns at SS and 0.362 ns at FF after routing, over the 0.32 ns limit
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 15
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 

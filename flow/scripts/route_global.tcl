@@ -58,7 +58,7 @@ if {$overflow > 0} {
 # change. Setup is left as the tree stage repaired it: with routed
 # parasitics a single pass over the worst endpoints had not finished after
 # 15 minutes.
-repair_design
+repair_design -slew_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
