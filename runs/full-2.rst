@@ -160,7 +160,8 @@ global routing stages. Placed timing was unchanged (func -0.3 ps; shift
 hold +37.6 ps against +11.0). After the tree: SS setup -16.3 ps, hold
 +16.7 ps; FF hold +9.5 ps; 7,713 hold buffers. Global route: overflow 0,
 SS setup -74.7 ps (TNS -16,443 ps) against -94.6 ps in full-2, FF hold
-+8.0 ps after repair. It was not routed in detail or signed off.
++8.0 ps after repair. It was not routed in detail or signed off. Both
+changes are in the flow from commit 2e09f45, for the next full run.
 
 What comes next
 ---------------
@@ -171,7 +172,8 @@ What comes next
 - Make the ECO stage's repair work on the routed database: estimated
   parasitics for the touched nets without the incremental global router,
   or fresh global routes for them.
-- Port buffers and the slew margin of trial r8.
+- Route and sign off the flow of commit 2e09f45 (port buffers and the
+  slew margin of trial r8).
 - Read the TT clock slew at the bank-2 queue gate, and trace the IR drop at
   the record SRAMs (their supply pins, the macro grid and the nearest feed
   points).

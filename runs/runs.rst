@@ -28,13 +28,14 @@ full-2    b1a55d3    tree        -13.0 func        -13 func          +10.3 func 
                      global rt.  -94.6 func        -19,192 func      +8.0 func FF  0         n.r.
                      detail rt.  n.r.              n.r.              n.r.          n.r.      0
                      sign-off    -88.6 func SS     -12,200 func SS   -0.8 FF       n.r.      pass  14,918 + 6,742
-r8-trial  b1a55d3+   tree        -16.3 func        -20 func          +16.7 func    n.r.      n.r.  n.r.
+r8-trial  2e09f45    tree        -16.3 func        -20 func          +16.7 func    n.r.      n.r.  n.r.
                      global rt.  -74.7 func        -16,443 func      +8.0 func FF  0         n.r.  n.r.
 ========= ========== =========== ================= ================= ============= ========= ===== =================
 
 Records: synth-1.rst, place-2.rst, place-3.rst, full-1.rst, place-6.rst, place-7.rst,
 full-2.rst (which also describes r8-trial: full-2's flow with port buffers
-and a slew margin, judged at global route and not committed). DRC reads
+and a slew margin, judged at global route and committed as 2e09f45 for the
+next full run). DRC reads
 pass where the sign-off run's drc, lvs and routing checks passed.
 
 ``runs/signoff.csv`` holds the main figures of full-2's sign-off run. It is
