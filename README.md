@@ -19,8 +19,10 @@ checks passed, DRC, LVS and routing among them, and four failed: slack
 high-fanout net, 136 ports without a buffer), clocks (clock slew at TT at
 one clock gate's 22 registers) and ir (4.9% against 3%). Each miss stands in
 `signoff/pending` with its figure and cause, and runs/full-2.rst gives the
-diagnosis. The RTL is frozen with the outline below (doc/plan.rst, RTL
-freeze).
+diagnosis. The flow has since taken port buffers and a slew margin in every
+design repair (commit 2e09f45, judged at global route in trial r8, -74.7 ps
+against -94.6 ps); it has not yet been routed or signed off. The RTL is
+frozen with the outline below (doc/plan.rst, RTL freeze).
 
 ![Routed floe_gso, run full-2](doc/images/routed.png)
 
