@@ -102,8 +102,9 @@ electrical slew     8 pins over 0.32 ns at SS (worst 0.322 ns), 35 at TT, 92
 electrical          136 ports meet logic with no buffer. The flow had no
 port_buffers        port buffering step.
 clocks slew TT      137.6 ps (limit 60) at 22 clock pins of
-                    ``u_ring_store.banks[2].queue_data``, at TT only; SS and
-                    FF pass. The cause has not been read yet.
+                    ``u_ring_store.banks[2].queue_data``, judged at TT (the
+                    check's corner for clock slew). The cause has not been
+                    read yet.
 ir                  VDD 4.89% (34.2 mV) at record SRAM bank 3, VSS 4.39%
                     (30.8 mV) at record SRAM bank 0, against 3%. The cause
                     has not been traced yet.
