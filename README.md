@@ -16,8 +16,8 @@ taken through every stage to a routed GDS and the full sign-off run (run
 full-2, flow commit b1a55d3): `signoff run` ended in SIGNOFF FAIL with 24
 checks passed, DRC, LVS and routing among them, and four failed: slack
 (setup -88.6 ps at SS, hold -0.8 ps at FF), electrical (slew at one
-high-fanout net, 136 ports without a buffer), clocks (clock slew at TT at
-one clock gate's 22 registers) and ir (4.9% against 3%). Each miss stands in
+high-fanout net, 136 ports without a buffer), clocks (clock slew
+over 60 ps at 22 register clock pins, judged at TT) and ir (4.9% against 3%). Each miss stands in
 `signoff/pending` with its figure and cause, and runs/full-2.rst gives the
 diagnosis. The flow has since taken port buffers and a slew margin in every
 design repair (commit 2e09f45, judged at global route in trial r8, -74.7 ps
