@@ -118,3 +118,9 @@ min = 1.0
 [[goal]]
 figure = "bench_first_vertex_cycles"
 max = 11
+
+# Outline fixed at RTL freeze: core 248.40 x 155.52 um (52% utilization at
+# 1.6:1 for the frozen netlist and the eight macros) with 2.16 um margins
+[[goal]]
+figure = "die_area_um2"
+max = 40395
