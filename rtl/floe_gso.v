@@ -232,7 +232,6 @@ module floe_gso #(
     wire [3:0]   chunk_free;
     wire [3:0]   desc_free;
     wire [1:0]   tag_valid;
-    wire [1:0]   tag_first;
     wire [1:0]   tag_last;
     wire         desc_record;
     wire [3:0]   desc_count_m1;
@@ -682,7 +681,6 @@ module floe_gso #(
         .chunk_free      (chunk_free),
         .desc_free       (desc_free),
         .lt_valid        (tag_valid),
-        .lt_first        (tag_first),
         .lt_last         (tag_last),
         .dp_record       (desc_record),
         .dp_count_m1     (desc_count_m1),
@@ -745,7 +743,6 @@ module floe_gso #(
         .rst              (core_rst),
         .scan_en          (scan_en),
         .in_valid         (tag_valid),
-        .in_first         (tag_first),
         .in_last          (tag_last),
         .in_data0         (decoded_data0),
         .in_data1         (decoded_data1),

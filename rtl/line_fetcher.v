@@ -22,7 +22,6 @@ module line_fetcher #(
   input [3:0] chunk_free,
   input [3:0] desc_free,
   output [1:0] lt_valid,
-  output [1:0] lt_first,
   output [1:0] lt_last,
   output dp_record,
   output [3:0] dp_count_m1,
@@ -206,7 +205,6 @@ module line_fetcher #(
 
   // Line tags, aligned with the decoder output two cycles after the take
   reg [1:0] tag_valid [0:1];
-  reg [1:0] tag_first [0:1];
   reg [1:0] tag_last [0:1];
 
   always @(posedge clk) begin
@@ -220,14 +218,11 @@ module line_fetcher #(
   end
 
   always @(posedge clk) begin
-    tag_first[0] <= {1'b0, take0 & first_pending};
     tag_last[0] <= {take1 & offer_last[1], take0 & offer_last[0]};
-    tag_first[1] <= tag_first[0];
     tag_last[1] <= tag_last[0];
   end
 
   assign lt_valid = tag_valid[1];
-  assign lt_first = tag_first[1];
   assign lt_last = tag_last[1];
 
   assign busy = current | (offer != 2'b00) | (tag_valid[0] != 2'b00) | (tag_valid[1] != 2'b00) | pd_valid;

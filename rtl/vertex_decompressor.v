@@ -6,7 +6,6 @@ module vertex_decompressor #(
   input rst,
   input scan_en,
   input [1:0] in_valid,
-  input [1:0] in_first,
   input [1:0] in_last,
   input [115:0] in_data0,
   input [115:0] in_data1,
@@ -142,21 +141,20 @@ module vertex_decompressor #(
   // Chunk window: the vertex starts at bit b of slot 0
   reg [2:0] window_count;
   reg [115:0] window_data [0:WINDOW-1];
-  reg [WINDOW-1:0] window_first;
   reg [WINDOW-1:0] window_last;
   reg [WINDOW-1:0] window_unc;
 
   reg [3:0] fifo_count;
   reg [3:0] fifo_read;
   reg [3:0] fifo_write;
-  reg [118:0] fifo_entry [0:FIFO_DEPTH-1];
+  reg [117:0] fifo_entry [0:FIFO_DEPTH-1];
 
   // Refill up to three slots, from the FIFO first, then from the decoders
   wire lane0_in = in_valid[0];
   wire lane1_in = (READ_LANES == 2) & in_valid[0] & in_valid[1];
   wire [1:0] in_count = {1'b0, lane0_in} + {1'b0, lane1_in};
-  wire [118:0] in_chunk0 = {in_uncorrectable[0], in_last[0], in_first[0], in_data0};
-  wire [118:0] in_chunk1 = {in_uncorrectable[1], in_last[1], in_first[1], in_data1};
+  wire [117:0] in_chunk0 = {in_uncorrectable[0], in_last[0], in_data0};
+  wire [117:0] in_chunk1 = {in_uncorrectable[1], in_last[1], in_data1};
 
   wire [1:0] fifo_usable = (fifo_count >= 4'd3) ? 2'd3 : fifo_count[1:0];
   wire [2:0] offered = {1'b0, fifo_usable} + {1'b0, in_count};
@@ -168,11 +166,11 @@ module vertex_decompressor #(
   wire [1:0] in_to_fifo = in_count - in_to_window;
   wire [2:0] combined_count = window_count + refill;
 
-  wire [118:0] fifo_head0 = fifo_entry[fifo_read];
-  wire [118:0] fifo_head1 = fifo_entry[fifo_index({1'b0, fifo_read} + 5'd1)];
-  wire [118:0] fifo_head2 = fifo_entry[fifo_index({1'b0, fifo_read} + 5'd2)];
+  wire [117:0] fifo_head0 = fifo_entry[fifo_read];
+  wire [117:0] fifo_head1 = fifo_entry[fifo_index({1'b0, fifo_read} + 5'd1)];
+  wire [117:0] fifo_head2 = fifo_entry[fifo_index({1'b0, fifo_read} + 5'd2)];
 
-  reg [118:0] item [0:2];
+  reg [117:0] item [0:2];
   always @(*) begin
     for (j = 0; j < 3; j = j + 1) begin
       if (j < fifo_usable)
@@ -184,11 +182,11 @@ module vertex_decompressor #(
     end
   end
 
-  reg [118:0] combined [0:WINDOW-1];
+  reg [117:0] combined [0:WINDOW-1];
   always @(*) begin
     for (j = 0; j < WINDOW; j = j + 1) begin
       if (j < window_count)
-        combined[j] = {window_unc[j], window_last[j], window_first[j], window_data[j]};
+        combined[j] = {window_unc[j], window_last[j], window_data[j]};
       else if (j - window_count < 3)
         combined[j] = item[j - window_count];
       else
@@ -256,20 +254,30 @@ module vertex_decompressor #(
   wire run_out_next = tail_present & ((tail_index == 2'd0) | ((tail_index == 2'd1) & two));
   wire drain_drop = drain & (window_count != 3'd0);
 
-  reg [1:0] shift;
+  // Both outcomes of the width sum, which arrives last
+  reg [1:0] shift_one;
+  reg [1:0] shift_two;
   always @(*) begin
-    shift = 2'd0;
-    if (drain_drop)
-      shift = drop_to_tail;
-    else if (fire & !exhausted) begin
-      if (last_vertex)
-        shift = drop_to_tail;
-      else if (first_vertex)
-        shift = early_tail ? 2'd1 : 2'd2;
-      else
-        shift = early_tail ? 2'd1 : (two ? 2'd2 : 2'd1);
+    shift_one = 2'd0;
+    shift_two = 2'd0;
+    if (drain_drop) begin
+      shift_one = drop_to_tail;
+      shift_two = drop_to_tail;
+    end else if (fire & !exhausted) begin
+      if (last_vertex) begin
+        shift_one = drop_to_tail;
+        shift_two = drop_to_tail;
+      end else if (first_vertex) begin
+        shift_one = early_tail ? 2'd1 : 2'd2;
+        shift_two = early_tail ? 2'd1 : 2'd2;
+      end else begin
+        shift_one = 2'd1;
+        shift_two = early_tail ? 2'd1 : 2'd2;
+      end
     end
   end
+
+  wire [1:0] shift = two ? shift_two : shift_one;
 
   wire shifting = drain_drop | (fire & !exhausted);
 
@@ -307,6 +315,48 @@ module vertex_decompressor #(
       classes <= after_bits[5:0];
   end
 
+  // Copies of the class and offset registers, one for each group of window
+  // bit lanes. The window moves select its slots by the width sum, and a
+  // single copy drove all 590 window bits through one buffer tree spread
+  // over the unit. The keep attribute stops synthesis from merging them.
+  localparam SELECT_GROUPS = 8;
+  localparam GROUP_WIDTH = 15;
+  genvar group;
+  wire [1:0] group_shift [0:SELECT_GROUPS-1];
+
+  generate
+    for (group = 0; group < SELECT_GROUPS; group = group + 1) begin : select_copy
+      reg pending_copy;
+      reg [5:0] classes_copy;
+      reg [6:0] b_copy;
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (rst) begin
+          pending_copy <= 1'b0;
+          b_copy <= 7'd0;
+        end else if (fire) begin
+          pending_copy <= first_vertex & !last_vertex;
+          if (first_vertex | last_vertex | exhausted)
+            b_copy <= 7'd0;
+          else
+            b_copy <= b_step;
+        end
+      end
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (fire)
+          classes_copy <= after_bits[5:0];
+      end
+
+      wire [5:0] class_copy = pending_copy ? window_data[0][5:0] : classes_copy;
+      wire [6:0] sum_copy = {1'b0, width_xy(class_copy[1:0])} + {1'b0, width_xy(class_copy[3:2])} + {1'b0, width_z(class_copy[5:4])};
+      wire two_copy = ({1'b0, b_copy} + {1'b0, sum_copy}) >= 8'd66;
+      assign group_shift[group] = two_copy ? shift_two : shift_one;
+    end
+  endgenerate
+
   always @(*) begin
     desc_pop = 2'd0;
     if (fire & last_vertex)
@@ -337,7 +387,14 @@ module vertex_decompressor #(
 
   generate
     for (slot = 0; slot < WINDOW; slot = slot + 1) begin : window_slot
-      wire [118:0] moved = (slot + shift < WINDOW) ? combined[slot + shift] : combined[WINDOW-1];
+      wire [117:0] moved;
+      for (group = 0; group < SELECT_GROUPS; group = group + 1) begin : lane_group
+        localparam LOW = group * GROUP_WIDTH;
+        localparam WIDTH = (LOW + GROUP_WIDTH > 118) ? 118 - LOW : GROUP_WIDTH;
+        wire [1:0] lane_shift = group_shift[group];
+        wire [117:0] source = (slot + lane_shift < WINDOW) ? combined[slot + lane_shift] : combined[WINDOW-1];
+        assign moved[LOW +: WIDTH] = source[LOW +: WIDTH];
+      end
       wire load = shifting | ((slot >= window_count) & (slot < combined_count));
       wire slot_clock;
 
@@ -350,9 +407,8 @@ module vertex_decompressor #(
 
       always @(posedge slot_clock) begin
         window_data[slot] <= moved[115:0];
-        window_first[slot] <= moved[116];
-        window_last[slot] <= moved[117];
-        window_unc[slot] <= moved[118];
+        window_last[slot] <= moved[116];
+        window_unc[slot] <= moved[117];
       end
     end
 
