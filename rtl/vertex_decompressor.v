@@ -74,6 +74,34 @@ module vertex_decompressor #(
     fifo_index = (position >= FIFO_DEPTH) ? position - FIFO_DEPTH : position;
   endfunction
 
+  // Window entry after the refill: held, or the next of the three refills
+  function [117:0] refilled(input [2:0] index, input [2:0] count, input [117:0] held,
+                            input [117:0] first, input [117:0] second, input [117:0] third);
+    reg [2:0] offset;
+    begin
+      offset = index - count;
+      if (index < count)
+        refilled = held;
+      else if (offset == 3'd0)
+        refilled = first;
+      else if (offset == 3'd1)
+        refilled = second;
+      else
+        refilled = third;
+    end
+  endfunction
+
+  function [117:0] pick_entry(input [3:0] index, input [117:0] entry0, input [117:0] entry1,
+                              input [117:0] entry2, input [117:0] entry3, input [117:0] entry4);
+    case (index)
+      4'd0: pick_entry = entry0;
+      4'd1: pick_entry = entry1;
+      4'd2: pick_entry = entry2;
+      4'd3: pick_entry = entry3;
+      default: pick_entry = entry4;
+    endcase
+  endfunction
+
   // Descriptor queue: records and pass ends, in line order
   reg [3:0] desc_count;
   reg [16:0] desc_entry [0:DESC_DEPTH-1];
@@ -145,7 +173,6 @@ module vertex_decompressor #(
   reg [WINDOW-1:0] window_unc;
 
   reg [3:0] fifo_count;
-  reg [3:0] fifo_read;
   reg [3:0] fifo_write;
   reg [117:0] fifo_entry [0:FIFO_DEPTH-1];
 
@@ -166,33 +193,6 @@ module vertex_decompressor #(
   wire [1:0] in_to_fifo = in_count - in_to_window;
   wire [2:0] combined_count = window_count + refill;
 
-  wire [117:0] fifo_head0 = fifo_entry[fifo_read];
-  wire [117:0] fifo_head1 = fifo_entry[fifo_index({1'b0, fifo_read} + 5'd1)];
-  wire [117:0] fifo_head2 = fifo_entry[fifo_index({1'b0, fifo_read} + 5'd2)];
-
-  reg [117:0] item [0:2];
-  always @(*) begin
-    for (j = 0; j < 3; j = j + 1) begin
-      if (j < fifo_usable)
-        item[j] = (j == 0) ? fifo_head0 : ((j == 1) ? fifo_head1 : fifo_head2);
-      else if (j == fifo_usable)
-        item[j] = in_chunk0;
-      else
-        item[j] = in_chunk1;
-    end
-  end
-
-  reg [117:0] combined [0:WINDOW-1];
-  always @(*) begin
-    for (j = 0; j < WINDOW; j = j + 1) begin
-      if (j < window_count)
-        combined[j] = {window_unc[j], window_last[j], window_data[j]};
-      else if (j - window_count < 3)
-        combined[j] = item[j - window_count];
-      else
-        combined[j] = item[2];
-    end
-  end
 
   // Vertex loop state
   reg [6:0] b;
@@ -240,8 +240,6 @@ module vertex_decompressor #(
   wire [6:0] b_step = two ? b_far[6:0] : b_near[6:0];
 
   wire [347:0] window_bits = {window_data[2], window_data[1], window_data[0]};
-  wire [347:0] aligned = window_bits >> b;
-  wire [231:0] vertex_bits = aligned[231:0];
 
   // Classes of the next vertex, found in one shift from the window by the
   // sum of this vertex's field widths rather than after its fields
@@ -315,20 +313,34 @@ module vertex_decompressor #(
       classes <= after_bits[5:0];
   end
 
-  // Copies of the class and offset registers, one for each group of window
-  // bit lanes. The window moves select its slots by the width sum, and a
-  // single copy drove all 590 window bits through one buffer tree spread
-  // over the unit. The keep attribute stops synthesis from merging them.
+  // Copies of the FIFO read pointer and of the class and offset registers,
+  // one for each group of window and vertex bit lanes. The window moves and
+  // the vertex alignment select by these registers, and a single copy drove
+  // all 590 window bits or all 232 vertex bits through one buffer tree
+  // spread over the unit. The keep attribute stops synthesis from merging
+  // the copies.
   localparam SELECT_GROUPS = 8;
   localparam GROUP_WIDTH = 15;
+  localparam VERTEX_GROUP_WIDTH = 29;
   genvar group;
-  wire [1:0] group_shift [0:SELECT_GROUPS-1];
+  genvar entry;
+  wire [WINDOW*118-1:0] moved_lanes;
+  wire [231:0] vertex_bits;
 
   generate
     for (group = 0; group < SELECT_GROUPS; group = group + 1) begin : select_copy
       reg pending_copy;
       reg [5:0] classes_copy;
       reg [6:0] b_copy;
+      reg [3:0] read_copy;
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (rst)
+          read_copy <= 4'd0;
+        else
+          read_copy <= fifo_index({1'b0, read_copy} + {3'd0, fifo_pop});
+      end
 
       (* keep *)
       always @(posedge clk) begin
@@ -353,7 +365,35 @@ module vertex_decompressor #(
       wire [5:0] class_copy = pending_copy ? window_data[0][5:0] : classes_copy;
       wire [6:0] sum_copy = {1'b0, width_xy(class_copy[1:0])} + {1'b0, width_xy(class_copy[3:2])} + {1'b0, width_z(class_copy[5:4])};
       wire two_copy = ({1'b0, b_copy} + {1'b0, sum_copy}) >= 8'd66;
-      assign group_shift[group] = two_copy ? shift_two : shift_one;
+      wire [1:0] shift_copy = two_copy ? shift_two : shift_one;
+
+      // Refill candidates, FIFO first
+      wire [117:0] head0 = fifo_entry[read_copy];
+      wire [117:0] head1 = fifo_entry[fifo_index({1'b0, read_copy} + 5'd1)];
+      wire [117:0] head2 = fifo_entry[fifo_index({1'b0, read_copy} + 5'd2)];
+      wire [117:0] item0 = (fifo_usable > 2'd0) ? head0 : in_chunk0;
+      wire [117:0] item1 = (fifo_usable > 2'd1) ? head1 : ((fifo_usable == 2'd1) ? in_chunk0 : in_chunk1);
+      wire [117:0] item2 = (fifo_usable > 2'd2) ? head2 : ((fifo_usable == 2'd2) ? in_chunk0 : in_chunk1);
+
+      wire [117:0] combined [0:WINDOW-1];
+      for (entry = 0; entry < WINDOW; entry = entry + 1) begin : window_entry
+        assign combined[entry] = refilled(entry, window_count, {window_unc[entry], window_last[entry], window_data[entry]},
+                                          item0, item1, item2);
+      end
+
+      // Window moves of this group's lanes
+      localparam LOW = group * GROUP_WIDTH;
+      localparam WIDTH = (LOW + GROUP_WIDTH > 118) ? 118 - LOW : GROUP_WIDTH;
+      for (entry = 0; entry < WINDOW; entry = entry + 1) begin : lane_move
+        wire [117:0] source = pick_entry(entry + shift_copy, combined[0], combined[1], combined[2],
+                                         combined[3], combined[4]);
+        assign moved_lanes[entry * 118 + LOW +: WIDTH] = source[LOW +: WIDTH];
+      end
+
+      // Vertex alignment of this group's lanes
+      localparam VERTEX_LOW = group * VERTEX_GROUP_WIDTH;
+      wire [347:0] aligned_copy = window_bits >> b_copy;
+      assign vertex_bits[VERTEX_LOW +: VERTEX_GROUP_WIDTH] = aligned_copy[VERTEX_LOW +: VERTEX_GROUP_WIDTH];
     end
   endgenerate
 
@@ -373,13 +413,11 @@ module vertex_decompressor #(
     if (rst) begin
       window_count <= 3'd0;
       fifo_count <= 4'd0;
-      fifo_read <= 4'd0;
       fifo_write <= 4'd0;
       chunk_free <= CAPACITY;
     end else begin
       window_count <= window_count_next;
       fifo_count <= fifo_count_next;
-      fifo_read <= fifo_index({1'b0, fifo_read} + {3'd0, fifo_pop});
       fifo_write <= fifo_index({1'b0, fifo_write} + {3'd0, in_to_fifo});
       chunk_free <= CAPACITY - ({1'b0, window_count_next} + fifo_count_next);
     end
@@ -387,14 +425,7 @@ module vertex_decompressor #(
 
   generate
     for (slot = 0; slot < WINDOW; slot = slot + 1) begin : window_slot
-      wire [117:0] moved;
-      for (group = 0; group < SELECT_GROUPS; group = group + 1) begin : lane_group
-        localparam LOW = group * GROUP_WIDTH;
-        localparam WIDTH = (LOW + GROUP_WIDTH > 118) ? 118 - LOW : GROUP_WIDTH;
-        wire [1:0] lane_shift = group_shift[group];
-        wire [117:0] source = (slot + lane_shift < WINDOW) ? combined[slot + lane_shift] : combined[WINDOW-1];
-        assign moved[LOW +: WIDTH] = source[LOW +: WIDTH];
-      end
+      wire [117:0] moved = moved_lanes[slot * 118 +: 118];
       wire load = shifting | ((slot >= window_count) & (slot < combined_count));
       wire slot_clock;
 

@@ -44,7 +44,7 @@ puts "cts: [llength $macro_pins] SRAM clock pins taken off the tree"
 # Build the trees from BUFx12 roots
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -balance_levels -repair_clock_nets
 
 # Find the nets at the bottom of a tree that drive registers directly
 proc leaf_nets {root} {
@@ -76,32 +76,43 @@ proc leaf_nets {root} {
     return $leaves
 }
 
-# Hang each SRAM clock pin on the leaf net whose driver is nearest to it
+# Give each SRAM clock pin a leaf buffer of its own, fed from the level above
+# the register leaf nearest to it. A pin takes 25 fF, and in run full-2 four
+# of them hung on one BUFx8 leaf with its registers and broke the clock slew
+# limit at TT (137.6 ps).
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set core [$block getCoreArea]
 foreach entry $macro_pins {
     lassign $entry iterm root
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
     set best_distance 0
     foreach net [leaf_nets $root] {
-        set driver ""
         foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
+            if {![$candidate isOutputSignal]} {
+                continue
+            }
+            lassign [$candidate getAvgXY] found x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $candidate
+                set best_distance $distance
             }
         }
-        if {$driver eq ""} {
-            continue
-        }
-        lassign [$driver getAvgXY] found x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
     }
-    $iterm connect $best
-    puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    set feed [[[$best getInst] findITerm A] getNet]
+    set name "clkbuf_sram_[llength [$block getInsts]]"
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$leaf_master getWidth])}] \
+        [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$leaf_master getHeight])}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s/%s on %s, fed from %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        $name [$feed getName]]
 }
 
 set_propagated_clock [all_clocks]
