@@ -20,8 +20,8 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $strap_pitch -offset
     -spacing [expr {$strap_pitch / 2 - $m5_width}] -snap_to_grid
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $strap_pitch -offset 0.5 \
     -spacing [expr {$strap_pitch / 2 - $m6_width}] -snap_to_grid
-add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $strap_pitch -offset 1.0 \
-    -spacing [expr {$strap_pitch / 2 - $m7_width}] -snap_to_grid
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset 1.0 \
+    -spacing [expr {$m7_pitch / 2 - $m7_width}] -snap_to_grid
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -80,8 +80,9 @@ foreach layer {M6 M7} {
 }
 close $report
 
-# Write the bump feed points, one on every M7 strap of a rail under a pad of
-# that rail, for the sign-off configuration
+# Write the bump feed points for the sign-off configuration. A pad lands on
+# every M7 strap of its rail that runs under it, over the pad's length, so
+# each strap gets points spread evenly over that length.
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
@@ -109,9 +110,15 @@ foreach net {VDD VSS} {
             set fed 0
             foreach strap $straps {
                 lassign $strap strap_x strap_bottom strap_top
-                if {abs($strap_x - $x) <= $bump_pad / 2 && $y >= $strap_bottom && $y <= $strap_top} {
-                    lappend points [format {["M7", %.3f, %.3f]} $strap_x $y]
-                    set fed 1
+                if {abs($strap_x - $x) > $bump_pad / 2} {
+                    continue
+                }
+                for {set point 0} {$point < $pad_points} {incr point} {
+                    set point_y [expr {$y - $bump_pad / 2 + $bump_pad * $point / ($pad_points - 1)}]
+                    if {$point_y - $m7_width / 2 >= $strap_bottom && $point_y + $m7_width / 2 <= $strap_top} {
+                        lappend points [format {["M7", %.3f, %.3f]} $strap_x $point_y]
+                        set fed 1
+                    }
                 }
             }
             incr bumps $fed

@@ -53,21 +53,26 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # Power grid
-# Each rail has one strap in every pitch, and VDD and VSS alternate half a
-# pitch apart. The widths are from each layer's width table.
+# VDD and VSS alternate half a pitch apart. M5 and M6 have one strap of each
+# rail in every pitch, M7 two. The widths are from each layer's width table.
+# In run full-2 the drop was 4.89% with 0.288 um on M6 and one M7 strap a
+# pitch, most of it in the horizontal spread between the feed columns.
 set strap_pitch 5.376
+set m7_pitch 2.688
 set rail_width 0.018
 set m5_width 0.12
-set m6_width 0.288
+set m6_width 0.416
 set m7_width 0.544
 set macro_m5_pitch 2.688
 set v6_cut_pitch {0.078 0.078}
 
 # Bumps
 # Each rail has a 50 um array, VSS offset from VDD by 25 um in x and y. A pad
-# feeds every M7 strap of its rail that runs under it.
+# feeds every M7 strap of its rail that runs under it, at points spread
+# evenly over the pad's length.
 set bump_pitch 50.0
 set bump_pad 16.0
+set pad_points 7
 set bump_origin_vdd {10.0 40.0}
 set bump_offset_vss {25.0 25.0}
 
