@@ -304,6 +304,32 @@ The core is the nearest one on the 2.16 um grid to 52 % utilization at
 1.6:1 for the scan netlist and the macros. The offsets stay at 2.16 um on
 every side.
 
+Changes after freeze
+~~~~~~~~~~~~~~~~~~~~
+
+Run full-2's sign-off reports called for two changes to the vertex
+decompressor. Its setup miss of 88.6 ps at SS, on 364 window_data endpoints,
+ran from ``class_pending`` through one BUFx24 that drove the window select to
+80 to 116 loads, 246 ps to the farthest, and the same net broke the slew
+limit. Among the other nets of more than 32 loads on paths within 10 % of
+the period, the FIFO read pointer (-39.8 ps) and the vertex offset ``b``
+(-30.2 ps) fed the same window and the vertex alignment.
+
+============ =============================================================
+Commit       Change
+============ =============================================================
+f193655      The class and offset registers are copied for each of eight
+             groups of window bit lanes, so each copy's select drives about
+             75 bits. The first-chunk flag, which was stored but never read,
+             is removed, and a chunk is 118 bits.
+9b2694d      The FIFO read pointer is copied per group too, and each group
+             aligns its 29 vertex bits with its own offset copy.
+============ =============================================================
+
+The copies carry the keep attribute, because synthesis merges equal
+registers. Synthesis now gives 109,071 cells (SLVT 12.1 %), against 98,527
+at freeze. The outline stays as frozen.
+
 Pins per edge
 ~~~~~~~~~~~~~
 
@@ -483,18 +509,45 @@ Power grid
 ----------
 
 Rails are on M1 and M2, and straps on M5 and M7 (vertical) and M6
-(horizontal). M5 straps cross the macros' M4 supply stripes and connect to
-them. The grid starts at the values below and is then sized from the IR map.
-A strap 0.544 um wide, with the 0.072 um spacing that a wide wire needs on
-each side, holds 11 tracks of 0.064 um.
+(horizontal). VDD and VSS straps alternate half a pitch apart. M5 straps
+cross the macros' M4 supply stripes and connect to them at twice the core
+density. A strap holds its width plus the spacing that a wide wire needs on
+each side, counted in tracks of 0.064 um.
 
-====== ============ ======== ============================ ==================
-Layer  Direction    Width    Pitch of a VDD and VSS pair  Tracks, both rails
-====== ============ ======== ============================ ==================
-M5     vertical     0.12 um  2.16 um                      not reported
-M6     horizontal   0.544 um 8.448 um (132 tracks)        22 of 132, 16.7 %
-M7     vertical     0.544 um 5.632 um (88 tracks)         22 of 88, 25.0 %
-====== ============ ======== ============================ ==================
+====== ============ ======== ================================ ==================
+Layer  Direction    Width    Straps of each rail              Tracks, each rail
+====== ============ ======== ================================ ==================
+M5     vertical     0.12 um  one every 5.376 um (2.688 over   not reported
+                             macros)
+M6     horizontal   0.416 um one every 5.376 um               9.4 to 9.5 %
+M7     vertical     0.544 um two every 5.376 um               23.0 to 23.3 %
+====== ============ ======== ================================ ==================
+
+The track shares are the power grid stage's own report (run full-3). The
+grid was sized from the IR map of run full-2, whose grid had M6 straps of
+0.288 um and one M7 strap of each rail every 5.376 um. Its drop was 4.89 %
+on VDD and 4.39 % on VSS, against the limit of 3 %. Most of it lay in the
+horizontal spread from the bump columns, which are 50 um apart, to the
+logic and the record banks between them. M6 carries that spread together
+with the rails.
+
+The grid was rebuilt on full-2's final database with the same instance
+powers, feed points and layer resistances as its sign-off run, and solved
+for each change alone:
+
+========================================================== ======== ========
+Grid on full-2's final database                            VDD      VSS
+========================================================== ======== ========
+full-2 grid, one feed point on each strap under a pad      4.89 %   4.39 %
+full-2 grid, 7 feed points over each pad's 16 um           3.37 %
+and two M7 straps of each rail a pitch                     2.96 %
+and M6 straps of 0.416 um                                  2.50 %   1.95 %
+and M6 straps of 0.544 um instead                          2.06 %
+========================================================== ======== ========
+
+The second M7 strap costs no routing, because M7 took 0.75 % of full-2's
+global-route demand. M6 is widened one step of its width table and not two,
+because over a macro it is the only horizontal layer (see below).
 
 IR budget
 ~~~~~~~~~
@@ -517,30 +570,29 @@ clock energy a cycle (the TT Liberty of DFFHQNx1) take 14 mW at 1.06 GHz, and
 the clock tree and the data logic at 15 % activity add about 6 mW. The power
 of the workload run replaces it.
 
-Each rail is fed from bumps on a 50 um square array, with the VSS array offset
-by 25 um from the VDD array, and each pad is 16 um across. A pad feeds every
-M7 strap of its rail that runs under it, which at a pair pitch of 5.632 um is
-two or three straps. Over the 207.36 x 129.6 um core, 4 or 5 columns and 2 or
-3 rows of each rail's bumps fall on the block, so 8 to 15 bumps feed each
-rail. The grid is sized for the worst case of 8 bumps in two rows, about
-9.3 mA per bump, where a block edge lies up to 50 um from the nearest row
-along the M7 straps.
+The plan's figure was far below the design as built. Run full-2's workload
+power was 132.9 mW on the 0.040 mm2 die (3.3 W/mm2), 190 mA on each rail.
 
-The budget gives 12 mV to the M6 and M7 straps and 9 mV to M5, the via stacks
-and the rails. An estimate that treats the starting M6 and M7 straps as a
-resistive sheet (0.38 to 0.40 ohm per square, from the kit's RC settings),
-with the macro and logic currents above and the pads held at the supply,
-gives 7 to 12 mV over 20 offsets of the array, the highest with 8 bumps. It
-leaves out M5, the vias and the rails. The static IR check on the routed grid
-replaces it.
+Each rail is fed from bumps on a 50 um square array, with the VSS array offset
+by 25 um from the VDD array, and each pad is 16 um across. A pad lands on
+every M7 strap of its rail that runs under it, over its whole length, which
+at two straps of each rail every 5.376 um is six straps. The static IR check
+takes seven feed points on each of them, spread evenly over the pad's 16 um.
+Over the 248.40 x 155.52 um core, 5 columns and 3 rows of each rail's bumps
+fall on the block, so 15 bumps feed each rail at 630 points, about 12.7 mA a
+bump.
+
+The drop of the block alone must stay within 3 %. The chip's drop from its
+bumps to the pads comes on top of it, and chip integration must budget for
+both.
 
 M6 over the eastern ring pair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 About 560 to 710 signals cross the eastern ring pair, and over a macro M6 is
 their only horizontal layer. The pair is 84 um high, which gives 1,312 M6
-tracks. The grid holds a sixth of them, about 220, and leaves 1,092, so the
-crossing uses 51 to 65 % of the free tracks. The grid's M6 share over the
-macros therefore cannot grow much beyond a sixth. If the IR map asks for
-more metal, M7 is widened first, because few signals cross the ring row from
+tracks. The grid holds 19 % of them, about 250, and leaves about 1,060, so
+the crossing uses 53 to 67 % of the free tracks. The grid's M6 share over
+the macros therefore cannot grow much further. Where the IR map asks for
+more metal, M7 takes it first, because few signals cross the ring row from
 north to south.
