@@ -120,6 +120,33 @@ proc serpentine {flops long_index descending} {
     return $ordered
 }
 
+# Order flops gate by gate: the flops of one clock net together, and the
+# nets by a serpentine of their centres. A link between two clock gates'
+# branches needs hold buffers at FF, and in run full-2, stitched by location
+# alone, about 4,500 links crossed branches and 2,655 of those between two
+# gates took a buffer.
+proc gate_by_gate {flops along descending} {
+    set groups [dict create]
+    foreach flop $flops {
+        dict lappend groups [[[lindex $flop 0] findITerm CLK] getNet] $flop
+    }
+    set centres {}
+    dict for {net members} $groups {
+        set x 0.0
+        set y 0.0
+        foreach flop $members {
+            set x [expr {$x + [lindex $flop 1]}]
+            set y [expr {$y + [lindex $flop 2]}]
+        }
+        lappend centres [list $net [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+    }
+    set ordered {}
+    foreach centre [serpentine $centres $along $descending] {
+        lappend ordered {*}[serpentine [dict get $groups [lindex $centre 0]] $along $descending]
+    }
+    return $ordered
+}
+
 # Find the scan flops and the domain of each
 set flops_of [dict create]
 foreach domain $domains {
@@ -277,7 +304,7 @@ foreach domain $domains {
         set low [tcl::mathfunc::min {*}$along_values]
         set high [tcl::mathfunc::max {*}$along_values]
         set from_high [expr {abs($port_position - $high) < abs($port_position - $low)}]
-        set order [concat [serpentine $out $along $from_high] [serpentine $back $along [expr {!$from_high}]]]
+        set order [concat [gate_by_gate $out $along $from_high] [gate_by_gate $back $along [expr {!$from_high}]]]
         dict set orders $index [list $domain $order]
     }
 }
