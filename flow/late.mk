@@ -15,7 +15,7 @@ CORNER_SETTINGS := $(SETTINGS) flow/scripts/cts_corners.tcl $(SDC_FILES)
 
 export HANDOFF_DIR
 
-.PHONY: scan_stitch cts cts-report route_global route eco finish handoff \
+.PHONY: scan_stitch cts cts-report route_global route eco finish handoff-views handoff \
 	scan-shift slvt-share grid-tracks gds-layers recycle-loop layout-figures late-checks
 
 # Scan chains
@@ -76,13 +76,32 @@ finish: eco
 		$(PLATFORM_DIR)/KLayout/asap7_m7.lyt $(CORNER_SETTINGS) -- \
 		$(LATE_OPENROAD) flow/scripts/finish.tcl
 
-# Hand-off views, each timing view in a session of its own
+# Hand-off views, each timing view in a session of its own, then each read
+# back by the tool that uses it
 HANDOFF_VIEWS := layout func shift SS TT FF
-handoff: finish
+HANDOFF_COMMIT = $(shell git rev-parse HEAD) $(if $(shell git status --porcelain --untracked-files=no),dirty,clean)
+handoff-views: finish
 	@$(STAGE) handoff $(call LATE_STAMP,handoff) $(HANDOFF_DIR)/floe_gso_FF.lib -- \
-		$(call LATE_STAMP,finish) flow/scripts/handoff.tcl $(CORNER_SETTINGS) -- \
-		bash -c 'for view in $(HANDOFF_VIEWS); do echo "handoff: $$view"; \
-			HANDOFF_VIEW=$$view $(LATE_OPENROAD) flow/scripts/handoff.tcl || exit 1; done'
+		$(call LATE_STAMP,finish) flow/scripts/handoff.tcl flow/platform/derive.tcl $(CORNER_SETTINGS) \
+		scripts/handoff_readback.sh scripts/handoff_readback.tcl scripts/gds_layers.py -- \
+		bash -c 'mkdir -p $(HANDOFF_DIR)/work && echo "$(HANDOFF_COMMIT)" > $(HANDOFF_DIR)/work/views.commit; \
+			for view in $(HANDOFF_VIEWS); do echo "handoff: $$view"; \
+			HANDOFF_VIEW=$$view $(LATE_OPENROAD) flow/scripts/handoff.tcl || exit 1; done; \
+			CPUS=$(LATE_CPUS) scripts/handoff_readback.sh $(HANDOFF_DIR) $(PLATFORM_DIR) $(KIT_DIR)'
+	@grep "^readback:" $(call LATE_LOG,handoff) || true
+
+# Track shares and manifest. The track report puts each rail's IR drop from
+# the sign-off run beside its shares, so the run must have judged this final
+# database. make signoff and make signoff-run handoff run it first; alone,
+# this step takes the report that is there and fails if it is stale.
+HANDOFF_RUN ?= $(notdir $(BUILD))
+HANDOFF_IR_REPORT := $(BUILD)/signoff/full/report.json
+handoff: handoff-views $(if $(filter signoff signoff-run,$(MAKECMDGOALS)),signoff-run)
+	@$(STAGE) handoff_manifest $(call LATE_STAMP,handoff_manifest) $(HANDOFF_DIR)/manifest.txt -- \
+		$(call LATE_STAMP,handoff) $(HANDOFF_IR_REPORT) scripts/handoff_manifest.sh scripts/grid_tracks.tcl \
+		"COMMIT=$(HANDOFF_COMMIT)" "BUILD=$(BUILD)" "RUN=$(HANDOFF_RUN)" -- \
+		env CPUS=$(LATE_CPUS) scripts/handoff_manifest.sh $(HANDOFF_DIR) $(FLOW_DIR) $(HANDOFF_IR_REPORT) $(BUILD) $(HANDOFF_RUN)
+	@cat $(HANDOFF_DIR)/floe_gso_tracks.txt
 	@ls $(HANDOFF_DIR)
 
 # Own checks on the final layout

@@ -3,15 +3,16 @@
 source $::env(PROJECT_DIR)/flow/scripts/cts_corners.tcl
 set view $::env(HANDOFF_VIEW)
 set handoff $::env(HANDOFF_DIR)
-file mkdir $handoff
+file mkdir $handoff $handoff/work
 
-# Layout views
+# Layout views and the platform script
 if {$view eq "layout"} {
     open_corners $flow_dir/final.odb {SS}
     write_abstract_lef -bloat_occupied_layers $handoff/floe_gso.lef
     write_verilog -remove_cells {FILLER* TAPCELL*} $handoff/floe_gso.v
     file copy -force $flow_dir/final.gds $handoff/floe_gso.gds
-    puts "handoff: wrote floe_gso.lef, floe_gso.v and floe_gso.gds"
+    file copy -force $project/flow/platform/derive.tcl $handoff/derive.tcl
+    puts "handoff: wrote floe_gso.lef, floe_gso.v, floe_gso.gds and derive.tcl"
     exit 0
 }
 
@@ -28,16 +29,23 @@ if {$view in {func shift}} {
 
 # Timing views, one corner a session. With several corners loaded, the fast
 # view takes the slow clock-to-output, which hides hold misses at the top.
+if {$view ni {SS TT FF}} {
+    error "handoff: unknown view $view"
+}
 open_corners $flow_dir/final.odb [list $view]
 
-# Model the functional mode from an SDC without the driving cell, because
-# the model would count the clock port's driver into every arc
+# Drive the clock ports ideally in the model's constraints. The model would
+# otherwise count the clock driver into every arc, and the top adds its own.
 set channel [open $func_sdc]
 set constraints [read $channel]
 close $channel
-regsub -all -line {^set_driving_cell .*$} $constraints "" constraints
+set drivers [regexp -all -line {^\s*set_driving_cell } $constraints]
+set changed [regsub -all -line {^(\s*set_driving_cell .*)\[all_inputs\]\s*$} $constraints \
+    {\1[all_inputs -no_clocks]} constraints]
+if {$drivers != 1 || $changed != 1} {
+    error "handoff: func.sdc must set one driving cell on \[all_inputs\], found $drivers lines and $changed to change"
+}
 set model_sdc $handoff/work/func_model.sdc
-file mkdir [file dirname $model_sdc]
 set channel [open $model_sdc w]
 puts -nonewline $channel $constraints
 close $channel
@@ -45,6 +53,7 @@ set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
+puts "handoff: read [file tail $model_sdc], clock ports without a driving cell"
 
 # Extract with the kit's rules, which hold one process corner for all three
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
