@@ -385,9 +385,9 @@ write response from L2, OKAY or not. Records commit in order. Only committed
 records are seen by tile passes.
 
 tile_emit_idle is high while no accepted vertex is waiting for its record to
-commit. It can be low for a few cycles after the last vertex of a primitive
-is accepted, and stays low while a primitive is open, that is after a vertex
-without end of primitive.
+commit. It is low from the second cycle after a vertex is accepted until the
+vertex's record commits, which is never before the fifth cycle, so it is low
+while a primitive is open, that is after a vertex without end of primitive.
 
 tile_store_full is high while the record store has no free slot, while the
 lines in use are within 24 lines of RING_SIZE, or while all four spill ranges
@@ -413,7 +413,10 @@ Bits          Name         Description
 
 A batch opens with its first pass, which is the first request after reset or
 after a request with batch_last set. The batch holds every record committed
-when that request is accepted and not held by an earlier batch. Within a batch
+when that request is accepted and not held by an earlier batch. Seen from the
+ports, a primitive whose last vertex was accepted at least two cycles before
+the last cycle with tile_emit_idle high, up to the request, is in the batch,
+and a primitive whose last vertex is accepted after the request is not. Within a batch
 the tiler must request tiles in strictly increasing tile index, each at most
 once. A record in a batch is visited by that batch's passes only.
 
@@ -429,7 +432,8 @@ Once a pass of tile T has been sent, the records whose last_tile is at most T
 are freed, in record order. Once the last pass of a batch has been sent, every
 record of the batch is freed. The tiler can send the next batch's first pass
 while the previous batch is still being sent, and the block starts scanning
-it at once.
+it at once. The block frees one record
+per cycle while records remain to be freed.
 
 The tiler closes the last batch of a render pass only while tile_emit_idle is
 high, so that the batch holds every primitive of the render pass. It can close
@@ -463,7 +467,8 @@ so it sends about 0.57 vertices per cycle.
 The first vertex of a pass is offered on setup_out at most 11 cycles after
 the cycle in which the request is accepted (counting that cycle as 0), when
 the first record scanned matches, its lines are on chip and the block is
-otherwise idle.
+otherwise idle. The latency is the same whether that record has an even or
+an odd number.
 
 Registers
 ---------
@@ -487,7 +492,9 @@ Address   Name               Access Reset        Description
 0x10      STATUS             RO     --           [9:0] records in use; [16] IDLE, no
                                                  record or line in use and nothing in
                                                  flight; [17] EMIT_IDLE; [18] STORE_FULL;
-                                                 [21:19] spill ranges in use
+                                                 [21:19] spill ranges in use. While
+                                                 IDLE is set, EMIT_IDLE is 1 and the
+                                                 other fields are 0
 0x14      ECC_CORRECTED      RO     0            [15:0] corrected single errors,
                                                  saturating
 0x18      ECC_UNCORRECTABLE  RO     0            [15:0] uncorrectable lines, saturating
@@ -521,9 +528,10 @@ A change made while the block is busy takes effect at its next idle cycle.
 Where requests meet
 -------------------
 
-* A register write and a read of the same register: the slave serves one
-  read and one write at a time, and when both are accepted in one cycle the
-  read returns the value from before the write.
+* A register write and a read of the same register: a read accepted no
+  later than the later of the write's address and data returns the value
+  from before the write, and a read accepted after the write response
+  returns the new value. A read accepted between the two can return either.
 * COMMAND clear and a counter event in the same core cycle: the clear wins.
 * Counter events in one cycle (two corrected lines in one cycle): each counts.
 * IRQ_STATUS write-one-to-clear and a new counter increase seen at the same
@@ -564,25 +572,34 @@ domain is in reset.
 Reset alone    What happens
 ============== ==================================================================================
 rst_core_n     vtx_in_ready, tile_req_ready and setup_out_valid drop. Every vertex, record, line
-               and pass in the block is discarded, the counters clear, and tile_emit_idle is
-               high and tile_store_full low once the domain is in reset. The L2 port issues no
-               new address, sends the remaining beats of every write burst whose address was
-               accepted with l2_wstrb zero, and accepts every owed write response and read beat
-               (the drain). The core domain stays in reset, with its ports closed, until the
-               drain is over, even if rst_core_n has been released. The drain ends at most
-               16 W beats plus the L2 response time of the last owed response after it starts.
-               The register block keeps its configuration and answers reads, with STATUS and
-               the counters at their reset values. The fabric pass-through is unaffected.
+               and pass in the block is discarded and the counters clear. From the fifth rising
+               edge after rst_core_n falls, tile_emit_idle is high and tile_store_full low. The
+               L2 port raises no new address valid after the third edge, sends the remaining
+               beats of every write burst whose address was accepted, and accepts every owed
+               write response and read beat (the drain). A W beat first offered after the
+               fourth edge has l2_wstrb zero. The core domain stays in reset, with its ports
+               closed, until the drain is over, even if rst_core_n has been released. The drain
+               ends at most 16 W beats plus the L2 response time of the last owed response
+               after it starts. vtx_in_ready and tile_req_ready then open in the same cycle, no
+               later than eight cycles after the later of the release and the last owed
+               response, and setup_out_valid stays low until they open. The register block
+               keeps its configuration and answers reads, with STATUS and the counters at
+               their reset values. The fabric pass-through is unaffected.
 rst_ctrl_n     cfg_awready, cfg_wready, cfg_arready, cfg_bvalid and cfg_rvalid drop, and every
-               register returns to its reset value, so cfg_irq falls. The AXI4-Lite master
-               shares this reset. The core domain keeps running with the configuration it has
-               and takes the reset values at its next idle cycle.
+               register returns to its reset value, so cfg_irq is low from the sixth rising
+               clk_ctrl edge after rst_ctrl_n falls. An access accepted before the port closes
+               gets no response. The AXI4-Lite master shares this reset. The core domain keeps
+               running with the configuration it has and takes the reset values at its next
+               idle cycle.
 rst_fabric_n   fabric_out_valid drops and the three pipeline stages are emptied. Beats in
-               flight are lost. No other domain is affected.
-rst_l2_n       Clears the L2 port at once, without a drain, and is only asserted while
-               rst_core_n is asserted. It is needed at power-up, when the L2 port's
-               flip-flops hold arbitrary values, and whenever L2 itself is reset, since L2
-               then owes no response.
+               flight are lost, and so is any beat offered before the release or in the first
+               two clk_fabric cycles after it. Every beat offered from the third cycle after
+               the release comes out. No other domain is affected.
+rst_l2_n       Clears the L2 port without a drain: l2_awvalid, l2_wvalid and l2_arvalid are
+               low from the fifth rising clk_core edge after rst_l2_n falls. It is only
+               asserted while rst_core_n is asserted. It is needed at power-up, when the L2
+               port's flip-flops hold arbitrary values, and whenever L2 itself is reset, since
+               L2 then owes no response.
 ============== ==================================================================================
 
 A reset must be asserted for at least four rising edges of its own clock, and
@@ -590,4 +607,5 @@ every clock must run while a reset is asserted.
 
 After any reset ends, the first access to any port is served normally: a
 vertex, tile request or register access offered in the first cycle after the
-domain's ports open is accepted.
+domain's ports open is accepted. A register access offered at the release of
+rst_ctrl_n is therefore accepted at the fourth rising clk_ctrl edge after it.
