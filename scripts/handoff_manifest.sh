@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
 # Hand-off track shares and manifest
-#
-# Usage: scripts/handoff_manifest.sh HANDOFF_DIR FLOW_DIR IR_REPORT BUILD RUN
 set -euo pipefail
 
+if [ $# -ne 5 ]; then
+    echo "usage: handoff_manifest.sh HANDOFF_DIR FLOW_DIR IR_REPORT BUILD RUN" >&2
+    exit 2
+fi
 handoff=$1
 flow=$2
 ir_report=$3
@@ -67,7 +69,7 @@ manifest=$handoff/manifest.txt
         else
             origin=$views_commit
         fi
-        printf '%-22s %-40s %-5s %-64s %s\n' "$name" $origin "$(sha256sum < "$path" | cut -d' ' -f1)" "$(stat -c %s "$path")"
+        printf '%-22s %-40s %-5s %-64s %s\n' "$name" $origin "$(sha256sum < "$path" | cut -d' ' -f1)" "$(stat -L -c %s "$path")"
     done
 } > "$manifest"
 echo "handoff_manifest: wrote $manifest"

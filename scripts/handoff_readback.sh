@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # Hand-off read-back
-#
-# Usage: scripts/handoff_readback.sh HANDOFF_DIR PLATFORM_DIR KIT_DIR
-# Each view is opened by the tool that uses it. Any failure, or a tool that
-# can't run, fails the whole read-back. CPUS pins the tools to cores.
 set -uo pipefail
 
+if [ $# -ne 3 ]; then
+    echo "usage: handoff_readback.sh HANDOFF_DIR PLATFORM_DIR KIT_DIR" >&2
+    exit 2
+fi
 handoff=$1
 platform=$2
 kit=$3
@@ -15,7 +15,8 @@ logs=$handoff/work/readback
 mkdir -p "$logs"
 failed=0
 
-# Run one OpenROAD read-back and judge its log
+# Run one OpenROAD read-back and judge its log. A tool that can't run fails
+# the read-back like a bad view.
 openroad_readback() {
     local label=$1
     shift
