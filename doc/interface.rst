@@ -548,6 +548,9 @@ Where requests meet
 * Emit and a pass need the same ring bank: the read goes first, and the write
   waits in its bank's queue. Emit stalls only when that queue is full.
 * A refill write and an emit write for one bank: the refill write goes first.
+* A pass read and a refill write for one bank: the read goes first, until the
+  refill write has waited three cycles, when it takes the bank and the read
+  waits. What setup receives, and in what order, does not change.
 * A pass request and the commit of a record in the same cycle: the record is
   not in a batch that opens in that cycle.
 * L2 reads and writes: they use independent channels, and their order at L2
