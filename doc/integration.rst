@@ -1,88 +1,189 @@
 Integration notes
 =================
 
-Floe-GSO is one flat hard block, ``floe_gso``, placed in the chip between the
-shader cores (north), the rasterizer setup unit (east), the L2 and its fabric
-(west) and the tiler and control bus (south). It is built for the product's
-ASAP7 stack without M8 and M9. This page lists what you must provide around
-the block and what it assumes of the chip. The interface specification gives
-the behaviour at every port, and where the two differ, it wins.
+Floe-GSO is one flat hard block, ``floe_gso``, that sits between the shader
+cores (north), rasterizer setup (east), the L2 and its fabric (west) and the
+tiler and control bus (south). It is built on the product's ASAP7 stack
+without M8 and M9. This guide gives what you need to place it in the chip,
+feed it and close timing around it. The interface specification says what
+the block does at its ports, and where the two differ, the specification
+wins.
 
-Edges and budgets
------------------
+Figures that come from a layout name the run that made them. They are all
+from run full-2 (RTL commit 6695cc9, flow commit b1a55d3, build r6) for now.
+Each table of such figures names the hand-off file or report it was copied
+from, so after a new run you refresh the table from the same file.
 
-Every input is registered at the boundary and every output comes from a
-flip-flop. Each interface may use the share of its clock period below outside
-the block, for its input and output delays alike.
+Outline and pins
+----------------
 
-====== ==================================== =========== =============================
-Edge   Interface                            Clock       Outside budget
-====== ==================================== =========== =============================
-north  vertex emit (vtx_in)                 clk_core    50 %
-east   rasterizer setup (setup_out)         clk_core    40 %
-east   fabric out                           clk_fabric  45 %
-west   fabric in                            clk_fabric  45 %
-west   L2, AXI4 master (l2)                 clk_core    55 %
-south  tiler (tile)                         clk_core    40 %
-south  registers, AXI4-Lite slave (cfg)     clk_ctrl    50 %
-south  test, clocks and resets              --          50 % of 5 ns in scan shift
-====== ==================================== =========== =============================
+The die is 252.72 x 159.84 um with the core inset by 2.16 um on each side.
+Coordinates below are in the block's own frame, origin at the lower left
+corner of the die. The outline is fixed since RTL freeze.
 
-Pins are on M4 on the east and west edges and on M5 on the north and south
-edges. The fabric pins take the southern end of the west and east edges.
+Every signal pin is a 0.024 x 0.084 um rectangle at the die edge, on M4 on
+the east and west edges and on M5 on the north and south edges. Pins of one
+bus sit on consecutive tracks, 0.048 um apart, so you must bring the wires
+in on the same layer and track. The clock ports are placed 4 um apart with
+1 um of free track on each side.
+
+============================= ====== ===== ===== ================== =================
+Interface                     Edge   Layer Pins  First pin (um)     Last pin (um)
+============================= ====== ===== ===== ================== =================
+vertex emit, ``vtx_in_*``     north  M5    274   x 119.820          x 132.924
+rasterizer setup,             east   M4    276   y 91.644           y 104.844
+``setup_out_*``
+fabric out, ``fabric_out_*``  east   M4    289   y 13.596           y 27.420
+fabric in, ``fabric_in_*``    west   M4    289   y 13.596           y 27.420
+L2 AXI4 master, ``l2_*``      west   M4    368   y 89.484           y 107.100
+registers, ``cfg_*``          south  M5    99    x 106.860          x 111.564
+scan inputs, ``scan_in``      south  M5    16    x 113.724          x 114.444
+clocks, resets, ``scan_en``,  south  M5    25    x 122.364          x 130.380
+``test_mode``, ``scan_out``
+tiler, ``tile_*``             south  M5    36    x 139.020          x 140.700
+============================= ====== ===== ===== ================== =================
+
+Run full-2, from ``floe_gso_pins.txt`` of the hand-off, which lists every
+port with its edge, layer, extent and pitch. The 1,672 pins are all placed,
+and the abstract LEF carries the same shapes.
 
 Clocks
 ------
 
-============ ============ ======= ===========================================================
-Clock        Period       Shift   Source
-============ ============ ======= ===========================================================
-clk_core     943.4 ps     5 ns    chip core clock, 1.06 GHz
-clk_ctrl     1,886.8 ps   5 ns    clk_core divided by 2 outside the block
-clk_fabric   1,000 ps     5 ns    fabric clock, asynchronous to the other two
-============ ============ ======= ===========================================================
+============ ============= =========== =================================================
+Clock        Period        Shift mode  Source
+============ ============= =========== =================================================
+clk_core     943.4 ps      5 ns        chip core clock, 1.06 GHz
+clk_ctrl     1,886.8 ps    5 ns        clk_core divided by 2 outside the block
+clk_fabric   1,000 ps      5 ns        fabric clock, asynchronous to the other two
+============ ============= =========== =================================================
 
-Your divider must put every rising edge of clk_ctrl on a rising edge of
-clk_core, and clk_ctrl must arrive 0 to 100 ps after clk_core at the block's
-ports, at every corner. The block times the paths between the two clocks as
-synchronous and repairs hold against both ends of that window, so a divider
-outside it breaks hold or setup on those paths. clk_fabric has no timed path
-to the other clocks. In scan shift every clock runs at 5 ns.
+Your divider makes clk_ctrl from clk_core. Every rising edge of clk_ctrl must
+come from a rising edge of clk_core, and it must arrive at the clk_ctrl port
+0 to 100 ps after that clk_core edge arrives at the clk_core port, at every
+corner. The block times the paths between the two clocks as synchronous. It
+adds the 100 ps window to the hold uncertainty from clk_core to clk_ctrl and
+to the setup uncertainty from clk_ctrl to clk_core, so a divider outside the
+window breaks hold or setup on those paths. clk_fabric has no timed path to
+the other clocks. Uncertainty is 28 ps for setup and 8 ps for hold on every
+clock.
+
+Inside the block the clocks reach their registers with the insertion delays
+below. The Liberty views carry them as the clock tree paths of each clock
+port, so you can balance the chip's tree against them.
+
+=================================== ======================= ============
+Clock sinks                         Insertion at SS (ps)    Skew (ps)
+=================================== ======================= ============
+clk_core registers                  313.1 to 401.2, mean    88.1 (52.5
+                                    348.5                   at FF)
+clk_core SRAM clock pins            mean 384.8              not reported
+clk_ctrl registers                  mean 377.3              6.1
+clk_fabric registers                mean 250.0              26.8
+=================================== ======================= ============
+
+Run full-2, from the layout figures of ``make signoff`` (extracted
+parasitics).
+
+Port budgets
+------------
+
+Every input is registered at the boundary and every output comes from a
+flip-flop, apart from the reset gating of the valid and ready outputs. Each
+interface leaves the share of its clock period below to the chip, for inputs
+and outputs alike. The minimum delay is 0 on every port. Budgets count from
+the mean arrival of the clock at the block's registers, not from the clock
+port, which is why the hand-off SDC names a register clock pin as the
+reference of each port delay.
+
+========================== ============================== =========== ======= ==========
+Interface                  Ports                          Clock       Share   Delay (ps)
+========================== ============================== =========== ======= ==========
+vertex emit                ``vtx_in_*``                   clk_core    50%     471.7
+rasterizer setup           ``setup_out_*``                clk_core    40%     377.4
+tiler                      ``tile_*``                     clk_core    40%     377.4
+L2 AXI4 master             ``l2_*``                       clk_core    55%     518.9
+registers, AXI4-Lite       ``cfg_*``                      clk_ctrl    50%     943.4
+fabric pass-through        ``fabric_*``                   clk_fabric  45%     450.0
+scan chains 0 to 13,       ``scan_in[13:0]``,             clk_core    50%     471.7
+scan_en, test_mode         ``scan_out[13:0]``
+scan chain 14              ``scan_in[14]``,               clk_ctrl    50%     943.4
+                           ``scan_out[14]``
+scan chain 15              ``scan_in[15]``,               clk_fabric  50%     500.0
+                           ``scan_out[15]``
+========================== ============================== =========== ======= ==========
+
+These are the functional mode's budgets (constraints/func.sdc). The resets
+are asynchronous in this mode: each is bounded to one clk_core period from
+its port to its synchronizer, with no hold check. In scan shift
+(constraints/shift.sdc) every clock runs at 5 ns and every port, resets
+included, has 2,500 ps outside the block against the clock of its own
+domain. Both modes drive every input with a BUFx4_ASAP7_75t_R and load every
+port with 10 fF.
+
+The hand-off SDC of each mode (``floe_gso_func.sdc``, ``floe_gso_shift.sdc``)
+has these budgets written out port by port. The Liberty views model the
+functional mode with scan_en and test_mode at 0.
+
+The sessions that write the Liberty views time the block at each corner with
+the functional constraints less the driving cells, and with the parasitics
+they extract, so they differ from the sign-off run, which keeps the drivers.
+Paths through the SRAMs rest on their typical-only view derated by 10%, so
+these figures are estimates.
+
+======== ======================= =======================
+Corner   Setup WNS (ps)          Hold WNS (ps)
+======== ======================= =======================
+SS       -79.3                   -1.4
+TT       134.8                   -1.7
+FF       195.6                   -6.3
+======== ======================= =======================
+
+Run full-2, from the ``handoff: extracted`` lines of the hand-off log. The
+sign-off run of full-2 read -88.6 ps of setup at SS (364 endpoints, inside
+the vertex decompressor) and -0.8 ps of hold at FF (5 scan inputs of the
+delta coder), so the block is not signed off. Neither path crosses the
+boundary.
 
 Resets
 ------
 
-The four resets are active low. Each is asserted asynchronously, and the
-block synchronizes assertion as well as release in the reset's own domain.
-The domain's clock must therefore run while its reset is asserted, or the
-ports are not closed and the logic is not reset. Hold every reset asserted for
-at least four rising edges of its own clock (eight clk_core cycles for
-rst_ctrl_n). While a domain is in reset its ports accept nothing, and a
-transfer offered in the first cycle after they open is accepted.
+The four resets are active low and asserted asynchronously. The block
+synchronizes assertion as well as release in the reset's own domain, so the
+domain's clock must run while its reset is asserted, or the ports do not
+close and the logic is not reset. Hold each reset asserted for at least four
+rising edges of its own clock (eight clk_core cycles for rst_ctrl_n). While a
+domain is in reset its ports accept nothing, and a transfer offered in the
+first cycle after they open is accepted.
 
-============== ==============================================================================
-Reset          What you must do
-============== ==============================================================================
-rst_core_n     Can be asserted alone. The L2 port then finishes every write burst whose
-               address it has offered and collects every owed response before the core
-               domain leaves reset, so L2 must keep answering. This takes at most 16 W beats plus
-               the time L2 needs for the last owed response.
-rst_ctrl_n     Can be asserted alone. The AXI4-Lite master that drives the cfg port must be
-               reset by the same signal. The core keeps running with its configuration.
-rst_fabric_n   Can be asserted alone. Fabric beats in flight are lost.
-rst_l2_n       Assert it at power-up and whenever L2 is reset, always together with
-               rst_core_n, and release it no later than rst_core_n. It clears the L2 port
-               without waiting for responses that L2 will never send.
-============== ==============================================================================
+============== ==================================================================================
+Reset alone    What it does, and what you must do
+============== ==================================================================================
+rst_core_n     Clears the vertex, ring, binner and tiler logic and the counters. The registers
+               keep their values. The L2 port finishes every write burst whose address it has
+               sent, with l2_wstrb at zero, and takes every response it is owed before the core
+               domain leaves reset, so L2 must keep answering. This takes at most 16 W beats
+               plus the time L2 needs for the last owed response.
+rst_ctrl_n     Returns every register to its reset value and drops cfg_irq. The core keeps
+               running with the configuration it has. The AXI4-Lite master that drives the
+               cfg port must be reset by the same signal, because accesses in flight get no
+               response.
+rst_fabric_n   Empties the three fabric stages. Beats in flight are lost. No other domain is
+               affected.
+rst_l2_n       Clears the L2 port at once, without waiting for responses. Assert it at
+               power-up and whenever L2 is reset, always together with rst_core_n, and
+               release it no later than rst_core_n.
+============== ==================================================================================
 
 At power-up, assert all four resets with the clocks running. In test_mode the
 reset ports drive the domain resets directly.
 
-L2 port
--------
+L2 port and ring
+----------------
 
-The L2 port is an AXI4 master with 128-bit data. The AXI4 signals that are
-constant are not ports, and you tie them at the L2 side as below.
+The L2 port is an AXI4 master with 128-bit data and one transaction ID. The
+AXI4 signals that never change are not ports, and you tie them at the L2 side
+as below.
 
 ============================= ==========================================
 Signal                        Value
@@ -93,110 +194,165 @@ AWCACHE, ARCACHE              0
 AWPROT, ARPROT                0
 AWLOCK, ARLOCK                0
 AWQOS, ARQOS                  0
-AWID, ARID                    one fixed ID for all transactions
+AWID, ARID                    one fixed ID
 ============================= ==========================================
 
-With a single ID, L2 returns write responses in write address order and read
-data in read address order. Bursts have 1 to 4 beats, and at most four write
-bursts are outstanding. Beats sent while the core domain drains have
-l2_wstrb at zero and must leave memory unchanged. On the register port,
-AWPROT and ARPROT are not ports either, and you tie them to 0.
+On the register port, AWPROT and ARPROT are not ports either, and you tie
+them to 0.
 
-L2 ring
--------
-
-The block keeps its overflow in a ring of 16-byte lines in L2, which you
-place with two registers. RING_BASE must be 4 KiB aligned, and the ring
-covers RING_SIZE lines from it.
-
-========= ============ ==========
-RING_SIZE Lines        Bytes
-========= ============ ==========
-0         1,024        16 KiB
-1         2,048        32 KiB
-2         4,096        64 KiB
-3         8,192        128 KiB
-4         16,384       256 KiB
-========= ============ ==========
-
-The whole ring must lie below 4 GiB, and nothing else may write it while the
-block holds lines there. Every setting holds the longest primitive (24
-lines). A smaller ring makes tile_store_full close batches sooner. At 16,384
-lines the ring never fills before the record store does, because 512
-primitives of at most 24 lines take 12,288 lines. Write RING_BASE, RING_SIZE
-and TILES before the first vertex of a render pass, because the block copies
-them only while it is idle.
+The block keeps its overflow in a ring of 16-byte lines in L2, placed by
+RING_BASE (4 KiB aligned) and RING_SIZE (1,024 to 16,384 lines, 16 to
+256 KiB). The whole ring must lie below 4 GiB, and nothing else may write it
+while the block holds lines there. Write RING_BASE, RING_SIZE and TILES
+before the first vertex of a render pass, because the block takes them only
+while it is idle.
 
 Tiler
 -----
 
-The tiler requests one pass per tile and groups passes into batches.
-
-* A batch opens with the first request after reset or after a request with
-  batch_last set. Set batch_last on the last pass of each batch.
-* Within a batch, request tiles in strictly increasing tile index (raster
-  order), each at most once, with the tile index equal to
-  y * (TILES.X_M1 + 1) + x.
-* Close the last batch of a render pass only while tile_emit_idle is high.
-  Otherwise its last primitives miss the batch.
-* Close the open batch, or open a new one, whenever tile_store_full is high,
-  without waiting for tile_emit_idle. Emit may be stalled for lack of storage
-  at that point, and only a batch can free it.
-* You can send the next batch's first pass while the previous batch is still
-  being sent. Passes are answered in request order.
-
-Setup sees the last beat of each pass with setup_out_pass_end high. For a
-pass with matches this is the last vertex of its last matching record. A pass
-with no match sends one token beat, which is the only beat with
-setup_out_pass_end high and end of primitive low.
+The tiler requests one pass per tile and groups passes into batches. Within a
+batch it requests tiles in strictly increasing raster order, each at most
+once. It must close the last batch of a render pass only while
+tile_emit_idle is high, and must close the open batch, or open a new one,
+whenever tile_store_full is high. The interface specification gives the
+full rules.
 
 Power
 -----
 
-The power grid assumes that each rail is fed from bumps on a 50 um square
-array, with the VSS array offset from the VDD array by 25 um in both
-directions, and pads 16 um across. The chip must connect each pad down to
-every M7 strap of its rail that runs under the pad. The grid is sized for
-any position of the arrays over the block, down to 8 bumps per rail in two
-rows. At full activity the block draws about 52 mW (32 mW of macros and
-about 20 mW of logic, an estimate until the workload run gives the power),
-which is about 74 mA on each rail at 0.7 V. Within the block the static drop
-is held to 3 % of the supply on each rail. The drop of the chip's supply up
-to the bumps adds to it and must be budgeted at chip level.
+The grid assumes that each rail is fed from bumps on a 50 um square array.
+VDD bumps sit at x = 10 + 50i and y = 40 + 50j um, and VSS bumps at
+x = 35 + 50i and y = 15 + 50j um, which is the VDD array moved by 25 um in
+both directions. Each pad is 16 um across and must connect to every M7 strap
+of its rail that runs under it. The M7 straps of each rail are 0.544 um wide
+and 5.376 um apart, so a pad lands on three of them. Over the die this gives
+15 bumps and 45 feed points on each rail (flow/scripts/settings.tcl, Bumps,
+and flow/scripts/pdn.tcl). The grid is meant for any position of the arrays
+over the block, down to two bump rows, and the IR result below is for the
+array as given.
 
-Routing stack
--------------
+=========================== ================= ================= ====================
+Rail                        Power             Current           Static IR drop
+=========================== ================= ================= ====================
+VDD                         132.9 mW          190 mA at 0.7 V   4.89% (34.2 mV)
+VSS                         132.9 mW          190 mA at 0.7 V   4.39% (30.8 mV)
+=========================== ================= ================= ====================
 
-The block routes signals on M1 to M7, and its power grid uses M5 to M7. It
-has no geometry above M7, and the product stack has no M8 or M9, so chip
-wires cannot cross the block and must go around it. The fabric bus crosses
-the block from west to east through its own three register stages for that
-reason.
+Run full-2, from the sign-off report (power on the testbench workload at TT,
+macros included, 67.5 mW of it in the eight SRAMs). The SRAMs' power rests on
+their typical-only view, so it is an estimate.
+
+Within the block the static drop is held to 3% of the supply on each rail,
+from ideal supplies at the feed points. Full-2 misses that limit at the
+record SRAMs, and the block is not signed off. The drop of the chip's own
+supply network, package and bumps up to the feed points adds to the block's
+drop, so your budget for the chip is the total allowed at the cells less the
+block's 3%.
+
+The grid shares M5 to M7 with the signals. The hand-off's track report gives,
+per rail, the share of the M6 and M7 tracks that the grid holds over the core
+and over the eight macros, beside the rail's static IR drop from the same
+run's sign-off report.
+
+========= ========== ========== =========== =========== ==================
+Rail      M6, core   M7, core   M6, macros  M7, macros  Static IR drop
+========= ========== ========== =========== =========== ==================
+VDD       5.8%       10.3%      5.7%        11.0%       4.89% (limit 3%)
+VSS       6.0%       10.5%      6.1%        9.9%        4.39% (limit 3%)
+both      11.8%      20.8%      11.8%       20.9%
+========= ========== ========== =========== =========== ==================
+
+Run full-2, from ``floe_gso_tracks.txt`` of the hand-off.
+
+Routing blockages
+-----------------
+
+The abstract LEF obstructs every layer from M1 to M7 over the whole outline,
+so the chip can route nothing across the block. The product stack has no M8
+or M9, so chip wires must go around it. The fabric bus crosses the block from
+west to east through its own three register stages for that reason. On M5 to
+M7 the block holds its power straps (M5 and M7 vertical, M6 horizontal) and
+its own signals, and its supply pins in the LEF are those straps.
 
 Scan
 ----
 
-The block has 16 scan chains from scan_in[15:0] to scan_out[15:0], each
+The block has 16 scan chains, chain n from scan_in[n] to scan_out[n], each
 within one clock domain. Shift runs with test_mode and scan_en high and every
-clock at 5 ns. In test_mode the clock gates follow scan_en.
+clock at 5 ns. In test_mode the clock gates follow scan_en and the reset
+ports drive the domain resets directly. Each scan flip-flop inverts, so a
+chain with an odd number of flip-flops returns its input inverted.
+
+=========== ============ ============ ==========
+Chains      Clock        Flip-flops   Inverts
+=========== ============ ============ ==========
+0 to 4,     clk_core     1,052 each   no
+6 to 8,
+10 to 12
+5, 9, 13    clk_core     1,053 each   yes
+14          clk_ctrl     175          yes
+15          clk_fabric   870          no
+=========== ============ ============ ==========
+
+Run full-2, from ``scan_chains.txt`` of the build (15,776 scan flip-flops).
+The four first stages of the reset synchronizers are not scanned.
 
 Hand-off views
 --------------
 
-The Makefile's hand-off target builds the views below from a clean checkout,
-through the whole flow.
+``make handoff`` writes every view of the final database into
+``build/handoff/``, reads each one back with the tool that uses it, and lists
+them in ``manifest.txt`` with the commit and build that made them.
 
-============== ===================================================================
-View           Content
-============== ===================================================================
-GDS            final layout of the block on M1 to M7
-LEF            abstract with the outline, pins and obstructions
-Liberty        timing model of the block's ports at the sign-off corners
-netlist        final Verilog netlist, with scan
-SPEF           parasitics extracted from the final layout
-SDC            constraints of the functional and scan shift modes
-============== ===================================================================
+=========================== =============================================================
+File                        Content
+=========================== =============================================================
+``floe_gso.gds``            final layout on M1 to M7
+``floe_gso.lef``            abstract with outline, pins and obstructions
+``floe_gso.v``              final netlist with scan, without fill and tap cells
+``floe_gso_SS.lib`` and     timing model of the ports at SS, TT and FF, each written
+TT, FF                      with only its corner loaded
+``floe_gso_SS.spef`` and    parasitics of the final layout. ASAP7 has one set of
+TT, FF                      extraction rules, so the three files hold the same values
+``floe_gso_func.sdc``,      constraints of each mode, with every port budget written out
+``floe_gso_shift.sdc``
+``derive.tcl``              the script that derives the technology without M8 and M9
+``floe_gso_pins.txt``       every port with its edge, layer, extent and pitch
+``floe_gso_tracks.txt``     share of M6 and M7 tracks held by the grid per rail, beside
+                            the rail's static IR drop
+``manifest.txt``            every file with its commit, checkout state, build and run
+=========================== =============================================================
 
-With them come the script that derives the reduced technology from the
-installed ASAP7 kit and the report of the share of M6 and M7 tracks that the
-grid holds on each rail.
+You read the views on the derived technology. To derive it from the
+installed kit, run::
+
+    tclsh derive.tcl $FLOW_HOME/platforms/asap7 OUT_DIR
+
+It writes the technology LEF ``asap7_tech_m7.lef``, the RC and track
+settings and the KLayout layer map without M8, M9, V7 and V8 into OUT_DIR.
+
+The read-back of ``make handoff`` shows that each view opens: OpenROAD reads
+the LEF on the derived technology and each Liberty file in a session of its
+own, and each is compared with the netlist's ports. Each mode's SDC loads on
+the netlist without fill with no object left unmatched. KLayout opens the GDS
+and finds no shape above M7. runs/handoff-1.rst records the read-back of
+full-2 and each check failing on a bad input.
+
+Rebuilding the views
+--------------------
+
+From a clean checkout, with the tools of the README installed, run::
+
+    make -j2 signoff
+
+It derives the platform, synthesizes, runs every stage to the GDS, and then
+runs the sign-off beside the hand-off views, so the track report can take
+each rail's IR drop from the same run. To rebuild only the views and the
+sign-off run that they need, run ``make -j2 signoff-run handoff``. ``make
+handoff`` alone reuses the sign-off report in ``build/signoff/full/`` and
+fails if that report judged another final database. HANDOFF_RUN names the
+run in the manifest, and defaults to the build folder's name.
+
+The whole build takes several hours. In full-2, on eight cores, the tree took
+21 minutes, global routing 15, detailed routing 65 and the sign-off run 58.
+The hand-off views and their read-back took 25 minutes on three cores.
