@@ -3,15 +3,57 @@
 source $::env(PROJECT_DIR)/flow/scripts/cts_corners.tcl
 set view $::env(HANDOFF_VIEW)
 set handoff $::env(HANDOFF_DIR)
-file mkdir $handoff
+file mkdir $handoff $handoff/work
 
-# Layout views
+# Layout views and the platform script
 if {$view eq "layout"} {
     open_corners $flow_dir/final.odb {SS}
     write_abstract_lef -bloat_occupied_layers $handoff/floe_gso.lef
     write_verilog -remove_cells {FILLER* TAPCELL*} $handoff/floe_gso.v
-    file copy -force $flow_dir/final.gds $handoff/floe_gso.gds
-    puts "handoff: wrote floe_gso.lef, floe_gso.v and floe_gso.gds"
+
+    # Copy the files themselves, since a build may link them from elsewhere
+    exec cp --dereference $flow_dir/final.gds $handoff/floe_gso.gds
+    exec cp --dereference $project/flow/platform/derive.tcl $handoff/derive.tcl
+
+    # Sort the pins by edge and port, each with its layer and extent
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set die [$block getDieArea]
+    set groups {}
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
+                set distances [dict create \
+                    south [expr {$y - [$die yMin] / $dbu}] north [expr {[$die yMax] / $dbu - $y}] \
+                    west [expr {$x - [$die xMin] / $dbu}] east [expr {[$die xMax] / $dbu - $x}]]
+                set edge [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+                set along [expr {$edge in {north south} ? $x : $y}]
+                regsub {\[\d+\]$} [$bterm getName] {} port
+                dict lappend groups [list $edge $port [[$box getTechLayer] getName]] $along
+            }
+        }
+    }
+
+    # Write one line a port, with the closest spacing of its pins
+    set channel [open $handoff/floe_gso_pins.txt w]
+    puts $channel [format "%-6s %-20s %-5s %5s %9s %9s %9s" edge port layer pins from_um to_um pitch_um]
+    foreach key [lsort -index 0 [lsort -index 1 [dict keys $groups]]] {
+        set positions [lsort -real [dict get $groups $key]]
+        set pitch ""
+        for {set index 1} {$index < [llength $positions]} {incr index} {
+            set step [expr {[lindex $positions $index] - [lindex $positions $index-1]}]
+            if {$pitch eq "" || $step < $pitch} {
+                set pitch $step
+            }
+        }
+        set pitch [expr {$pitch eq "" ? "-" : [format %.3f $pitch]}]
+        puts $channel [format "%-6s %-20s %-5s %5d %9.3f %9.3f %9s" {*}$key [llength $positions] \
+            [lindex $positions 0] [lindex $positions end] $pitch]
+    }
+    close $channel
+    puts "handoff: wrote floe_gso.lef, floe_gso.v, floe_gso.gds, floe_gso_pins.txt and derive.tcl"
     exit 0
 }
 
@@ -28,16 +70,19 @@ if {$view in {func shift}} {
 
 # Timing views, one corner a session. With several corners loaded, the fast
 # view takes the slow clock-to-output, which hides hold misses at the top.
+if {$view ni {SS TT FF}} {
+    error "handoff: unknown view $view"
+}
 open_corners $flow_dir/final.odb [list $view]
 
-# Model the functional mode from an SDC without the driving cell, because
-# the model would count the clock port's driver into every arc
+# Leave every driving cell out of the model's constraints, because the model
+# counts a driver into each arc and the top adds its own. Kept on the data
+# inputs, it made the input hold times at FF 16 ps short.
 set channel [open $func_sdc]
 set constraints [read $channel]
 close $channel
-regsub -all -line {^set_driving_cell .*$} $constraints "" constraints
+set removed [regsub -all -line {^\s*set_driving_cell .*$} $constraints "" constraints]
 set model_sdc $handoff/work/func_model.sdc
-file mkdir [file dirname $model_sdc]
 set channel [open $model_sdc w]
 puts -nonewline $channel $constraints
 close $channel
@@ -45,6 +90,7 @@ set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
+puts "handoff: read [file tail $model_sdc], $removed driving cell lines left out"
 
 # Extract with the kit's rules, which hold one process corner for all three
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
