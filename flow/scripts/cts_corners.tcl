@@ -19,9 +19,14 @@ proc corner_libs {corner} {
 }
 
 # Open a database with the corners named. The SRAM views are typical only, so
-# every corner reads the same ones, and the SDC derates them. Clock wires are
-# estimated on M5, since the platform's clock estimate is an average of
-# 51 ohm/um while M5 has 19.
+# every corner reads the same ones, and the SDC derates them.
+#
+# Wires are estimated from run full-2's extraction of its worst 400 setup
+# paths. The platform's 32 ohm/um for signals was 1.44 times short there,
+# because those nets route mostly on M2 and M3 with a via stack at every
+# load: 50 ohm/um per Steiner um, with the capacitance as the platform's.
+# Clock wires take M5's 19 ohm/um, which the extracted clock arrivals
+# matched, at 0.152 fF/um in place of the platform's average.
 proc open_corners {database corners} {
     global platform dont_use
     define_corners {*}$corners
@@ -32,7 +37,8 @@ proc open_corners {database corners} {
     }
     read_db $database
     source $platform/setRC.tcl
-    set_wire_rc -clock -layer M5
+    set_wire_rc -signal -resistance 5.0E-02 -capacitance 1.733E-01
+    set_wire_rc -clock -resistance 1.93E-02 -capacitance 1.52E-01
     set_dont_use $dont_use
     puts "stage: opened [file tail $database] at $corners"
 }
