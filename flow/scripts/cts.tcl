@@ -44,7 +44,7 @@ puts "cts: [llength $macro_pins] SRAM clock pins taken off the tree"
 # Build the trees from BUFx12 roots
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
-    -sink_clustering_enable -balance_levels -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets
 
 # Find the nets at the bottom of a tree that drive registers directly
 proc leaf_nets {root} {
