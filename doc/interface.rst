@@ -465,6 +465,19 @@ the cycle in which the request is accepted (counting that cycle as 0), when
 the first record scanned matches, its lines are on chip and the block is
 otherwise idle.
 
+Rate during refill
+~~~~~~~~~~~~~~~~~~
+
+Refill brings back at most one line per cycle, so it takes at most one of the
+four bank accesses of a cycle. While refill runs and the new lines have free
+slots, the block takes one vertex per cycle on vtx_in as long as setup reads
+take no more than 1.25 bank accesses per cycle (0.7 vertex per cycle at 1.75
+lines per vertex), and never less than 0.7 vertex per cycle. Setup gets the
+vertices of spilled lines only as fast as refill and direct reads bring them
+from L2, so no rate is given on setup_out while those lines are read. Once the
+last spill range is closed, the block takes and sends one vertex per cycle
+again under the conditions above.
+
 Registers
 ---------
 

@@ -102,7 +102,8 @@ def walk_strip(builder, count, area, step, z_step, cuts=()):
 def case_workload(builder):
     """Twelve-vertex strips inside one tile, over four tiles in turn; replayed by the testbench.
 
-    Differences stay in classes 0 and 1, so the strips take at most 1.75 lines per vertex.
+    Differences stay in classes 0 and 1, so the strips take at most 1.75 lines per vertex. The ring of
+    4,096 lines lets the testbench hold the tiler until lines spill, and then measure emit during refill.
     """
     tiles = Tiles.make(1, 1, 0)
     vertices = []
@@ -114,7 +115,7 @@ def case_workload(builder):
         vertices += walk_strip(builder, 12, tile_area(tiles, tx, ty), 1.9 if fine else 15.0,
                                2.0 ** -19 if fine else 2.0 ** -15, cuts)
         index += 1
-    return {'segments': [(tiles, vertices)]}
+    return {'segments': [(tiles, vertices)], 'ring_size': 2}
 
 
 def case_latency(builder):

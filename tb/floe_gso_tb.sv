@@ -20,6 +20,7 @@ module floe_gso_tb;
   localparam int BURST_SLOTS = 256;
   localparam int W_SLOTS = 64;
   localparam int FABRIC_HISTORY = 8;
+  localparam int PHASE_SLOTS = 16384;
 
   // Inputs change this long after the clock edge, clear of the control clock's arrival window
   localparam real DRIVE_DELAY_NS = 0.2;
@@ -370,6 +371,18 @@ module floe_gso_tb;
   int window_binned;
   int planned_beats;
 
+  // Refill phase of the workload
+  int refill_stage;
+  int phase_start_edge;
+  int phase_written [PHASE_SLOTS];
+  int phase_binned [PHASE_SLOTS];
+  int l2_lines_written;
+  int last_spill_edge;
+  int last_return_edge;
+  int first_return_edge;
+  bit emit_hold;
+  int refill_start_edge;
+
   // Tiler
   int queued_tile [TILER_SLOTS];
   bit queued_last [TILER_SLOTS];
@@ -713,6 +726,10 @@ module floe_gso_tb;
         if (vtx_handshake) closing_vertices++;
       end
       if (powered && setup_handshake) setup_beat();
+      if (refill_stage > 0 && core_now - phase_start_edge < PHASE_SLOTS) begin
+        phase_written[core_now - phase_start_edge] = emit_accepted;
+        phase_binned[core_now - phase_start_edge] = vertex_beats;
+      end
       l2_monitor();
       core_hold_rules();
       if (core_now > max_cycles) fail($sformatf("watchdog: the run did not end within %0d core cycles", max_cycles));
@@ -893,7 +910,7 @@ module floe_gso_tb;
       emit_rewind = 0;
       vtx_in_valid <= 0;
     end else if (!vtx_in_valid || vtx_handshake) begin
-      if (emit_next < emit_limit && int'($urandom_range(99)) >= emit_gap_percent) begin
+      if (emit_next < emit_limit && !emit_hold && int'($urandom_range(99)) >= emit_gap_percent) begin
         vertex = emit_next % case_vertices;
         vtx_in_valid <= 1;
         vtx_in_data <= case_vertex[vertex][255:0];
@@ -1482,6 +1499,7 @@ module floe_gso_tb;
     end
     if (write_drain[burst] && offered > core_assert_edge + 4)
       fail($sformatf("W beat with data offered %0d cycles after rst_core_n asserted", offered - core_assert_edge));
+    l2_lines_written++;
     l2_memory[slot] = data;
     l2_written_epoch[slot] = write_epoch[burst];
     l2_answered[slot] = 0;
@@ -1545,6 +1563,7 @@ module floe_gso_tb;
       write_drain[slot] = core_state != CORE_RUN;
       aw_total++;
       l2_write_bursts++;
+      last_spill_edge = core_now;
     end
 
     // Write data, matched to addresses in order
@@ -1613,6 +1632,8 @@ module floe_gso_tb;
     if (r_handshake) begin
       burst = r_burst % BURST_SLOTS;
       line_slot = l2_slot(read_address[burst]) + r_beat;
+      last_return_edge = core_now;
+      if (first_return_edge < 0) first_return_edge = core_now;
       if (r_beat == read_error_beat[burst]) begin
         l2_error_responses++;
         l2_mark_line(line_slot, read_upper[burst], read_epoch[burst], 0);
@@ -2216,7 +2237,7 @@ module floe_gso_tb;
     int beats;
     int threshold;
     bit any;
-    replays = 6;
+    replays = 7;
     l2_forbidden = 1;
     emit_limit = replays * case_vertices;
     window_enabled = 1;
@@ -2233,6 +2254,7 @@ module floe_gso_tb;
 
     // Open the next batch when the block is about to run out of beats
     while (low < replays * case_primitives) begin
+      if (window_closed && refill_stage == 0) hold_tiler_until_spill();
       threshold = settled_primitives() - low > 40 ? 120 : 40;
       while (planned_beats - vertex_beats > threshold && emit_next < emit_limit) core_cycles(1);
       if (emit_next >= emit_limit) begin
@@ -2272,6 +2294,91 @@ module floe_gso_tb;
                        window_start_edge, window_end_edge, window_written, window_binned));
     print_ratio("vertices_written_per_cycle", window_written, window_end_edge - window_start_edge + 1);
     print_ratio("vertices_binned_per_cycle", window_binned, window_end_edge - window_start_edge + 1);
+    check_refill_rates();
+  endtask
+
+  // Hold the tiler with emit running until the window is full, then open one batch of the lines on chip
+  task automatic hold_tiler_until_spill();
+    refill_stage = 1;
+    l2_forbidden = 0;
+    phase_start_edge = core_now;
+    progress("tiler held until lines spill to L2");
+    while (l2_lines_written == 0) begin
+      core_cycles(1);
+      if (emit_next >= emit_limit) fail("emit ended before the window filled");
+    end
+    progress("window full, batch of the lines on chip opened");
+    fork
+      refill_pause();
+    join_none
+  endtask
+
+  // Stop the shader once the spill range has 64 lines, and start it again when the first line comes back.
+  // Without the stop, emit spills at the L2 write rate for as long as the batch runs, and the binner, which
+  // then reads most lines from L2, never catches up with it.
+  task automatic refill_pause();
+    while (l2_lines_written < 64) core_cycles(1);
+    emit_hold = 1;
+    progress($sformatf("shader stopped with %0d lines spilled", l2_lines_written));
+    first_return_edge = -1;
+    while (first_return_edge < 0) core_cycles(1);
+    emit_hold = 0;
+    refill_start_edge = core_now;
+    refill_stage = 2;
+    progress("first line back from L2, shader started again");
+  endtask
+
+  function automatic int phase_count(input bit binned, input int cycle);
+    return binned ? phase_binned[cycle - phase_start_edge] : phase_written[cycle - phase_start_edge];
+  endfunction
+
+  // Rates while lines come back from L2, and once they are all back
+  task automatic check_refill_rates();
+    int during_start;
+    int during_end;
+    int after_start;
+    int after_end;
+    int cycles;
+    int written;
+    int binned;
+    checks++;
+    if (refill_stage != 2) fail("the workload never held the tiler until lines spilled");
+    during_start = refill_start_edge;
+    during_end = last_return_edge;
+    after_start = last_return_edge + 50;
+    after_end = after_start + 1500;
+    if (last_spill_edge > during_start) fail($sformatf("lines spilled again at cycle %0d, after refill began", last_spill_edge));
+    if (during_end <= during_start) fail("no line came back from L2 after the shader started again");
+    if (after_end - phase_start_edge >= PHASE_SLOTS || after_end >= last_vertex_edge)
+      fail("emit ended before the rate after refill could be measured");
+    cycles = during_end - during_start;
+    written = phase_count(0, during_end) - phase_count(0, during_start);
+    binned = phase_count(1, during_end) - phase_count(1, during_start);
+    progress($sformatf("refill from cycle %0d to %0d: %0d vertices written, %0d binned", during_start, during_end, written,
+                       binned));
+    print_ratio("refill_vertices_written_per_cycle", written, cycles);
+    print_ratio("refill_vertices_binned_per_cycle", binned, cycles);
+
+    // Emit keeps one vertex a cycle while reads leave it the bank accesses, else at least 0.7
+    checks++;
+    if (binned * 10 <= cycles * 7 && written < cycles)
+      fail($sformatf("emit took %0d vertices in %0d cycles of refill with %0d binned, below one a cycle", written, cycles,
+                     binned));
+    if (written * 10 < cycles * 7)
+      fail($sformatf("emit took %0d vertices in %0d cycles of refill, below 0.7 a cycle", written, cycles));
+
+    // Both ways back to one vertex a cycle once every line is on chip
+    cycles = after_end - after_start;
+    written = phase_count(0, after_end) - phase_count(0, after_start);
+    binned = phase_count(1, after_end) - phase_count(1, after_start);
+    progress($sformatf("after refill, cycles %0d to %0d: %0d vertices written, %0d binned", after_start, after_end, written,
+                       binned));
+    print_ratio("after_refill_vertices_written_per_cycle", written, cycles);
+    print_ratio("after_refill_vertices_binned_per_cycle", binned, cycles);
+    checks++;
+    if (written < cycles || binned < cycles)
+      fail($sformatf("%0d vertices written and %0d binned in the %0d cycles after refill, below one a cycle", written, binned,
+                     cycles));
   endtask
 
   // Each pass is a batch of one record, so scans open on even and odd records in turn
@@ -3347,6 +3454,14 @@ module floe_gso_tb;
     window_start_binned = 0;
     window_written = 0;
     window_binned = 0;
+    refill_stage = 0;
+    phase_start_edge = 0;
+    l2_lines_written = 0;
+    last_spill_edge = 0;
+    last_return_edge = 0;
+    first_return_edge = -1;
+    emit_hold = 0;
+    refill_start_edge = 0;
     planned_beats = 0;
     queue_head = 0;
     queue_tail = 0;
