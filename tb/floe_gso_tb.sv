@@ -417,6 +417,9 @@ module floe_gso_tb;
   bit powered;
   int closing_vertices;
   int closing_passes;
+  int closing_beats;
+  int other_reset_vertices;
+  int other_reset_beats;
   bit reopen_offered;
 
   // L2 model
@@ -470,6 +473,7 @@ module floe_gso_tb;
   int l2_poison_reads;
   bit line_spilled [CASE_LINES];
   bit l2_read_hold;
+  bit l2_write_hold;
 
   // Four spill ranges built from the case
   int ranges_tail;
@@ -724,6 +728,13 @@ module floe_gso_tb;
       if (core_state == CORE_RESET && !core_flushed) begin
         if (tile_handshake) closing_passes++;
         if (vtx_handshake) closing_vertices++;
+        if (setup_handshake) closing_beats++;
+      end
+      // Count core transfers once the other domain's ports have closed
+      if (((!rst_ctrl_n && ctrl_reset_posedges >= 3) || (!rst_fabric_n && fabric_reset_posedges >= 3)) &&
+          core_state == CORE_RUN && powered) begin
+        if (vtx_handshake) other_reset_vertices++;
+        if (setup_handshake) other_reset_beats++;
       end
       if (powered && setup_handshake) setup_beat();
       if (refill_stage > 0 && core_now - phase_start_edge < PHASE_SLOTS) begin
@@ -1676,7 +1687,7 @@ module floe_gso_tb;
     end
     l2_awready <= (l2_ready_percent >= 100 || int'($urandom_range(99)) < l2_ready_percent) &&
                   aw_total - b_total < BURST_SLOTS - 2;
-    l2_wready <= l2_ready_percent >= 100 || int'($urandom_range(99)) < l2_ready_percent;
+    l2_wready <= !l2_write_hold && (l2_ready_percent >= 100 || int'($urandom_range(99)) < l2_ready_percent);
     l2_arready <= (l2_ready_percent >= 100 || int'($urandom_range(99)) < l2_ready_percent) &&
                   ar_total - r_burst < BURST_SLOTS - 2 && !l2_read_hold;
     if (!l2_bvalid || b_handshake) begin
@@ -2864,25 +2875,45 @@ module floe_gso_tb;
     read_register(REG_COMMAND, value);
   endtask
 
+  // Return just before a core edge that takes a vertex and a setup beat, with L2 transfers owed or W beats
+  // owed to an accepted write address if asked
+  task automatic wait_core_transfers(input bit l2_owed, input bit w_owed, input string what);
+    bit found;
+    found = 0;
+    for (int i = 0; i < 4000 && !found; i++) begin
+      @(negedge clk_core);
+      #0.05;
+      found = vtx_handshake && setup_handshake && (!l2_owed || l2_outstanding() != 0) && (!w_owed || w_complete < aw_total);
+    end
+    checks++;
+    if (!found) fail({"no core edge with a vertex and a setup beat handed over to assert ", what, " into"});
+    #0.08;
+  endtask
+
+  // Check, just before the edge, that the ports the reset input fell in front of are still open
+  task automatic ports_open_at_edge(input string what);
+    #0.29;
+    checks++;
+    if (!vtx_in_ready || !setup_out_valid || (tile_handshake && !tile_req_ready))
+      fail($sformatf("core port closed before the edge after %s fell (vtx_in_ready %0b setup_out_valid %0b tile_req_ready %0b)",
+                     what, vtx_in_ready, setup_out_valid, tile_req_ready));
+  endtask
+
   // Reset the core domain, either with the source stopped two vertices into the first record of the
-  // next epoch, or in mid-traffic just before an edge that takes both a vertex and a tile pass
+  // next epoch, or in mid-traffic just before an edge that takes both a vertex and a setup beat
   task automatic core_reset(input int next_epoch_primitive, input int low_cycles, input bit with_l2, input bit in_traffic);
     logic [31:0] value;
     string which;
-    bit found;
+    string handed;
+    int zero_beats;
     if (in_traffic) begin
       emit_to(next_epoch_primitive + 40);
       while (emit_next < primitive_first(next_epoch_primitive)) core_cycles(1);
       for (int t = 0; t < tiles_columns * tiles_rows; t += 3) enqueue_pass(t, 0);
-      found = 0;
-      for (int i = 0; i < 4000 && !found; i++) begin
-        @(negedge clk_core);
-        #0.05;
-        found = vtx_handshake && tile_handshake && (with_l2 || l2_outstanding() != 0);
-      end
-      checks++;
-      if (!found) fail("no cycle with a vertex and a tile pass handed over to reset into");
-      #0.08;
+
+      // Hold the W channel so that rst_core_n alone falls with data beats owed, which the drain must send
+      l2_write_hold = !with_l2;
+      wait_core_transfers(1, !with_l2, with_l2 ? "rst_core_n and rst_l2_n" : "rst_core_n");
     end else begin
       emit_to(next_epoch_primitive);
       emit_limit = emit_limit + 2;
@@ -2896,18 +2927,29 @@ module floe_gso_tb;
     core_epoch_base_next = next_epoch_primitive;
     if (with_l2) which = "rst_core_n and rst_l2_n";
     else which = "rst_core_n";
-    progress($sformatf("%s asserted for %0d cycles with %0d L2 bursts owed%s", which, low_cycles, l2_outstanding(),
-                       in_traffic ? ", a vertex and a tile pass handed over at the next edge" : ""));
+    handed = "";
+    if (in_traffic && tile_handshake) handed = ", a vertex, a tile pass and a setup beat handed over at the next edge";
+    else if (in_traffic) handed = ", a vertex and a setup beat handed over at the next edge";
+    progress($sformatf("%s asserted for %0d cycles with %0d L2 bursts owed%s", which, low_cycles, l2_outstanding(), handed));
+    zero_beats = l2_zero_beats;
     rst_core_n = 0;
     if (with_l2) begin
       rst_l2_n = 0;
       l2_reset_with_core = 1;
     end
+    if (in_traffic) ports_open_at_edge(which);
     closing_vertices = in_traffic;
-    closing_passes = in_traffic;
+    closing_passes = in_traffic && tile_handshake;
+    closing_beats = in_traffic;
     while (core_state != CORE_RESET || !core_flushed) core_cycles(1);
-    if (in_traffic)
-      progress($sformatf("%0d vertices and %0d tile passes taken while the core ports closed", closing_vertices, closing_passes));
+    if (l2_write_hold) begin
+      while (core_reset_posedges < 5) core_cycles(1);
+      l2_write_hold = 0;
+    end
+    if (in_traffic) begin
+      progress($sformatf("%0d vertices, %0d tile passes and %0d setup beats taken while the core ports closed",
+                         closing_vertices, closing_passes, closing_beats));
+    end
 
     // Offer a vertex and a pass for the first cycle after the ports open
     emit_rewind_to = primitive_first(next_epoch_primitive);
@@ -2930,6 +2972,11 @@ module floe_gso_tb;
     if (core_state != CORE_RUN) fail("core ports did not reopen after rst_core_n");
     checks++;
     if (!reopen_offered) fail("no vertex and tile pass waiting in the first cycle after the core ports opened");
+    if (in_traffic && !with_l2) begin
+      checks++;
+      if (l2_zero_beats == zero_beats) fail("the drain sent no W beat with l2_wstrb zero for the data owed at rst_core_n");
+      progress($sformatf("drain sent %0d W beats with l2_wstrb zero", l2_zero_beats - zero_beats));
+    end
     l2_latency_min = 2;
     l2_latency_max = 40;
   endtask
@@ -3139,11 +3186,69 @@ module floe_gso_tb;
     core_ring_lines = 1024;
     core_cycles(8);
     progress("second segment with the reset configuration");
-    emit_to(case_primitives);
+    half = segment_end + (case_primitives - segment_end) / 2;
+    emit_to(half);
     wait_emitted(40000);
+    wait_emit_idle();
+
+    // Bin the first half while the second is emitted, and reset the other domains in that traffic
+    tiler_batch(64, 1, 4);
+    emit_gap_percent = 50;
+    emit_to(case_primitives);
+    reset_beside_core(0);
+    reset_beside_core(1);
+    wait_emitted(40000);
+    emit_gap_percent = 0;
     wait_emit_idle();
     tiler_batch(64, 1, 4);
     wait_passes(40000);
+  endtask
+
+  // Assert rst_fabric_n or rst_ctrl_n alone just before a core edge that takes a vertex and a setup beat.
+  // The core domain must keep taking vertices and sending beats through the other domain's reset.
+  task automatic reset_beside_core(input bit control);
+    int vertices;
+    int beats;
+    int release_edge;
+    logic [31:0] value;
+    string which;
+    which = control ? "rst_ctrl_n" : "rst_fabric_n";
+    wait_core_transfers(0, 0, which);
+    vertices = other_reset_vertices;
+    beats = other_reset_beats;
+    progress($sformatf("%s asserted with a vertex and a setup beat handed over at the next core edge", which));
+    if (control) rst_ctrl_n = 0;
+    else rst_fabric_n = 0;
+    ports_open_at_edge(which);
+    if (control) begin
+      shadow_reset();
+      repeat (20) @(posedge clk_ctrl);
+      #0.3;
+      rst_ctrl_n = 1;
+      release_edge = ctrl_now;
+    end else begin
+      repeat (20) @(posedge clk_fabric);
+      #0.29;
+      rst_fabric_n = 1;
+    end
+    progress($sformatf("%0d vertices and %0d setup beats taken while %s held its ports closed", other_reset_vertices - vertices,
+                       other_reset_beats - beats, which));
+    checks++;
+    if (other_reset_vertices == vertices || other_reset_beats == beats)
+      fail($sformatf("the core domain stopped while %s held its ports closed (%0d vertices, %0d setup beats)", which,
+                     other_reset_vertices - vertices, other_reset_beats - beats));
+    if (!control) return;
+
+    // Accesses offered at release are taken at the fourth control edge, when the port has opened
+    fork
+      read_register(REG_ID, value);
+      write_register(REG_INJECT_BIT, 32'h5A);
+    join
+    checks++;
+    if (cfg_ar_edge - release_edge != 4 || cfg_aw_edge - release_edge != 4 || cfg_w_edge - release_edge != 4)
+      fail($sformatf("AXI4-Lite accesses offered at release were taken at edges %0d, %0d and %0d after it, not at the fourth",
+                     cfg_ar_edge - release_edge, cfg_aw_edge - release_edge, cfg_w_edge - release_edge));
+    check_shadow_registers();
   endtask
 
   task automatic run_backpressure();
@@ -3488,6 +3593,9 @@ module floe_gso_tb;
     powered = 0;
     closing_vertices = 0;
     closing_passes = 0;
+    closing_beats = 0;
+    other_reset_vertices = 0;
+    other_reset_beats = 0;
     reopen_offered = 0;
     l2_ready_percent = 100;
     l2_rvalid_percent = 100;
@@ -3514,6 +3622,7 @@ module floe_gso_tb;
     l2_error_responses = 0;
     l2_poison_reads = 0;
     l2_read_hold = 0;
+    l2_write_hold = 0;
     for (int i = 0; i < CASE_LINES; i++) line_spilled[i] = 0;
     w_present_edge = 0;
     last_setup_valid = 0;
