@@ -16,23 +16,28 @@ check of the signoff flow. The covering item must fail on the design without
 the fix. The last column says whether the items are in place and, if so,
 whether they pass.
 
-The status is that of the RTL as it stands. The bench is run as signoff runs
-it, under Verilator with the default seed: every run passes, and
-test=l2_errors passes also with seeds 2 to 7 (+verilator+seed+N). The
-workload run gives 1.000 written and 1.000 binned vertices per cycle, and the
-latency run 10 cycles, one more than planned, for the record data register
-that closure added in front of the tile test. With seeds 2 and 3,
-test=l2_errors once read one error fewer in L2_ERRORS than it expected: a
-failed write response and a failed read beat in one cycle were counted once.
-The l2_error signal now carries the count of both, and those seeds pass. Rows whose status below says that a run fails or hangs
-describe the RTL before the last storage fixes, which limit direct reads to
-lines known to be spilled and clip refill bursts to the spilled range; those
-runs now pass. You run both models with make model:
-model/ring_messages.m explores 4,134,959 states with no error in 49 s, and
-model/space_pipeline.m 8,259,138 states with no error in 163 s. You run the
-four-state reset simulation with make fourstate (scripts/fourstate/run.sh).
-The signoff checks that need a routed design (timing, ir, crossings,
-gatesim) have not been run yet.
+The status column gives two things. Checks of the signoff flow are those of
+run full-2 (runs/full-2.rst), the last full sign-off run, on the frozen RTL of
+commit 6695cc9. It ended in SIGNOFF FAIL with four checks failing (slack,
+electrical, clocks and ir, each in signoff/pending) and every other check
+passing, among them bench, mutants, coverage, gatesim (24 of 24), equiv,
+rtl, crossings and sdc. Testbench runs are those of the current RTL (commit
+f193655) and testbench, run as signoff runs them, under Verilator with the
+default seed. Every run passes, and test=l2_errors passes also with seeds 2
+to 7, 9 and 12 (+verilator+seed+N). The workload run gives 1.000 written and
+1.000 binned vertices per cycle, and the latency run 10 cycles, one more than
+planned, for the record data register that closure added in front of the
+tile test.
+
+You run both models with make model: model/ring_messages.m explores
+4,134,959 states with no error in 49 s, and model/space_pipeline.m 8,259,138
+states with no error in 163 s. You run the four-state reset simulation with
+make fourstate (scripts/fourstate/run.sh). It passed in full-2, with 23
+control outputs known in 420 samples after reset.
+
+T1 and T2 are gaps in the testbench that were found when its runs were
+checked against this table, and M24 is a mutant that survived because the
+RTL held state that nothing read.
 
 .. list-table::
    :header-rows: 1
@@ -96,9 +101,10 @@ gatesim) have not been run yet.
        refill closes in order, and refill writes have a guaranteed share of
        bank cycles.
      - test=spill, where lines go to their slots while older lines wait in L2,
-       each checked against its codeword. No run measures the emit rate once
-       refill has closed the ranges, and no model property covers the rate.
-     - in place, passes; the rate is not checked
+       each checked against its codeword, and test=workload, which measures
+       the emit rate while refill closes a spill range (see T1). No model
+       property covers the rate.
+     - in place, passes
    * - R5
      - The last primitive of a render pass is still in the compressor when
        the tiler's first pass is accepted three cycles later. It falls into
@@ -137,13 +143,10 @@ gatesim) have not been run yet.
        Every clock gate is on while its domain is in reset. The AXI4-Lite
        master shares rst_ctrl_n.
      - test=reset_ctrl (rst_ctrl_n between edges during an AXI4-Lite write and
-       read, and rst_fabric_n with beats in flight), four-state reset simulation
-       (no control output unknown in or after reset)
-     - in place, fails: test=reset_ctrl, after its reset checks pass, where a
-       refill burst reads the whole aligned group of four lines past the end
-       of its spilled range, so L2 is read for a line that no write has
-       filled; the four-state simulation, with l2_wstrb and l2_wlast unknown
-       in and after reset
+       read, and rst_fabric_n with beats in flight), test=reset_core (see
+       T2), four-state reset simulation (no control output unknown in or
+       after reset)
+     - in place, passes; four-state simulation passes in full-2
    * - R8
      - A spill write gets SLVERR, and the refill returns the previous lap's
        line, a valid codeword. A DECERR read returns zeros, which are a
@@ -158,7 +161,7 @@ gatesim) have not been run yet.
        lines, and which checks setup_out_error, L2_ERRORS, IRQ_STATUS.L2 and the
        stale line counted as uncorrectable. model/ring_messages.m leaves out L2
        errors.
-     - in place, passes at the default seed; hangs at seeds 4, 9 and 12 (see S5)
+     - in place, passes at the default seed and at seeds 2 to 7, 9 and 12
    * - R9
      - With 32 mW of macros, about 20 mW of logic and one feed point per
        bump, a mesh model over 25 offsets of the bump array read a static
@@ -172,7 +175,9 @@ gatesim) have not been run yet.
        sixth of the M6 tracks for both rails.
      - signoff ir check fed at the M7 straps under the pads of the worst offset,
        and the track-share report of the grid stage (flow/scripts/pdn.tcl)
-     - ir not run yet; track-share report in place
+     - fails in full-2: static drop VDD 4.89 % at record SRAM bank 3 and
+       VSS 4.39 % at record SRAM bank 0, against 3 % (signoff/pending); the
+       grid holds 11.8 % of the M6 and 20.8 % of the M7 tracks
    * - R10
      - With the scanner alternating bank pairs every cycle and a record read
        of two cycles, a retire FIFO of four entries frees two records every
@@ -196,7 +201,10 @@ gatesim) have not been run yet.
      - constraints/func.sdc, source latency on clk_ctrl with early 0 and late
        100 ps; signoff sdc and slack checks (hold at both ends of the window, SS
        and FF)
-     - constraints in place; sdc and slack not run yet
+     - in place; sdc passes in full-2; slack fails in full-2 (setup -88.6 ps
+       at SS on the decompressor window select, hold -0.8 ps at FF on five
+       scan-in pins of the delta coder), on no path between clk_core and
+       clk_ctrl
    * - R12
      - A 14-bit primitive ID, strip cut, end of primitive and end of pass do
        not fit in setup_out_side[15:0].
@@ -278,8 +286,8 @@ gatesim) have not been run yet.
        used only when rst_core_n is asserted alone.
      - test=reset_core (rst_l2_n with rst_core_n in its third reset) in signoff
        gatesim (random and all-ones starts), four-state reset simulation
-     - test=reset_core passes on the RTL; gatesim not run yet; the four-state
-       simulation fails, with l2_wstrb and l2_wlast unknown in and after reset
+     - in place, passes; gatesim (24 of 24) and the four-state simulation pass
+       in full-2
    * - S4
      - A token beat at the end of every pass and a stop at each batch change
        keep setup below one vertex a cycle. A pass of 50 vertices reaches
@@ -306,9 +314,7 @@ gatesim) have not been run yet.
        spill writes), whose scoreboard requires setup_out_error on every vertex
        of a record that such a burst covers. No run uses a 16,384-line ring, and
        model/ring_messages.m leaves out L2 errors.
-     - in place, passes at the default seed; with seeds 4, 9 and 12 the block
-       stops taking vertices after write error responses while tile_store_full
-       is low (not yet understood), a case against this fix
+     - in place, passes at the default seed and at seeds 2 to 7, 9 and 12
    * - S6
      - rst_core_n falls 300 ps before an edge while vtx_in_valid and
        vtx_in_ready are high. Gating ready from the asynchronous reset drops
@@ -320,14 +326,65 @@ gatesim) have not been run yet.
        the registered reset, the L2 drain starts from it, and the logic is
        reset one cycle later.
      - test=reset_core (rst_core_n asserted 342 ps before an edge at which
-       vtx_in_valid, vtx_in_ready, tile_req_valid and tile_req_ready are all
-       high, once alone and once with rst_l2_n, and once with the source
+       vtx_in_valid, vtx_in_ready, setup_out_valid and setup_out_ready are
+       all high, once alone and once with rst_l2_n, and once with the source
        stopped), test=reset_ctrl (rst_ctrl_n between edges, once during a
-       write response and a read, and once before an edge that takes a write
-       address, write data and a read address), signoff timing port budgets
+       write response and a read, once before an edge that takes a write
+       address, write data and a read address, and once before a core edge
+       that takes a vertex and a setup beat), signoff timing port budgets
        (constraints/func.sdc) and crossings check
-     - test=reset_core passes; test=reset_ctrl fails (refill, see R7); timing
-       and crossings not run yet
+     - in place; both runs pass; crossings passes in full-2; slack fails in
+       full-2 on paths inside the core domain (see R11)
+   * - T1
+     - No run measured the emit rate while refill closes the spill ranges, so
+       a design that holds emit while any range is open, the failure of R4,
+       passed every run. Mutant 99, which lets a refill write take its bank
+       from the reads at once, survived, and no run could show whether it
+       slows emit.
+     - serious
+     - test=workload holds the tiler once, with RING_SIZE at 4,096 lines,
+       until the window is full and 64 lines have spilled, stops the shader
+       and starts it again when the first line comes back from L2. From then
+       to the last R beat emit must take one vertex a cycle while setup
+       reads leave it the bank accesses, and 0.7 in any case. Over the 1,500
+       cycles after it both ways must reach one vertex a cycle. The interface
+       specification states the rate (Rate during refill).
+     - test=workload, seen to fail on a copy of space_manager that holds
+       every line bound for its slot while a spill range is open (14
+       vertices in 182 cycles of refill)
+     - in place, passes: 190 vertices in 190 cycles of refill (10 binned, read
+       from L2), 1,500 written and 1,500 binned in the 1,500 cycles after it;
+       mutant 99 still survives (see Mutants)
+   * - T2
+     - No run asserted a reset while vtx_in_valid and vtx_in_ready, or
+       setup_out_valid and setup_out_ready, were both high, so a design that
+       closes the core ports from the raw reset input, or stops the core
+       domain under rst_ctrl_n or rst_fabric_n, passed.
+     - serious
+     - Each reset is asserted 342 ps before a core edge that takes a vertex
+       and a setup beat. In test=reset_core that is rst_core_n alone, with W
+       beats owed that the drain must send with l2_wstrb zero, and rst_core_n
+       with rst_l2_n. In test=reset_ctrl it is rst_fabric_n and rst_ctrl_n,
+       each alone for 20 cycles of its clock. vtx_in_ready and
+       setup_out_valid must still be high just before that edge, and the core
+       must take vertices and send beats after the other domain's ports have
+       closed. The first access after each reset ends must be served: a
+       vertex and a tile pass, a register read and write at the fourth
+       control edge, and a fabric beat.
+     - test=reset_core and test=reset_ctrl, seen to fail on a copy of
+       reset_sync whose port enable is gated by the reset input, and on a
+       copy whose setup slice opens only with the control ports
+     - in place, passes (8 W beats drained; 10 vertices and 2 beats under
+       rst_fabric_n, 14 and 4 under rst_ctrl_n)
+   * - M24
+     - Mutant 24 held vertex_decompressor window_first[1] at 1 and survived.
+       The flag was moved along the window but never read, because record
+       starts come from the descriptor queue.
+     - lesser
+     - The flag was dead state. It was removed from vertex_decompressor and
+       line_fetcher in commit f193655.
+     - signoff mutants, which can no longer draw it
+     - removed
 
 Checked and holding
 -------------------
