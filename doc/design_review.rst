@@ -400,10 +400,11 @@ Mutants
 -------
 
 The signoff mutant check draws 30 mutants over all modules and 20 in control
-logic, and needs 26 and 14 of them caught. On the RTL of the last closure
-changes the bench catches 28 of 30 and 18 of 20. The draw follows the RTL, so
-the numbers in the table are those of that run, while mutants 3, 5, 9 and 19
-below were drawn on earlier RTL. The proof that replaces a
+logic, and needs 26 and 14 of them caught. On the current RTL (commit
+f193655) with the testbench of T1 and T2 the bench catches 28 of 30 and 18
+of 20, as it did in run full-2 on the frozen RTL. The draw follows the RTL,
+so the numbers in the table are those of the current run, while mutants 3,
+5, 9 and 19 below were drawn on earlier RTL. The proof that replaces a
 mutant which changes no output did not run, because yosys-abc stops on an
 internal assertion (Abc_ObjAddFanin), so the equivalent mutants in the table
 below still count as survivors.
@@ -454,10 +455,13 @@ handshake, which allows the flag one cycle to register it.
        lines, so entry 4 is empty after it and is rewritten before it is
        read again.
      - none, equivalent
-   * - 24
-     - vertex_decompressor window_first[1] stuck at 1
-     - The flag is moved along the window but never read. Record starts come
-       from the descriptor queue.
+   * - 29
+     - vertex_decompressor, bit 10 of a descriptor queue entry stuck at 1
+       whenever the entry takes neither the record descriptor of the cycle
+       nor an older entry
+     - Such an entry is a pass-end token or an empty slot. Bit 10 is a strip
+       cut bit, which is read only from record descriptors, so no output
+       changes.
      - none, equivalent
    * - 95
      - tile_scanner loads d_x in every cycle
@@ -467,6 +471,10 @@ handshake, which allows the flag one cycle to register it.
    * - 99
      - ring_store gives a refill write the bank at once instead of after
        three cycles of reads
-     - Only the timing of binner reads during refill changes. The
-       specification orders refill writes against emit writes only.
+     - Only the timing of binner reads during refill changes, and the
+       specification orders refill writes against emit writes only. Emit is
+       not slowed: with the mutant, test=workload took 189 vertices in 189
+       cycles of refill. While refill runs the binner waits mostly on lines
+       from L2 (11 binned in those cycles), so a read and a refill write
+       seldom meet in one bank.
      - none, timing the specification leaves free
