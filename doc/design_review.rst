@@ -130,7 +130,9 @@ RTL held state that nothing read.
      - test=reset_core, whose L2 model fails on a new address or a data beat
        after rst_core_n, a beat with l2_wstrb zero outside a drain, or ports
        that reopen with responses still owed. Two of its three core resets fall
-       in mid-traffic, and at the default seed one W beat is drained.
+       in mid-traffic. In the one of rst_core_n alone the W channel is held,
+       so that data beats are owed, and the run fails unless the drain sends
+       them with l2_wstrb zero (8 beats at the default seed).
      - in place, passes
    * - R7
      - rst_ctrl_n falls between edges. At the next edge cfg_awready, still
