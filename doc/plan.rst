@@ -505,6 +505,44 @@ Read data of the western ring pair cross the eastern pair on M6, which is the
 only horizontal layer over a macro. The track budget for that crossing is
 given under Power grid.
 
+Clock tree
+----------
+
+Each clock has one tree from its port, built by the tree stage from BUFx4,
+BUFx8 and BUFx12 with a BUFx12 root, and routed on M4 to M7. The tree
+builder puts the 42 clock gates of clk_core on a tree of their own, builds a
+tree below each gate, and balances the two with delay buffers at the root
+of the register tree. The SRAM clock pins are taken off the net before the
+tree is built, because the builder would otherwise clock them from a macro
+tree of their own, and each gets a BUFx8 leaf of its own, fed from the level
+above the register leaf nearest to it. clk_ctrl gets delay buffers at its
+port until its mean register insertion matches clk_core's, because the
+crossings between the two are timed with the SDC's latency window.
+
+Targets
+~~~~~~~
+
+On-chip variation is 5 % early and 5 % late on cells and wires. A setup path
+whose launch and capture clocks part at the root therefore loses about a
+tenth of the insertion delay, and a path whose clocks part at a leaf's parent
+loses almost nothing. The targets keep that loss within about 3 % of the
+period on the worst paths.
+
+=============================================== ============== =====================================
+Figure, clk_core at SS, extracted               Target         Derivation
+=============================================== ============== =====================================
+Mean register insertion delay                   300 ps         30 ps of variation loss at the root,
+                                                               3.2 % of 943.4 ps
+Register skew, whole tree                       60 ps          6 % of the period, under the 5 % OCV
+                                                               loss of the full insertion
+SRAM clock pins against the mean register       within 20 ps   the SRAMs' setup and hold windows
+                                                               share the registers' tree
+Clock slew at the register pins, TT             60 ps          the specification's limit
+=============================================== ============== =====================================
+
+The layout-figures check measures the first three on the final database,
+and the sign-off run the fourth.
+
 Power grid
 ----------
 
