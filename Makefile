@@ -148,6 +148,13 @@ signoff: signoff-run handoff
 	done; \
 	exit $$status
 
+# IR maps of the last full sign-off run, worst drop in each 2 um square
+.PHONY: ir-maps
+ir-maps:
+	@mkdir -p $(CHECKS_DIR)
+	@for net in VDD VSS; do python3 scripts/ir_map.py $(BUILD)/signoff/full/ir/$$net.voltage.csv 0.7 \
+		$(CHECKS_DIR)/ir_$$net.png || exit 1; done
+
 # Test command of the README
 ci:
 	signoff run signoff/floe_gso.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench
