@@ -404,7 +404,7 @@ Mutants
 
 The signoff mutant check draws 30 mutants over all modules and 20 in control
 logic, and needs 26 and 14 of them caught. On the current RTL (commit
-f193655) with the testbench of T1 and T2 the bench catches 28 of 30 and 18
+9b2694d) with the testbench of T1 and T2 the bench catches 28 of 30 and 18
 of 20, as it did in run full-2 on the frozen RTL. The draw follows the RTL,
 so the numbers in the table are those of the current run, while mutants 3,
 5, 9 and 19 below were drawn on earlier RTL. The proof that replaces a
@@ -450,6 +450,16 @@ handshake, which allows the flag one cycle to register it.
      - Change
      - Why it survives
      - Answer
+   * - 1
+     - vertex_decompressor, bit 2 of window_count stuck at 0 in the refill
+       offset of window entry 0, in lane group 6 (bits 90 to 104 of a chunk)
+     - Entry 0 takes a refill only when the window is empty, and bit 2 of
+       the count is then 0 anyway. In every other state entry 0 keeps its
+       chunk. A yosys proof of vertex_decompressor against the changed copy
+       (equiv_make, equiv_simple) finds every register and output equal.
+       The same change on entry 4, where a window of four chunks takes one
+       more, fails all twelve runs.
+     - none, equivalent
    * - 2
      - line_packer, queue entry 4 takes line 0 as well in every cycle in which
        the encoders load
@@ -457,14 +467,6 @@ handshake, which allows the flag one cycle to register it.
        packer pushes only with three or fewer lines queued. A load pops two
        lines, so entry 4 is empty after it and is rewritten before it is
        read again.
-     - none, equivalent
-   * - 29
-     - vertex_decompressor, bit 10 of a descriptor queue entry stuck at 1
-       whenever the entry takes neither the record descriptor of the cycle
-       nor an older entry
-     - Such an entry is a pass-end token or an empty slot. Bit 10 is a strip
-       cut bit, which is read only from record descriptors, so no output
-       changes.
      - none, equivalent
    * - 95
      - tile_scanner loads d_x in every cycle
