@@ -224,12 +224,15 @@ The grid assumes that each rail is fed from bumps on a 50 um square array.
 VDD bumps sit at x = 10 + 50i and y = 40 + 50j um, and VSS bumps at
 x = 35 + 50i and y = 15 + 50j um, which is the VDD array moved by 25 um in
 both directions. Each pad is 16 um across and must connect to every M7 strap
-of its rail that runs under it. The M7 straps of each rail are 0.544 um wide
-and 5.376 um apart, so a pad lands on three of them. Over the die this gives
-15 bumps and 45 feed points on each rail (flow/scripts/settings.tcl, Bumps,
-and flow/scripts/pdn.tcl). The grid is meant for any position of the arrays
-over the block, down to two bump rows, and the IR result below is for the
-array as given.
+of its rail that runs under it, over the pad's whole length, through a via
+array between the pad and M7. The M7 straps of each rail are 0.544 um wide
+and 2.688 um apart, so a pad lands on six of them. The static IR check takes
+seven feed points on each of those straps, spread evenly over the pad's
+16 um. Over the die this gives 15 bumps and 630 feed points on each rail
+(flow/scripts/settings.tcl, Bumps, and flow/scripts/pdn.tcl). A pad that
+touches its straps at one point only, as the checks of run full-2 assumed,
+raises the drop by about a third (doc/plan.rst, Power grid). The IR result
+below is for the array as given.
 
 =========================== ================= ================= ====================
 Rail                        Power             Current           Static IR drop
