@@ -1,38 +1,51 @@
 # Timing ECO on the routed database
 #
-# Two sessions, chosen by ECO_STEP. "extract" extracts the routed database
-# with the kit's rules and writes the SPEF; the database is not written
-# there, since extraction drops the router's patches. "repair" reads the
-# SPEF at SS and FF, and if either corner misses setup or hold, repairs setup
-# and then hold, legalizes only the new and resized cells, takes the wires
-# off every net whose pins changed and routes those nets again. If both
-# corners meet timing, or with ECO_REPAIR=0, the routed database passes
-# through unchanged. The repair is off by default: in run full-2 the resizer
-# stopped with RSZ-0074 ("found route to 2 pins, expected 4") on a net whose
-# saved global routes no longer reach all its pins, whichever move came first.
+# Sessions by ECO_STEP: "extract" writes the SPEF of ECO_DATABASE (5_route
+# or 5_2_eco) without writing the database, since extraction drops the
+# router's patches; "repair" repairs the routed database from its SPEF and
+# writes 5_2_eco.odb; "report" times 5_2_eco.odb from its own SPEF.
 
 source $::env(PROJECT_DIR)/flow/scripts/cts_corners.tcl
 set eco_dir $flow_dir/eco
 file mkdir $eco_dir
-set spef $eco_dir/5_route.spef
 set reports $flow_dir/reports
 file mkdir $reports
+set started [clock seconds]
+proc elapsed {} {
+    return "[expr {[clock seconds] - $::started}] s"
+}
 
+# Extract one database
 if {$::env(ECO_STEP) eq "extract"} {
-    open_corners $flow_dir/5_route.odb {SS}
+    set name $::env(ECO_DATABASE)
+    open_corners $flow_dir/$name.odb {SS}
     read_mode_sdc func
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-    write_spef $spef
-    puts "eco: wrote [file tail $spef]"
+    write_spef $eco_dir/$name.spef
+    puts "eco: wrote $name.spef in [elapsed]"
     exit
 }
 
+# Time the repaired database
+if {$::env(ECO_STEP) eq "report"} {
+    open_corners $flow_dir/5_2_eco.odb {SS FF}
+    read_mode_sdc func
+    foreach corner {SS FF} {
+        read_spef -corner $corner $eco_dir/5_2_eco.spef
+    }
+    report_corner_slack "eco: after, extracted"
+    report_checks -path_delay max -corner SS -format end -endpoint_count 5
+    report_checks -path_delay min -corner FF -format end -endpoint_count 5
+    exit
+}
+
+file delete $flow_dir/5_2_eco.odb
 open_corners $flow_dir/5_route.odb {SS FF}
 read_mode_sdc func
 foreach corner {SS FF} {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $eco_dir/5_route.spef
 }
-report_corner_slack "eco: extracted"
+report_corner_slack "eco: before, extracted"
 
 proc worst_of {side} {
     set worst 1e9
@@ -41,23 +54,14 @@ proc worst_of {side} {
     }
     return $worst
 }
-set setup_before [worst_of max]
-set hold_before [worst_of min]
-puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
-
-if {$setup_before >= 0 && $hold_before >= 0} {
+if {[worst_of max] >= 0 && [worst_of min] >= 0} {
     file copy -force $flow_dir/5_route.odb $flow_dir/5_2_eco.odb
     puts "eco: timing met at SS and FF, no change; wrote $flow_dir/5_2_eco.odb"
     exit
 }
-if {$::env(ECO_REPAIR) ne "1"} {
-    file copy -force $flow_dir/5_route.odb $flow_dir/5_2_eco.odb
-    puts "eco: repair off (ECO_REPAIR=$::env(ECO_REPAIR)); the routed database passes through with\
-these misses; wrote $flow_dir/5_2_eco.odb"
-    exit
-}
+remove_fillers
 
-# Each net's pins, to find afterwards the nets that the repair touched
+# Record each net's pins and each cell's master and place
 set block [ord::get_db_block]
 proc net_pins {net} {
     set pins {}
@@ -69,44 +73,190 @@ proc net_pins {net} {
     }
     return [lsort $pins]
 }
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
 set before_pins [dict create]
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
-        continue
+    if {[$net getSigType] eq "SIGNAL"} {
+        dict set before_pins [$net getName] [net_pins $net]
     }
-    dict set before_pins [$net getName] [net_pins $net]
 }
 set before_cells [dict create]
 foreach inst [$block getInsts] {
-    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
+    dict set before_cells [$inst getName] [cell_state $inst]
 }
 
-# Repair setup by sizing and threshold-voltage swaps only, then hold. Moves
-# that rewire a net (buffering, cloning, pin swaps) rebuild its tree from the
-# global routes, which after a hold buffer no longer reach every pin: in
-# full-2, with hold repaired first, setup buffering stopped with RSZ-0074.
+# Load the saved global routes into the router. A new session on a routed
+# database starts with no global routes in memory: global_route
+# -start_incremental does not read the guides saved in the database, and a
+# plain global_route skips every net that has wires. repair_timing on a
+# routed design builds each net's tree from those routes, so without them it
+# reaches only the loads in the driver's own gcell and stops with RSZ-0074.
+# read_guides does not serve either, because it leaves some pin-layer guides
+# as points without a via, which the tree builder takes for a loop. The
+# guides are therefore turned into segments here: a node in every gcell
+# that a guide covers, vias stacked between the layers present in a gcell,
+# and a spanning tree of those, so that every pin's gcell is on the route.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set pitch_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set pitch_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+set tech [[ord::get_db] getTech]
+set layer_names {}
+for {set level 0} {$level <= [$tech getRoutingLayerCount]} {incr level} {
+    set layer [$tech findRoutingLayer $level]
+    lappend layer_names [expr {$layer eq "NULL" ? "" : [$layer getName]}]
+}
+set segment_file $eco_dir/5_route.segments
+set channel [open $segment_file w]
+foreach net [$block getNets] {
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} {
+        continue
+    }
+
+    # Nodes and wire edges of each guide
+    set nodes [dict create]
+    set edges {}
+    foreach guide $guides {
+        set box [$guide getBox]
+        set level [[$guide getLayer] getRoutingLevel]
+        set i0 [expr {[$box xMin] / $pitch_x}]
+        set i1 [expr {([$box xMax] - 1) / $pitch_x}]
+        set j0 [expr {[$box yMin] / $pitch_y}]
+        set j1 [expr {([$box yMax] - 1) / $pitch_y}]
+        for {set i $i0} {$i <= $i1} {incr i} {
+            for {set j $j0} {$j <= $j1} {incr j} {
+                dict set nodes "$i $j $level" 1
+                if {$i > $i0} {
+                    lappend edges [list "[expr {$i - 1}] $j $level" "$i $j $level"]
+                }
+                if {$j > $j0} {
+                    lappend edges [list "$i [expr {$j - 1}] $level" "$i $j $level"]
+                }
+            }
+        }
+    }
+
+    # Via stacks
+    set stacks [dict create]
+    foreach node [dict keys $nodes] {
+        lassign $node i j level
+        dict lappend stacks "$i $j" $level
+    }
+    dict for {gcell present} $stacks {
+        set present [lsort -integer $present]
+        for {set level [lindex $present 0]} {$level < [lindex $present end]} {incr level} {
+            lappend edges [list "$gcell $level" "$gcell [expr {$level + 1}]"]
+        }
+    }
+
+    # Spanning tree
+    set parent [dict create]
+    set kept {}
+    foreach edge $edges {
+        set roots {}
+        foreach node $edge {
+            while {[dict exists $parent $node]} {
+                set node [dict get $parent $node]
+            }
+            lappend roots $node
+        }
+        if {[lindex $roots 0] ne [lindex $roots 1]} {
+            dict set parent [lindex $roots 0] [lindex $roots 1]
+            lappend kept $edge
+        }
+    }
+    if {[llength $kept] == 0} {
+        set node [lindex [dict keys $nodes] 0]
+        set kept [list [list $node $node]]
+    }
+
+    # Segments between gcell centres
+    puts $channel "[$net getName]\n("
+    foreach edge $kept {
+        set line {}
+        foreach node $edge {
+            lassign $node i j level
+            lappend line [expr {$i * $pitch_x + $pitch_x / 2}] [expr {$j * $pitch_y + $pitch_y / 2}] \
+                [lindex $layer_names $level]
+        }
+        puts $channel [join $line]
+    }
+    puts $channel ")"
+}
+close $channel
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+grt::read_segments $segment_file
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffering \
-    -repair_tns 10 -max_passes 5
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
+puts "eco: global routes loaded in [elapsed]"
 
-# Take the wires off every net whose pins changed, moved or were resized
-set touched {}
+# Repair setup at SS, then hold at SS and FF
+repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 5
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+report_corner_slack "eco: repaired, estimated"
+puts "eco: repaired in [elapsed]"
+
+# Legalize only the new and resized cells
+set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before_cells $name] ||
-        [dict get $before_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        foreach iterm [$inst getITerms] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name]
+        && [dict get $before_cells $name] eq [cell_state $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Collect the nets whose pins changed or moved
+set changed_cells {}
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [cell_state $inst]} {
+        continue
+    }
+    lappend changed_cells $inst
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] eq "SIGNAL" &&
+        (![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net])} {
+        dict set touched $name 1
+    }
+}
+set pin_nets [dict size $touched]
+
+# Add the nets of the cells that abut a changed cell in its row. The router
+# recomputes pin access for such a cell, and a wire left on one of its pins
+# can stop detailed routing with DRT-1231 (a pin without access point).
+set rows [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [expr {2 * [[lindex [$block getRows] 0] getSpacing]}]
+foreach inst $changed_cells {
+    set box [$inst getBBox]
+    foreach entry [dict get $rows [$box yMin]] {
+        lassign $entry left right neighbour
+        if {$right < [$box xMin] - $reach || $left > [$box xMax] + $reach} {
+            continue
+        }
+        foreach iterm [$neighbour getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
                 dict set touched [$net getName] 1
@@ -114,15 +264,8 @@ foreach inst [$block getInsts] {
         }
     }
 }
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
-        continue
-    }
-    set name [$net getName]
-    if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]} {
-        dict set touched $name 1
-    }
-}
+
+# Take the wires off those nets and route them again
 set rerouted 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -135,15 +278,29 @@ foreach name [dict keys $touched] {
     }
     incr rerouted
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before_cells]}] cells added, $rerouted nets to route again"
+set added 0
+foreach inst $changed_cells {
+    if {![dict exists $before_cells [$inst getName]]} {
+        incr added
+    }
+}
+set removed [expr {[dict size $before_cells] + $added - [llength [$block getInsts]]}]
+puts "eco: $added cells added, $removed removed, [expr {[llength $changed_cells] - $added}] resized or moved;\
+$rerouted nets to route again ($pin_nets whose pins changed or moved, the rest beside changed cells)"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 global_connect
+puts "eco: global routes updated in [elapsed]"
 
+# Route, and refuse to write a database that the router left unfinished
 source $project/flow/scripts/route_common.tcl
+file delete $reports/eco_drc.rpt
 lassign [route_and_count $reports/eco_drc.rpt $reports/antenna_eco.rpt] markers antenna_nets
-puts "eco: $markers router violations, $antenna_nets nets break antenna rules"
+puts "eco: $markers router violations, $antenna_nets nets break antenna rules, routed in [elapsed]"
 if {![design_is_routed]} {
-    error "eco: nets are left unrouted"
+    error "eco: nets are left unrouted; no database written"
+}
+if {$markers > 0} {
+    error "eco: the router left $markers violations (see $reports/eco_drc.rpt); no database written"
 }
 write_db $flow_dir/5_2_eco.odb
-puts "eco: wrote $flow_dir/5_2_eco.odb; the next extraction times the repair"
+puts "eco: wrote $flow_dir/5_2_eco.odb in [elapsed]"
