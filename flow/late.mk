@@ -59,14 +59,18 @@ route: route_global
 		$(LATE_OPENROAD) flow/scripts/route.tcl
 	@grep "^route:" $(call LATE_LOG,route) || true
 
-# Timing ECO on the routed database, from its own extraction. ECO_REPAIR=1
-# turns the repair on (see flow/scripts/eco.tcl for why it is off).
+# Timing ECO on the routed database: extract it, repair from that
+# extraction, then extract the result and time it at SS and FF. The repair
+# runs only with ECO_REPAIR=1 (flow/scripts/eco.tcl gives the reason).
 ECO_REPAIR ?= 0
 export ECO_REPAIR
 eco: route
 	@$(STAGE) eco $(call LATE_STAMP,eco) $(FLOW_DIR)/5_2_eco.odb -- \
 		$(call LATE_STAMP,route) flow/scripts/eco.tcl flow/scripts/route_common.tcl $(CORNER_SETTINGS) "ECO_REPAIR=$(ECO_REPAIR)" -- \
-		bash -c 'ECO_STEP=extract $(LATE_OPENROAD) flow/scripts/eco.tcl && ECO_STEP=repair $(LATE_OPENROAD) flow/scripts/eco.tcl'
+		bash -c 'ECO_STEP=extract ECO_DATABASE=5_route $(LATE_OPENROAD) flow/scripts/eco.tcl \
+			&& ECO_STEP=repair $(LATE_OPENROAD) flow/scripts/eco.tcl \
+			&& ECO_STEP=extract ECO_DATABASE=5_2_eco $(LATE_OPENROAD) flow/scripts/eco.tcl \
+			&& ECO_STEP=report $(LATE_OPENROAD) flow/scripts/eco.tcl'
 	@grep "^eco:" $(call LATE_LOG,eco) || true
 
 # Fill, final database, netlist, DEF, GDS and picture

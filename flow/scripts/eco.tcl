@@ -59,6 +59,16 @@ if {[worst_of max] >= 0 && [worst_of min] >= 0} {
     puts "eco: timing met at SS and FF, no change; wrote $flow_dir/5_2_eco.odb"
     exit
 }
+
+# Pass the database through unless the repair is asked for. On run full-2's
+# database the repair itself now completes, but detailed routing stopped
+# with DRT-1231 (a pin without access point) on a scan-enable pin of an
+# untouched register, so the stage is not yet on by default.
+if {$::env(ECO_REPAIR) ne "1"} {
+    file copy -force $flow_dir/5_route.odb $flow_dir/5_2_eco.odb
+    puts "eco: repair off (ECO_REPAIR=$::env(ECO_REPAIR)); wrote $flow_dir/5_2_eco.odb unchanged"
+    exit
+}
 remove_fillers
 
 # Record each net's pins and each cell's master and place
@@ -238,32 +248,6 @@ foreach net [$block getNets] {
         dict set touched $name 1
     }
 }
-set pin_nets [dict size $touched]
-
-# Add the nets of the cells that abut a changed cell in its row. The router
-# recomputes pin access for such a cell, and a wire left on one of its pins
-# can stop detailed routing with DRT-1231 (a pin without access point).
-set rows [dict create]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set reach [expr {2 * [[lindex [$block getRows] 0] getSpacing]}]
-foreach inst $changed_cells {
-    set box [$inst getBBox]
-    foreach entry [dict get $rows [$box yMin]] {
-        lassign $entry left right neighbour
-        if {$right < [$box xMin] - $reach || $left > [$box xMax] + $reach} {
-            continue
-        }
-        foreach iterm [$neighbour getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-                dict set touched [$net getName] 1
-            }
-        }
-    }
-}
 
 # Take the wires off those nets and route them again
 set rerouted 0
@@ -286,7 +270,7 @@ foreach inst $changed_cells {
 }
 set removed [expr {[dict size $before_cells] + $added - [llength [$block getInsts]]}]
 puts "eco: $added cells added, $removed removed, [expr {[llength $changed_cells] - $added}] resized or moved;\
-$rerouted nets to route again ($pin_nets whose pins changed or moved, the rest beside changed cells)"
+$rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 global_connect
 puts "eco: global routes updated in [elapsed]"
