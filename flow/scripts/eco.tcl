@@ -1,9 +1,4 @@
 # Timing ECO on the routed database
-#
-# Sessions by ECO_STEP: "extract" writes the SPEF of ECO_DATABASE (5_route
-# or 5_2_eco) without writing the database, since extraction drops the
-# router's patches; "repair" repairs the routed database from its SPEF and
-# writes 5_2_eco.odb; "report" times 5_2_eco.odb from its own SPEF.
 
 source $::env(PROJECT_DIR)/flow/scripts/cts_corners.tcl
 set eco_dir $flow_dir/eco
@@ -15,7 +10,8 @@ proc elapsed {} {
     return "[expr {[clock seconds] - $::started}] s"
 }
 
-# Extract one database
+# Extract one database. The database is not written here, because
+# extraction drops the router's patches.
 if {$::env(ECO_STEP) eq "extract"} {
     set name $::env(ECO_DATABASE)
     open_corners $flow_dir/$name.odb {SS}
@@ -42,6 +38,12 @@ if {$::env(ECO_STEP) eq "report"} {
 file delete $flow_dir/5_2_eco.odb
 open_corners $flow_dir/5_route.odb {SS FF}
 read_mode_sdc func
+
+# Refuse a database with unrouted nets
+if {![design_is_routed -verbose]} {
+    error "eco: 5_route.odb has unrouted nets; no database written"
+}
+
 foreach corner {SS FF} {
     read_spef -corner $corner $eco_dir/5_route.spef
 }
@@ -60,11 +62,8 @@ if {[worst_of max] >= 0 && [worst_of min] >= 0} {
     exit
 }
 
-# Pass the database through unless the repair is asked for. On run full-2's
-# database the repair itself now completes, but detailed routing stopped
-# with DRT-1231 (a pin without access point) on a scan-enable pin of an
-# untouched register, so the stage is not yet on by default.
-if {$::env(ECO_REPAIR) ne "1"} {
+# Pass the database through when the repair is turned off
+if {$::env(ECO_REPAIR) eq "0"} {
     file copy -force $flow_dir/5_route.odb $flow_dir/5_2_eco.odb
     puts "eco: repair off (ECO_REPAIR=$::env(ECO_REPAIR)); wrote $flow_dir/5_2_eco.odb unchanged"
     exit
@@ -275,12 +274,83 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 global_connect
 puts "eco: global routes updated in [elapsed]"
 
-# Route, and refuse to write a database that the router left unfinished
+# Route, and route again after DRT-1231. The router can stop with DRT-1231
+# (a pin without access point) on a net that the repair did not touch, once
+# its pin access has been computed again. The wires of that net are then
+# destroyed, so that the router gives the pin a new access, and detailed
+# routing is run again, at most three more times.
 source $project/flow/scripts/route_common.tcl
-file delete $reports/eco_drc.rpt
-lassign [route_and_count $reports/eco_drc.rpt $reports/antenna_eco.rpt] markers antenna_nets
-puts "eco: $markers router violations, $antenna_nets nets break antenna rules, routed in [elapsed]"
-if {![design_is_routed]} {
+set retries 3
+set access_failures [dict create]
+for {set attempt 0} {1} {incr attempt} {
+    file delete $reports/eco_drc.rpt
+    utl::teeStringBegin
+    set failed [catch {route_and_count $reports/eco_drc.rpt $reports/antenna_eco.rpt} result]
+    set router_log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $router_log -> inst_name pin_name]} {
+        error "eco: detailed routing stopped ($result); no database written"
+    }
+    if {$attempt == $retries} {
+        error "eco: DRT-1231 on $inst_name/$pin_name after $retries new routes; no database written"
+    }
+
+    # Find the pin and the nearest changed cell
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+        error "eco: DRT-1231 names $inst_name/$pin_name, which is not in the database; no database written"
+    }
+    set box [$inst getBBox]
+    set nearest ""
+    set nearest_cell {}
+    set gap 1e9
+    foreach cell $changed_cells {
+        set other [$cell getBBox]
+        set dx [expr {max(0, max([$other xMin] - [$box xMax], [$box xMin] - [$other xMax]))}]
+        set dy [expr {max(0, max([$other yMin] - [$box yMax], [$box yMin] - [$other yMax]))}]
+        if {hypot($dx, $dy) < $gap} {
+            set gap [expr {hypot($dx, $dy)}]
+            set nearest_cell $cell
+            set nearest "[$cell getName] ([[$cell getMaster] getName], dx [format %.3f [expr {$dx / 1000.0}]] um,\
+dy [format %.3f [expr {$dy / 1000.0}]] um)"
+        }
+    }
+    puts "eco: DRT-1231 on [$inst getName]/$pin_name ([[$inst getMaster] getName]) of net [$net getName],\
+nearest changed cell $nearest"
+
+    # Take the wires off that net, or off every net of the cell and of its
+    # nearest changed cell if the same pin fails twice, and route again
+    set nets [list $net]
+    if {[dict exists $access_failures [$inst getName]/$pin_name]} {
+        foreach cell [concat [list $inst] $nearest_cell] {
+            foreach cell_iterm [$cell getITerms] {
+                set cell_net [$cell_iterm getNet]
+                if {$cell_net ne "NULL" && [$cell_net getSigType] eq "SIGNAL"} {
+                    lappend nets $cell_net
+                }
+            }
+        }
+    }
+    dict set access_failures [$inst getName]/$pin_name 1
+    foreach net [lsort -unique $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+    puts "eco: wires of [llength [lsort -unique $nets]] nets destroyed, routing again\
+([expr {$attempt + 1}] of $retries) after [elapsed]"
+}
+lassign $result markers antenna_nets
+puts "eco: $markers router violations, $antenna_nets nets break antenna rules, $rerouted nets rerouted,\
+routed in [elapsed]"
+if {![design_is_routed -verbose]} {
     error "eco: nets are left unrouted; no database written"
 }
 if {$markers > 0} {
