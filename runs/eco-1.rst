@@ -2,12 +2,13 @@ ECO stage on the routed database
 ================================
 
 Run eco-1 ran the repair session of the ECO stage (``ECO_STEP=repair`` of
-``flow/scripts/eco.tcl``, commit ac227ea) by hand on run full-2's routed
-database (``5_route.odb`` of build folder r6, frozen RTL 6695cc9, flow
-b1a55d3), with the environment that ``make`` gives and 4 threads on 4
-pinned cores. It read full-2's own extraction of that database at SS and
-FF. The repair now completes, but detailed routing stopped, so the stage
-wrote no database and nothing was extracted after it.
+``flow/scripts/eco.tcl``) by hand on run full-2's routed database
+(``5_route.odb`` of build folder r6, frozen RTL 6695cc9, flow b1a55d3), with
+the environment that ``make`` gives and 4 threads on 4 pinned cores. It read
+full-2's own extraction of that database at SS and FF. The first session
+(commit ac227ea) repaired the database and then stopped in detailed routing
+with DRT-1231. The second (commit c5e65ef) routes again after DRT-1231 and
+got past it on its first new route.
 
 Cause of RSZ-0074
 -----------------
@@ -62,50 +63,111 @@ the stage reported ``72 cells added, 0 removed, 255 resized or moved; 1350
 nets to route again``. Of those nets, 755 had changed or moved pins and 595
 belonged to cells that abut a changed cell in its row.
 
+Cause of DRT-1231
+-----------------
+
+Both sessions made the same repair (72 cells added, 255 resized or moved,
+755 nets to route again) and stopped at the same point, 10 to 20% into the
+first routing iteration::
+
+    [ERROR DRT-1231] Pin u_strip_assembler.product_fields\[10\]$_DFFE_PP_/SE does not have access point
+
+The net on that pin (``scan_en_tree_1_53417080``, 25 pins) was not touched
+by the repair. Pin access itself reported ``#stdCellPinNoAp = 0`` over
+385,732 pins, so the access point is lost only when the router takes the
+pattern of that cell's group. The legalization of new and moved cells is not
+the cause. The stage prints the changed cell nearest to the named pin, and
+none lies beside it::
+
+    eco: DRT-1231 on u_strip_assembler.product_fields\[10\]$_DFFE_PP_/SE (SDFHx1_ASAP7_75t_L) of net scan_en_tree_1_53417080, nearest changed cell hold25852 (BUFx2_ASAP7_75t_R, dx 3.294 um, dy 2.160 um)
+
+No cell abuts the register in its own row in full-2's database either, so
+placement padding would not have changed this pin. The first session had
+also rerouted the 595 nets of the cells beside changed cells, and it stopped
+on the same pin.
+
+Fix
+---
+
+``detailed_route`` throws DRT-1231 as a Tcl error whose text is only the
+message ID, so the stage tees the router's log (``utl::teeStringBegin``),
+takes the instance and pin from the message, destroys the wires of that net
+with ``odb::dbWire_destroy`` and runs detailed routing again in the same
+session. If the same pin fails twice, the nets of that cell and of its
+nearest changed cell are destroyed too. After three new routes, or on any
+other router error, the stage exits with status 1 and writes no database, as
+it does when the router leaves markers or unrouted nets. The stage also
+refuses an input database with unrouted nets::
+
+    eco: wires of 1 nets destroyed, routing again (1 of 3) after 1947 s
+
+The first new route passed 20% of the first iteration without the error::
+
+    Completing 20% with 0 violations.
+    elapsed time = 00:03:40, memory = 17627.72 (MB).
+
 Results
 -------
 
 Before is full-2's extraction. After repair is the resizer's estimate, with
-the SPEF on unchanged nets and global routes on changed ones. No extracted
-figure after the ECO exists, because routing stopped.
+the SPEF on unchanged nets and global routes on changed ones. The second
+session was still routing when this record was written, so no extracted
+figure after the ECO exists yet.
 
-=================== ================= =================
-Item                Before            After repair, est.
-=================== ================= =================
-SS setup WNS        -88.6 ps          -18.7 ps
-SS setup TNS        -12,480.4 ps      -22.2 ps
-SS hold WNS         +13.7 ps          +15.2 ps
-FF setup WNS        +178.1 ps         +180.2 ps
-FF hold WNS         -0.8 ps           +5.0 ps
-FF hold TNS         -2.5 ps           0
-=================== ================= =================
+=================== ================= ================== =================
+Item                Before            After repair, est.  After ECO, extr.
+=================== ================= ================== =================
+SS setup WNS        -88.6 ps          -18.7 ps           n.r.
+SS setup TNS        -12,480.4 ps      -22.2 ps           n.r.
+SS hold WNS         +13.7 ps          +15.2 ps           n.r.
+FF setup WNS        +178.1 ps         +180.2 ps          n.r.
+FF hold WNS         -0.8 ps           +5.0 ps            n.r.
+FF hold TNS         -2.5 ps           0                  n.r.
+Cells changed                         72 added, 255
+                                      resized or moved
+Nets rerouted                         755 + 1 after
+                                      DRT-1231
+Router markers                                           n.r.
+=================== ================= ================== =================
 
-The session took 558 s to load the database, both SPEF files and the
-routes, 217 s to repair and 16 s to update the global routes. Pin access
-then took 14 min 26 s (4,511 pins, 605 unique patterns). At 20% of the
-first routing iteration, with no marker yet and 16.4 GB in use, the router
-stopped::
+The repair itself is the one described above (268 cells resized, 4 buffers,
+4 clones, 7 pin swaps and 8 hold buffers). Only new and resized cells were
+legalized (327 cells, at most 1.9 um).
 
-    [ERROR DRT-1231] Pin u_strip_assembler.product_fields\[10\]$_DFFE_PP_/SE does not have access point
+Runtime and memory of the second session, on 4 pinned cores:
 
-The session exited with status 1 after 2,031 s and wrote no
-``5_2_eco.odb``, since the stage deletes it before the repair. The nets
-beside changed cells had been added to avoid this error, and they did not.
-They were taken out again, and the repair stays behind ``ECO_REPAIR=1``
-until routing completes.
+======================================= ============================
+Step                                    Time
+======================================= ============================
+Load, both SPEF files, global routes    555 s
+Repair                                  191 s (746 s in all)
+Legalize and update global routes       761 s in all
+Pin access, first route                 14 min 58 s
+DRT-1231, wires destroyed               1,947 s in all
+Pin access, second route                20 min 16 s
+======================================= ============================
+
+The router reported 16.3 GB at the stop. About 8 GB of it stayed with the
+session (14.4 GB resident at the start of the second route), and the second
+route reached 19.3 GB resident at 20% of its first iteration.
+
+Unrouted input
+--------------
+
+On a copy of full-2's database with one net stripped of wires and guides,
+the repair session stopped after 193 s with status 1 and wrote no
+``5_2_eco.odb``::
+
+    [WARNING ODB-0232] Net u_fabric_pipeline.first_gate.enable is not routed.
+    Error: eco.tcl, 49 eco: 5_route.odb has unrouted nets; no database written
 
 Not checked
 -----------
 
-- No extraction or report after a repair. With the repair off (commit
-  b323b7c), the stage's steps took 1,078 s and the new extraction of the
-  unchanged ``5_2_eco.odb`` read SS setup -88.6 ps and FF hold -0.8 ps,
-  equal to full-2's.
-- The stage's own stops for router markers and unrouted nets were not
-  reached. A copy of the database with one net stripped of wires and guides
-  was prepared for that but not run.
-- Whether DRT-1231 also occurs without the nets beside changed cells. The
-  next step is to rerun without them, then destroy the wires of each net
-  that DRT-1231 names and route again, or to pad the new cells at
-  legalization.
+- Whether the second route finishes clean, and the extraction and report
+  after it. The repair therefore stays behind ``ECO_REPAIR=1``.
+- The stops for router markers and for unrouted nets after routing. The
+  stripped copy is caught by the input check before any repair.
+- The memory of a second route in the same session. A new session for it
+  would not keep the first route's 8 GB.
 - Shift mode, TT, slew and capacitance after repair, and sign-off.
