@@ -112,7 +112,7 @@ Results
 Before is full-2's extraction. After repair is the resizer's estimate, with
 the SPEF on unchanged nets and global routes on changed ones. The second
 session was still routing when this record was written, so no extracted
-figure after the ECO exists yet.
+figure after the ECO exists.
 
 =================== ================= ================== =================
 Item                Before            After repair, est.  After ECO, extr.
@@ -148,8 +148,11 @@ Pin access, second route                20 min 16 s
 ======================================= ============================
 
 The router reported 16.3 GB at the stop. About 8 GB of it stayed with the
-session (14.4 GB resident at the start of the second route), and the second
-route reached 19.3 GB resident at 20% of its first iteration.
+session (14.4 GB resident at the start of the second route). The second route
+reached 30% of its first iteration with 1,160 markers, which later
+iterations normally clear, at 19.8 GB resident. The session was then stopped
+by hand, because it was still growing beside a full routing run on the same
+machine. No database was written.
 
 Unrouted input
 --------------
@@ -165,9 +168,9 @@ Not checked
 -----------
 
 - Whether the second route finishes clean, and the extraction and report
-  after it. The repair therefore stays behind ``ECO_REPAIR=1``.
+  after it. The repair therefore stays behind ``ECO_REPAIR=1``. The next
+  session should write a scratch database after DRT-1231 and route it in a
+  new session, which would not keep the first route's 8 GB.
 - The stops for router markers and for unrouted nets after routing. The
   stripped copy is caught by the input check before any repair.
-- The memory of a second route in the same session. A new session for it
-  would not keep the first route's 8 GB.
 - Shift mode, TT, slew and capacitance after repair, and sign-off.
