@@ -14,6 +14,10 @@ proc elapsed {} {
 # extraction drops the router's patches.
 if {$::env(ECO_STEP) eq "extract"} {
     set name $::env(ECO_DATABASE)
+    if {$name eq "5_2_eco" && [file exists $eco_dir/5_2_eco.spef]} {
+        puts "eco: 5_2_eco.odb is 5_route.odb unchanged, so 5_route.spef serves as its extraction"
+        exit
+    }
     open_corners $flow_dir/$name.odb {SS}
     read_mode_sdc func
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -35,7 +39,7 @@ if {$::env(ECO_STEP) eq "report"} {
     exit
 }
 
-file delete $flow_dir/5_2_eco.odb
+file delete $flow_dir/5_2_eco.odb $eco_dir/5_2_eco.spef
 open_corners $flow_dir/5_route.odb {SS FF}
 read_mode_sdc func
 
@@ -58,6 +62,7 @@ proc worst_of {side} {
 }
 if {[worst_of max] >= 0 && [worst_of min] >= 0} {
     file copy -force $flow_dir/5_route.odb $flow_dir/5_2_eco.odb
+    file copy -force $eco_dir/5_route.spef $eco_dir/5_2_eco.spef
     puts "eco: timing met at SS and FF, no change; wrote $flow_dir/5_2_eco.odb"
     exit
 }
@@ -65,6 +70,7 @@ if {[worst_of max] >= 0 && [worst_of min] >= 0} {
 # Pass the database through when the repair is turned off
 if {$::env(ECO_REPAIR) eq "0"} {
     file copy -force $flow_dir/5_route.odb $flow_dir/5_2_eco.odb
+    file copy -force $eco_dir/5_route.spef $eco_dir/5_2_eco.spef
     puts "eco: repair off (ECO_REPAIR=$::env(ECO_REPAIR)); wrote $flow_dir/5_2_eco.odb unchanged"
     exit
 }
