@@ -148,8 +148,65 @@ signoff: signoff-run handoff
 	done; \
 	exit $$status
 
-# Test command of the README
+# Test command of the README, on the 15 cores of the CI machine
+CI_DIR := $(BUILD)/ci
+CI_BENCH_CPUS ?= 0-6
+CI_FLOW_CPUS ?= 7-14
+CI_EARLY_CPUS ?= 0-11
+CI_FUNC_CPUS ?= 12
+CI_SHIFT_CPUS ?= 13
+CI_FLOORPLAN_CPUS ?= 14
+ci_cores = $(shell taskset -c $(1) nproc)
+CI_OPENROAD = openroad -no_init -no_splash -threads $(call ci_cores,$(1)) -exit
+
+# Run a step on its cores with its log in a folder of its own. Print the
+# lines that match PATTERN on a pass, and the end of the log on a failure.
+# $(call ci_step,NAME,CPUS,PATTERN,COMMAND)
+define ci_step
+@mkdir -p $(CI_DIR)/$(1)
+@echo "$(1): running on cores $(2), log in $(CI_DIR)/$(1)/$(1).log"
+@start=$$(date +%s); \
+if taskset -c $(2) $(4) > $(CI_DIR)/$(1)/$(1).log 2>&1; then \
+	grep -e "$(3)" $(CI_DIR)/$(1)/$(1).log || true; \
+	echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+else \
+	tail -n 60 $(CI_DIR)/$(1)/$(1).log; \
+	echo "$(1): FAILED after $$(( $$(date +%s) - start )) s, log in $(CI_DIR)/$(1)/$(1).log"; \
+	exit 1; \
+fi
+endef
+
+# Run the RTL sign-off beside the flow, then the placed design checks side by
+# side. Keep going after a failure (-k), so that one run shows every failed
+# branch with its log.
+.PHONY: ci-bench ci-place ci-func ci-shift ci-floorplan ci-early
 ci:
-	signoff run signoff/floe_gso.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench
-	$(MAKE) ci-flow
-	signoff run signoff/floe_gso.toml --early $(FLOW_DIR)/place.odb --out $(BUILD)/signoff/ci-early
+	@test "$$(nproc)" -ge 15 || echo "ci: $$(nproc) cores here, the CI_*_CPUS sets assume 15"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j 5 ci-bench ci-func ci-shift ci-floorplan ci-early \
+		|| { echo "ci: FAILED after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+	echo "ci: passed in $$(( $$(date +%s) - start )) s"
+
+# Sign-off of the RTL: bench, mutants and coverage
+ci-bench:
+	$(call ci_step,ci-bench,$(CI_BENCH_CPUS),.,signoff run signoff/floe_gso.toml -j $(call ci_cores,$(CI_BENCH_CPUS)) \
+		--only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench)
+
+# Flow through global placement, one thread a core
+ci-place:
+	@echo "ci-place: synthesis to global placement on cores $(CI_FLOW_CPUS)"
+	@taskset -c $(CI_FLOW_CPUS) $(MAKE) --no-print-directory place THREADS=$(call ci_cores,$(CI_FLOW_CPUS))
+
+# Checks of the placed design
+ci-func: ci-place
+	$(call ci_step,ci-func,$(CI_FUNC_CPUS),^ci:,env CI_MODE=func $(call CI_OPENROAD,$(CI_FUNC_CPUS)) flow/scripts/ci_checks.tcl)
+
+ci-shift: ci-place
+	$(call ci_step,ci-shift,$(CI_SHIFT_CPUS),^ci:,env CI_MODE=shift $(call CI_OPENROAD,$(CI_SHIFT_CPUS)) flow/scripts/ci_checks.tcl)
+
+ci-floorplan: ci-place
+	$(call ci_step,ci-floorplan,$(CI_FLOORPLAN_CPUS),^check_floorplan:,$(call CI_OPENROAD,$(CI_FLOORPLAN_CPUS)) scripts/check_floorplan.tcl)
+
+ci-early: ci-place
+	$(call ci_step,ci-early,$(CI_EARLY_CPUS),.,signoff run signoff/floe_gso.toml -j $(call ci_cores,$(CI_EARLY_CPUS)) \
+		--early $(FLOW_DIR)/place.odb --out $(BUILD)/signoff/ci-early)
