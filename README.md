@@ -96,10 +96,27 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/floe_gso.toml --only
-lock,design,bench,mutants,coverage`, the flow through global placement with
-its constraint and supply checks, `signoff run --early` on the placed
-database and the floorplan and scan target check.
+It runs the sign-off of the RTL beside the flow, each branch on cores of its
+own of the 15-core CI machine. The four checks of the placed design start
+together once placement is done.
+
+| Step | Cores | What it runs |
+| --- | --- | --- |
+| `ci-bench` | 0-6 | `signoff run signoff/floe_gso.toml --only lock,design,bench,mutants,coverage` |
+| `ci-place` | 7-14, 8 threads | synthesis and every stage through global placement |
+| `ci-func`, `ci-shift` | 12, 13 | `flow/scripts/ci_checks.tcl` in each mode: unconstrained endpoints, SDC queries that match nothing, exceptions, macros and supplies |
+| `ci-floorplan` | 14 | `scripts/check_floorplan.tcl`, the floorplan and scan targets |
+| `ci-early` | 0-11 | `signoff run --early` on the placed database |
+
+Each step writes its log to `build/ci/STEP/`, and each sign-off run has its
+own folder under `build/signoff/`. The branches run to their end even when
+one of them fails (make -k), and a failed step prints the end of its log, so
+a single run shows every failure. To run CI on another machine, you set the
+core lists `CI_BENCH_CPUS`, `CI_FLOW_CPUS`, `CI_EARLY_CPUS`,
+`CI_FUNC_CPUS`, `CI_SHIFT_CPUS` and `CI_FLOORPLAN_CPUS`. Each step takes as
+many threads as its list has cores. `make ci-flow` still runs the checks of
+the placed design one after another. runs/ci-1.rst gives the time of each
+step.
 
 Other targets:
 
