@@ -187,10 +187,12 @@ ci:
 		|| { echo "ci: FAILED after $$(( $$(date +%s) - start )) s"; exit 1; }; \
 	echo "ci: passed in $$(( $$(date +%s) - start )) s"
 
-# Sign-off of the RTL: bench, mutants and coverage
+# Sign-off of the RTL: bench, mutants and coverage. The list stands in a
+# variable because a comma would split the argument of call.
+CI_BENCH_CHECKS := lock,design,bench,mutants,coverage
 ci-bench:
 	$(call ci_step,ci-bench,$(CI_BENCH_CPUS),.,signoff run signoff/floe_gso.toml -j $(call ci_cores,$(CI_BENCH_CPUS)) \
-		--only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench)
+		--only $(CI_BENCH_CHECKS) --out $(BUILD)/signoff/ci-bench)
 
 # Flow through global placement, one thread a core
 ci-place:
