@@ -30,14 +30,20 @@ full-2    b1a55d3    tree        -13.0 func        -13 func          +10.3 func 
                      sign-off    -88.6 func SS     -12,200 func SS   -0.8 FF       n.r.      pass  14,918 + 6,742
 r8-trial  2e09f45    tree        -16.3 func        -20 func          +16.7 func    n.r.      n.r.  n.r.
                      global rt.  -74.7 func        -16,443 func      +8.0 func FF  0         n.r.  n.r.
+full-3    b005670    placement   +3.3 func         n.r.              n.r.          n.r.      n.r.  n.r.
+                     tree        -123.4 func       -841 func         +8.7 func FF  n.r.      n.r.  22,423 with macros
+                     global rt.  -92.5 func        -9,137 func       +8.0 func FF  0         n.r.  22,444 with macros
 ========= ========== =========== ================= ================= ============= ========= ===== =================
 
-Records: synth-1.rst, place-2.rst, place-3.rst, full-1.rst, place-6.rst, place-7.rst,
-full-2.rst (which also describes r8-trial: full-2's flow with port buffers
-and a slew margin, judged at global route and committed as 2e09f45 for the
-next full run). DRC reads
+Records: synth-1.rst, place-2.rst, place-3.rst, full-1.rst, place-6.rst,
+place-7.rst, full-2.rst (which also describes r8-trial, full-2's flow with
+port buffers and a slew margin, judged at global route and committed as
+2e09f45), full-2-correlation.rst (full-2's estimate against its extraction,
+and its hold buffers by class), eco-1.rst (the ECO stage on full-2's routed
+database), handoff-1.rst (full-2's hand-off views read back), ci-1.rst (the
+steps of make ci) and full-3.rst. DRC reads
 pass where the sign-off run's drc, lvs and routing checks passed.
 
-``runs/signoff.csv`` holds the main figures of full-2's sign-off run. It is
+``runs/signoff.csv`` holds the main figures of the last sign-off run made with --record. It is
 written by the ``signoff`` command itself (``make -j2 signoff
 SIGNOFF_ARGS=--record``), and later sign-off runs are held to it.
