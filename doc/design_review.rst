@@ -17,23 +17,26 @@ the fix. The last column says whether the items are in place and, if so,
 whether they pass.
 
 The status column gives two things. Checks of the signoff flow are those of
-run full-2 (runs/full-2.rst), the last full sign-off run, on the frozen RTL of
-commit 6695cc9. It ended in SIGNOFF FAIL with four checks failing (slack,
-electrical, clocks and ir, each in signoff/pending) and every other check
-passing, among them bench, mutants, coverage, gatesim (24 of 24), equiv,
-rtl, crossings and sdc. Testbench runs are those of the current RTL (commit
-f193655) and testbench, run as signoff runs them, under Verilator with the
-default seed. Every run passes, and test=l2_errors passes also with seeds 2
-to 7, 9 and 12 (+verilator+seed+N). The workload run gives 1.000 written and
-1.000 binned vertices per cycle, and the latency run 10 cycles, one more than
-planned, for the record data register that closure added in front of the
-tile test. All runs together reach 99.2 % of the RTL's lines and 98.1 % of
-its branches (signoff coverage).
+run full-3 (runs/full-3.rst), the last full sign-off run, on the RTL of
+commit 9b2694d. It ended in SIGNOFF FAIL. Slack misses (setup -75.3 ps at
+the line packer's clock gate enables, hold -8.5 ps on two scan-in port
+paths) and gatesim misses one of its 24 runs (test=batches at seed 2 on the
+synthesized netlist), each in signoff/pending. Electrical, clocks and ir
+pass on every item of their own and failed only on full-2's pending rows,
+which were then removed. Every other check passes, among them bench,
+mutants, coverage, equiv, rtl, crossings, sdc, drc and lvs. Testbench runs
+are those of the same RTL and testbench, run as signoff runs them, under
+Verilator with the default seed. Every run passes, and test=l2_errors
+passes also with seeds 2 to 7, 9 and 12 (+verilator+seed+N). The workload
+run gives 1.000 written and 1.000 binned vertices per cycle, and the
+latency run 10 cycles, one more than planned, for the record data register
+that closure added in front of the tile test. All runs together reach
+99.2 % of the RTL's lines and 98.1 % of its branches (signoff coverage).
 
 You run both models with make model: model/ring_messages.m explores
 4,134,959 states with no error in 49 s, and model/space_pipeline.m 8,259,138
 states with no error in 163 s. You run the four-state reset simulation with
-make fourstate (scripts/fourstate/run.sh). It passed in full-2, with 23
+make fourstate (scripts/fourstate/run.sh). It passed in full-3, with 23
 control outputs known in 420 samples after reset.
 
 T1 and T2 are gaps in the testbench that were found when its runs were
@@ -178,9 +181,10 @@ RTL held state that nothing read.
        sixth of the M6 tracks for both rails.
      - signoff ir check fed at the M7 straps under the pads of the worst offset,
        and the track-share report of the grid stage (flow/scripts/pdn.tcl)
-     - fails in full-2: static drop VDD 4.89 % at record SRAM bank 3 and
-       VSS 4.39 % at record SRAM bank 0, against 3 % (signoff/pending); the
-       grid holds 11.8 % of the M6 and 20.8 % of the M7 tracks
+     - passes in full-3: static drop VDD 2.50 % and VSS 1.96 %, against
+       3 %, with M6 straps of 0.416 um and two M7 straps of each rail a
+       pitch (the grid holds 9.4 to 9.5 % of the M6 and 23.0 to 23.3 % of
+       the M7 tracks of each rail); full-2 missed with 4.89 % and 4.39 %
    * - R10
      - With the scanner alternating bank pairs every cycle and a record read
        of two cycles, a retire FIFO of four entries frees two records every
@@ -204,10 +208,9 @@ RTL held state that nothing read.
      - constraints/func.sdc, source latency on clk_ctrl with early 0 and late
        100 ps; signoff sdc and slack checks (hold at both ends of the window, SS
        and FF)
-     - in place; sdc passes in full-2; slack fails in full-2 (setup -88.6 ps
-       at SS on the decompressor window select, hold -0.8 ps at FF on five
-       scan-in pins of the delta coder), on no path between clk_core and
-       clk_ctrl
+     - in place; sdc passes in full-3; slack fails in full-3 (setup -75.3 ps
+       at SS on the line packer's clock gate enables, hold -8.5 ps at FF on
+       two scan-in port paths), on no path between clk_core and clk_ctrl
    * - R12
      - A 14-bit primitive ID, strip cut, end of primitive and end of pass do
        not fit in setup_out_side[15:0].
@@ -289,8 +292,9 @@ RTL held state that nothing read.
        used only when rst_core_n is asserted alone.
      - test=reset_core (rst_l2_n with rst_core_n in its third reset) in signoff
        gatesim (random and all-ones starts), four-state reset simulation
-     - in place, passes; gatesim (24 of 24) and the four-state simulation pass
-       in full-2
+     - in place; the four-state simulation passes in full-3; gatesim passed
+       24 of 24 in full-2 and 23 of 24 in full-3, where test=batches at
+       seed 2 on the synthesized netlist fails (signoff/pending)
    * - S4
      - A token beat at the end of every pass and a stop at each batch change
        keep setup below one vertex a cycle. A pass of 50 vertices reaches

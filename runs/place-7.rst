@@ -55,4 +55,4 @@ The hold misses before the tree are the reset and vertex ports against ideal
 clocks (worst ``rst_fabric_n`` to ``u_fabric_reset.first_stage``); hold is
 repaired after the tree.
 
-The placed picture is ``doc/images/placed.png``.
+The placed picture was kept in the repository until run full-3, whose routed picture replaced it; ``make flow`` writes it again as ``build/flow/placed.png``.

@@ -9,62 +9,73 @@ lines back, corrects and decompresses them, and sends the vertices to
 rasterizer setup. It is one flat block, `floe_gso`, on ASAP7 with M8 and M9
 removed, with a 1.06 GHz core clock and eight SRAM macros.
 
-![Placed floe_gso of the frozen RTL, run place-7](doc/images/placed.png)
+![Routed floe_gso, run full-3](doc/images/routed.png)
 
-The design is **not signed off**. The frozen RTL (commit 6695cc9) has been
-taken through every stage to a routed GDS and the full sign-off run (run
-full-2, flow commit b1a55d3): `signoff run` ended in SIGNOFF FAIL with 24
-checks passed, DRC, LVS and routing among them, and four failed: slack
-(setup -88.6 ps at SS, hold -0.8 ps at FF), electrical (slew at one
-high-fanout net, 136 ports without a buffer), clocks (clock slew
-over 60 ps at 22 register clock pins, judged at TT) and ir (4.9% against 3%). Each miss stands in
-`signoff/pending` with its figure and cause, and runs/full-2.rst gives the
-diagnosis. The flow has since taken port buffers and a slew margin in every
-design repair (commit 2e09f45, judged at global route in trial r8, -74.7 ps
-against -94.6 ps); it has not yet been routed or signed off. The RTL is
-frozen with the outline below (doc/plan.rst, RTL freeze).
+The design is **not signed off**. Run full-3 took the RTL with the vertex
+decompressor's select copies (commit 9b2694d) through every stage to a routed
+GDS and the full sign-off run (`make -j2 signoff`, stage inputs of commit
+b005670, build r9). `signoff run` ended in SIGNOFF FAIL. Of full-2's four
+failed checks, three now pass on their own items: electrical (port buffers
+and the 15 % slew margin), clocks (clock slew 43.3 ps at TT against 60) and
+ir (VDD 2.50 %, VSS 1.96 % against 3 %, after the grid change in
+doc/plan.rst). They are still reported failed only because signoff/pending
+held their full-2 rows, which this commit removes. Two checks miss:
 
-![Routed floe_gso, run full-2](doc/images/routed.png)
+- slack: setup -75.3 ps at SS on 93 endpoints (TNS 0.90 ns), at the enables
+  of the line packer's clock gates, and hold -8.5 ps at FF on two scan-in
+  port paths. The ECO stage's repair, which would take both, is still off
+  (runs/eco-1.rst).
+- gatesim: one gate-level run of the synthesized netlist (test=batches at
+  seed 2, with random initial values) reads a ring slot from L2 before it was
+  written. The RTL passes the same run at 125 seeds. The cause is not found.
+
+Each miss stands in `signoff/pending` with its figure and cause, and
+runs/full-3.rst gives the diagnosis.
 
 ## Targets and results
 
-Each figure names the run that made it; the records are in `runs/`.
+Each figure names the run that made it; the records are in `runs/`. Run
+full-3 is RTL commit 9b2694d with the stage inputs of commit b005670
+(build r9).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Vertices written per cycle | at least 1.0 | 1.000 | bench `test=workload`, commit 6695cc9 |
-| Vertices binned per cycle | at least 1.0 | 1.000 | bench `test=workload`, commit 6695cc9 |
-| First vertex of a pass | at most 11 cycles | 10 | bench `test=latency`, commit 6695cc9 |
-| Bench runs | all pass | 12 of 12, `l2_errors` also at seeds 2 to 7 | bench, commit 6695cc9 |
-| Mutants caught | 85% overall, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%) | signoff mutants, commit 6695cc9 |
-| Line and branch coverage | at least 90% | 99.3% lines, 98.1% branches | signoff coverage, commit 6695cc9 |
-| Cells | about 48,000 (estimate) | 98,519 synthesized, 103,906 placed, 110,150 final | place-7, full-2 |
-| SLVT share of cells | at most 28% | 13.0% synthesized, 7.5% placed, 7.5% final | place-7, full-2 |
-| Utilization, outline | 52%, 1.6 : 1 | 52.5% at floorplan, 56.5% final; core 248.40 x 155.52 um, die 252.72 x 159.84 um | place-6 (frozen), full-2 |
-| Setup at SS 0.63 V 100 C, placed | WNS no worse than -47 ps (5% of 943.4 ps) | -0.3 ps func (1 endpoint), +1,567 ps shift | place-7 (flow 848e030, RTL 6695cc9) |
-| Setup at SS, after the tree and its repair | met | -13.0 ps func | full-2 |
-| Setup at SS, global route | met | -94.6 ps func | full-2 |
-| Setup and hold signed off at SS, TT and FF, both modes | met | setup -88.6 ps (func, SS, 364 endpoints); hold -0.8 ps (FF, 5 scan-in pins); all else met | full-2 sign-off |
-| DRC and LVS on the GDS; router markers | clean | DRC, LVS and routing pass; 0 router markers | full-2 sign-off |
-| Static IR drop per rail | at most 3% | VDD 4.89%, VSS 4.39% (at the record SRAMs) | full-2 sign-off |
-| Power on the workload | -- | 132.9 mW | full-2 sign-off |
-| Slew and capacitance, port buffers | met | slew over 0.32 ns at 8 pins (SS) to 92 (FF) on one net; 136 ports without a buffer; clock slew at TT over 60 ps at 22 pins | full-2 sign-off |
-| Geometry above M7 | none | none | full-2, `make signoff` |
-| Scan shift through every chain | passes | passes, 16 chains, 15,776 flops | full-2, `make signoff` |
-| Recycle loop | one cycle, no exception | single-cycle, +45.9 ps at SS, no exception | full-2, `make signoff` |
-| Clock skew, clk_core registers | -- | 88.1 ps at SS, 52.5 ps at FF (extracted) | full-2, `make signoff` |
+| Vertices written per cycle | at least 1.0 | 1.000; 1.000 during and after refill | bench `test=workload`, commit 9b2694d |
+| Vertices binned per cycle | at least 1.0 | 1.000; 1.000 after refill (0.053 during refill, while the binner reads spilled lines from L2) | bench `test=workload`, commit 9b2694d |
+| First vertex of a pass | at most 11 cycles | 10 | bench `test=latency`, commit 9b2694d |
+| Bench runs | all pass | 12 of 12 | bench, commit 9b2694d |
+| Mutants caught | 85% overall, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%); survivors listed in doc/design_review.rst | signoff mutants, commit 9b2694d |
+| Line and branch coverage | at least 90% | 99.2% lines, 98.1% branches | full-3 sign-off |
+| Cells | about 48,000 (estimate) | 109,071 synthesized, 115,544 final | full-3 |
+| SLVT share of cells | at most 28% | 12.1% synthesized, 7.4% final | full-3 |
+| Utilization, outline | 52%, 1.6 : 1 | 52.5% at floorplan (frozen outline), 58.1% final; core 248.40 x 155.52 um, die 252.72 x 159.84 um (40,395 um2) | place-6, full-3 |
+| Setup at SS, after the tree and its repair | met | -123.4 ps func (estimate at 50 ohm/um, TNS -841 ps) | full-3 |
+| Setup at SS, global route | met | -92.5 ps func (TNS -9,137 ps), overflow 0 | full-3 |
+| Setup and hold signed off at SS, TT and FF, both modes | met | setup -75.3 ps (func, SS, 93 endpoints); hold -8.5 ps FF, -5.8 ps TT, -3.4 ps SS (2 scan-in port paths); all else met | full-3 sign-off |
+| DRC and LVS on the GDS; router markers | clean | DRC, LVS and routing pass; 0 router markers | full-3 sign-off |
+| Static IR drop per rail | at most 3% | VDD 2.50% (17.5 mV), VSS 1.96% (13.7 mV) | full-3 sign-off |
+| Power on the workload | -- | 136.0 mW, of it 67.6 mW in the SRAMs and 19.1 mW in the clock network (19.4 mW in full-2) | full-3 sign-off |
+| Slew, capacitance, fanout, port buffers | met | met; every port has a buffer | full-3 sign-off |
+| Clock slew at TT | at most 60 ps | 43.3 ps (137.6 ps in full-2) | full-3 sign-off |
+| Hold buffers after the tree | -- | 2,516 (8,431 in full-2) | full-3 |
+| clk_core register insertion and skew, SS | mean 300 ps, skew 60 ps (doc/plan.rst) | @@CLKFIG@@ | full-3, `make signoff` |
+| Geometry above M7 | none | @@GDS@@ | full-3, `make signoff` |
+| Scan shift through every chain | passes | @@SCAN@@ | full-3, `make signoff` |
+| Recycle loop | one cycle, no exception | @@LOOP@@ | full-3, `make signoff` |
 
 The synthesized design is about twice the specification's estimate of
 48,000 cells. runs/synth-1.rst gives the breakdown and why READ_LANES stays
-at 2. The locked limits plan for 96,000 cells, so the size check itself is
-not at risk.
+at 2. The locked limits plan for 96,000 cells and allow 1.5 times that, so
+the size check passes. The vertex decompressor's select copies (doc/plan.rst,
+Changes after freeze) added about 10,500 cells.
 
 The project's own checks (scan shift through every chain, SLVT share, grid
 share of the M6 and M7 tracks, geometry above M7, the recycle loop and the
 layout figures) run in `make signoff` after the sign-off run and write their
 misses to `signoff/pending` under keys without a colon. Each was seen to fail
-on a bad input (runs/own-checks.rst). Their results on full-2 are in
-runs/full-2.rst.
+on a bad input (runs/own-checks.rst). Their results on full-3 are in
+runs/full-3.rst. `make ir-maps` paints the IR map of the last sign-off run
+(scripts/ir_map.py), and runs/images holds those of full-2 and full-3.
 
 ## Repository
 
@@ -77,7 +88,7 @@ runs/full-2.rst.
 | `tests/cases/` | test inputs and expected outputs, generated by `model/gen_cases.py` |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | platform derivation, synthesis settings and the Tcl stages |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, the hand-off read-back and the IR map |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | the run table and records |
 
@@ -126,4 +137,4 @@ Other targets:
 | `make synth` | synthesis |
 | `make flow` | every stage through detailed placement and its timing report |
 | `make -j2 signoff` | every stage to GDS, the full sign-off run beside the hand-off views, then the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, which the `signoff` command writes |
-| `make eco ECO_REPAIR=1` | the timing repair on the routed database, off by default (runs/full-2.rst says why) |
+| `make eco ECO_REPAIR=1` | the timing repair on the routed database, off by default until it has routed one repair to the end (runs/eco-1.rst) |
