@@ -543,6 +543,24 @@ Clock slew at the register pins, TT             60 ps          the specification
 The layout-figures check measures the first three on the final database,
 and the sign-off run the fourth.
 
+=============================================== ================ ================
+Measured, extracted                             full-2           full-3
+=============================================== ================ ================
+Mean register insertion delay, SS               348.5 ps         334.6 ps
+Register skew, SS                               88.1 ps          98.5 ps
+Register skew, FF                               52.5 ps          64.3 ps
+SRAM clock pins against the mean register, SS   +36.3 ps         +19.5 ps
+Clock slew at the register pins, TT             137.6 ps         43.3 ps
+Clock network power on the workload             19.4 mW          19.1 mW
+=============================================== ================ ================
+
+The SRAM and slew targets are met. Insertion and skew are not, because the
+clock gates still sit on a tree of their own above subtrees of two or three
+levels, and the gated branches are balanced against the register tree only
+coarsely. The same structure clocks each gate about 200 ps before the
+registers that launch its enable, which is where full-3's setup misses lie
+(runs/full-3.rst). Clocking each gate nearer its leaves is the next change.
+
 Power grid
 ----------
 

@@ -58,10 +58,10 @@ full-3 is RTL commit 9b2694d with the stage inputs of commit b005670
 | Slew, capacitance, fanout, port buffers | met | met; every port has a buffer | full-3 sign-off |
 | Clock slew at TT | at most 60 ps | 43.3 ps (137.6 ps in full-2) | full-3 sign-off |
 | Hold buffers after the tree | -- | 2,516 (8,431 in full-2) | full-3 |
-| clk_core register insertion and skew, SS | mean 300 ps, skew 60 ps (doc/plan.rst) | @@CLKFIG@@ | full-3, `make signoff` |
-| Geometry above M7 | none | @@GDS@@ | full-3, `make signoff` |
-| Scan shift through every chain | passes | @@SCAN@@ | full-3, `make signoff` |
-| Recycle loop | one cycle, no exception | @@LOOP@@ | full-3, `make signoff` |
+| clk_core register insertion and skew, SS | mean 300 ps, skew 60 ps (doc/plan.rst) | mean 334.6 ps (290.4 to 388.9), skew 98.5 ps; SRAM clock pins 19.5 ps after the register mean (full-2: 348.5 ps, 88.1 ps, 36.3 ps); targets missed | full-3, `make signoff` |
+| Geometry above M7 | none | none | full-3, `make signoff` |
+| Scan shift through every chain | passes | passes, 16 chains, 15,902 flops | full-3, `make signoff` |
+| Recycle loop | one cycle, no exception | single-cycle, +101.6 ps at SS, no exception | full-3, `make signoff` |
 
 The synthesized design is about twice the specification's estimate of
 48,000 cells. runs/synth-1.rst gives the breakdown and why READ_LANES stays
