@@ -60,9 +60,9 @@ route: route_global
 	@grep "^route:" $(call LATE_LOG,route) || true
 
 # Timing ECO on the routed database: extract it, repair from that
-# extraction, then extract the result and time it at SS and FF. The repair
-# runs only with ECO_REPAIR=1 (flow/scripts/eco.tcl gives the reason).
-ECO_REPAIR ?= 0
+# extraction when setup or hold misses, then extract the result and time it
+# at SS and FF. ECO_REPAIR=0 passes the routed database through.
+ECO_REPAIR ?= 1
 export ECO_REPAIR
 eco: route
 	@$(STAGE) eco $(call LATE_STAMP,eco) $(FLOW_DIR)/5_2_eco.odb -- \

@@ -41,6 +41,11 @@ foreach entry $macro_pins {
 }
 puts "cts: [llength $macro_pins] SRAM clock pins taken off the tree"
 
+# Clone the clock gates, one for each group of 20 registers
+source $::env(PROJECT_DIR)/flow/scripts/clone_gates.tcl
+clone_clock_gates 20 ICGx2_ASAP7_75t_L
+detailed_placement
+
 # Build the trees from BUFx12 roots
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
@@ -184,7 +189,7 @@ detailed_placement
 write_db $flow_dir/4_1_cts_tree.odb
 
 # Time against the built tree, with the port budgets taken again from it
-read_mode_sdc func
+read_mode_sdc func 20
 estimate_parasitics -placement
 report_corner_slack "cts: before repair"
 

@@ -45,12 +45,39 @@ proc open_corners {database corners} {
 
 # Read a mode's constraints once the tree is built, so that port budgets
 # count from the registers' mean clock arrival
-proc read_mode_sdc {mode} {
+#
+# A repair stage passes a port hold margin, which lowers every minimum port
+# delay by that much. A port's budget counts from the register nearest the
+# mean arrival, and in run full-3 that reference and the capturing registers
+# moved apart by 17 ps from the global-route estimate to extraction, so two
+# scan input paths repaired with 8 ps to spare missed hold by 8.5 ps.
+proc read_mode_sdc {mode {port_hold_margin 0}} {
     global project
     set ::clock_tree_built 1
-    read_sdc $project/constraints/$mode.sdc
+    set commands {}
+    if {$port_hold_margin != 0} {
+        set commands {set_input_delay set_output_delay}
+    }
+    foreach command $commands {
+        rename ::$command ::flow_$command
+        proc ::$command {args} [format {
+            set at [lsearch -exact $args -min]
+            if {$at >= 0 && [string is double -strict [lindex $args $at+1]]} {
+                lset args $at+1 [expr {[lindex $args $at+1] - %s}]
+            }
+            uplevel 1 [list ::flow_%s {*}$args]
+        } $port_hold_margin $command]
+    }
+    set failed [catch {read_sdc $project/constraints/$mode.sdc} message]
+    foreach command $commands {
+        rename ::$command {}
+        rename ::flow_$command ::$command
+    }
+    if {$failed} {
+        error $message
+    }
     set_propagated_clock [all_clocks]
-    puts "stage: read $mode.sdc with the tree built"
+    puts "stage: read $mode.sdc with the tree built, port hold margin $port_hold_margin ps"
 }
 
 # Print setup and hold at every corner of the session

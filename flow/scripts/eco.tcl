@@ -34,8 +34,8 @@ if {$::env(ECO_STEP) eq "report"} {
         read_spef -corner $corner $eco_dir/5_2_eco.spef
     }
     report_corner_slack "eco: after, extracted"
-    report_checks -path_delay max -corner SS -format end -endpoint_count 5
-    report_checks -path_delay min -corner FF -format end -endpoint_count 5
+    report_checks -path_delay max -corner SS -format end -group_path_count 5
+    report_checks -path_delay min -corner FF -format end -group_path_count 5
     exit
 }
 

@@ -2,7 +2,7 @@
 
 source $::env(PROJECT_DIR)/flow/scripts/cts_corners.tcl
 open_corners $flow_dir/4_cts.odb {SS FF}
-read_mode_sdc func
+read_mode_sdc func 20
 set reports $flow_dir/reports
 file mkdir $reports
 

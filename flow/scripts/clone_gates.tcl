@@ -1,0 +1,86 @@
+# Clock gate cloning
+
+# Split a list of {iterm x y} into groups of at most size sinks, halving
+# along the longer side of their bounding box
+proc split_sinks {sinks size} {
+    set count [llength $sinks]
+    if {$count <= $size} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set groups [expr {($count + $size - 1) / $size}]
+    set first [expr {($groups + 1) / 2 * $count / $groups}]
+    return [concat [split_sinks [lrange $sorted 0 $first-1] $size] \
+        [split_sinks [lrange $sorted $first end] $size]]
+}
+
+# Place an instance at a point, kept inside the core
+proc place_within_core {inst x y} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set master [$inst getMaster]
+    $inst setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+        [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setPlacementStatus PLACED
+}
+
+# Give every group of nearby registers behind a clock gate a gate of its own.
+# Synthesis makes one gate per enable, with up to 344 registers over 128 um
+# behind it, and the tree builder then clocks the gate at the top of a subtree
+# of two or three levels, about 200 ps before the registers that launch its
+# enable (run full-3). A gate per group sits one level above its registers.
+proc clone_clock_gates {size master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+    set added 0
+    foreach gate $gates {
+        set output [[$gate findITerm GCLK] getNet]
+        set sinks {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm $x $y]
+        }
+        set groups [split_sinks $sinks $size]
+        $gate swapMaster $master
+        set index 0
+        foreach group $groups {
+            if {$index == 0} {
+                set inst $gate
+            } else {
+                set inst [odb::dbInst_create $block $master "[$gate getName]_clone_$index"]
+                set net [odb::dbNet_create $block "[$output getName]_clone_$index"]
+                $net setSigType CLOCK
+                foreach pin {CLK ENA SE} {
+                    [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+                [$inst findITerm GCLK] connect $net
+                foreach sink $group {
+                    set iterm [lindex $sink 0]
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                incr added
+            }
+            set xs [lmap sink $group {lindex $sink 1}]
+            set ys [lmap sink $group {lindex $sink 2}]
+            place_within_core $inst [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            incr index
+        }
+    }
+    puts "cts: [llength $gates] clock gates, $added clones added, at most $size registers each"
+}
