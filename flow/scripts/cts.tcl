@@ -43,13 +43,22 @@ puts "cts: [llength $macro_pins] SRAM clock pins taken off the tree"
 
 # Clone the clock gates, one for each group of 20 registers
 source $::env(PROJECT_DIR)/flow/scripts/clone_gates.tcl
-clone_clock_gates 20 ICGx2_ASAP7_75t_L
+clone_clock_gates 20 ICGx4_ASAP7_75t_L
 detailed_placement
 
-# Build the trees from BUFx12 roots
+# Build the trees from BUFx12 roots. Only the port nets get a tree, so each
+# gate drives its registers itself and is clocked as a leaf. Left to build a
+# tree below every gate, the builder clocked the gates 170 ps before the
+# registers that launch their enables (trial run r10).
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set root_nets {}
+foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+        lappend root_nets [[[$block findBTerm [get_full_name $port]] getNet] getName]
+    }
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets -clk_nets [lsort -unique $root_nets]
 
 # Find the nets at the bottom of a tree that drive registers directly
 proc leaf_nets {root} {

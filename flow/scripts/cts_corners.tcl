@@ -76,6 +76,14 @@ proc read_mode_sdc {mode {port_hold_margin 0}} {
     if {$failed} {
         error $message
     }
+
+    # Bound the reset ports by the shift budget. Sign-off holds test_mode at
+    # 0 in this mode, so a reset port's only functional path ends at its
+    # synchronizer's first stage; the paths through the test-mode bypass of
+    # reset_sync belong to shift mode, whose period is 5 ns.
+    if {$mode eq "func" && ![info exists ::env(SIGNOFF_MODE)]} {
+        set_max_delay 2500 -from [get_ports {rst_core_n rst_ctrl_n rst_fabric_n rst_l2_n}]
+    }
     set_propagated_clock [all_clocks]
     puts "stage: read $mode.sdc with the tree built, port hold margin $port_hold_margin ps"
 }
