@@ -453,10 +453,12 @@ module space_manager (
       else if (refill_want)
         refill_request_valid <= 1'b1;
       refill_in_flight <= refill_in_flight + (refill_accept ? {2'd0, refill_request_length} : 5'd0) - {4'd0, refill_done};
-      if (range_close)
-        refill_next <= kept_start[1];
-      else if (refill_restart)
+      // Take a range created as the last one closes first. It becomes range
+      // 0, and entry 1, which holds no range then, is never reset.
+      if (refill_restart)
         refill_next <= pending_start;
+      else if (range_close)
+        refill_next <= kept_start[1];
       else if (refill_want)
         refill_next <= refill_next + {12'd0, plan_length};
       else if (refill_behind)
