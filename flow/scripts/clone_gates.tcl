@@ -84,3 +84,78 @@ proc clone_clock_gates {size master_name} {
     }
     puts "cts: [llength $gates] clock gates, $added clones added, at most $size registers each"
 }
+
+# Worst setup slack over a list of pins, in ps
+proc worst_pin_slack {pins} {
+    set worst 1e9
+    foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Delay the clock of each gate whose enable misses setup, by a chain of
+# buffers at its clock pin, as far as the paths that its registers launch
+# allow. The enables are computed by registers on the free tree, while the
+# tree builder clocks the gates on a tree of their own, up to 110 ps earlier
+# (run r10). The gate's registers move by the same delay.
+proc delay_clock_gates {buffer_name step margin limit} {
+    set block [ord::get_db_block]
+
+    # Decide every gate's chain on the timing before any change
+    set chains {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set name [$inst getName]
+        set enable_slack [worst_pin_slack [get_pins $name/ENA]]
+        if {$enable_slack >= 0} {
+            continue
+        }
+        set outputs {}
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend outputs [get_pins "[[$iterm getInst] getName]/[[$output getMTerm] getName]"]
+                }
+            }
+        }
+        set launched [worst_pin_slack $outputs]
+        set count [expr {min($limit, int(ceil(($margin - $enable_slack) / $step)),
+            int(floor(($launched - $margin) / $step)))}]
+        puts [format "cts: %s enable %.1f ps, its registers' paths %.1f ps, %d buffers" \
+            $name $enable_slack $launched [expr {max($count, 0)}]]
+        if {$count >= 1} {
+            lappend chains [list $inst $count]
+        }
+    }
+
+    # Insert the chains next to the gates
+    set master [[ord::get_db] findMaster $buffer_name]
+    set added 0
+    foreach chain $chains {
+        lassign $chain inst count
+        lassign [$inst getLocation] x y
+        set clock_pin [$inst findITerm CLK]
+        for {set index 0} {$index < $count} {incr index} {
+            set feed [$clock_pin getNet]
+            set buffer [odb::dbInst_create $block $master clkdelay_$added]
+            set net [odb::dbNet_create $block clkdelay_${added}_net]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $net
+            $clock_pin disconnect
+            $clock_pin connect $net
+            place_within_core $buffer $x $y
+            incr added
+        }
+    }
+    puts "cts: [llength $chains] clock gates delayed by $added buffers"
+}

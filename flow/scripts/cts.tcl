@@ -203,12 +203,19 @@ estimate_parasitics -placement
 report_corner_slack "cts: before repair"
 
 # Repair slew and load on the built tree, then setup, then hold, at SS and
-# FF together. Setup repair takes the worst tenth of the failing endpoints
+# FF together. Setup repair takes the worst quarter of the failing endpoints
 # in ten passes. The placed design misses by hundreds of picoseconds at
 # thousands of endpoints, and a repair of all of them gained little in 25
-# minutes; this one takes about six.
+# minutes.
 repair_design -slew_margin 15
-repair_timing -setup -setup_margin 10 -repair_tns 10 -max_passes 10
+
+# Delay the gates whose enables miss, by up to six BUFx2 each
+estimate_parasitics -placement
+delay_clock_gates BUFx2_ASAP7_75t_L 15 10 6
+estimate_parasitics -placement
+report_corner_slack "cts: gates delayed"
+
+repair_timing -setup -setup_margin 10 -repair_tns 25 -max_passes 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
