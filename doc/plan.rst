@@ -324,10 +324,16 @@ f193655      The class and offset registers are copied for each of eight
              is removed, and a chunk is 118 bits.
 9b2694d      The FIFO read pointer is copied per group too, and each group
              aligns its 29 vertex bits with its own offset copy.
+d0c4c10      In the space manager, a spill range entered in the cycle that
+             the last open range closes now sets the refill pointer. Before,
+             the close took priority and loaded the pointer from an empty,
+             never reset entry of the range table. Full-3's gate-level run
+             of test batches at seed 2 read a ring slot from L2 that was
+             never spilled.
 ============ =============================================================
 
-The copies carry the keep attribute, because synthesis merges equal
-registers. Synthesis now gives 109,071 cells (SLVT 12.1 %), against 98,527
+The third change answers run full-3's gate-level simulation. The copies
+carry the keep attribute, because synthesis merges equal registers. Synthesis now gives 109,071 cells (SLVT 12.1 %), against 98,527
 at freeze. The outline stays as frozen.
 
 Pins per edge
@@ -509,15 +515,28 @@ Clock tree
 ----------
 
 Each clock has one tree from its port, built by the tree stage from BUFx4,
-BUFx8 and BUFx12 with a BUFx12 root, and routed on M4 to M7. The tree
-builder puts the 42 clock gates of clk_core on a tree of their own, builds a
-tree below each gate, and balances the two with delay buffers at the root
-of the register tree. The SRAM clock pins are taken off the net before the
-tree is built, because the builder would otherwise clock them from a macro
-tree of their own, and each gets a BUFx8 leaf of its own, fed from the level
-above the register leaf nearest to it. clk_ctrl gets delay buffers at its
-port until its mean register insertion matches clk_core's, because the
-crossings between the two are timed with the SDC's latency window.
+BUFx8 and BUFx12 with a BUFx12 root, and routed on M4 to M7. The 45 clock
+gates of clk_core come from synthesis with 68 to 344 registers each, spread
+over up to 128 um. Before the tree is built, each gate's registers are split
+by location into groups of at most 20, and every group gets its own ICGx4
+(395 gates). The tree is built only on the port nets, so each gate drives
+its group directly and is clocked like a leaf buffer. Every enable then
+reaches a gate one cell above the registers, in place of the top of a
+subtree two or three levels deep (runs/tree-1.rst).
+
+The tree builder still clocks the gates on a tree of their own, up to
+110 ps before the registers that launch their enables. After the first
+repair of slew and load, each gate whose enable misses setup therefore gets
+a chain of up to six BUFx2 at its clock pin. The chain is only as long as
+the paths that the gate's registers launch allow with 10 ps to spare, since
+those registers move with it.
+
+The SRAM clock pins are taken off the net before the tree is built, because
+the builder would otherwise clock them from a macro tree of their own, and
+each gets a BUFx8 leaf of its own, fed from the level above the register
+leaf nearest to it. clk_ctrl gets delay buffers at its port until its mean
+register insertion matches clk_core's, because the crossings between the two
+are timed with the SDC's latency window.
 
 Targets
 ~~~~~~~
@@ -554,12 +573,14 @@ Clock slew at the register pins, TT             137.6 ps         43.3 ps
 Clock network power on the workload             19.4 mW          19.1 mW
 =============================================== ================ ================
 
-The SRAM and slew targets are met. Insertion and skew are not, because the
-clock gates still sit on a tree of their own above subtrees of two or three
-levels, and the gated branches are balanced against the register tree only
-coarsely. The same structure clocks each gate about 200 ps before the
-registers that launch its enable, which is where full-3's setup misses lie
-(runs/full-3.rst). Clocking each gate nearer its leaves is the next change.
+The SRAM and slew targets are met in full-3. Insertion and skew are not,
+because the clock gates sat on a tree of their own above subtrees of two or
+three levels, and the gated branches were balanced against the register
+tree only coarsely. The same structure clocked each gate about 200 ps
+before the registers that launch its enable, which is where full-3's setup
+misses lie (runs/full-3.rst). The cloned gates and their delay chains
+described above are the change for the next run, and no routed run has
+measured them yet.
 
 Power grid
 ----------

@@ -137,4 +137,4 @@ Other targets:
 | `make synth` | synthesis |
 | `make flow` | every stage through detailed placement and its timing report |
 | `make -j2 signoff` | every stage to GDS, the full sign-off run beside the hand-off views, then the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, which the `signoff` command writes |
-| `make eco ECO_REPAIR=1` | the timing repair on the routed database, off by default until it has routed one repair to the end (runs/eco-1.rst) |
+| `make eco` | the timing repair on the routed database, run when extracted setup or hold misses; `ECO_REPAIR=0` passes the database through. No run has yet routed a repair to the end (runs/eco-1.rst) |
