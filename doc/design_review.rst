@@ -21,7 +21,7 @@ run full-3 (runs/full-3.rst), the last full sign-off run, on the RTL of
 commit 9b2694d. It ended in SIGNOFF FAIL. Slack misses (setup -75.3 ps at
 the line packer's clock gate enables, hold -8.5 ps on two scan-in port
 paths) and gatesim misses one of its 24 runs (test=batches at seed 2 on the
-synthesized netlist), each in signoff/pending. Electrical, clocks and ir
+synthesized netlist, since fixed in the RTL), each in signoff/pending. Electrical, clocks and ir
 pass on every item of their own and failed only on full-2's pending rows,
 which were then removed. Every other check passes, among them bench,
 mutants, coverage, equiv, rtl, crossings, sdc, drc and lvs. Testbench runs
@@ -294,7 +294,11 @@ RTL held state that nothing read.
        gatesim (random and all-ones starts), four-state reset simulation
      - in place; the four-state simulation passes in full-3; gatesim passed
        24 of 24 in full-2 and 23 of 24 in full-3, where test=batches at
-       seed 2 on the synthesized netlist fails (signoff/pending)
+       seed 2 on the synthesized netlist failed. The cause was the refill
+       pointer's priority in the space manager (fixed in d0c4c10), not the
+       reset; with the fix the synthesized netlist passes all 12 gatesim
+       runs (signoff --only gatesim), and the final netlist has not been
+       judged yet
    * - S4
      - A token beat at the end of every pass and a stop at each batch change
        keep setup below one vertex a cycle. A pass of 50 vertices reaches
