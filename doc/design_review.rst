@@ -20,8 +20,9 @@ The status column gives two things. Checks of the signoff flow are those of
 run full-3 (runs/full-3.rst), the last full sign-off run, on the RTL of
 commit 9b2694d. It ended in SIGNOFF FAIL. Slack misses (setup -75.3 ps at
 the line packer's clock gate enables, hold -8.5 ps on two scan-in port
-paths) and gatesim misses one of its 24 runs (test=batches at seed 2 on the
-synthesized netlist, since fixed in the RTL), each in signoff/pending. Electrical, clocks and ir
+paths), which stand in signoff/pending, and gatesim missed one of its 24
+runs (test=batches at seed 2 on the synthesized netlist), since fixed in
+the RTL. Electrical, clocks and ir
 pass on every item of their own and failed only on full-2's pending rows,
 which were then removed. Every other check passes, among them bench,
 mutants, coverage, equiv, rtl, crossings, sdc, drc and lvs. Testbench runs
