@@ -208,14 +208,17 @@ report_corner_slack "cts: before repair"
 # thousands of endpoints, and a repair of all of them gained little in 25
 # minutes.
 repair_design -slew_margin 15
+repair_timing -setup -setup_margin 10 -repair_tns 25 -max_passes 10
 
-# Delay the gates whose enables miss, by up to six BUFx2 each
+# Delay the gates whose enables still miss, by up to six BUFx2 each. Before
+# setup repair most enables miss by over 100 ps, and delaying them all put
+# chains at 101 gates and spread the register arrivals over 164 ps (run r11).
 estimate_parasitics -placement
+report_corner_slack "cts: setup repaired"
 delay_clock_gates BUFx2_ASAP7_75t_L 15 10 6
 estimate_parasitics -placement
 report_corner_slack "cts: gates delayed"
-
-repair_timing -setup -setup_margin 10 -repair_tns 25 -max_passes 10
+repair_timing -setup -setup_margin 10 -repair_tns 10 -max_passes 5
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
