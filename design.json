@@ -78,7 +78,7 @@
       "+test=workload",
       "+test=latency",
       "+test=strips",
-      "+test=batches",
+      "+test=batches +seed=113",
       "+test=spill",
       "+test=l2_errors",
       "+test=ring_full",

@@ -22,6 +22,9 @@ module floe_gso_tb;
   localparam int FABRIC_HISTORY = 8;
   localparam int PHASE_SLOTS = 16384;
 
+  // Refill of a full window at one line a cycle, with room for the L2 model's latency
+  localparam int REFILL_CYCLES = 2048;
+
   // Inputs change this long after the clock edge, clear of the control clock's arrival window
   localparam real DRIVE_DELAY_NS = 0.2;
 
@@ -201,6 +204,7 @@ module floe_gso_tb;
 
   // Run settings
   string test_name;
+  int traffic_seed;
   real period_ns = 0.9434;
   real ctrl_delay_ns = 0.05;
   real fabric_phase_ns = 0.3;
@@ -2488,6 +2492,10 @@ module floe_gso_tb;
     emit_gap_percent = 75;
     emit_to(phase_c);
 
+    // Check refill once emit is idle with passes still queued
+    while (queue_head != queue_tail && !(emit_next >= emit_limit && sample_emit_idle)) core_cycles(1);
+    if (queue_head != queue_tail) expect_ranges_refilled();
+
     // The next batch opens right after the last pass of this one
     while (queue_head != queue_tail) core_cycles(1);
     tile_spacing = 0;
@@ -2562,6 +2570,37 @@ module floe_gso_tb;
     plan_add(tiles_columns - 1, tiles_rows - 1);
     plan_finish(64);
     for (int i = 0; i < plan_count; i++) if (plan_tile[i] != 0) enqueue_pass(plan_tile[i], i == plan_count - 1);
+  endtask
+
+  // Refill brings back every spilled line once its slot is free, so once emit is idle and every line in
+  // use has its slot, STATUS must show no spill range in use within REFILL_CYCLES.
+  task automatic expect_ranges_refilled();
+    logic [31:0] status;
+    int tail;
+    int lines;
+    int start;
+    int deadline;
+    start = core_now;
+    deadline = -1;
+    do begin
+      read_register(REG_STATUS, status);
+      tail = primitives_done - int'(status[9:0]);
+      lines = 0;
+      for (int record = tail; record < primitives_done; record++) lines += primitive_lines(record);
+      if (deadline < 0 && lines <= 1024) begin
+        deadline = core_now + REFILL_CYCLES;
+        progress($sformatf("emit idle with %0d lines in use from record %0d, spill ranges in use: %0d", lines, tail,
+                           status[21:19]));
+      end
+      if (status[21:19] == 0) begin
+        if (deadline >= 0) progress("every spill range refilled");
+        return;
+      end
+      checks++;
+      if (core_now - start > 20000) fail($sformatf("%0d lines in use for 20,000 cycles with emit idle", lines));
+    end while (deadline < 0 || core_now <= deadline);
+    fail($sformatf("STATUS shows %0d spill range(s) in use %0d cycles after every line in use had its slot, with emit idle (%0d L2 read bursts)",
+                   status[21:19], REFILL_CYCLES, l2_read_bursts));
   endtask
 
   function automatic int primitive_last_tile(input int record);
@@ -3429,6 +3468,9 @@ module floe_gso_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.9434;
+
+    // Seed the traffic from the run, so that the simulator's seed changes only the start state
+    if ($value$plusargs("seed=%d", traffic_seed)) void'($urandom(traffic_seed));
     ctrl_delay_ns = 0.010 + 0.007 * (test_name.len() % 12);
     fabric_phase_ns = 0.137 + 0.061 * (test_name.len() % 7);
     max_cycles = test_name == "workload" ? 60000 : 50000;
