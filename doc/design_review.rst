@@ -40,7 +40,7 @@ make fourstate (scripts/fourstate/run.sh). It passed in full-3, with 23
 control outputs known in 420 samples after reset.
 
 T1 and T2 are gaps in the testbench that were found when its runs were
-checked against this table, and M24 is a mutant that survived because the
+checked against this table, T3 is one that gatesim found, and M24 is a mutant that survived because the
 RTL held state that nothing read.
 
 .. list-table::
@@ -383,6 +383,24 @@ RTL held state that nothing read.
        copy whose setup slice opens only with the control ports
      - in place, passes (8 W beats drained; 10 vertices and 2 beats under
        rst_fabric_n, 14 and 4 under rst_ctrl_n)
+   * - T3
+     - The only spill range closes in the cycle in which a new range is
+       entered. Refill then restarts from an entry of the range table that
+       holds no range. From a stale value behind the tail it reads L2 lines
+       that were never spilled, and from one ahead of it refill stops and the
+       binner reads the range from L2 pass after pass. The bench's traffic
+       never reached this cycle, so only gatesim from random starts saw it.
+     - serious
+     - A new range now takes priority over the close, so refill starts at
+       it (commit d0c4c10, runs/refill-priority.rst). The bench seeds its
+       traffic from ``+seed``, and test=batches runs at seed 113, which
+       reaches the coincidence. Once emit is idle and every line in use has
+       its slot, STATUS must show no spill range in use within 2,048 cycles.
+     - test=batches +seed=113, seen to fail on the space manager of
+       d0c4c10^ at core cycle 1462 (L2 read of slot 144 never written) from
+       a zero start, and at cycle 5485 (a spill range still in use) from a
+       random start
+     - in place, passes (spill ranges empty 64 cycles after emit goes idle)
    * - M24
      - Mutant 24 held vertex_decompressor window_first[1] at 1 and survived.
        The flag was moved along the window but never read, because record

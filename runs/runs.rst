@@ -41,7 +41,8 @@ port buffers and a slew margin, judged at global route and committed as
 2e09f45), full-2-correlation.rst (full-2's estimate against its extraction,
 and its hold buffers by class), eco-1.rst (the ECO stage on full-2's routed
 database), handoff-1.rst (full-2's hand-off views read back), ci-1.rst (the
-steps of make ci) and full-3.rst. DRC reads
+steps of make ci), full-3.rst and refill-priority.rst (full-3's gatesim miss,
+its cause in the space manager and the bench run that now catches it). DRC reads
 pass where the sign-off run's drc, lvs and routing checks passed.
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off run made with --record. It is
