@@ -78,10 +78,41 @@ The last row was measured before setup and hold repair, so its hold buffers
 were not counted. The flow's reports give setup in its own view, which
 differs from these rows only on the reset ports.
 
+Run r11: the fixed RTL, placed again
+------------------------------------
+
+Run r11 (build folder r11) synthesized and placed the RTL with the space
+manager fix of d0c4c10 (108,245 cells) and ran the tree stage with the
+clones, the leaf clocking and the delay chains. Its first tree stage (commit
+b6f3bcd) delayed the gates right after ``repair_design``, when most enables
+still missed by over 100 ps. The chains went to 101 gates (455 buffers, 44
+gates at the limit of six), register arrivals at SS spread over 164.1 ps,
+hold repair added 5,548 buffers, and setup after repair was -128.2 ps (TNS
+-2,581 ps). The stage was stopped at global routing and run again with the
+chains placed after the first setup repair and a second, shorter setup
+repair after them (commit 6f00096)::
+
+    cts: setup repaired SS: setup WNS -136.7 TNS -2201.7 ps
+    cts: 41 clock gates delayed by 85 buffers
+    cts: gates delayed SS: setup WNS -43.9 TNS -1347.6 ps
+    cts: after repair SS: setup WNS -30.7 TNS -208.2 ps, hold WNS 19.8 TNS 0.0 ps
+
+=============================== ============== ============== ============ ==============
+r11 tree stage, flow's view     Setup WNS (ps) Setup TNS (ps) Hold buffers clk_core skew,
+                                                                           SS (ps)
+=============================== ============== ============== ============ ==============
+Chains before setup repair      -128.2         -2,581         5,548        164.1
+Chains after setup repair       -30.7          -208           4,428        137.4
+=============================== ============== ============== ============ ==============
+
+The skew now includes the chains on purpose, since a delayed gate's
+registers move with it, so the 60 ps target in doc/plan.rst no longer
+describes the tree alone.
+
 Not checked
 -----------
 
-None of the trials was routed. The 20-register group size and the ICGx4
+None of the trials on full-3's placement was routed. The 20-register group size and the ICGx4
 were chosen for the slew at a leaf, and clock slew was not measured on
 these trees. The delay chains were judged on r10-b's repaired database,
 not in the flow's own order.
