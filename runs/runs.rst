@@ -37,6 +37,9 @@ r10-a     607e7f7    tree        -106.4 func       -2,094 func       +8.7 func F
                      global rt.  -86.1 func        -5,806 func       +3.7 func FF  0         n.r.  n.r.
 r10-b     bae9425    tree        -64.4 func        -674 func         +8.7 func FF  n.r.      n.r.  22,657 with macros
                      global rt.  -54.4 func        -6,625 func       +8.0 func FF  0         n.r.  n.r.
+r11       6f00096    placement   +3.3 func         n.r.              n.r.          n.r.      n.r.  21,665 with macros
+                     tree        -30.7 func        -208 func         +7.4 func FF  n.r.      n.r.  22,462 with macros
+                     global rt.  -75.0 func        -2,624 func       +6.7 func FF  0         n.r.  22,485 with macros
 ========= ========== =========== ================= ================= ============= ========= ===== =================
 
 Records: synth-1.rst, place-2.rst, place-3.rst, full-1.rst, place-6.rst,

@@ -11,32 +11,37 @@ removed, with a 1.06 GHz core clock and eight SRAM macros.
 
 ![Routed floe_gso, run full-3](doc/images/routed.png)
 
-The design is **not signed off**. Run full-3 took the RTL with the vertex
-decompressor's select copies (commit 9b2694d) through every stage to a routed
-GDS and the full sign-off run (`make -j2 signoff`, stage inputs of commit
-b005670, build r9). `signoff run` ended in SIGNOFF FAIL. Of full-2's four
-failed checks, three now pass on their own items: electrical (port buffers
-and the 15 % slew margin), clocks (clock slew 43.3 ps at TT against 60) and
-ir (VDD 2.50 %, VSS 1.96 % against 3 %, after the grid change in
-doc/plan.rst). They are still reported failed only because signoff/pending
-held their full-2 rows, which this commit removes. Two checks miss:
+The design is **not signed off**. The last full sign-off run, full-3, took
+the RTL of commit 9b2694d through every stage to a routed GDS and the full
+sign-off run (`make -j2 signoff`, stage inputs of commit b005670, build r9).
+`signoff run` ended in SIGNOFF FAIL on two checks:
 
 - slack: setup -75.3 ps at SS on 93 endpoints (TNS 0.90 ns), at the enables
   of the line packer's clock gates, and hold -8.5 ps at FF on two scan-in
-  port paths. The ECO stage's repair, which would take both, is still off
-  (runs/eco-1.rst).
+  port paths. Both stand in `signoff/pending`.
 - gatesim: one gate-level run of the synthesized netlist (test=batches at
-  seed 2, with random initial values) reads a ring slot from L2 before it was
-  written. The RTL passes the same run at 125 seeds. The cause is not found.
+  seed 2) read a ring slot from L2 that was never spilled. The cause was the
+  priority of the refill pointer in the space manager, fixed in commit
+  d0c4c10. The bench run of test=batches now uses traffic that reaches the
+  same case and fails on the old RTL (runs/refill-priority.rst). With the fix
+  the synthesized netlist passes all 12 gatesim runs, and no final netlist
+  has been judged yet.
 
-Each miss stands in `signoff/pending` with its figure and cause, and
-runs/full-3.rst gives the diagnosis.
+Since full-3 the tree stage clones the clock gates per group of 20
+registers, clocks each clone as a leaf and delays the gates whose enables
+still miss (doc/plan.rst, Clock tree). Run r11 took the fixed RTL (stage
+inputs of commit 6f00096, build r11) through global routing. Setup after
+the tree and its repair went from -123.4 ps in full-3 to -30.7 ps, and at
+global routing from -92.5 ps to -75.0 ps (TNS -2.6 ns), with no overflow.
+r11 was not routed in detail, because setup at global routing was still far
+from met (runs/tree-1.rst).
 
 ## Targets and results
 
 Each figure names the run that made it; the records are in `runs/`. Run
 full-3 is RTL commit 9b2694d with the stage inputs of commit b005670
-(build r9).
+(build r9), and run r11 is RTL commit d0c4c10 with the stage inputs of
+commit 6f00096 (build r11), stopped after global routing.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -46,18 +51,18 @@ full-3 is RTL commit 9b2694d with the stage inputs of commit b005670
 | Bench runs | all pass | 12 of 12 | bench, commit 9b2694d |
 | Mutants caught | 85% overall, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%); survivors listed in doc/design_review.rst | signoff mutants, commit 9b2694d |
 | Line and branch coverage | at least 90% | 99.2% lines, 98.1% branches | full-3 sign-off |
-| Cells | about 48,000 (estimate) | 109,071 synthesized, 115,544 final | full-3 |
+| Cells | about 48,000 (estimate) | 108,245 synthesized in r11; 109,071 synthesized and 115,544 final in full-3 | r11, full-3 |
 | SLVT share of cells | at most 28% | 12.1% synthesized, 7.4% final | full-3 |
 | Utilization, outline | 52%, 1.6 : 1 | 52.5% at floorplan (frozen outline), 58.1% final; core 248.40 x 155.52 um, die 252.72 x 159.84 um (40,395 um2) | place-6, full-3 |
-| Setup at SS, after the tree and its repair | met | -123.4 ps func (estimate at 50 ohm/um, TNS -841 ps) | full-3 |
-| Setup at SS, global route | met | -92.5 ps func (TNS -9,137 ps), overflow 0 | full-3 |
+| Setup at SS, after the tree and its repair | met | -30.7 ps func (TNS -208 ps); full-3 -123.4 ps | r11 |
+| Setup at SS, global route | met | -75.0 ps func (TNS -2,624 ps), overflow 0; full-3 -92.5 ps | r11 |
 | Setup and hold signed off at SS, TT and FF, both modes | met | setup -75.3 ps (func, SS, 93 endpoints); hold -8.5 ps FF, -5.8 ps TT, -3.4 ps SS (2 scan-in port paths); all else met | full-3 sign-off |
 | DRC and LVS on the GDS; router markers | clean | DRC, LVS and routing pass; 0 router markers | full-3 sign-off |
 | Static IR drop per rail | at most 3% | VDD 2.50% (17.5 mV), VSS 1.96% (13.7 mV) | full-3 sign-off |
 | Power on the workload | -- | 136.0 mW, of it 67.6 mW in the SRAMs and 19.1 mW in the clock network (19.4 mW in full-2) | full-3 sign-off |
 | Slew, capacitance, fanout, port buffers | met | met; every port has a buffer | full-3 sign-off |
 | Clock slew at TT | at most 60 ps | 43.3 ps (137.6 ps in full-2) | full-3 sign-off |
-| Hold buffers after the tree | -- | 2,516 (8,431 in full-2) | full-3 |
+| Hold buffers after the tree | -- | 4,428 in r11 (2,516 in full-3, 8,431 in full-2) | r11 |
 | clk_core register insertion and skew, SS | mean 300 ps, skew 60 ps (doc/plan.rst) | mean 334.6 ps (290.4 to 388.9), skew 98.5 ps; SRAM clock pins 19.5 ps after the register mean (full-2: 348.5 ps, 88.1 ps, 36.3 ps); targets missed | full-3, `make signoff` |
 | Geometry above M7 | none | none | full-3, `make signoff` |
 | Scan shift through every chain | passes | passes, 16 chains, 15,902 flops | full-3, `make signoff` |
