@@ -6,12 +6,31 @@ open_stage pdn
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_global_routing_layer_adjustment $routing_layers $layer_adjustment
 
+# Take the synthesized buffers off VDD and VSS until placement is done, and
+# let global_connect below put them back. The first timing-driven pass
+# rebuilds the buffering of every net, and for each buffer that it removes
+# with its supply pins connected it walks all 115,000 pins of both nets
+# several times.
+set freed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+            incr freed
+        }
+    }
+}
+puts "place: $freed supply pins of synthesized buffers disconnected"
+
 # Place for timing and routability
 global_placement -timing_driven -routability_driven \
     -density $place_density \
     -pad_left $place_padding -pad_right $place_padding
 
-# Connect the supply pins of the buffers that placement added
+# Connect the supply pins of the buffers that placement added or freed
 global_connect
 
 # Stitch the scan chains by location
