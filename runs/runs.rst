@@ -33,6 +33,7 @@ r8-trial  2e09f45    tree        -16.3 func        -20 func          +16.7 func 
 full-3    b005670    placement   +3.3 func         n.r.              n.r.          n.r.      n.r.  n.r.
                      tree        -123.4 func       -841 func         +8.7 func FF  n.r.      n.r.  22,423 with macros
                      global rt.  -92.5 func        -9,137 func       +8.0 func FF  0         n.r.  22,444 with macros
+ci-2e     5376e21    global pl.  -198.7 func       -3,471 func       -19.5 func    n.r.      n.r.  21,581 with macros
 ========= ========== =========== ================= ================= ============= ========= ===== =================
 
 Records: synth-1.rst, place-2.rst, place-3.rst, full-1.rst, place-6.rst,
@@ -41,7 +42,9 @@ port buffers and a slew margin, judged at global route and committed as
 2e09f45), full-2-correlation.rst (full-2's estimate against its extraction,
 and its hold buffers by class), eco-1.rst (the ECO stage on full-2's routed
 database), handoff-1.rst (full-2's hand-off views read back), ci-1.rst (the
-steps of make ci) and full-3.rst. DRC reads
+steps of make ci), full-3.rst and ci-2.rst (global placement with the
+synthesized buffers off the supply nets, the same database as r9's in a
+quarter to a third of the time). DRC reads
 pass where the sign-off run's drc, lvs and routing checks passed.
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off run made with --record. It is
