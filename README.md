@@ -132,7 +132,8 @@ core lists `CI_BENCH_CPUS`, `CI_FLOW_CPUS`, `CI_EARLY_CPUS`,
 `CI_FUNC_CPUS`, `CI_SHIFT_CPUS` and `CI_FLOORPLAN_CPUS`. Each step takes as
 many threads as its list has cores. `make ci-flow` still runs the checks of
 the placed design one after another. runs/ci-1.rst gives the time of each
-step.
+step, and runs/ci-2.rst the change that cut global placement to about a
+third of its time.
 
 Other targets:
 
