@@ -38,19 +38,22 @@ from met (runs/tree-1.rst).
 
 ## Targets and results
 
-Each figure names the run that made it; the records are in `runs/`. Run
+Each figure names the run that made it; the records are in `runs/`. The
+bench, mutant and coverage figures come from `signoff run --only
+lock,design,bench,mutants,coverage,size` at commit 621126d (build
+r11-rtlchecks2), with the space manager fix and the new batches traffic. Run
 full-3 is RTL commit 9b2694d with the stage inputs of commit b005670
 (build r9), and run r11 is RTL commit d0c4c10 with the stage inputs of
 commit 6f00096 (build r11), stopped after global routing.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Vertices written per cycle | at least 1.0 | 1.000; 1.000 during and after refill | bench `test=workload`, commit 9b2694d |
-| Vertices binned per cycle | at least 1.0 | 1.000; 1.000 after refill (0.053 during refill, while the binner reads spilled lines from L2) | bench `test=workload`, commit 9b2694d |
-| First vertex of a pass | at most 11 cycles | 10 | bench `test=latency`, commit 9b2694d |
-| Bench runs | all pass | 12 of 12 | bench, commit 9b2694d |
-| Mutants caught | 85% overall, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%); survivors listed in doc/design_review.rst | signoff mutants, commit 9b2694d |
-| Line and branch coverage | at least 90% | 99.2% lines, 98.1% branches | full-3 sign-off |
+| Vertices written per cycle | at least 1.0 | 1.000; 1.000 during and after refill | bench `test=workload`, commit 621126d |
+| Vertices binned per cycle | at least 1.0 | 1.000; 1.000 after refill (0.053 during refill, while the binner reads spilled lines from L2) | bench `test=workload`, commit 621126d |
+| First vertex of a pass | at most 11 cycles | 10 | bench `test=latency`, commit 621126d |
+| Bench runs | all pass | 12 of 12 | bench, commit 621126d |
+| Mutants caught | 85% overall, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%); survivors listed in doc/design_review.rst | signoff mutants, commit 621126d |
+| Line and branch coverage | at least 90% | 99.2% lines, 98.1% branches | signoff --only coverage, commit 621126d (full-3 the same) |
 | Cells | about 48,000 (estimate) | 108,245 synthesized in r11; 109,071 synthesized and 115,544 final in full-3 | r11, full-3 |
 | SLVT share of cells | at most 28% | 12.1% synthesized, 7.4% final | full-3 |
 | Utilization, outline | 52%, 1.6 : 1 | 52.5% at floorplan (frozen outline), 58.1% final; core 248.40 x 155.52 um, die 252.72 x 159.84 um (40,395 um2) | place-6, full-3 |
