@@ -85,6 +85,22 @@ on a bad input (runs/own-checks.rst). Their results on full-3 are in
 runs/full-3.rst. `make ir-maps` paints the IR map of the last sign-off run
 (scripts/ir_map.py), and runs/images holds those of full-2 and full-3.
 
+## Open items
+
+- Setup is not met. After global routing r11 misses by 75.0 ps at SS in the
+  flow's view, mostly at the vertex decompressor's window and chunk
+  registers and at the line packer's record_out_gate enables.
+- No run after full-3 has been routed in detail, extracted or signed off, so
+  the hold, clock, IR and gate-level figures of the new tree and of the
+  fixed RTL are not measured.
+- The ECO stage now repairs by default, but no run has yet routed one of its
+  repairs to the end.
+- The clk_core skew target of 60 ps in doc/plan.rst predates the delay
+  chains, which spread the register arrivals on purpose (137.4 ps at SS
+  after r11's tree stage, in the flow's view).
+- `make ci` is projected at about 30 minutes against an aim of 20
+  (runs/ci-2.rst), and synthesis is now its longest step.
+
 ## Repository
 
 | Folder | Contents |
