@@ -54,15 +54,16 @@ if {$overflow > 0} {
     exit 1
 }
 
-# Repair slew and hold with routed parasitics, rerouting only the nets that
-# change. Setup is left as the tree stage repaired it: with routed
-# parasitics a single pass over the worst endpoints had not finished after
-# 15 minutes.
+# Repair slew, then setup and hold with routed parasitics, rerouting only
+# the nets that change. Setup repair takes a quarter of the failing
+# endpoints. On r11's tree it took 210 s and moved setup from -75.0 to
+# -5.5 ps, mostly by swapping Vt.
 repair_design -slew_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 25 -max_passes 10
 repair_timing -hold -hold_margin 8 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
