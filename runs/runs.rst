@@ -41,6 +41,7 @@ r10-b     bae9425    tree        -64.4 func        -674 func         +8.7 func F
 r11       6f00096    placement   +3.3 func         n.r.              n.r.          n.r.      n.r.  21,665 with macros
                      tree        -30.7 func        -208 func         +7.4 func FF  n.r.      n.r.  22,462 with macros
                      global rt.  -75.0 func        -2,624 func       +6.7 func FF  0         n.r.  22,485 with macros
+r11-grt   ea2eaab    global rt.  -4.6 func         -6 func           +6.7 func FF  0         n.r.  n.r.
 ========= ========== =========== ================= ================= ============= ========= ===== =================
 
 Records: synth-1.rst, place-2.rst, place-3.rst, full-1.rst, place-6.rst,
@@ -52,7 +53,8 @@ database), handoff-1.rst (full-2's hand-off views read back), ci-1.rst (the
 steps of make ci), full-3.rst, ci-2.rst (global placement with the
 synthesized buffers off the supply nets, the same database as r9's in a
 quarter to a third of the time), tree-1.rst (r10-a and r10-b, tree trials
-on full-3's placement, and r11's tree stage; from r10-a on, the
+on full-3's placement, r11's tree stage and r11-grt, a trial of setup
+repair at global routing on r11's tree; from r10-a on, the
 global-route hold figures include a 20 ps port hold margin) and
 refill-priority.rst (full-3's gatesim miss, its cause in the space manager
 and the bench run that now catches it). DRC reads

@@ -109,10 +109,42 @@ The skew now includes the chains on purpose, since a delayed gate's
 registers move with it, so the 60 ps target in doc/plan.rst no longer
 describes the tree alone.
 
+Setup repair at global routing
+------------------------------
+
+r11's global routing read -75.0 ps (TNS -2,624 ps), against -30.7 ps after
+the tree stage, and its detailed routing was not started. The global-route
+stage repaired only slew and hold, because a setup repair there had once
+not finished in 15 minutes. Two copies of the stage ran side by side on
+r11's tree database, 4 threads each, with a setup repair of a quarter of
+the failing endpoints added before the hold repair. The second also took
+every cell's supply pins off VDD and VSS first, the change that made global
+placement three times faster (runs/ci-2.rst). Both gave the same figures at
+the same times, so the supply nets cost nothing in this stage::
+
+    exp: before setup repair SS: setup WNS -75.0 TNS -2616.1 ps
+    [INFO RSZ-0094] Found 357 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 355 instances: 34 up, 0 up match, 0 down, 321 VT
+    exp: after setup repair SS: setup WNS -5.5 TNS -7.1 ps
+    route_global: repaired SS: setup WNS -4.6 TNS -6.2 ps, hold WNS 17.3 TNS 0.0 ps
+    route_global: repaired FF: setup WNS 162.1 TNS 0.0 ps, hold WNS 6.7 TNS 0.0 ps
+
+============================= ============== ============== ======== ========
+r11 global routing, SS        Setup WNS (ps) Setup TNS (ps) Overflow Time (s)
+============================= ============== ============== ======== ========
+Stage as run (no setup        -75.0          -2,624         0        1,062
+repair)
+With setup repair             -4.6           -6.2           0        1,673
+============================= ============== ============== ======== ========
+
+The repair took 210 s, and the trial's longer total comes from sharing the
+cores with the second copy. The stage now repairs setup (commit ea2eaab).
+
 Not checked
 -----------
 
 None of the trials on full-3's placement was routed. The 20-register group size and the ICGx4
 were chosen for the slew at a leaf, and clock slew was not measured on
 these trees. The delay chains were judged on r10-b's repaired database,
-not in the flow's own order.
+not in the flow's own order. The global-route trial's database was not
+routed in detail, so its figures have not been compared with extraction.
