@@ -34,7 +34,10 @@ inputs of commit 6f00096, build r11) through global routing. Setup after
 the tree and its repair went from -123.4 ps in full-3 to -30.7 ps, and at
 global routing from -92.5 ps to -75.0 ps (TNS -2.6 ns), with no overflow.
 r11 was not routed in detail, because setup at global routing was still far
-from met (runs/tree-1.rst).
+from met. A trial of the global-route stage with a setup repair added
+(r11-grt, on r11's tree) ended at -4.6 ps (TNS -6 ps), hold +6.7 ps at FF
+and no overflow, and the stage now repairs setup (commit ea2eaab,
+runs/tree-1.rst).
 
 ## Targets and results
 
@@ -58,7 +61,7 @@ commit 6f00096 (build r11), stopped after global routing.
 | SLVT share of cells | at most 28% | 12.1% synthesized, 7.4% final | full-3 |
 | Utilization, outline | 52%, 1.6 : 1 | 52.5% at floorplan (frozen outline), 58.1% final; core 248.40 x 155.52 um, die 252.72 x 159.84 um (40,395 um2) | place-6, full-3 |
 | Setup at SS, after the tree and its repair | met | -30.7 ps func (TNS -208 ps); full-3 -123.4 ps | r11 |
-| Setup at SS, global route | met | -75.0 ps func (TNS -2,624 ps), overflow 0; full-3 -92.5 ps | r11 |
+| Setup at SS, global route | met | -4.6 ps func (TNS -6 ps), overflow 0, with the stage's new setup repair (r11-grt); -75.0 ps without it (r11); full-3 -92.5 ps | r11-grt, r11 |
 | Setup and hold signed off at SS, TT and FF, both modes | met | setup -75.3 ps (func, SS, 93 endpoints); hold -8.5 ps FF, -5.8 ps TT, -3.4 ps SS (2 scan-in port paths); all else met | full-3 sign-off |
 | DRC and LVS on the GDS; router markers | clean | DRC, LVS and routing pass; 0 router markers | full-3 sign-off |
 | Static IR drop per rail | at most 3% | VDD 2.50% (17.5 mV), VSS 1.96% (13.7 mV) | full-3 sign-off |
@@ -87,9 +90,10 @@ runs/full-3.rst. `make ir-maps` paints the IR map of the last sign-off run
 
 ## Open items
 
-- Setup is not met. After global routing r11 misses by 75.0 ps at SS in the
-  flow's view, mostly at the vertex decompressor's window and chunk
-  registers and at the line packer's record_out_gate enables.
+- Setup is not met in any signed-off run. With the global-route setup
+  repair, r11's tree misses by 4.6 ps at SS in the flow's global-route
+  view; before it the misses lay at the vertex decompressor's window and
+  chunk registers and at the line packer's record_out_gate enables.
 - No run after full-3 has been routed in detail, extracted or signed off, so
   the hold, clock, IR and gate-level figures of the new tree and of the
   fixed RTL are not measured.
