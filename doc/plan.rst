@@ -526,8 +526,9 @@ subtree two or three levels deep (runs/tree-1.rst).
 
 The tree builder still clocks the gates on a tree of their own, up to
 110 ps before the registers that launch their enables. After the first
-repair of slew and load, each gate whose enable misses setup therefore gets
-a chain of up to six BUFx2 at its clock pin. The chain is only as long as
+repair of slew, load and setup, each gate whose enable still misses
+therefore gets a chain of up to six BUFx2 at its clock pin, and a shorter
+setup repair follows. The chain is only as long as
 the paths that the gate's registers launch allow with 10 ps to spare, since
 those registers move with it.
 
