@@ -42,6 +42,9 @@ r11       6f00096    placement   +3.3 func         n.r.              n.r.       
                      tree        -30.7 func        -208 func         +7.4 func FF  n.r.      n.r.  22,462 with macros
                      global rt.  -75.0 func        -2,624 func       +6.7 func FF  0         n.r.  22,485 with macros
 r11-grt   ea2eaab    global rt.  -4.6 func         -6 func           +6.7 func FF  0         n.r.  n.r.
+r12       ea2eaab    placement   +3.3 func         n.r.              n.r.          n.r.      n.r.  n.r.
+                     tree        -30.7 func        -208 func         +7.4 func FF  n.r.      n.r.  n.r.
+                     global rt.  -4.6 func         -6 func           +6.7 func FF  0         n.r.  n.r.
 ========= ========== =========== ================= ================= ============= ========= ===== =================
 
 Records: synth-1.rst, place-2.rst, place-3.rst, full-1.rst, place-6.rst,

@@ -37,7 +37,9 @@ r11 was not routed in detail, because setup at global routing was still far
 from met. A trial of the global-route stage with a setup repair added
 (r11-grt, on r11's tree) ended at -4.6 ps (TNS -6 ps), hold +6.7 ps at FF
 and no overflow, and the stage now repairs setup (commit ea2eaab,
-runs/tree-1.rst).
+runs/tree-1.rst). Run r12, the flow of that commit on the same RTL (build
+r12), gave the same figures through global routing and was stopped as
+detailed routing began.
 
 ## Targets and results
 
