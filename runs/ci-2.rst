@@ -96,8 +96,10 @@ synthesis (706 s) is its longest step.
 Not checked
 -----------
 
-- ``make ci`` end to end, and the stage on cores 7-14 with 8 threads as CI
-  runs it.
+- ``make ci`` step by step on cores 7-14 with 8 threads as CI runs it. CI
+  of the landing of commit cde3d30, which carries this change, took 2,072 s
+  in all (against 3,282 s before, ci-1.rst), still above the aim of 20
+  minutes. Its step times were not available here.
 - Why ci-2c, on 6 threads, took longer than ci-2b on 3. The runs did not
   share their time, and the main build's load differed.
 - The stages after placement. Their input database is unchanged, but their
