@@ -4,20 +4,20 @@ Floe-GSO interface specification
 Floe-GSO takes vertices from the shader cores, forms triangle strips into
 primitives, compresses each primitive into SEC-DED protected 128-bit lines and
 keeps the lines in a ring of 1,024 lines on chip, with overflow in an L2 ring.
-For every tile pass that the tiler asks for, the block finds the primitives of
+For each tile pass that the tiler asks for, the block finds the primitives of
 the open batch whose tile box holds the tile, reads their lines back, corrects
 and decompresses them, and sends their vertices to rasterizer setup.
 
-This page gives everything that can be seen at the ports and registers. It is
-written so that you can verify the block from it. The plan (doc/plan.rst) gives
-the clocks, pipeline and floorplan.
+What can be seen at the ports and registers is specified here fully enough for
+you to verify the block from it. The clocks, pipeline and floorplan are
+described in the Floe-GSO plan.
 
 Ports
 -----
 
-Every input is registered at the boundary and every output comes from a
-flip-flop, apart from the reset gating of valid and ready outputs described
-under Resets.
+Each input is registered at the boundary and each output comes from a
+flip-flop. The only exception is the reset gating of valid and ready outputs,
+described under Resets.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -35,8 +35,8 @@ rst_fabric_n   in    1     Fabric domain reset, active low, asynchronous
 rst_l2_n       in    1     L2 port reset, active low, asynchronous. Asserted at power-up
                            and whenever L2 is reset, always together with rst_core_n
 scan_en        in    1     Scan shift enable
-test_mode      in    1     Test mode: reset synchronizers bypassed, clock gates follow
-                           scan_en
+test_mode      in    1     Test mode. Reset synchronizers are bypassed and clock gates
+                           follow scan_en
 scan_in        in    16    Scan chain inputs
 scan_out       out   16    Scan chain outputs
 ============== ===== ===== ===============================================================
@@ -71,8 +71,8 @@ setup_out_pass_end out   1     This beat ends the tile pass
 setup_out_error    out   1     The vertex was built from data that could not be corrected
 ================== ===== ===== ===========================================================
 
-The block holds every output of this port stable while valid is high and
-ready is low.
+All outputs of this port are held stable while valid is high and ready is
+low.
 
 Tiler (south edge, clk_core)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -90,16 +90,16 @@ tile_store_full out   1     Emit is blocked, or about to be, for lack of storage
 L2 master (west edge, clk_core)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The port is an AXI4 master with a single transaction ID, so L2 returns write
-responses in write address order and read data in read address order. AXSIZE
-is 4 (16 bytes), AXBURST is INCR, and AXCACHE, AXPROT, AXLOCK and AXQOS are 0.
-These constants are not ports and are tied at integration.
+The port is an AXI4 master with a single transaction ID. L2 therefore
+returns write responses in write address order and read data in read address
+order. AXSIZE is 4 (16 bytes), AXBURST is INCR, and AXCACHE, AXPROT, AXLOCK
+and AXQOS are 0. These constants are not ports and are tied at integration.
 
 At most four write bursts and four read bursts are outstanding. A burst
-covers one to four consecutive lines that lie within one aligned group of
-four lines, so it never crosses a 4 KiB boundary or the end of the ring. An
-address or data valid, once asserted, is held with its payload until it is
-accepted, in a drain too.
+covers one to four consecutive lines within one aligned group of four lines,
+and it does not cross a 4 KiB boundary or the end of the ring. Once asserted,
+an address or data valid is held with its payload until it is accepted, also
+during a drain.
 
 ============== ===== ===== ===============================================================
 Port           Dir   Width Description
@@ -158,8 +158,8 @@ cfg_irq        out   1     Interrupt, level, active high
 
 The slave accepts one write and one read at a time. A write completes when
 both its address and its data have been accepted, in either order, and its
-response follows on the next control edge, so the slave serves at most one
-write and one read every three control cycles. Address bits [1:0] are
+response follows on the next control edge. The slave therefore serves at most
+one write and one read every three control cycles. Address bits [1:0] are
 ignored. A write to a read-only register answers OKAY and changes nothing.
 Byte strobes apply to the read-write fields byte by byte, and IRQ_STATUS and
 COMMAND act only when cfg_wstrb[0] is set.
@@ -213,38 +213,40 @@ representable in single precision. Zero is output as +0.0.
 Tile coordinates
 ~~~~~~~~~~~~~~~~
 
-The tile of a vertex is tx = qx >> (8 + TILES.SIZE), ty = qy >> (8 + TILES.SIZE),
-with an arithmetic shift, since the tile edge is 2^(4 + TILES.SIZE) pixels and
-qx and qy carry 4 fraction bits. A negative
-result is taken as 0, and one beyond the screen as the last tile column or row
-(TILES.X_M1, TILES.Y_M1). Tile index T = ty * (TILES.X_M1 + 1) + tx, which is
-raster order.
+The tile of a vertex is tx = qx >> (8 + TILES.SIZE) and
+ty = qy >> (8 + TILES.SIZE), with an arithmetic shift, because the tile edge is
+2^(4 + TILES.SIZE) pixels and qx and qy carry 4 fraction bits. A negative
+result is taken as 0, and a result beyond the screen as the last tile column
+or row (TILES.X_M1, TILES.Y_M1). The tile index T = ty * (TILES.X_M1 + 1) + tx
+is in raster order.
 
 Primitives and strips
 ---------------------
 
 A primitive is the run of vertices that ends with a vertex whose sideband has
-end of primitive set. It has 1 to 12 vertices: the twelfth vertex ends the
-primitive whatever its sideband says, and the next vertex starts a new one.
-Within a primitive, a vertex with strip cut set starts a new strip; the bit is
-ignored on a primitive's first vertex. The primitive ID of the first vertex is
-kept for the whole primitive.
+end of primitive set. The primitive ID of the first vertex is kept for the
+whole primitive. Within a primitive, a vertex with strip cut set starts a new
+strip. The bit is ignored on the first vertex of a primitive.
+
+A primitive has 1 to 12 vertices. The twelfth vertex ends the primitive
+whatever its sideband says, and the next vertex starts a new one.
 
 Each strip of three or more vertices forms triangles from every three
-consecutive vertices. The primitive's tile box is the union of the tile boxes
-(the smallest and largest tx and ty) of its triangles. A primitive with no
-triangle has an empty box and matches no tile. A vertex that belongs to no
+consecutive vertices. The tile box of the primitive is the union of the tile
+boxes (the smallest and largest tx and ty) of its triangles. A primitive with
+no triangle has an empty box and matches no tile. A vertex that belongs to no
 triangle (a strip of one or two vertices) still travels with its primitive.
 
-Setup receives every vertex of a matching primitive in order, with
-setup_out_side holding the primitive ID, the strip cut bit as stored (0 on the
-first vertex, and 0 above the last vertex in the record's cuts field) and end of primitive on the last vertex, including a primitive
-ended at twelve vertices.
+Setup receives each vertex of a matching primitive in order. setup_out_side
+holds the primitive ID, the strip cut bit as stored, and end of primitive on
+the last vertex, including a primitive ended at twelve vertices. The stored
+strip cut bit is 0 on the first vertex, and 0 above the last vertex in the
+cuts field of the record.
 
 Line format
 -----------
 
-A line is a 128-bit codeword: 120 payload bits and 8 check bits.
+A line is a 128-bit codeword of 120 payload bits and 8 check bits.
 
 =========== ========= ===============================================================
 Bits        Name      Description
@@ -255,15 +257,15 @@ Bits        Name      Description
 [127]       parity    Overall parity, even over all 128 bits
 =========== ========= ===============================================================
 
-The code is the extended Hamming (128,120) code built as in the reference
+The code is the extended Hamming (128,120) code, built as in the reference
 document on fault-tolerant data buses with Hamming and dual-rail codes,
 sections III and IV (encoder, syndrome generator and one-hot syndrome decoder,
-with 2^k >= m + k + 1 check bits), extended by one overall parity bit for
+with 2^k >= m + k + 1 check bits), and extended by one overall parity bit for
 double-error detection. Payload bit i takes Hamming position p(i), the i-th
 number in 3, 5, 6, 7, 9, ..., 127 that is not a power of two. Check bit cj is
 the XOR of the payload bits whose position has bit j set. The decoder
-recomputes the checks, forms the 7-bit syndrome S and the parity P of all 128
-bits:
+recomputes the checks and forms the 7-bit syndrome S and the parity P of all
+128 bits, with these outcomes.
 
 =========== ======== ==============================================================
 S           P        Outcome
@@ -276,7 +278,7 @@ not 0       0        Double error, uncorrectable
 
 After correction the decoder compares the lap field with bits [13:10] of the
 line number that was read. A mismatch makes the line uncorrectable, because
-the slot holds a line of another lap. Note that the check cannot expose a
+the slot then holds a line of another lap. Note that the check cannot expose a
 stale L2 line of a 16,384-line ring, which is exactly 16 laps older. That case
 is covered by the rule that no line is read before its write response, and
 by write_failed.
@@ -284,13 +286,13 @@ by write_failed.
 Bit stream
 ~~~~~~~~~~
 
-A primitive's vertices are coded back to back into a bit stream, bit 0 first,
-and the stream fills the data field of consecutive lines, stream bit 116k + j
-in data bit j of the primitive's line k. A primitive starts on a new line, and
-the unused end of its last line is zero.
+The vertices of a primitive are coded back to back into a bit stream, bit 0
+first. The stream fills the data fields of consecutive lines, with stream bit
+116k + j in data bit j of line k of the primitive. A primitive starts on a new
+line, and the unused end of its last line is zero.
 
-The first vertex is coded absolutely in 232 bits, so it fills the first two
-lines exactly:
+The first vertex is coded absolutely in 232 bits, which fill the first two
+lines exactly.
 
 =========== ========================================
 Stream bits Field
@@ -302,9 +304,9 @@ Stream bits Field
 [231:208]   qz
 =========== ========================================
 
-Every other vertex is coded as differences from the previous vertex of its
+Each later vertex is coded as differences from the previous vertex of its
 primitive, modulo 2^17 for X and Y and 2^24 for Z. Each difference takes the
-shortest class that holds it as a two's complement number:
+shortest class that holds it as a two's complement number.
 
 ===== ========================= ================
 Class Width for X and Y         Width for Z
@@ -314,6 +316,8 @@ Class Width for X and Y         Width for Z
 2     14                        14
 3     17 (the difference as is) 24
 ===== ========================= ================
+
+The fields of a later vertex follow in this order.
 
 =============== =========================================
 Field, in order Width
@@ -333,8 +337,8 @@ takes at most 2 + 22 = 24 lines.
 Records
 -------
 
-Every primitive gets a 64-bit record. Records are numbered in emit order
-(10-bit numbers that wrap), and the record store holds 512 of them.
+Each primitive gets a 64-bit record. Records are numbered in emit order with
+10-bit numbers that wrap, and the record store holds 512 of them.
 
 =========== =============== ===========================================================
 Bits        Name            Description
@@ -352,47 +356,49 @@ Bits        Name            Description
 =========== =============== ===========================================================
 
 An empty box is stored as tile_x0 = 63, tile_x1 = 0, tile_y0 = 31, tile_y1 = 0
-and last_tile = 0. Lines are numbered with 15-bit numbers that wrap, and a
-primitive's lines run from its first_line to the next record's first_line.
+and last_tile = 0. Lines are numbered with 15-bit numbers that wrap, and the
+lines of a primitive run from its first_line to the first_line of the next
+record.
 
 Ring window and L2 ring
 -----------------------
 
-The ring is a sequence of lines in L2, RING_SIZE lines from RING_BASE. Line L
-lives at byte address RING_BASE + 16 * (L mod RING_SIZE). On chip it has the
-slot L mod 1024, in bank L mod 4 at row (L / 4) mod 256.
+The ring is a sequence of RING_SIZE lines in L2, starting at RING_BASE. Line
+L is stored at byte address RING_BASE + 16 * (L mod RING_SIZE). On chip it has
+the slot L mod 1024, in bank L mod 4 at row (L / 4) mod 256.
 
-A line is written to its slot when the slot is free, that is when L minus the
+A line is written to its slot when the slot is free, that is, when L minus the
 line number of the oldest unfreed line is below 1,024. Otherwise it is
-written to L2 (spilled). The block later reads spilled lines back into their
-slots (refill) as slots free up, and reads a spilled line that the binner
-needs straight from L2 if refill has not brought it back yet. No line is read
-from L2 before its write response has arrived. At most RING_SIZE lines are in
-use at once, so emit waits when that many are in use.
+written to L2 (spilled). As slots free up, the block reads spilled lines back
+into their slots (refill). When the binner needs a spilled line that refill
+has not brought back yet, the block reads it straight from L2. No line is read
+from L2 before its write response has arrived.
 
-The block keeps at most four ranges of spilled lines, and emit waits while
-all four are in use and a new range would be needed.
+At most RING_SIZE lines are in use at once, and emit waits when that many are
+in use. The block keeps at most four ranges of spilled lines, and emit also
+waits while all four are in use and a new range would be needed.
 
-A write response other than OKAY sets write_failed in every record whose lines
-the burst covers, and a read response other than OKAY makes the lines of the
-beat uncorrectable. Either counts in L2_ERRORS and sets IRQ_STATUS.L2.
+A write response other than OKAY sets write_failed in each record whose lines
+the burst covers. A read response other than OKAY makes the lines of the beat
+uncorrectable. Either counts in L2_ERRORS and sets IRQ_STATUS.L2.
 
 Commit
 ~~~~~~
 
-A record is committed once every one of its lines is in its slot or has a
-write response from L2, OKAY or not. Records commit in order. Only committed
+A record is committed once each of its lines is in its slot or has a write
+response from L2, OKAY or not. Records commit in order, and only committed
 records are seen by tile passes.
 
 tile_emit_idle is high while no accepted vertex is waiting for its record to
 commit. It is low from the second cycle after a vertex is accepted until the
-vertex's record commits, which is never before the fifth cycle, so it is low
-while a primitive is open, that is after a vertex without end of primitive.
+record of that vertex commits, which is no earlier than the fifth cycle. It is
+therefore low while a primitive is open, that is, after a vertex without end
+of primitive.
 
 tile_store_full is high while the record store has no free slot, while the
 lines in use are within 24 lines of RING_SIZE, or while all four spill ranges
-are in use. When it is high, emit can stall until a batch frees storage, so
-the tiler must close the open batch, or open a new one, without waiting for
+are in use. Emit can then stall until a batch frees storage, and the tiler
+must close the open batch, or open a new one, without waiting for
 tile_emit_idle.
 
 Note that RING_SIZE must hold at least the longest primitive, which the
@@ -400,6 +406,8 @@ smallest setting (1,024 lines) does.
 
 Tile passes
 -----------
+
+The tiler requests a tile pass with this word on tile_req_data.
 
 ============= ============ ==============================================================
 Bits          Name         Description
@@ -412,28 +420,31 @@ Bits          Name         Description
 ============= ============ ==============================================================
 
 A batch opens with its first pass, which is the first request after reset or
-after a request with batch_last set. The batch holds every record committed
-when that request is accepted and not held by an earlier batch. Seen from the
-ports, a primitive whose last vertex was accepted at least two cycles before
-the last cycle with tile_emit_idle high, up to the request, is in the batch,
-and a primitive whose last vertex is accepted after the request is not. Within a batch
-the tiler must request tiles in strictly increasing tile index, each at most
-once. A record in a batch is visited by that batch's passes only.
+after a request with batch_last set. The batch holds each record that is
+committed when that request is accepted and is not held by an earlier batch.
+Seen from the ports, a primitive is in the batch when its last vertex was
+accepted at least two cycles before the last cycle with tile_emit_idle high,
+up to the request. A primitive whose last vertex is accepted after the
+request is not in the batch. Within a batch the tiler must request tiles in
+strictly increasing tile index, each at most once. A record in a batch is
+visited by the passes of that batch only.
 
-For each pass the block sends, in record order, every vertex of every record
-of the batch whose box holds (x, y). The last beat of a pass has
-setup_out_pass_end high. It is the last vertex of the last matching record, so
-it also has end of primitive set. A pass that matches no record sends one
-token beat with setup_out_pass_end high, setup_out_side, setup_out_data and
-setup_out_error zero. A beat with setup_out_pass_end high and end of primitive
-low is therefore always a token. Passes are answered in request order.
+For each pass the block sends, in record order, each vertex of each record of
+the batch whose box holds (x, y). Passes are answered in request order. The
+last beat of a pass has setup_out_pass_end high. It is the last vertex of the
+last matching record and therefore also has end of primitive set.
+
+A pass that matches no record sends one token beat with setup_out_pass_end
+high and with setup_out_side, setup_out_data and setup_out_error zero. A beat
+with setup_out_pass_end high and end of primitive low is therefore always a
+token.
 
 Once a pass of tile T has been sent, the records whose last_tile is at most T
-are freed, in record order. Once the last pass of a batch has been sent, every
-record of the batch is freed. The tiler can send the next batch's first pass
-while the previous batch is still being sent, and the block starts scanning
-it at once. The block frees one record
-per cycle while records remain to be freed.
+are freed, in record order. Once the last pass of a batch has been sent, all
+records of the batch are freed. The block frees one record per cycle while
+records remain to be freed. The tiler can send the first pass of the next
+batch while the previous batch is still being sent, and the block starts
+scanning it at once.
 
 The tiler closes the last batch of a render pass only while tile_emit_idle is
 high, so that the batch holds every primitive of the render pass. It can close
@@ -446,7 +457,7 @@ Errors
 setup_out_error is high on a vertex when its record has write_failed set, or
 when any line that holds bits of this vertex, or an earlier line of the same
 primitive, was uncorrectable. With setup_out_error high, setup_out_data and
-the primitive ID are undefined, while the strip cut and end of primitive bits
+the primitive ID are undefined, but the strip cut and end of primitive bits
 and the number of vertices are still those of the record. A corrected single
 error is invisible at the port and counts in ECC_CORRECTED.
 
@@ -454,15 +465,16 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 With READ_LANES at 2 the block takes one vertex per cycle on vtx_in and sends
-one vertex per cycle on setup_out at the same time, as long as setup accepts
-every beat, the lines needed are on chip, each pass matches enough vertices
-to cover its scan of two records per cycle, and the primitives average no
-more than 1.75 lines per vertex. Strips of eight or more vertices whose
-differences fit class 2 meet that. Short primitives (three vertices or fewer)
-and differences of class 3 take up to two lines per vertex, which needs all
-four bank accesses of a cycle, so the block then runs below one vertex per
-cycle each way. With READ_LANES at 1 the read side decodes one line per cycle,
-so it sends about 0.57 vertices per cycle.
+one vertex per cycle on setup_out at the same time. This holds as long as
+setup accepts each beat, the lines needed are on chip, each pass matches
+enough vertices to cover its scan of two records per cycle, and the
+primitives average no more than 1.75 lines per vertex. Strips of eight or
+more vertices whose differences fit class 2 meet that.
+
+Short primitives (three vertices or fewer) and differences of class 3 take up
+to two lines per vertex, which needs all four bank accesses of a cycle. The
+block then runs below one vertex per cycle each way. With READ_LANES at 1 the
+read side decodes one line per cycle and sends about 0.57 vertices per cycle.
 
 The first vertex of a pass is offered on setup_out at most 11 cycles after
 the cycle in which the request is accepted (counting that cycle as 0), when
@@ -473,15 +485,15 @@ an odd number.
 Rate during refill
 ~~~~~~~~~~~~~~~~~~
 
-Refill brings back at most one line per cycle, so it takes at most one of the
-four bank accesses of a cycle. While refill runs and the new lines have free
-slots, the block takes one vertex per cycle on vtx_in as long as setup reads
-take no more than 1.25 bank accesses per cycle (0.7 vertex per cycle at 1.75
-lines per vertex), and never less than 0.7 vertex per cycle. Setup gets the
-vertices of spilled lines only as fast as refill and direct reads bring them
-from L2, so no rate is given on setup_out while those lines are read. Once the
-last spill range is closed, the block takes and sends one vertex per cycle
-again under the conditions above.
+Refill brings back at most one line per cycle and therefore takes at most one
+of the four bank accesses of a cycle. While refill runs and the new lines have
+free slots, the block takes one vertex per cycle on vtx_in as long as setup
+reads take no more than 1.25 bank accesses per cycle (0.7 vertex per cycle at
+1.75 lines per vertex). It takes at least 0.7 vertex per cycle in any case.
+Setup gets the vertices of spilled lines only as fast as refill and direct
+reads bring them from L2, and no rate is given on setup_out while those lines
+are read. Once the last spill range is closed, the block again takes and
+sends one vertex per cycle under the conditions above.
 
 Registers
 ---------
@@ -494,45 +506,62 @@ changes nothing.
 Address   Name               Access Reset        Description
 ========= ================== ====== ============ ==========================================
 0x00      ID                 RO     0x4753_0001  Block identifier and version
-0x04      RING_BASE          RW     0x0000_0000  [31:12] L2 byte address of the ring,
-                                                 4 KiB aligned; [11:0] read as zero
-0x08      RING_SIZE          RW     0x0000_0000  [2:0] log2(lines) - 10. 0 to 4 give
-                                                 1,024 to 16,384 lines; 5 to 7 act as 4
-0x0C      TILES              RW     0x0001_1F3F  [5:0] X_M1, tile columns minus one;
-                                                 [12:8] Y_M1, tile rows minus one;
-                                                 [17:16] SIZE, tile edge 16, 32 or 64
-                                                 pixels for 0, 1, 2 (3 acts as 2)
-0x10      STATUS             RO     --           [9:0] records in use; [16] IDLE, no
-                                                 record or line in use and nothing in
-                                                 flight; [17] EMIT_IDLE; [18] STORE_FULL;
-                                                 [21:19] spill ranges in use. While
-                                                 IDLE is set, EMIT_IDLE is 1 and the
-                                                 other fields are 0
-0x14      ECC_CORRECTED      RO     0            [15:0] corrected single errors,
-                                                 saturating
-0x18      ECC_UNCORRECTABLE  RO     0            [15:0] uncorrectable lines, saturating
-0x1C      L2_ERRORS          RO     0            [15:0] L2 responses other than OKAY,
-                                                 saturating
-0x20      IRQ_STATUS         RW1C   0            [0] UNCORRECTABLE, [1] L2. Set when the
-                                                 counter of that name has grown
-0x24      IRQ_ENABLE         RW     0            [1:0] enables for IRQ_STATUS
-0x28      COMMAND            WO     --           Write 1 to act: [0] clear the three
-                                                 counters; [1] flip bit INJECT_BIT of the
-                                                 next line written; [2] flip bits
-                                                 INJECT_BIT and INJECT_BIT + 1 (mod 128)
-                                                 of the next line written. Reads as zero
-0x2C      INJECT_BIT         RW     0            [6:0] codeword bit for COMMAND
+0x04      RING_BASE          RW     0x0000_0000  L2 byte address of the ring
+0x08      RING_SIZE          RW     0x0000_0000  Ring size in lines
+0x0C      TILES              RW     0x0001_1F3F  Screen size in tiles and tile size
+0x10      STATUS             RO     --           Storage in use and tiler status
+0x14      ECC_CORRECTED      RO     0            Corrected single errors
+0x18      ECC_UNCORRECTABLE  RO     0            Uncorrectable lines
+0x1C      L2_ERRORS          RO     0            L2 responses other than OKAY
+0x20      IRQ_STATUS         RW1C   0            Interrupt causes
+0x24      IRQ_ENABLE         RW     0            Interrupt enables
+0x28      COMMAND            WO     --           Commands. Reads as zero
+0x2C      INJECT_BIT         RW     0            Codeword bit for COMMAND
 ========= ================== ====== ============ ==========================================
+
+================== ======== ============== =============================================
+Register           Bits     Field          Description
+================== ======== ============== =============================================
+RING_BASE          [31:12]                 L2 byte address of the ring, 4 KiB aligned
+RING_BASE          [11:0]                  Read as zero
+RING_SIZE          [2:0]                   log2(lines) - 10. 0 to 4 give 1,024 to
+                                           16,384 lines, and 5 to 7 act as 4
+TILES              [5:0]    X_M1           Tile columns minus one
+TILES              [12:8]   Y_M1           Tile rows minus one
+TILES              [17:16]  SIZE           Tile edge 16, 32 or 64 pixels for 0, 1, 2
+                                           (3 acts as 2)
+STATUS             [9:0]                   Records in use
+STATUS             [16]     IDLE           No record or line in use and nothing in
+                                           flight
+STATUS             [17]     EMIT_IDLE
+STATUS             [18]     STORE_FULL
+STATUS             [21:19]                 Spill ranges in use
+ECC_CORRECTED      [15:0]                  Corrected single errors, saturating
+ECC_UNCORRECTABLE  [15:0]                  Uncorrectable lines, saturating
+L2_ERRORS          [15:0]                  L2 responses other than OKAY, saturating
+IRQ_STATUS         [0]      UNCORRECTABLE  Set when ECC_UNCORRECTABLE has grown
+IRQ_STATUS         [1]      L2             Set when L2_ERRORS has grown
+IRQ_ENABLE         [1:0]                   Enables for IRQ_STATUS
+COMMAND            [0]                     Write 1 to clear the three counters
+COMMAND            [1]                     Write 1 to flip bit INJECT_BIT of the next
+                                           line written
+COMMAND            [2]                     Write 1 to flip bits INJECT_BIT and
+                                           INJECT_BIT + 1 (mod 128) of the next line
+                                           written
+INJECT_BIT         [6:0]                   Codeword bit for COMMAND
+================== ======== ============== =============================================
+
+While STATUS.IDLE is set, EMIT_IDLE is 1 and the other fields of STATUS are 0.
 
 cfg_irq is high while any bit of IRQ_STATUS & IRQ_ENABLE is set. It follows a
 register change within two clk_ctrl cycles.
 
-A counter has grown when it differs from the value sampled at the previous
-control edge and is not zero, so a saturated counter raises its bit once.
-The counters live in the core domain. The control domain reads them
-directly, since the two clocks are synchronous, and sets an IRQ_STATUS bit
-when a counter has grown since its previous control edge. A COMMAND reaches
-the core domain as one core cycle pulse within three clk_core cycles.
+The counters are kept in the core domain. The control domain reads them
+directly, because the two clocks are synchronous, and sets an IRQ_STATUS bit
+when a counter has grown since its previous control edge. A counter has grown
+when it differs from the value sampled at the previous control edge and is
+not zero, and a saturated counter therefore raises its bit once. A COMMAND
+reaches the core domain as one core cycle pulse within three clk_core cycles.
 
 RING_BASE, RING_SIZE and TILES are copied into the core domain only while
 STATUS.IDLE is high. Write them before the first vertex of a render pass.
@@ -541,87 +570,104 @@ A change made while the block is busy takes effect at its next idle cycle.
 Where requests meet
 -------------------
 
-* A register write and a read of the same register: a read accepted no
-  later than the later of the write's address and data returns the value
-  from before the write, and a read accepted after the write response
-  returns the new value. A read accepted between the two can return either.
-* COMMAND clear and a counter event in the same core cycle: the clear wins.
-* Counter events in one cycle (two corrected lines in one cycle): each counts.
-* IRQ_STATUS write-one-to-clear and a new counter increase seen at the same
-  control edge: the bit stays set.
-* Error injection and a line written in the same cycle: the injection applies
-  to the first line loaded into the encoders in or after the cycle of the
-  core's command pulse. When two lines are loaded in one cycle, the older one
-  takes it. INJECT_BIT is sampled at the pulse, a second command before the
-  flip lands replaces the first, and a core reset cancels a pending flip.
-* A spilled line read by the binner and refilled at the same time: both are
-  valid, the binner takes whichever arrives first, and the order of vertices
-  does not change.
-* A slot freed while its refill read is in flight: the refill data are dropped.
-* Emit and a pass need the same ring bank: the read goes first, and the write
-  waits in its bank's queue. Emit stalls only when that queue is full.
-* A refill write and an emit write for one bank: the refill write goes first.
-* A pass read and a refill write for one bank: the read goes first, until the
-  refill write has waited three cycles, when it takes the bank and the read
-  waits. What setup receives, and in what order, does not change.
-* A pass request and the commit of a record in the same cycle: the record is
-  not in a batch that opens in that cycle.
-* L2 reads and writes: they use independent channels, and their order at L2
-  is free, except that no line is read before its write response arrives.
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - A register write and a read of the same register
+     - A read accepted no later than the later of the address and data of the
+       write returns the value from before the write. A read accepted after
+       the write response returns the new value. A read accepted between the
+       two can return either.
+   * - COMMAND clear and a counter event in the same core cycle
+     - The clear wins.
+   * - Counter events in one cycle (two corrected lines in one cycle)
+     - Each counts.
+   * - IRQ_STATUS write-one-to-clear and a new counter increase seen at the
+       same control edge
+     - The bit stays set.
+   * - Error injection and a line written in the same cycle
+     - The injection applies to the first line loaded into the encoders in or
+       after the cycle of the command pulse in the core. When two lines are
+       loaded in one cycle, the older one takes it. INJECT_BIT is sampled at
+       the pulse. A second command before the flip lands replaces the first,
+       and a core reset cancels a pending flip.
+   * - A spilled line read by the binner and refilled at the same time
+     - Both are valid, and the binner takes whichever arrives first. The
+       order of vertices does not change.
+   * - A slot freed while its refill read is in flight
+     - The refill data are dropped.
+   * - Emit and a pass need the same ring bank
+     - The read goes first, and the write waits in the queue of its bank.
+       Emit stalls only when that queue is full.
+   * - A refill write and an emit write for one bank
+     - The refill write goes first.
+   * - A pass read and a refill write for one bank
+     - The read goes first until the refill write has waited three cycles.
+       The refill write then takes the bank and the read waits. What setup
+       receives, and in what order, does not change.
+   * - A pass request and the commit of a record in the same cycle
+     - The record is not in a batch that opens in that cycle.
+   * - L2 reads and writes
+     - They use independent channels, and their order at L2 is free, except
+       that no line is read before its write response arrives.
 
 Resets
 ------
 
-Line and record numbers start at 0 after every core reset.
+Each reset input is asserted asynchronously and is synchronized in its domain
+by two flip-flops, for assertion as well as release. The first flip-flop
+feeds only the second. The synchronized reset first closes the ports of the
+domain. The valid and ready outputs listed below drop at the third rising
+edge of the domain clock after the reset input falls, and the logic behind
+them is reset one cycle later. On release, the logic leaves reset and the
+ports open at the same edge, the third after the reset input rises. Each
+clock gate is on while its domain is in reset. In test_mode the reset inputs
+drive the domain resets directly.
 
-Each reset input is asserted asynchronously and is synchronized in its own
-domain by two flip-flops, for assertion as well as release. The first of
-them feeds only the second. The synchronized reset first closes the
-domain's ports: the valid and ready outputs listed below drop at the third
-rising edge of the domain's clock after the reset input falls, and the logic
-behind them is reset one cycle later. On release, the logic leaves reset
-and the ports open at the same edge, the third after the reset input rises. In test_mode the reset
-inputs drive the domain resets directly. Every clock gate is on while its
-domain is in reset.
+A reset must be asserted for at least four rising edges of the clock of its
+domain, and each clock must run while a reset is asserted. The table gives
+what each reset does when it is asserted alone.
 
 ============== ==================================================================================
 Reset alone    What happens
 ============== ==================================================================================
-rst_core_n     vtx_in_ready, tile_req_ready and setup_out_valid drop. Every vertex, record, line
-               and pass in the block is discarded and the counters clear. From the fifth rising
-               edge after rst_core_n falls, tile_emit_idle is high and tile_store_full low. The
-               L2 port raises no new address valid after the third edge, sends the remaining
-               beats of every write burst whose address was accepted, and accepts every owed
-               write response and read beat (the drain). A W beat first offered after the
-               fourth edge has l2_wstrb zero. The core domain stays in reset, with its ports
-               closed, until the drain is over, even if rst_core_n has been released. The drain
-               ends at most 16 W beats plus the L2 response time of the last owed response
-               after it starts. vtx_in_ready and tile_req_ready then open in the same cycle, no
+rst_core_n     vtx_in_ready, tile_req_ready and setup_out_valid drop. All vertices, records,
+               lines and passes in the block are discarded and the counters clear. Line and
+               record numbers start at 0 after the reset. From the fifth rising edge after
+               rst_core_n falls, tile_emit_idle is high and tile_store_full low. The L2 port
+               raises no new address valid after the third edge. It sends the remaining beats
+               of each write burst whose address was accepted and accepts each owed write
+               response and read beat (the drain). A W beat first offered after the fourth
+               edge has l2_wstrb zero. The core domain stays in reset, with its ports closed,
+               until the drain is over, even if rst_core_n has been released. The drain ends
+               at most 16 W beats plus the L2 response time of the last owed response after
+               it starts. vtx_in_ready and tile_req_ready then open in the same cycle, no
                later than eight cycles after the later of the release and the last owed
                response, and setup_out_valid stays low until they open. The register block
                keeps its configuration and answers reads, with STATUS and the counters at
                their reset values. The fabric pass-through is unaffected.
-rst_ctrl_n     cfg_awready, cfg_wready, cfg_arready, cfg_bvalid and cfg_rvalid drop, and every
-               register returns to its reset value, so cfg_irq is low from the sixth rising
-               clk_ctrl edge after rst_ctrl_n falls. An access accepted before the port closes
-               gets no response. The AXI4-Lite master shares this reset. The core domain keeps
-               running with the configuration it has and takes the reset values at its next
-               idle cycle.
+rst_ctrl_n     cfg_awready, cfg_wready, cfg_arready, cfg_bvalid and cfg_rvalid drop, and all
+               registers return to their reset values. cfg_irq is therefore low from the sixth
+               rising clk_ctrl edge after rst_ctrl_n falls. An access accepted before the port
+               closes gets no response. The AXI4-Lite master shares this reset. The core
+               domain keeps running with the configuration it has and takes the reset values
+               at its next idle cycle.
 rst_fabric_n   fabric_out_valid drops and the three pipeline stages are emptied. Beats in
                flight are lost, and so is any beat offered before the release or in the first
-               two clk_fabric cycles after it. Every beat offered from the third cycle after
+               two clk_fabric cycles after it. Each beat offered from the third cycle after
                the release comes out. No other domain is affected.
-rst_l2_n       Clears the L2 port without a drain: l2_awvalid, l2_wvalid and l2_arvalid are
-               low from the fifth rising clk_core edge after rst_l2_n falls. It is only
-               asserted while rst_core_n is asserted. It is needed at power-up, when the L2
-               port's flip-flops hold arbitrary values, and whenever L2 itself is reset, since
-               L2 then owes no response.
+rst_l2_n       Clears the L2 port without a drain. l2_awvalid, l2_wvalid and l2_arvalid are
+               low from the fifth rising clk_core edge after rst_l2_n falls. It is asserted
+               only while rst_core_n is asserted. It is needed at power-up, when the
+               flip-flops of the L2 port hold arbitrary values, and whenever L2 itself is
+               reset, because L2 then owes no response.
 ============== ==================================================================================
 
-A reset must be asserted for at least four rising edges of its own clock, and
-every clock must run while a reset is asserted.
-
-After any reset ends, the first access to any port is served normally: a
+After any reset ends, the first access to any port is served normally. A
 vertex, tile request or register access offered in the first cycle after the
-domain's ports open is accepted. A register access offered at the release of
-rst_ctrl_n is therefore accepted at the fourth rising clk_ctrl edge after it.
+ports of the domain open is accepted. A register access offered at the
+release of rst_ctrl_n is therefore accepted at the fourth rising clk_ctrl
+edge after it.
