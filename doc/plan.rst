@@ -3,9 +3,9 @@ Floe-GSO plan
 
 Floe-GSO is the geometry-shader output ring of the GPU, one flat block,
 ``floe_gso``, on ASAP7 with M8 and M9 removed. Its core clock runs at
-1.06 GHz. What the ports and registers do is given in doc/interface.rst. This
-page gives the clocks, the units and the signals between them, the pipeline,
-the memories and the floorplan, with the sizes and margins derived.
+1.06 GHz. Data flows north to south into the ring and west to east out of
+it. The ports and registers are specified in the Floe-GSO interface
+specification.
 
 Clocks and resets
 -----------------
@@ -18,29 +18,29 @@ clk_ctrl     1,886.8 ps, core / 2     5 ns     reg_block AXI4-Lite side
 clk_fabric   1,000 ps, asynchronous   5 ns     fabric_pipeline
 ============ ======================== ======== ===================================
 
-clk_ctrl is a generated clock (divide by 2) of clk_core, defined on its own
-port, so paths between the two are timed as synchronous. Its arrival window
-of 0 to 100 ps after clk_core is given as inter-clock uncertainty: 100 ps
-more hold on core to control paths and 100 ps more setup on control to core
-paths. signoff measures the latency of a generated clock itself and rejects a
-source latency set on it, so the window cannot be written as source latency.
-A core event is counted in the core domain until a control edge samples it,
-and a control command is a toggle that the core domain turns into one pulse.
-No path joins clk_fabric to the other clocks.
+clk_ctrl is a generated clock (divide by 2) of clk_core, defined on its
+port, and paths between the two are timed as synchronous. Its arrival window
+of 0 to 100 ps after clk_core is given as inter-clock uncertainty, with
+100 ps more hold uncertainty on core-to-control paths and 100 ps more setup
+uncertainty on control-to-core paths. The window cannot be written as source
+latency, because signoff measures the latency of a generated clock itself and
+rejects a source latency set on it. A core event is counted in the core
+domain until a control edge samples it. A control command is a toggle that
+the core domain turns into one pulse. No path joins clk_fabric to the other
+clocks.
 
-Each domain has one ``reset_sync`` (two flip-flops, assertion and release
-both synchronized, bypassed by the reset port in test_mode). Its output
-closes the domain's ports through a flip-flop, and the logic reset follows
-one cycle later from a flip-flop that waits for a third stage as well. The
-first stage feeds only the second, to keep a metastable value out of logic. Every other flip-flop takes a synchronous reset, because ASAP7
-has no scan flip-flop with an asynchronous reset. rst_l2_n has its own
-synchronizer in the core domain and clears ``l2_master`` alone. The core
-domain's logic reset is held while ``l2_master`` drains.
+Each domain has one ``reset_sync`` of two flip-flops, which synchronizes
+assertion as well as release and is bypassed by the reset port in test_mode.
+The first stage feeds only the second, to keep a metastable value out of
+logic. The synchronizer output closes the ports of the domain through a
+flip-flop, and the logic reset follows one cycle later from a flip-flop that
+also waits for a third stage. All other flip-flops take a synchronous reset,
+because ASAP7 has no scan flip-flop with an asynchronous reset. rst_l2_n has
+a separate synchronizer in the core domain and clears ``l2_master`` alone.
+The logic reset of the core domain is held while ``l2_master`` drains.
 
 Units
 -----
-
-Data flows north to south into the ring and west to east out of it.
 
 ==================== ============================================================
 Module               Function
@@ -82,9 +82,9 @@ Signals between the parts
 
 The write path (vtx_in_slice to secded_encoder), the storage
 (ring_store, record_store, space_manager, l2_master) and the read path
-(tile_scanner to setup_out_slice) meet on the signals below. Line numbers are
-15 bits and record numbers 10 bits, both wrapping, and every comparison
-between them is made relative to the tail. All are clk_core signals.
+(tile_scanner to setup_out_slice) meet on the clk_core signals below. Line
+numbers are 15 bits and record numbers 10 bits. Both wrap, and all
+comparisons between them are made relative to the tail.
 
 Write path to storage
 ~~~~~~~~~~~~~~~~~~~~~
@@ -92,14 +92,14 @@ Write path to storage
 ================== ===== ===== ==============================================================
 Signal             Dir   Width Meaning
 ================== ===== ===== ==============================================================
-wr_line_valid      out   2     Lines offered; lane 1 only with lane 0, lane 0 is older
+wr_line_valid      out   2     Lines offered, lane 0 the older. Lane 1 only with lane 0
 wr_line_ready      in    1     Both offered lines are taken
-wr_line_num        out   15    Line number of lane 0; lane 1 is the next line
+wr_line_num        out   15    Line number of lane 0. Lane 1 holds the next line
 wr_line_word0      out   128   Codeword of lane 0
 wr_line_word1      out   128   Codeword of lane 1
 wr_rec_valid       out   1     A record is offered, after all its lines were taken
 wr_rec_ready       in    1     The record is taken
-wr_rec_data        out   63    Record bits [62:0]; write_failed is the storage's
+wr_rec_data        out   63    Record bits [62:0]. The storage adds write_failed
 wr_rec_lines       out   5     Number of lines of the primitive, 2 to 24
 wr_busy            out   1     An accepted vertex has no record taken yet
 ================== ===== ===== ==============================================================
@@ -111,7 +111,7 @@ Read path and storage
 Signal             Dir   Width Meaning
 ================== ===== ===== ==============================================================
 rec_rd_valid       out   1     The scanner reads a record pair this cycle
-rec_rd_pair        out   1     0: banks 0 and 1, 1: banks 2 and 3
+rec_rd_pair        out   1     0 for banks 0 and 1, 1 for banks 2 and 3
 rec_rd_row         out   7     Row of both banks
 rec_rd_data0       in    64    Record 4 * row + 2 * pair, one cycle later
 rec_rd_data1       in    64    Record 4 * row + 2 * pair + 1, one cycle later
@@ -120,10 +120,10 @@ sm_committed       in    10    Next record to commit
 sm_committed_line  in    15    Line after the last line of the newest committed record
 sc_scan_active     out   1     A pass is being scanned
 sc_scan_pos        out   10    Lowest record that the scan in progress can still read
-lr_valid           out   2     Line reads; lane 1 only with lane 0, lane 1 reads the next
+lr_valid           out   2     Line reads. Lane 1 only with lane 0, and it reads the next
                                line of the same record
 lr_line            out   15    Line number of lane 0
-lr_ready           in    2     Lanes taken; lane 1 only with lane 0
+lr_ready           in    2     Lanes taken, lane 1 only with lane 0
 lr_rvalid          in    2     Read data of the lanes taken one cycle earlier
 lr_rline0          in    15    Line number of lane 0 data
 lr_rword0          in    128   Codeword of lane 0
@@ -131,38 +131,38 @@ lr_rword1          in    128   Codeword of lane 1
 lr_rcheck0         in    8     Overall parity and syndrome of lane 0
 lr_rcheck1         in    8     Overall parity and syndrome of lane 1
 lr_rerror          in    2     The line came from L2 with a response other than OKAY
-pd_valid           out   1     A pass is complete: every line read of it was taken
+pd_valid           out   1     A pass is complete, with all its line reads taken
 pd_tile            out   11    Its tile index
 pd_last            out   1     It was the last pass of its batch
 pd_batch_end       out   10    Record after the last record of its batch
 ================== ===== ===== ==============================================================
 
-A pass is complete once its last line read has been taken, so the storage can
-free the records whose last_tile is at most pd_tile and that lie before
-pd_batch_end. Records before the batch end of a pass with pd_last set are
+A pass is complete once its last line read has been taken. The storage can
+then free the records that lie before pd_batch_end and whose last_tile is at
+most pd_tile. Records before the batch end of a pass with pd_last set are
 freed without a tile compare. A record slot is credited to emit only once
 both the tail and sc_scan_pos have passed it.
 
 Status and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-================== ============ ===== ========================================================
-Signal             From         Width Meaning
-================== ============ ===== ========================================================
-cfg_ring_base      reg_block    20    RING_BASE[31:12], core copy
-cfg_ring_log2      reg_block    3     RING_SIZE, 0 to 4
-cfg_tiles_x_m1     reg_block    6     TILES.X_M1, core copy
-cfg_tiles_y_m1     reg_block    5     TILES.Y_M1, core copy
-cfg_tile_shift     reg_block    2     TILES.SIZE, 0 to 2
-cmd_clear          reg_block    1     One-cycle pulse: clear counters
-cmd_inject         reg_block    1     One-cycle pulse: inject into the next line
-cmd_inject_double  reg_block    1     With cmd_inject: two bits
-cfg_inject_bit     reg_block    7     INJECT_BIT
-ecc_corrected      decoders     2     Corrected line, per lane, one-cycle pulses
-ecc_uncorrectable  decoders     2     Uncorrectable line, per lane
-l2_error           l2_master    2     Responses other than OKAY in the cycle, write and read
-sm_status          space_mgr    14    [9:0] records in use, [10] idle, [13:11] spill ranges
-================== ============ ===== ========================================================
+================== ============= ===== =======================================================
+Signal             From          Width Meaning
+================== ============= ===== =======================================================
+cfg_ring_base      reg_block     20    RING_BASE[31:12], core copy
+cfg_ring_log2      reg_block     3     RING_SIZE, 0 to 4
+cfg_tiles_x_m1     reg_block     6     TILES.X_M1, core copy
+cfg_tiles_y_m1     reg_block     5     TILES.Y_M1, core copy
+cfg_tile_shift     reg_block     2     TILES.SIZE, 0 to 2
+cmd_clear          reg_block     1     One-cycle pulse to clear the counters
+cmd_inject         reg_block     1     One-cycle pulse to inject into the next line
+cmd_inject_double  reg_block     1     Two bits, with cmd_inject
+cfg_inject_bit     reg_block     7     INJECT_BIT
+ecc_corrected      decoders      2     Corrected line, per lane, one-cycle pulses
+ecc_uncorrectable  decoders      2     Uncorrectable line, per lane
+l2_error           l2_master     2     Responses other than OKAY in the cycle, write and read
+sm_status          space_manager 14    [9:0] records in use, [10] idle, [13:11] spill ranges
+================== ============= ===== =======================================================
 
 Pipeline
 --------
@@ -173,8 +173,8 @@ First vertex of a pass
 The first vertex of a pass is offered 10 cycles after the request is
 accepted, when the first record matches and its lines are on chip. The
 record data register was added in closure, because the tile test and the
-match queues behind the record banks' read missed setup by 194 ps at
-placement. One cycle of the 11-cycle bound is spare.
+match queues behind the read of the record banks missed setup by 194 ps at
+placement.
 
 ===== ===========================================================
 Cycle Stage
@@ -201,7 +201,7 @@ Recycle loop
 
 The tail frees at most one record per cycle. A retire FIFO of six entries
 holds last_tile and first_line of the records after the tail. In one cycle the
-head entry's last_tile is compared with the completed tile, the tail is
+last_tile of the head entry is compared with the completed tile, the tail is
 compared with the drain end and with the batch end of the last completed pass,
 the tail advances and the line tail takes the next record's first_line (for
 the newest committed record, sm_committed_line). This loop is a single-cycle
@@ -215,15 +215,19 @@ Throughput
 A vertex after the first takes 184 to 224 bits, about 1.7 lines. Writing and
 reading one vertex per cycle each therefore needs about 3.4 of the four bank
 accesses in each cycle. Reads go first, and the per-bank write queues absorb
-the conflicts. A bank is held for a read as soon as a lane addresses it,
-before the spill ranges tell whether the line is on chip, so that the bank's
-address, enable and writes depend only on registers. A held bank whose line
-turns out to be spilled is read all the same and its data dropped, and no
-bank is held while a direct read is outstanding. The spill range check takes
-the line from a copy of the line fetcher's line register, which serves that
-check alone. The line packer can produce three lines in the cycle that ends
-a primitive, but the encoders take two a cycle, so a line queue of six
-entries sits between them and the packer stalls only when it has no room for
+the conflicts.
+
+A bank is held for a read as soon as a lane addresses it, before the spill
+ranges tell whether the line is on chip. The address, enable and writes of
+the bank then depend only on registers. A held bank whose line turns out to
+be spilled is read all the same and its data are dropped, and no bank is held
+while a direct read is outstanding. The spill range check takes the line from
+a copy of the line register of the line fetcher, and that copy serves only
+the check.
+
+The line packer can produce three lines in the cycle that ends a primitive,
+but the encoders take two a cycle. A line queue of six entries is therefore
+placed between them, and the packer stalls only when it has no room for
 three.
 
 Memories
@@ -240,9 +244,9 @@ total                               8                  6,741.5
 Both macros block M1 to M4 over their whole area. Their signal pins are on
 M4 along one long edge, and their supply pins are M4 stripes across the
 macro. Each has a single Liberty view, typical at 0.7 V, with 218 ps from
-clock to output and 50 ps of setup on every input. Timing closure derates
-these figures by 10 %, and every figure below that rests on them is an
-estimate until the macros have slow and fast views.
+clock to output and 50 ps of setup on each input. Timing closure derates
+these figures by 10 %. Each figure below that rests on them is an estimate
+until the macros have slow and fast views.
 
 Sizes and margins
 -----------------
@@ -252,8 +256,8 @@ Area and outline
 
 The logic is planned at about 48,000 cells. About 12,000 of them are scan
 flip-flops (SDFHx1, 0.36 um2 each, 4,400 um2 in all) and the rest are gates
-of about 0.07 um2 on average (2,600 um2). The plan's estimate is therefore
-7,000 um2 of logic with scan, which the first synthesis replaces. With the
+of about 0.07 um2 on average (2,600 um2). The logic with scan is therefore
+estimated at 7,000 um2, a figure that the first synthesis replaces. With the
 macros, 13,742 um2 must be placed. At 52 % utilization the core needs
 26,430 um2, which at 1.6:1 is 205.6 um wide and 128.5 um high.
 
@@ -273,19 +277,21 @@ Core offset, north and south    2.16 um (8 rows, 45 M4 tracks)
 Die                             214.272 x 133.92 um, 28,695 um2
 =============================== ===================================
 
-The offsets hold the pins and keep cells clear of them. They are in the
-ratio 1.6:1 as well, so the die has the core's aspect ratio exactly, and the
-core's corner stays on the rows, sites and tracks. The figures above are the
-plan's estimate. The synthesized design is about twice as large, so the
-outline was sized from the synthesis instead and fixed at RTL freeze.
+The offsets hold the pins and keep cells clear of them. They are also in the
+ratio 1.6:1, which gives the die the aspect ratio of the core exactly and
+keeps the corner of the core on the rows, sites and tracks. These figures are
+the estimate of the plan. The synthesized design is about twice as large,
+and the outline was therefore sized from the synthesis instead and fixed at
+RTL freeze.
 
 RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit 6695cc9, after the first pass through the
 clock trees and routing (run full-1) and the closure changes that its
-reports called for (runs place-5 and place-6). From then on the outline below is fixed, and an RTL change needs a
-reason from a report, a review or a failing test.
+reports called for (runs place-5 and place-6). From then on the outline below
+is fixed, and an RTL change needs a reason from a report, a review or a
+failing test.
 
 =============================== ===================================
 Item                            Value (run place-6)
@@ -307,11 +313,12 @@ every side.
 Changes after freeze
 ~~~~~~~~~~~~~~~~~~~~
 
-Run full-2's sign-off reports called for two changes to the vertex
-decompressor. Its setup miss of 88.6 ps at SS, on 364 window_data endpoints,
-ran from ``class_pending`` through one BUFx24 that drove the window select to
-80 to 116 loads, 246 ps to the farthest, and the same net broke the slew
-limit. Among the other nets of more than 32 loads on paths within 10 % of
+The sign-off reports of run full-2 called for two changes to the vertex
+decompressor, and the gate-level simulation of run full-3 for a third, in the
+space manager. The setup miss of full-2 in the decompressor, 88.6 ps at SS on
+364 window_data endpoints, ran from ``class_pending`` through one BUFx24 that
+drove the window select to 80 to 116 loads, 246 ps to the farthest. The same
+net broke the slew limit. Among the other nets of more than 32 loads on paths within 10 % of
 the period, the FIFO read pointer (-39.8 ps) and the vertex offset ``b``
 (-30.2 ps) fed the same window and the vertex alignment.
 
@@ -319,22 +326,22 @@ the period, the FIFO read pointer (-39.8 ps) and the vertex offset ``b``
 Commit       Change
 ============ =============================================================
 f193655      The class and offset registers are copied for each of eight
-             groups of window bit lanes, so each copy's select drives about
-             75 bits. The first-chunk flag, which was stored but never read,
+             groups of window bit lanes, and the select of each copy drives
+             about 75 bits. The first-chunk flag, which was stored but never read,
              is removed, and a chunk is 118 bits.
 9b2694d      The FIFO read pointer is copied per group too, and each group
-             aligns its 29 vertex bits with its own offset copy.
+             aligns its 29 vertex bits with its copy of the offset.
 d0c4c10      In the space manager, a spill range entered in the cycle that
-             the last open range closes now sets the refill pointer. Before,
-             the close took priority and loaded the pointer from an empty,
-             never reset entry of the range table. Full-3's gate-level run
-             of test batches at seed 2 read a ring slot from L2 that was
-             never spilled.
+             the last open range closes now sets the refill pointer. Before
+             the change, the close took priority and loaded the pointer from
+             an empty entry of the range table that no reset had cleared. In
+             the gate-level run of full-3, test batches at seed 2 read a ring
+             slot from L2 that had not been spilled.
 ============ =============================================================
 
-The third change answers run full-3's gate-level simulation. The copies
-carry the keep attribute, because synthesis merges equal registers. Synthesis now gives 109,071 cells (SLVT 12.1 %), against 98,527
-at freeze. The outline stays as frozen.
+The register copies carry the keep attribute, because synthesis merges
+equal registers. Synthesis now gives 109,071 cells (SLVT 12.1 %), against
+98,527 at freeze. The outline stays as frozen.
 
 Pins per edge
 ~~~~~~~~~~~~~
@@ -351,17 +358,17 @@ west   L2 port, fabric in                         657   2,700   24.3 %
 south  tiler, registers, test, clocks, resets     176   4,320   4.1 %
 ====== ========================================== ===== ======= ======
 
-The west edge is the fullest. The AXI4 constants are tied at integration, so
-the L2 port has 368 pins, and the fabric input adds 289.
+The west edge is the fullest. Because the AXI4 constants are tied at
+integration, the L2 port has 368 pins, and the fabric input adds 289.
 
 Ring bank load
 ~~~~~~~~~~~~~~
 
 A later vertex takes 6 class bits, 160 attribute bits and 18 to 58
-difference bits, so 184 to 224 bits, or 1.59 to 1.93 data fields of
-116 bits. The first vertex fills two lines and every primitive starts on a new
-line, so a primitive of n vertices takes 2 + ceil(B / 116) lines, where B is
-the bit count of its later vertices. One vertex written and one read in each
+difference bits, which is 184 to 224 bits, or 1.59 to 1.93 data fields of
+116 bits. The first vertex fills two lines and each primitive starts on a new
+line. A primitive of n vertices therefore takes 2 + ceil(B / 116) lines, where
+B is the bit count of its later vertices. One vertex written and one read in each
 cycle need twice the lines per vertex in bank accesses, out of the four that
 the single-port banks give.
 
@@ -380,11 +387,11 @@ triangle or shorter, any class    any     2 n    2.00             4.00
 
 Long strips with small differences load the banks to 3.3 to 3.6 accesses a
 cycle, which leaves 10 to 17 % of the bank cycles for conflicts. Lines rotate
-over the four banks, so each bank sees the same share. Separate triangles,
+over the four banks, and each bank sees the same share. Separate triangles,
 primitives of one or two vertices, and strips whose differences all need
-class 3 take two lines for every vertex and all four accesses. The banks then
-cannot sustain one vertex in and one out per cycle, so the workload run must
-use strips like those in the upper rows. The two read lanes and the two
+class 3 take two lines for each vertex and all four accesses. The banks then
+cannot sustain one vertex in and one out per cycle, and the workload run must
+therefore use strips like those in the upper rows. The two read lanes and the two
 encoders are loaded in the same ratio, 1.7 of 2 lines a cycle at 1.7 lines a
 vertex.
 
@@ -392,15 +399,15 @@ Retire FIFO depth
 ~~~~~~~~~~~~~~~~~
 
 The tail frees one record a cycle, and each free needs two entries of the
-retire FIFO, the head and the record after it, whose first_line ends the
-head's lines. The FIFO is refilled by reads of two records from the bank pair
+retire FIFO (the head, and the record after it, whose first_line ends the
+lines of the head). The FIFO is refilled by reads of two records from the bank pair
 that the scanner is not reading, and the data arrive two cycles after the
-read. The fill's room check is registered, so an entry that the tail frees
-counts as held until the next cycle. The scanner alternates pairs
-every cycle, and so does the pair that the fill needs next. Once the fill
-pauses for one cycle, the pair it needs next is the one that the scanner
-holds, so it loses a second cycle. With six entries the steady state repeats
-every four cycles:
+read. The room check of the fill is registered, and an entry that the tail
+frees therefore counts as held until the next cycle. The scanner alternates pairs every
+cycle, and so does the pair that the fill needs next. Once the fill pauses for
+one cycle, the pair it needs next is the one that the scanner holds, and it
+loses a second cycle. With six entries the steady state repeats every four
+cycles.
 
 ===== ============ ============= ================= ========= ============================
 Cycle Scanner pair Fill needs    Entries at start  In flight Fill
@@ -411,7 +418,7 @@ n+2   A            B             3 (2 arrive)      2         no room
 n+3   B            B             4 (2 arrive)      0         waits for the scanner
 ===== ============ ============= ================= ========= ============================
 
-Four records arrive and four are freed in every four cycles, so the loop
+Four records arrive and four are freed in each four cycles, so the loop
 sustains one free per cycle. With five entries the fill cannot issue its
 second read in cycle n+1 and the loop frees six records in seven cycles. With
 four it frees two in three.
@@ -419,11 +426,10 @@ four it frees two in three.
 First vertex of a pass
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The pipeline table above reaches setup_out_valid in cycle 10, so one of the
-specification's 11 cycles is spare. With READ_LANES at 1 the second line of
-the first vertex is read one cycle later, which gives 11 cycles and none
-spare.
-A scan that starts on an odd record uses one lane in its first cycle and adds
+The pipeline table above reaches setup_out_valid in cycle 10, which leaves
+one of the 11 cycles of the specification spare. With READ_LANES at 1 the
+second line of the first vertex is read one cycle later, which gives 11
+cycles and none spare. A scan that starts on an odd record uses one lane in its first cycle and adds
 nothing, because that record is still read in cycle 2.
 
 SRAM read stage
@@ -455,15 +461,16 @@ Total                                                   745 to 820
 Margin                                                  95 to 170
 ======================================================= ============
 
-Placement showed the lane select in front of the trees to cost more than
-the estimate (the lane-1 syndrome missed by 70 ps), so the ring store works
-out the parity and syndrome of each bank's read word, and of each staged line
-as it is written, and the lane select picks 8 check bits instead of 128 data
-bits. This takes four trees at the banks and one at the staging buffer in
-place of one at each decoder. If the stage still misses after closure, the
-last level of the parity tree moves into cycle 6, which holds only the
-syndrome decode and the correcting XOR. The record read in cycle 3 has the same 240 ps from the macro but only
-the tile compare behind it, and the records sit next to the tile scanner.
+Placement showed that the lane select in front of the trees costs more than
+the estimate (the lane-1 syndrome missed by 70 ps). The ring store therefore
+works out the parity and syndrome of the read word of each bank, and of each
+staged line as it is written, and the lane select picks 8 check bits instead
+of 128 data bits. This takes four trees at the banks and one at the staging
+buffer in place of one at each decoder. If the stage still misses after
+closure, the last level of the parity tree moves into cycle 6, which holds
+only the syndrome decode and the correcting XOR. The record read in cycle 3
+has the same 240 ps from the macro but only the tile compare behind it, and
+the records sit next to the tile scanner.
 
 L2 drain
 ~~~~~~~~
@@ -474,7 +481,7 @@ arrives, and a burst has at most four beats. When rst_core_n asserts alone, at
 most 4 x 4 = 16 W beats remain to be sent, one in every cycle in which
 l2_wready is high. An address that is already offered stays valid until L2
 accepts it, as AXI4 requires, and is among the four. l2_bready and l2_rready
-stay high throughout, so owed read beats are taken as they come. The drain
+stay high throughout, and owed read beats are taken as they come. The drain
 therefore ends at most 16 W beats after it starts plus the time that L2 takes
 to return the last owed response, and a reset of the core alone lasts at least
 that long.
@@ -486,9 +493,9 @@ The ring is the centre of the floorplan, because the vertex paths run into it
 from the north and out of it to the east. Its four banks stand in one row
 across the middle of the core as two mirrored pairs. In each pair the western
 bank is flipped so that the pins of both banks face a logic channel of 12 um
-between them, and the channel holds that pair's write queues and its address
-and enable registers. The two pairs stand back to back, so the row is
-90.88 um wide and 84 um high.
+between them. The channel holds the write queues of that pair and its
+address and enable registers. The two pairs stand back to back, which makes
+the row 90.88 um wide and 84 um high.
 
 Above the ring, in a band under the vertex pins, lie the vertex input slice,
 the strip assembler, the compressor, the encoders and the line queue. The
@@ -515,29 +522,29 @@ Clock tree
 ----------
 
 Each clock has one tree from its port, built by the tree stage from BUFx4,
-BUFx8 and BUFx12 with a BUFx12 root, and routed on M4 to M7. The 45 clock
-gates of clk_core come from synthesis with 68 to 344 registers each, spread
-over up to 128 um. Before the tree is built, each gate's registers are split
-by location into groups of at most 20, and every group gets its own ICGx4
-(395 gates). The tree is built only on the port nets, so each gate drives
-its group directly and is clocked like a leaf buffer. Every enable then
+BUFx8 and BUFx12 with a BUFx12 root, and routed on M4 to M7. Synthesis gives
+clk_core 45 clock gates with 68 to 344 registers each, spread over up to
+128 um. Before the tree is built, the registers of each gate are split by
+location into groups of at most 20, and each group gets a separate ICGx4
+(395 gates). The tree is built only on the port nets. Each gate therefore
+drives its group directly and is clocked like a leaf buffer, and each enable
 reaches a gate one cell above the registers, in place of the top of a
-subtree two or three levels deep (runs/tree-1.rst).
+subtree two or three levels deep (run tree-1, recorded in *Clock gates
+against their enables*).
 
-The tree builder still clocks the gates on a tree of their own, up to
-110 ps before the registers that launch their enables. After the first
-repair of slew, load and setup, each gate whose enable still misses
-therefore gets a chain of up to six BUFx2 at its clock pin, and a shorter
-setup repair follows. The chain is only as long as
-the paths that the gate's registers launch allow with 10 ps to spare, since
-those registers move with it.
+The tree builder still clocks the gates on a separate tree, up to 110 ps
+before the registers that launch their enables. After the first repair of
+slew, load and setup, each gate whose enable still misses therefore gets a
+chain of up to six BUFx2 at its clock pin, and a shorter setup repair
+follows. The chain is only as long as the paths launched by the registers of
+the gate allow with 10 ps to spare, because those registers move with it.
 
 The SRAM clock pins are taken off the net before the tree is built, because
-the builder would otherwise clock them from a macro tree of their own, and
-each gets a BUFx8 leaf of its own, fed from the level above the register
-leaf nearest to it. clk_ctrl gets delay buffers at its port until its mean
-register insertion matches clk_core's, because the crossings between the two
-are timed with the SDC's latency window.
+the builder would otherwise clock them from a separate macro tree. Each of
+them gets a BUFx8 leaf, fed from the level above the register leaf nearest
+to it. clk_ctrl gets delay buffers at its port until its mean register
+insertion matches that of clk_core, because the crossings between the two
+are timed with the latency window of the SDC.
 
 Targets
 ~~~~~~~
@@ -574,23 +581,23 @@ Clock slew at the register pins, TT             137.6 ps         43.3 ps
 Clock network power on the workload             19.4 mW          19.1 mW
 =============================================== ================ ================
 
-The SRAM and slew targets are met in full-3. Insertion and skew are not,
-because the clock gates sat on a tree of their own above subtrees of two or
-three levels, and the gated branches were balanced against the register
-tree only coarsely. The same structure clocked each gate about 200 ps
-before the registers that launch its enable, which is where full-3's setup
-misses lie (runs/full-3.rst). The cloned gates and their delay chains
-described above are the change for the next run, and no routed run has
-measured them yet.
+The SRAM and slew targets are met in full-3, but insertion and skew are not.
+The clock gates sat on a separate tree above subtrees of two or three levels,
+and the gated branches were balanced against the register tree only
+coarsely. The same structure clocked each gate about 200 ps before the
+registers that launch its enable, which is where the setup misses of full-3
+lie (run record *Full pass after full-2's closure changes*). The cloned
+gates and their delay chains described above are the change for the next
+run, and no routed run has measured them yet.
 
 Power grid
 ----------
 
 Rails are on M1 and M2, and straps on M5 and M7 (vertical) and M6
 (horizontal). VDD and VSS straps alternate half a pitch apart. M5 straps
-cross the macros' M4 supply stripes and connect to them at twice the core
-density. A strap holds its width plus the spacing that a wide wire needs on
-each side, counted in tracks of 0.064 um.
+cross the M4 supply stripes of the macros and connect to them at twice the
+core density. A strap takes up its width plus the spacing that a wide wire
+needs on each side, counted in tracks of 0.064 um.
 
 ====== ============ ======== ================================ ==================
 Layer  Direction    Width    Straps of each rail              Tracks, each rail
@@ -601,17 +608,17 @@ M6     horizontal   0.416 um one every 5.376 um               9.4 to 9.5 %
 M7     vertical     0.544 um two every 5.376 um               23.0 to 23.3 %
 ====== ============ ======== ================================ ==================
 
-The track shares are the power grid stage's own report (run full-3). The
-grid was sized from the IR map of run full-2, whose grid had M6 straps of
+The track shares come from the report of the power grid stage (run full-3).
+The grid was sized from the IR map of run full-2, whose grid had M6 straps of
 0.288 um and one M7 strap of each rail every 5.376 um. Its drop was 4.89 %
 on VDD and 4.39 % on VSS, against the limit of 3 %. Most of it lay in the
 horizontal spread from the bump columns, which are 50 um apart, to the
 logic and the record banks between them. M6 carries that spread together
 with the rails.
 
-The grid was rebuilt on full-2's final database with the same instance
+The grid was rebuilt on the final database of full-2 with the same instance
 powers, feed points and layer resistances as its sign-off run, and solved
-for each change alone:
+for each change alone.
 
 ========================================================== ======== ========
 Grid on full-2's final database                            VDD      VSS
@@ -623,8 +630,8 @@ and M6 straps of 0.416 um                                  2.50 %   1.95 %
 and M6 straps of 0.544 um instead                          2.06 %
 ========================================================== ======== ========
 
-The second M7 strap costs no routing, because M7 took 0.75 % of full-2's
-global-route demand. M6 is widened one step of its width table and not two,
+The second M7 strap costs no routing, because M7 took 0.75 % of the
+global-route demand of full-2. M6 is widened one step of its width table and not two,
 because over a macro it is the only horizontal layer (see below).
 
 IR budget
@@ -643,26 +650,26 @@ logic            20           estimate, below
 total            52           74 mA on each rail at 0.7 V
 ================ ============ ====================================================
 
-The logic figure is the plan's estimate. About 12,000 flip-flops at 1.1 fJ of
-clock energy a cycle (the TT Liberty of DFFHQNx1) take 14 mW at 1.06 GHz, and
-the clock tree and the data logic at 15 % activity add about 6 mW. The power
-of the workload run replaces it.
+The logic figure is an estimate. About 12,000 flip-flops at 1.1 fJ of clock
+energy a cycle (the TT Liberty of DFFHQNx1) take 14 mW at 1.06 GHz, and the
+clock tree and the data logic at 15 % activity add about 6 mW. The power of
+the workload run replaces it.
 
-The plan's figure was far below the design as built. Run full-2's workload
-power was 132.9 mW on the 0.040 mm2 die (3.3 W/mm2), 190 mA on each rail.
+The estimate was far below the design as built. The workload power of run
+full-2 was 132.9 mW on the 0.040 mm2 die (3.3 W/mm2), 190 mA on each rail.
 
 Each rail is fed from bumps on a 50 um square array, with the VSS array offset
 by 25 um from the VDD array, and each pad is 16 um across. A pad lands on
-every M7 strap of its rail that runs under it, over its whole length, which
-at two straps of each rail every 5.376 um is six straps. The static IR check
-takes seven feed points on each of them, spread evenly over the pad's 16 um.
-Over the 248.40 x 155.52 um core, 5 columns and 3 rows of each rail's bumps
-fall on the block, so 15 bumps feed each rail at 630 points, about 12.7 mA a
-bump.
+each M7 strap of its rail that runs under it, over its whole length. At two
+straps of each rail every 5.376 um, that is six straps. The static IR check
+takes seven feed points on each of them, spread evenly over the 16 um of the
+pad. Over the 248.40 x 155.52 um core, 5 columns and 3 rows of the bumps of
+each rail fall on the block. Each rail is therefore fed by 15 bumps at 630
+points, about 12.7 mA a bump.
 
-The drop of the block alone must stay within 3 %. The chip's drop from its
-bumps to the pads comes on top of it, and chip integration must budget for
-both.
+The drop of the block alone must stay within 3 %. The drop of the chip from
+its bumps to the pads comes on top of it, and chip integration must budget
+for both.
 
 M6 over the eastern ring pair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -670,7 +677,7 @@ M6 over the eastern ring pair
 About 560 to 710 signals cross the eastern ring pair, and over a macro M6 is
 their only horizontal layer. The pair is 84 um high, which gives 1,312 M6
 tracks. The grid holds 19 % of them, about 250, and leaves about 1,060, so
-the crossing uses 53 to 67 % of the free tracks. The grid's M6 share over
-the macros therefore cannot grow much further. Where the IR map asks for
+the crossing uses 53 to 67 % of the free tracks. The M6 share of the grid
+over the macros therefore cannot grow much further. Where the IR map asks for
 more metal, M7 takes it first, because few signals cross the ring row from
 north to south.
