@@ -4,11 +4,14 @@ Design review
 Before any design work, the requirements and the plan were read by reviewers
 who had no part in the plan. They worked concrete cases through it step by
 step (area and pins against the floorplan, timing budgets across boundaries
-and corners, the clock, reset and power plans, and the block's own hazards),
+and corners, the clock, reset and power plans, and the hazards of the block),
 recomputed its budgets and kept only the faults that they could show with a
-failing case. Findings R1 to R15 come from the first reading. S1 to S6 come
-from a later reading of the corrected plan. Every fix below is now part of
-the interface specification and the plan.
+failing case. Findings R1 to R15 come from the first reading, and S1 to S6
+from a later reading of the corrected plan. Each fix below is now part of the
+interface specification and the plan. T1 and T2 are gaps in the testbench
+that were found when its runs were checked against this table, T3 is a gap
+that gatesim found, and M24 is a mutant that survived because the RTL held
+state that nothing read.
 
 Each finding is covered by a testbench run (named by its plusarg, for
 example test=batches), a property of one of the two protocol models, or a
@@ -16,33 +19,55 @@ check of the signoff flow. The covering item must fail on the design without
 the fix. The last column says whether the items are in place and, if so,
 whether they pass.
 
-The status column gives two things. Checks of the signoff flow are those of
-run full-3 (runs/full-3.rst), the last full sign-off run, on the RTL of
-commit 9b2694d. It ended in SIGNOFF FAIL. Slack misses (setup -75.3 ps at
-the line packer's clock gate enables, hold -8.5 ps on two scan-in port
-paths), which stand in signoff/pending, and gatesim missed one of its 24
-runs (test=batches at seed 2 on the synthesized netlist), since fixed in
-the RTL. Electrical, clocks and ir
-pass on every item of their own and failed only on full-2's pending rows,
-which were then removed. Every other check passes, among them bench,
-mutants, coverage, equiv, rtl, crossings, sdc, drc and lvs. Testbench runs
-are those of the same RTL and testbench, run as signoff runs them, under
-Verilator with the default seed. Every run passes, and test=l2_errors
-passes also with seeds 2 to 7, 9 and 12 (+verilator+seed+N). The workload
-run gives 1.000 written and 1.000 binned vertices per cycle, and the
-latency run 10 cycles, one more than planned, for the record data register
-that closure added in front of the tile test. All runs together reach
-99.2 % of the RTL's lines and 98.1 % of its branches (signoff coverage).
+Status
+------
 
-You run both models with make model: model/ring_messages.m explores
-4,134,959 states with no error in 49 s, and model/space_pipeline.m 8,259,138
-states with no error in 163 s. You run the four-state reset simulation with
-make fourstate (scripts/fourstate/run.sh). It passed in full-3, with 23
-control outputs known in 420 samples after reset.
+Checks of the signoff flow are those of run full-3 (run record *Full pass
+after full-2's closure changes*), the last full sign-off run, on the RTL of
+commit 9b2694d. It ended in SIGNOFF FAIL. Testbench runs are those of the
+same RTL and testbench, run as signoff runs them, under Verilator with the
+default seed. You run both models with make model, and the four-state reset
+simulation with make fourstate (scripts/fourstate/run.sh).
 
-T1 and T2 are gaps in the testbench that were found when its runs were
-checked against this table, T3 is one that gatesim found, and M24 is a mutant that survived because the
-RTL held state that nothing read.
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check or run
+     - Result
+   * - signoff slack
+     - Fails with setup -75.3 ps at the line packer's clock gate enables and
+       hold -8.5 ps on two scan-in port paths. Both misses stand in
+       signoff/pending.
+   * - signoff gatesim
+     - One of its 24 runs fails (test=batches at seed 2 on the synthesized
+       netlist). The cause has since been fixed in the RTL.
+   * - signoff electrical, clocks and ir
+     - Pass on each of their items. They failed only on the pending rows
+       of full-2, which were then removed.
+   * - All other signoff checks, among them bench, mutants, coverage, equiv,
+       rtl, crossings, sdc, drc and lvs
+     - Pass
+   * - Testbench runs
+     - All pass. test=l2_errors passes also with seeds 2 to 7, 9 and 12
+       (+verilator+seed+N).
+   * - Workload run
+     - 1.000 written and 1.000 binned vertices per cycle
+   * - Latency run
+     - 10 cycles, one more than planned, for the record data register that
+       closure added in front of the tile test
+   * - signoff coverage, all runs together
+     - 99.2 % of the lines and 98.1 % of the branches of the RTL
+   * - model/ring_messages.m
+     - 4,134,959 states explored with no error in 49 s
+   * - model/space_pipeline.m
+     - 8,259,138 states explored with no error in 163 s
+   * - Four-state reset simulation
+     - Passes in full-3, with 23 control outputs known in 420 samples after
+       reset
+
+Findings
+--------
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +100,7 @@ RTL held state that nothing read.
        to record 300, the first of batch 2. Its last tile is lower, so it and
        the rest of batch 2 are freed before any of their passes.
      - serious
-     - A completed pass frees records only up to its own batch end. The last
+     - A completed pass frees records only up to the end of its batch. The last
        pass of a batch frees the rest of that batch without the tile compare,
        and the completed tile is cleared for the next batch.
      - test=batches, assertion "pass misses a matching record of its batch" in
@@ -119,9 +144,9 @@ RTL held state that nothing read.
        tile_emit_idle is high only while no accepted vertex waits for its
        record to commit, and the tiler closes the last batch of a render pass
        only while it is high.
-     - test=batches, whose scoreboard requires every primitive in exactly one
-       batch; every run fails if tile_emit_idle is high while a primitive is
-       open
+     - test=batches, whose scoreboard requires each primitive in exactly one
+       batch. Every run fails if tile_emit_idle is high while a primitive is
+       open.
      - in place, passes
    * - R6
      - rst_core_n falls with two W beats of a four-beat spill accepted. After
@@ -129,8 +154,8 @@ RTL held state that nothing read.
        responses are taken as answers to new requests.
      - serious
      - Under rst_core_n alone the L2 port issues no new address, sends the
-       remaining beats of every accepted burst with l2_wstrb zero and accepts
-       every owed response. The core domain stays in reset until this drain
+       remaining beats of each accepted burst with l2_wstrb zero and accepts
+       each owed response. The core domain stays in reset until this drain
        is over.
      - test=reset_core, whose L2 model fails on a new address or a data beat
        after rst_core_n, a beat with l2_wstrb zero outside a drain, or ports
@@ -153,13 +178,13 @@ RTL held state that nothing read.
        read, and rst_fabric_n with beats in flight), test=reset_core (see
        T2), four-state reset simulation (no control output unknown in or
        after reset)
-     - in place, passes; four-state simulation passes in full-2
+     - in place, passes. The four-state simulation passes in full-2.
    * - R8
      - A spill write gets SLVERR, and the refill returns the previous lap's
        line, a valid codeword. A DECERR read returns zeros, which are a
        codeword too.
      - serious
-     - A write response other than OKAY sets write_failed in every record
+     - A write response other than OKAY sets write_failed in each record
        that the burst covers, and a read response other than OKAY makes the
        beat's line uncorrectable. Both count in L2_ERRORS, set IRQ_STATUS.L2
        and give setup_out_error. The lap bits expose a stale line.
@@ -182,10 +207,11 @@ RTL held state that nothing read.
        sixth of the M6 tracks for both rails.
      - signoff ir check fed at the M7 straps under the pads of the worst offset,
        and the track-share report of the grid stage (flow/scripts/pdn.tcl)
-     - passes in full-3: static drop VDD 2.50 % and VSS 1.96 %, against
-       3 %, with M6 straps of 0.416 um and two M7 straps of each rail a
-       pitch (the grid holds 9.4 to 9.5 % of the M6 and 23.0 to 23.3 % of
-       the M7 tracks of each rail); full-2 missed with 4.89 % and 4.39 %
+     - passes in full-3 with a static drop of 2.50 % on VDD and 1.96 % on
+       VSS, against 3 %, with M6 straps of 0.416 um and two M7 straps of each
+       rail a pitch. The grid holds 9.4 to 9.5 % of the M6 and 23.0 to
+       23.3 % of the M7 tracks of each rail. Full-2 missed with 4.89 % and
+       4.39 %.
    * - R10
      - With the scanner alternating bank pairs every cycle and a record read
        of two cycles, a retire FIFO of four entries frees two records every
@@ -207,20 +233,21 @@ RTL held state that nothing read.
      - clk_ctrl arrives 0 to 100 ps after clk_core at the ports, and the SDC
        states this window as early and late source latency on clk_ctrl.
      - constraints/func.sdc, source latency on clk_ctrl with early 0 and late
-       100 ps; signoff sdc and slack checks (hold at both ends of the window, SS
-       and FF)
-     - in place; sdc passes in full-3; slack fails in full-3 (setup -75.3 ps
-       at SS on the line packer's clock gate enables, hold -8.5 ps at FF on
-       two scan-in port paths), on no path between clk_core and clk_ctrl
+       100 ps, and the signoff sdc and slack checks (hold at both ends of the
+       window, SS and FF)
+     - in place. The sdc check passes in full-3. The slack check fails in
+       full-3 (setup -75.3 ps at SS on the line packer's clock gate enables,
+       hold -8.5 ps at FF on two scan-in port paths), but on no path between
+       clk_core and clk_ctrl.
    * - R12
      - A 14-bit primitive ID, strip cut, end of primitive and end of pass do
        not fit in setup_out_side[15:0].
      - serious
-     - setup_out_side keeps the input sideband's format, and
-       setup_out_pass_end and setup_out_error are ports of their own.
+     - setup_out_side keeps the format of the input sideband, and
+       setup_out_pass_end and setup_out_error are separate ports.
      - test=strips (strip cuts), test=batches (token beats of passes with no
-       match); the scoreboard of every run compares setup_out_side,
-       setup_out_pass_end and setup_out_error
+       match). The scoreboard of every run compares setup_out_side,
+       setup_out_pass_end and setup_out_error.
      - in place, passes
    * - R13
      - The newest record has no next record to end its lines, so the last
@@ -237,9 +264,9 @@ RTL held state that nothing read.
        drives X without a chip enable, so every line is corrupt from the
        first wrap of the ring.
      - lesser
-     - The project supplies its own simulation models of both macros.
-     - test=workload, which runs through several wraps of the ring; every run
-       uses the project's macro models
+     - The project supplies simulation models of both macros.
+     - test=workload, which runs through several wraps of the ring. Every run
+       uses the macro models of the project.
      - in place, passes
    * - R15
      - A one-cycle core event registered into the control domain is lost
@@ -277,7 +304,7 @@ RTL held state that nothing read.
        lines of RING_SIZE or all four spill ranges are in use, and the tiler
        must then close the open batch. Every RING_SIZE setting (1,024 lines
        or more) holds the longest primitive of 24 lines.
-     - test=ring_full (1,024-line ring; fails if tile_store_full never rises),
+     - test=ring_full (1,024-line ring, fails if tile_store_full never rises),
        test=spill (RING_SIZE of 4,096 lines, tiler closing the open batch on
        tile_store_full), deadlock check, invariant "lines in use within the
        ring" and liveness "storage can empty" in model/ring_messages.m
@@ -293,13 +320,13 @@ RTL held state that nothing read.
        used only when rst_core_n is asserted alone.
      - test=reset_core (rst_l2_n with rst_core_n in its third reset) in signoff
        gatesim (random and all-ones starts), four-state reset simulation
-     - in place; the four-state simulation passes in full-3; gatesim passed
+     - in place. The four-state simulation passes in full-3. gatesim passed
        24 of 24 in full-2 and 23 of 24 in full-3, where test=batches at
-       seed 2 on the synthesized netlist failed. The cause was the refill
-       pointer's priority in the space manager (fixed in d0c4c10), not the
-       reset; with the fix the synthesized netlist passes all 12 gatesim
+       seed 2 on the synthesized netlist failed. The cause was the priority
+       of the refill pointer in the space manager (fixed in d0c4c10), not the
+       reset. With the fix the synthesized netlist passes all 12 gatesim
        runs (signoff --only gatesim), and the final netlist has not been
-       judged yet
+       judged yet.
    * - S4
      - A token beat at the end of every pass and a stop at each batch change
        keep setup below one vertex a cycle. A pass of 50 vertices reaches
@@ -312,7 +339,7 @@ RTL held state that nothing read.
      - test=workload (FIGURE vertices_binned_per_cycle over whole batches of up
        to four passes, so that pass ends and batch changes count), test=batches
        (a token beat only for a pass with no match)
-     - in place, passes: 1.000 binned vertices per cycle
+     - in place, passes with 1.000 binned vertices per cycle
    * - S5
      - A spill write of line 20,000 gets SLVERR. If its record waits for an
        OKAY, no later record ever commits. If it commits, the stale line at
@@ -345,8 +372,9 @@ RTL held state that nothing read.
        address, write data and a read address, and once before a core edge
        that takes a vertex and a setup beat), signoff timing port budgets
        (constraints/func.sdc) and crossings check
-     - in place; both runs pass; crossings passes in full-2; slack fails in
-       full-2 on paths inside the core domain (see R11)
+     - in place. Both runs pass. The crossings check passes in full-2, and
+       the slack check fails in full-2 on paths inside the core domain (see
+       R11).
    * - T1
      - No run measured the emit rate while refill closes the spill ranges, so
        a design that holds emit while any range is open, the failure of R4,
@@ -364,9 +392,9 @@ RTL held state that nothing read.
      - test=workload, seen to fail on a copy of space_manager that holds
        every line bound for its slot while a spill range is open (14
        vertices in 182 cycles of refill)
-     - in place, passes: 190 vertices in 190 cycles of refill (10 binned, read
-       from L2), 1,500 written and 1,500 binned in the 1,500 cycles after it;
-       mutant 99 still survives (see Mutants)
+     - in place, passes with 190 vertices in 190 cycles of refill (10 binned,
+       read from L2), and 1,500 written and 1,500 binned in the 1,500 cycles
+       after it. Mutant 99 still survives (see Mutants).
    * - T2
      - No run asserted a reset while vtx_in_valid and vtx_in_ready, or
        setup_out_valid and setup_out_ready, were both high, so a design that
@@ -380,14 +408,14 @@ RTL held state that nothing read.
        each alone for 20 cycles of its clock. vtx_in_ready and
        setup_out_valid must still be high just before that edge, and the core
        must take vertices and send beats after the other domain's ports have
-       closed. The first access after each reset ends must be served: a
-       vertex and a tile pass, a register read and write at the fourth
-       control edge, and a fabric beat.
+       closed. The first access after each reset ends must be served. This
+       covers a vertex and a tile pass, a register read and write at the
+       fourth control edge, and a fabric beat.
      - test=reset_core and test=reset_ctrl, seen to fail on a copy of
        reset_sync whose port enable is gated by the reset input, and on a
        copy whose setup slice opens only with the control ports
-     - in place, passes (8 W beats drained; 10 vertices and 2 beats under
-       rst_fabric_n, 14 and 4 under rst_ctrl_n)
+     - in place, passes (8 W beats drained, 10 vertices and 2 beats under
+       rst_fabric_n, and 14 and 4 under rst_ctrl_n)
    * - T3
      - The only spill range closes in the cycle in which a new range is
        entered. Refill then restarts from an entry of the range table that
@@ -397,7 +425,8 @@ RTL held state that nothing read.
        never reached this cycle, so only gatesim from random starts saw it.
      - serious
      - A new range now takes priority over the close, so refill starts at
-       it (commit d0c4c10, runs/refill-priority.rst). The bench seeds its
+       it (commit d0c4c10, run record *Refill priority: a spill range
+       created as the last one closes*). The bench seeds its
        traffic from ``+seed``, and test=batches runs at seed 113, which
        reaches the coincidence. Once emit is idle and every line in use has
        its slot, STATUS must show no spill range in use within 2,048 cycles.
@@ -432,34 +461,33 @@ Mutants
 The signoff mutant check draws 30 mutants over all modules and 20 in control
 logic, and needs 26 and 14 of them caught. On the current RTL (commit
 9b2694d) with the testbench of T1 and T2 the bench catches 28 of 30 and 18
-of 20, as it did in run full-2 on the frozen RTL. The draw follows the RTL,
-so the numbers in the table are those of the current run, while mutants 3,
-5, 9 and 19 below were drawn on earlier RTL. The proof that replaces a
-mutant which changes no output did not run, because yosys-abc stops on an
-internal assertion (Abc_ObjAddFanin), so the equivalent mutants in the table
-below still count as survivors.
+of 20, as it did in run full-2 on the frozen RTL. The draw follows the RTL.
+The numbers in the table are therefore those of the current run, while
+mutants 3, 5, 9 and 19 below were drawn on earlier RTL. The proof that
+replaces a mutant which changes no output did not run, because yosys-abc
+stops on an internal assertion (Abc_ObjAddFanin). The equivalent mutants in
+the table below therefore still count as survivors.
 
 Mutant 3 made the line fetcher take a stale end line as the limit of a record
-whose end was not yet known. The record's first two lines were then read a
-cycle late when the record came on the odd lane, and the first vertex of a
+whose end was not yet known. The first two lines of the record were then read
+a cycle late when the record came on the odd lane, and the first vertex of a
 pass that opens on an odd record took 11 cycles instead of 10. That is within
 the bound of 11, but a scan that starts on an odd record reads it in its first
-cycle (plan, First vertex of a pass), so test=latency now fails when a pass
-that opens on an odd record takes longer than one that opens on an even
-record.
+cycle (Floe-GSO plan, First vertex of a pass). test=latency therefore now
+fails when a pass that opens on an odd record takes longer than one that opens
+on an even record.
 
 Mutant 9 inverted bit 0 of the start of the fourth spill range in the test of
 the second read lane. When that range starts on an odd line, a pair whose
 second line is the first spilled one reads that line from its slot, which
 still holds a line of the previous lap. test=spill and test=l2_errors now
-build four ranges from the case. A batch frees records in three steps, the
-fill overflows the window after each step, and L2 takes no read address
-meanwhile, so refill closes no range. Each range must start exactly 1,024
-lines after the tail, STATUS must show four ranges and tile_store_full must be
-high, and the tiler then closes the batch. The first pass of the next batch
-opens on a record that reads the last on-chip line and the first line of the
-fourth range as one pair, and its vertices must come out without
-setup_out_error.
+build four ranges from the case. A batch frees records in three steps, and the
+fill overflows the window after each step. L2 takes no read address meanwhile,
+so refill closes no range. Each range must start exactly 1,024 lines after the
+tail, STATUS must show four ranges and tile_store_full must be high, and the
+tiler then closes the batch. The first pass of the next batch opens on a
+record that reads the last on-chip line and the first line of the fourth range
+as one pair, and its vertices must come out without setup_out_error.
 
 Two survivors of an earlier bench were caught the same way. Mutant 5 left
 cfg_arready high after a read was accepted. The control monitor now requires
@@ -505,8 +533,8 @@ handshake, which allows the flag one cycle to register it.
        three cycles of reads
      - Only the timing of binner reads during refill changes, and the
        specification orders refill writes against emit writes only. Emit is
-       not slowed: with the mutant, test=workload took 189 vertices in 189
-       cycles of refill. While refill runs the binner waits mostly on lines
+       not slowed, because with the mutant test=workload took 189 vertices in
+       189 cycles of refill. While refill runs the binner waits mostly on lines
        from L2 (11 binned in those cycles), so a read and a refill write
        seldom meet in one bank.
      - none, timing the specification leaves free
