@@ -3,27 +3,25 @@ Integration notes
 
 Floe-GSO is one flat hard block, ``floe_gso``, that sits between the shader
 cores (north), rasterizer setup (east), the L2 and its fabric (west) and the
-tiler and control bus (south). It is built on the product's ASAP7 stack
-without M8 and M9. This guide gives what you need to place it in the chip,
-feed it and close timing around it. The interface specification says what
-the block does at its ports, and where the two differ, the specification
-wins.
+tiler and control bus (south). It is built on the ASAP7 stack of the
+product, without M8 and M9. What the block does at its ports is specified in
+the interface specification, which wins where it differs from these notes.
 
-Figures that come from a layout name the run that made them. They are all
-from run full-2 (RTL commit 6695cc9, flow commit b1a55d3, build r6) for now.
+Figures taken from a layout name the run that made them. For now they all
+come from run full-2 (RTL commit 6695cc9, flow commit b1a55d3, build r6).
 Each table of such figures names the hand-off file or report it was copied
-from, so after a new run you refresh the table from the same file.
+from, and after a new run you refresh the table from that file.
 
 Outline and pins
 ----------------
 
 The die is 252.72 x 159.84 um with the core inset by 2.16 um on each side.
-Coordinates below are in the block's own frame, origin at the lower left
-corner of the die. The outline is fixed since RTL freeze.
+Coordinates below are in the frame of the block, with the origin at the lower
+left corner of the die. The outline has been fixed since RTL freeze.
 
-Every signal pin is a 0.024 x 0.084 um rectangle at the die edge, on M4 on
+Each signal pin is a 0.024 x 0.084 um rectangle at the die edge, on M4 on
 the east and west edges and on M5 on the north and south edges. Pins of one
-bus sit on consecutive tracks, 0.048 um apart, so you must bring the wires
+bus sit on consecutive tracks, 0.048 um apart, and you must bring the wires
 in on the same layer and track. The clock ports are placed 4 um apart with
 1 um of free track on each side.
 
@@ -43,9 +41,9 @@ clocks, resets, ``scan_en``,  south  M5    25    x 122.364          x 130.380
 tiler, ``tile_*``             south  M5    36    x 139.020          x 140.700
 ============================= ====== ===== ===== ================== =================
 
-Run full-2, from ``floe_gso_pins.txt`` of the hand-off, which lists every
-port with its edge, layer, extent and pitch. The 1,672 pins are all placed,
-and the abstract LEF carries the same shapes.
+The table is taken from ``floe_gso_pins.txt`` in the hand-off of run full-2,
+which lists every port with its edge, layer, extent and pitch. All 1,672 pins
+are placed, and the abstract LEF carries the same shapes.
 
 Clocks
 ------
@@ -65,8 +63,8 @@ corner. The block times the paths between the two clocks as synchronous. It
 adds the 100 ps window to the hold uncertainty from clk_core to clk_ctrl and
 to the setup uncertainty from clk_ctrl to clk_core, so a divider outside the
 window breaks hold or setup on those paths. clk_fabric has no timed path to
-the other clocks. Uncertainty is 28 ps for setup and 8 ps for hold on every
-clock.
+the other clocks. Uncertainty is 28 ps for setup and 8 ps for hold on all
+clocks.
 
 Inside the block the clocks reach their registers with the insertion delays
 below. The Liberty views carry them as the clock tree paths of each clock
@@ -82,16 +80,16 @@ clk_ctrl registers                  mean 377.3              6.1
 clk_fabric registers                mean 250.0              26.8
 =================================== ======================= ============
 
-Run full-2, from the layout figures of ``make signoff`` (extracted
-parasitics).
+The figures are those of run full-2, from the layout figures of
+``make signoff`` (extracted parasitics).
 
 Port budgets
 ------------
 
-Every input is registered at the boundary and every output comes from a
+Each input is registered at the boundary and each output comes from a
 flip-flop, apart from the reset gating of the valid and ready outputs. Each
 interface leaves the share of its clock period below to the chip, for inputs
-and outputs alike. The minimum delay is 0 on every port. Budgets count from
+and outputs alike. The minimum delay is 0 on all ports. Budgets count from
 the mean arrival of the clock at the block's registers, not from the clock
 port, which is why the hand-off SDC names a register clock pin as the
 reference of each port delay.
@@ -113,13 +111,13 @@ scan chain 15              ``scan_in[15]``,               clk_fabric  50%     50
                            ``scan_out[15]``
 ========================== ============================== =========== ======= ==========
 
-These are the functional mode's budgets (constraints/func.sdc). The resets
-are asynchronous in this mode: each is bounded to one clk_core period from
-its port to its synchronizer, with no hold check. In scan shift
-(constraints/shift.sdc) every clock runs at 5 ns and every port, resets
-included, has 2,500 ps outside the block against the clock of its own
-domain. Both modes drive every input with a BUFx4_ASAP7_75t_R and load every
-port with 10 fF.
+These are the budgets of the functional mode (constraints/func.sdc). In this
+mode the resets are asynchronous, and each is bounded to one clk_core period
+from its port to its synchronizer, with no hold check. In scan shift
+(constraints/shift.sdc) all clocks run at 5 ns and each port, resets
+included, has 2,500 ps outside the block against the clock of its domain.
+Both modes drive each input with a BUFx4_ASAP7_75t_R and load each port with
+10 fF.
 
 The hand-off SDC of each mode (``floe_gso_func.sdc``, ``floe_gso_shift.sdc``)
 has these budgets written out port by port. The Liberty views model the
@@ -127,9 +125,9 @@ functional mode with scan_en and test_mode at 0.
 
 The sessions that write the Liberty views time the block at each corner with
 the functional constraints less the driving cells, and with the parasitics
-they extract, so they differ from the sign-off run, which keeps the drivers.
-Paths through the SRAMs rest on their typical-only view derated by 10%, so
-these figures are estimates.
+they extract. Their figures therefore differ from the sign-off run, which
+keeps the drivers. Paths through the SRAMs rest on their typical-only view
+derated by 10%, and these figures are estimates.
 
 ======== ======================= =======================
 Corner   Setup WNS (ps)          Hold WNS (ps)
@@ -139,20 +137,21 @@ TT       134.8                   -1.7
 FF       195.6                   -6.3
 ======== ======================= =======================
 
-Run full-2, from the ``handoff: extracted`` lines of the hand-off log. The
-sign-off run of full-2 read -88.6 ps of setup at SS (364 endpoints, inside
-the vertex decompressor) and -0.8 ps of hold at FF (5 scan inputs of the
-delta coder), so the block is not signed off. Neither path crosses the
-boundary.
+The figures are from the ``handoff: extracted`` lines of the hand-off log of
+run full-2. The sign-off run of full-2 read -88.6 ps of setup at SS
+(364 endpoints, inside the vertex decompressor) and -0.8 ps of hold at FF
+(5 scan inputs of the delta coder), and the block is therefore not signed
+off. Neither path crosses the boundary.
 
 Resets
 ------
 
 The four resets are active low and asserted asynchronously. The block
-synchronizes assertion as well as release in the reset's own domain, so the
-domain's clock must run while its reset is asserted, or the ports do not
-close and the logic is not reset. Hold each reset asserted for at least four
-rising edges of its own clock (eight clk_core cycles for rst_ctrl_n). While a
+synchronizes assertion as well as release in the domain of the reset. The
+clock of the domain must therefore run while its reset is asserted, or the
+ports do not close and the logic is not reset. Hold each reset asserted for
+at least four rising edges of its clock (eight clk_core cycles for
+rst_ctrl_n). While a
 domain is in reset its ports accept nothing, and a transfer offered in the
 first cycle after they open is accepted.
 
@@ -182,8 +181,8 @@ L2 port and ring
 ----------------
 
 The L2 port is an AXI4 master with 128-bit data and one transaction ID. The
-AXI4 signals that never change are not ports, and you tie them at the L2 side
-as below.
+AXI4 signals that do not change are not ports, and you tie them at the L2
+side as below.
 
 ============================= ==========================================
 Signal                        Value
@@ -224,14 +223,14 @@ The grid assumes that each rail is fed from bumps on a 50 um square array.
 VDD bumps sit at x = 10 + 50i and y = 40 + 50j um, and VSS bumps at
 x = 35 + 50i and y = 15 + 50j um, which is the VDD array moved by 25 um in
 both directions. Each pad is 16 um across and must connect to every M7 strap
-of its rail that runs under it, over the pad's whole length, through a via
-array between the pad and M7. The M7 straps of each rail are 0.544 um wide
+of its rail that runs under it, over the whole length of the pad, through a
+via array between the pad and M7. The M7 straps of each rail are 0.544 um wide
 and 2.688 um apart, so a pad lands on six of them. The static IR check takes
-seven feed points on each of those straps, spread evenly over the pad's
-16 um. Over the die this gives 15 bumps and 630 feed points on each rail
+seven feed points on each of those straps, spread evenly over the 16 um of
+the pad. Over the die this gives 15 bumps and 630 feed points on each rail
 (flow/scripts/settings.tcl, Bumps, and flow/scripts/pdn.tcl). A pad that
 touches its straps at one point only, as the checks of run full-2 assumed,
-raises the drop by about a third (doc/plan.rst, Power grid). The IR result
+raises the drop by about a third (Floe-GSO plan, Power grid). The IR result
 below is for the array as given.
 
 =========================== ================= ================= ====================
@@ -241,21 +240,21 @@ VDD                         132.9 mW          190 mA at 0.7 V   4.89% (34.2 mV)
 VSS                         132.9 mW          190 mA at 0.7 V   4.39% (30.8 mV)
 =========================== ================= ================= ====================
 
-Run full-2, from the sign-off report (power on the testbench workload at TT,
-macros included, 67.5 mW of it in the eight SRAMs). The SRAMs' power rests on
-their typical-only view, so it is an estimate.
+The figures are from the sign-off report of run full-2, with the power on
+the testbench workload at TT, macros included, 67.5 mW of it in the eight
+SRAMs. The SRAM power rests on their typical-only view and is an estimate.
 
 Within the block the static drop is held to 3% of the supply on each rail,
 from ideal supplies at the feed points. Full-2 misses that limit at the
-record SRAMs, and the block is not signed off. The drop of the chip's own
-supply network, package and bumps up to the feed points adds to the block's
-drop, so your budget for the chip is the total allowed at the cells less the
-block's 3%.
+record SRAMs, and the block is not signed off. The drop in the supply
+network, package and bumps of the chip up to the feed points adds to the
+drop in the block. Your budget for the chip is therefore the total allowed at
+the cells less the 3% of the block.
 
-The grid shares M5 to M7 with the signals. The hand-off's track report gives,
-per rail, the share of the M6 and M7 tracks that the grid holds over the core
-and over the eight macros, beside the rail's static IR drop from the same
-run's sign-off report.
+The grid shares M5 to M7 with the signals. The track report of the hand-off
+gives, per rail, the share of the M6 and M7 tracks that the grid holds over
+the core and over the eight macros, beside the static IR drop of the rail
+from the sign-off report of the same run.
 
 ========= ========== ========== =========== =========== ==================
 Rail      M6, core   M7, core   M6, macros  M7, macros  Static IR drop
@@ -265,24 +264,25 @@ VSS       6.0%       10.5%      6.1%        9.9%        4.39% (limit 3%)
 both      11.8%      20.8%      11.8%       20.9%
 ========= ========== ========== =========== =========== ==================
 
-Run full-2, from ``floe_gso_tracks.txt`` of the hand-off.
+The table is taken from ``floe_gso_tracks.txt`` in the hand-off of run
+full-2.
 
 Routing blockages
 -----------------
 
 The abstract LEF obstructs every layer from M1 to M7 over the whole outline,
-so the chip can route nothing across the block. The product stack has no M8
-or M9, so chip wires must go around it. The fabric bus crosses the block from
-west to east through its own three register stages for that reason. On M5 to
-M7 the block holds its power straps (M5 and M7 vertical, M6 horizontal) and
-its own signals, and its supply pins in the LEF are those straps.
+so the chip can route nothing across the block. Because the product stack
+has no M8 or M9, chip wires must go around it. For that reason the fabric bus
+crosses from west to east through three register stages inside the block. On M5 to M7 the block holds its power straps (M5 and M7 vertical, M6
+horizontal) and its signals, and its supply pins in the LEF are those
+straps.
 
 Scan
 ----
 
 The block has 16 scan chains, chain n from scan_in[n] to scan_out[n], each
-within one clock domain. Shift runs with test_mode and scan_en high and every
-clock at 5 ns. In test_mode the clock gates follow scan_en and the reset
+within one clock domain. Shift runs with test_mode and scan_en high and all
+clocks at 5 ns. In test_mode the clock gates follow scan_en and the reset
 ports drive the domain resets directly. Each scan flip-flop inverts, so a
 chain with an odd number of flip-flops returns its input inverted.
 
@@ -297,7 +297,8 @@ Chains      Clock        Flip-flops   Inverts
 15          clk_fabric   870          no
 =========== ============ ============ ==========
 
-Run full-2, from ``scan_chains.txt`` of the build (15,776 scan flip-flops).
+The table is taken from ``scan_chains.txt`` of the run full-2 build
+(15,776 scan flip-flops).
 The four first stages of the reset synchronizers are not scanned.
 
 Hand-off views
@@ -334,12 +335,13 @@ installed kit, run::
 It writes the technology LEF ``asap7_tech_m7.lef``, the RC and track
 settings and the KLayout layer map without M8, M9, V7 and V8 into OUT_DIR.
 
-The read-back of ``make handoff`` shows that each view opens: OpenROAD reads
-the LEF on the derived technology and each Liberty file in a session of its
-own, and each is compared with the netlist's ports. Each mode's SDC loads on
-the netlist without fill with no object left unmatched. KLayout opens the GDS
-and finds no shape above M7. runs/handoff-1.rst records the read-back of
-full-2 and each check failing on a bad input.
+The read-back of ``make handoff`` shows that each view opens. OpenROAD reads
+the LEF on the derived technology and each Liberty file in a separate
+session, and each is compared with the ports of the netlist. The SDC of each
+mode loads on the netlist without fill with no object left unmatched.
+KLayout opens the GDS and finds no shape above M7. The run record *Hand-off
+views of full-2, read back* (run handoff-1) gives the read-back of full-2 and
+each check failing on a bad input.
 
 Rebuilding the views
 --------------------
