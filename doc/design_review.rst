@@ -230,11 +230,13 @@ Findings
        clk_core. A core-to-control path of 36 ps fails hold for any delay
        above 27 ps, while an SDC with both edges aligned shows 27 ps of slack.
      - serious
-     - clk_ctrl arrives 0 to 100 ps after clk_core at the ports, and the SDC
-       states this window as early and late source latency on clk_ctrl.
-     - constraints/func.sdc, source latency on clk_ctrl with early 0 and late
-       100 ps, and the signoff sdc and slack checks (hold at both ends of the
-       window, SS and FF)
+     - clk_ctrl arrives 0 to 100 ps after clk_core at the ports. The SDC adds
+       the window to the uncertainty of the crossings that it can hurt, hold
+       from clk_core to clk_ctrl and setup from clk_ctrl to clk_core, because
+       a source latency on a generated clock would replace the measured one.
+     - constraints/func.sdc (100 ps on top of the hold and setup
+       uncertainty of those crossings), and the signoff sdc and slack checks
+       at SS and FF
      - in place. The sdc check passes in full-3. The slack check fails in
        full-3 (setup -75.3 ps at SS on the line packer's clock gate enables,
        hold -8.5 ps at FF on two scan-in port paths), but on no path between

@@ -468,8 +468,10 @@ With READ_LANES at 2 the block takes one vertex per cycle on vtx_in and sends
 one vertex per cycle on setup_out at the same time. This holds as long as
 setup accepts each beat, the lines needed are on chip, each pass matches
 enough vertices to cover its scan of two records per cycle, and the
-primitives average no more than 1.75 lines per vertex. Strips of eight or
-more vertices whose differences fit class 2 meet that.
+primitives average no more than 1.75 lines per vertex. Strips of seven or
+more vertices whose differences all fit class 0 meet that. Class 1 strips lie
+at or just above the bound (1.75 at 12 vertices, 1.69 for very long strips),
+and class 2 strips take at least 1.79.
 
 Short primitives (three vertices or fewer) and differences of class 3 take up
 to two lines per vertex, which needs all four bank accesses of a cycle. The

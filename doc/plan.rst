@@ -307,8 +307,8 @@ Aspect ratio of the core        1.597 : 1
 =============================== ===================================
 
 The core is the nearest one on the 2.16 um grid to 52 % utilization at
-1.6:1 for the scan netlist and the macros. The offsets stay at 2.16 um on
-every side.
+1.6:1 for the scan netlist and the macros. The offsets are 2.16 um on every
+side.
 
 Changes after freeze
 ~~~~~~~~~~~~~~~~~~~~
@@ -341,21 +341,23 @@ d0c4c10      In the space manager, a spill range entered in the cycle that
 
 The register copies carry the keep attribute, because synthesis merges
 equal registers. Synthesis now gives 109,071 cells (SLVT 12.1 %), against
-98,527 at freeze. The outline stays as frozen.
+98,519 at freeze. The outline stays as frozen.
 
 Pins per edge
 ~~~~~~~~~~~~~
 
 Pins on the east and west edges are placed on M4 and those on the north and
-south edges on M5, both at a pitch of 0.048 um.
+south edges on M5, both at a pitch of 0.048 um. The tracks are counted
+along the frozen core, 248.40 um on the north and south edges and 155.52 um
+on the east and west edges.
 
 ====== ========================================== ===== ======= ======
 Edge   Ports                                      Pins  Tracks  Share
 ====== ========================================== ===== ======= ======
-north  vertex emit                                274   4,320   6.3 %
-east   rasterizer setup, fabric out               565   2,700   20.9 %
-west   L2 port, fabric in                         657   2,700   24.3 %
-south  tiler, registers, test, clocks, resets     176   4,320   4.1 %
+north  vertex emit                                274   5,175   5.3 %
+east   rasterizer setup, fabric out               565   3,240   17.4 %
+west   L2 port, fabric in                         657   3,240   20.3 %
+south  tiler, registers, test, clocks, resets     176   5,175   3.4 %
 ====== ========================================== ===== ======= ======
 
 The west edge is the fullest. Because the AXI4 constants are tied at
@@ -468,9 +470,9 @@ staged line as it is written, and the lane select picks 8 check bits instead
 of 128 data bits. This takes four trees at the banks and one at the staging
 buffer in place of one at each decoder. If the stage still misses after
 closure, the last level of the parity tree moves into cycle 6, which holds
-only the syndrome decode and the correcting XOR. The record read in cycle 3
-has the same 240 ps from the macro but only the tile compare behind it, and
-the records sit next to the tile scanner.
+only the syndrome decode and the correcting XOR. The record read has the
+same 240 ps from the macro, but its data is registered in cycle 3 ahead of
+the tile test, and the records sit next to the tile scanner.
 
 L2 drain
 ~~~~~~~~
@@ -511,8 +513,8 @@ Its first stage sits at the west pins, its second at mid-width and its third
 at the east pins, so each stage drives about 100 um. The fabric pins take the
 southern end of the west and east edges, below the L2 and setup pins. The
 register block, the tiler input and the test, clock and reset pins share the
-south band. With the ring row centred in a core 129.6 um high, the north and
-south bands are each about 23 um high.
+south band. With the ring row centred in the core, the south band is
+36.7 um high and the north band 34.8 um (floorplan of run r12).
 
 Read data of the western ring pair cross the eastern pair on M6, which is the
 only horizontal layer over a macro. The track budget for that crossing is
@@ -544,7 +546,8 @@ the builder would otherwise clock them from a separate macro tree. Each of
 them gets a BUFx8 leaf, fed from the level above the register leaf nearest
 to it. clk_ctrl gets delay buffers at its port until its mean register
 insertion matches that of clk_core, because the crossings between the two
-are timed with the latency window of the SDC.
+are timed with the 0 to 100 ps window that the SDC adds to their
+uncertainty.
 
 Targets
 ~~~~~~~
