@@ -280,6 +280,22 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 global_connect
 puts "eco: global routes updated in [elapsed]"
 
+# Take the wires off every other signal and clock net too, keeping the
+# guides, so that the whole die is routed again. Routing only the touched
+# nets over the old wires left 78 markers in run r12 after 30 iterations,
+# most of them spacing between the supply rails and the clock root nets.
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "eco: wires of $rerouted nets taken off, the die is routed again from its guides"
+
 # Route, and route again after DRT-1231. The router can stop with DRT-1231
 # (a pin without access point) on a net that the repair did not touch, once
 # its pin access has been computed again. The wires of that net are then
