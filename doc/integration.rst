@@ -7,8 +7,9 @@ tiler and control bus (south). It is built on the ASAP7 stack of the
 product, without M8 and M9. What the block does at its ports is specified in
 the interface specification, which wins where it differs from these notes.
 
-Figures taken from a layout name the run that made them. For now they all
-come from run full-2 (RTL commit 6695cc9, flow commit b1a55d3, build r6).
+Figures taken from a layout name the run that made them. They come from
+run full-4 (RTL commit d0c4c10, flow commit ea2eaab, build r12), which is
+not signed off (see Timing below).
 Each table of such figures names the hand-off file or report it was copied
 from, and after a new run you refresh the table from that file.
 
@@ -41,7 +42,7 @@ clocks, resets, ``scan_en``,  south  M5    25    x 122.364          x 130.380
 tiler, ``tile_*``             south  M5    36    x 139.020          x 140.700
 ============================= ====== ===== ===== ================== =================
 
-The table is taken from ``floe_gso_pins.txt`` in the hand-off of run full-2,
+The table is taken from ``floe_gso_pins.txt`` in the hand-off of run full-4,
 which lists every port with its edge, layer, extent and pitch. All 1,672 pins
 are placed, and the abstract LEF carries the same shapes.
 
@@ -73,15 +74,19 @@ port, so you can balance the chip's tree against them.
 =================================== ======================= ============
 Clock sinks                         Insertion at SS (ps)    Skew (ps)
 =================================== ======================= ============
-clk_core registers                  313.1 to 401.2, mean    88.1 (52.5
-                                    348.5                   at FF)
-clk_core SRAM clock pins            mean 384.8              not reported
-clk_ctrl registers                  mean 377.3              6.1
-clk_fabric registers                mean 250.0              26.8
+clk_core registers                  249.9 to 386.6, mean    136.6
+                                    306.7
+clk_core SRAM clock pins            331.5 to 344.9, mean    13.4
+                                    338.1
+clk_ctrl registers                  mean 331.2              4.6
+clk_fabric registers                mean 217.7              78.4
 =================================== ======================= ============
 
-The figures are those of run full-2, from the layout figures of
-``make signoff`` (extracted parasitics).
+The figures are those of run full-4, from the layout figures of
+``make signoff`` (extracted parasitics). The clk_core skew includes delay
+chains at some clock gates, which clock their registers later on purpose.
+The registers at the ports of each clock lie within 45.0 ps (clk_core),
+2.6 ps (clk_ctrl) and 38.3 ps (clk_fabric) of each other at SS.
 
 Port budgets
 ------------
@@ -132,16 +137,16 @@ derated by 10%, and these figures are estimates.
 ======== ======================= =======================
 Corner   Setup WNS (ps)          Hold WNS (ps)
 ======== ======================= =======================
-SS       -79.3                   -1.4
-TT       134.8                   -1.7
-FF       195.6                   -6.3
+SS       +0.5                    +24.4
+TT       +132.3                  +12.2
+FF       +178.8                  -2.1
 ======== ======================= =======================
 
 The figures are from the ``handoff: extracted`` lines of the hand-off log of
-run full-2. The sign-off run of full-2 read -88.6 ps of setup at SS
-(364 endpoints, inside the vertex decompressor) and -0.8 ps of hold at FF
-(5 scan inputs of the delta coder), and the block is therefore not signed
-off. Neither path crosses the boundary.
+run full-4. The sign-off run of full-4 read -9.5 ps of setup at SS (two
+registers inside the vertex decompressor) and -2.1 ps of hold at FF (five
+write-data pins of ring bank 3), and the block is therefore not signed off.
+Neither path crosses the boundary.
 
 Resets
 ------
@@ -236,17 +241,17 @@ below is for the array as given.
 =========================== ================= ================= ====================
 Rail                        Power             Current           Static IR drop
 =========================== ================= ================= ====================
-VDD                         132.9 mW          190 mA at 0.7 V   4.89% (34.2 mV)
-VSS                         132.9 mW          190 mA at 0.7 V   4.39% (30.8 mV)
+VDD                         132.9 mW          190 mA at 0.7 V   2.48% (17.4 mV)
+VSS                         132.9 mW          190 mA at 0.7 V   1.94% (13.6 mV)
 =========================== ================= ================= ====================
 
-The figures are from the sign-off report of run full-2, with the power on
-the testbench workload at TT, macros included, 67.5 mW of it in the eight
+The figures are from the sign-off report of run full-4, with the power on
+the testbench workload at TT, macros included, 67.6 mW of it in the eight
 SRAMs. The SRAM power rests on their typical-only view and is an estimate.
 
 Within the block the static drop is held to 3% of the supply on each rail,
-from ideal supplies at the feed points. Full-2 misses that limit at the
-record SRAMs, and the block is not signed off. The drop in the supply
+from ideal supplies at the feed points. Full-4 meets it, with the worst drop
+at the record SRAMs. The drop in the supply
 network, package and bumps of the chip up to the feed points adds to the
 drop in the block. Your budget for the chip is therefore the total allowed at
 the cells less the 3% of the block.
@@ -259,13 +264,13 @@ from the sign-off report of the same run.
 ========= ========== ========== =========== =========== ==================
 Rail      M6, core   M7, core   M6, macros  M7, macros  Static IR drop
 ========= ========== ========== =========== =========== ==================
-VDD       5.8%       10.3%      5.7%        11.0%       4.89% (limit 3%)
-VSS       6.0%       10.5%      6.1%        9.9%        4.39% (limit 3%)
-both      11.8%      20.8%      11.8%       20.9%
+VDD       8.2%       20.7%      8.0%        21.9%       2.48% (limit 3%)
+VSS       8.3%       20.9%      8.6%        20.9%       1.94% (limit 3%)
+both      16.6%      41.6%      16.6%       42.8%
 ========= ========== ========== =========== =========== ==================
 
 The table is taken from ``floe_gso_tracks.txt`` in the hand-off of run
-full-2.
+full-4.
 
 Routing blockages
 -----------------
@@ -289,16 +294,17 @@ chain with an odd number of flip-flops returns its input inverted.
 =========== ============ ============ ==========
 Chains      Clock        Flip-flops   Inverts
 =========== ============ ============ ==========
-0 to 4,     clk_core     1,052 each   no
+0 to 4,     clk_core     1,061 each   yes
 6 to 8,
 10 to 12
-5, 9, 13    clk_core     1,053 each   yes
+5, 9, 13    clk_core     1,062 each   no
 14          clk_ctrl     175          yes
 15          clk_fabric   870          no
 =========== ============ ============ ==========
 
-The table is taken from ``scan_chains.txt`` of the run full-2 build
-(15,776 scan flip-flops).
+The table is taken from ``scan_chains.txt`` of run full-4 (build r12,
+15,902 scan flip-flops). The chains are stitched after placement, so their
+order and lengths follow the layout and change from run to run.
 The four first stages of the reset synchronizers are not scanned.
 
 Hand-off views
@@ -358,6 +364,7 @@ handoff`` alone reuses the sign-off report in ``build/signoff/full/`` and
 fails if that report judged another final database. HANDOFF_RUN names the
 run in the manifest, and defaults to the build folder's name.
 
-The whole build takes several hours. In full-2, on eight cores, the tree took
-21 minutes, global routing 15, detailed routing 65 and the sign-off run 58.
-The hand-off views and their read-back took 25 minutes on three cores.
+The whole build takes several hours. In full-4, on eight cores, global
+placement took 13 minutes, the tree 24, global routing 24, detailed routing
+75 and the sign-off run 78. The hand-off views and their read-back took 33
+minutes beside the sign-off run.

@@ -573,25 +573,30 @@ Clock slew at the register pins, TT             60 ps          the specification
 The layout-figures check measures the first three on the final database,
 and the sign-off run the fourth.
 
-=============================================== ================ ================
-Measured, extracted                             full-2           full-3
-=============================================== ================ ================
-Mean register insertion delay, SS               348.5 ps         334.6 ps
-Register skew, SS                               88.1 ps          98.5 ps
-Register skew, FF                               52.5 ps          64.3 ps
-SRAM clock pins against the mean register, SS   +36.3 ps         +19.5 ps
-Clock slew at the register pins, TT             137.6 ps         43.3 ps
-Clock network power on the workload             19.4 mW          19.1 mW
-=============================================== ================ ================
+=============================================== ================ ================ ================
+Measured, extracted                             full-2           full-3           full-4
+=============================================== ================ ================ ================
+Mean register insertion delay, SS               348.5 ps         334.6 ps         306.7 ps
+Register skew, SS                               88.1 ps          98.5 ps          136.6 ps
+Register skew, FF                               52.5 ps          64.3 ps          77.7 ps
+SRAM clock pins against the mean register, SS   +36.3 ps         +19.5 ps         +31.4 ps
+Clock slew at the register pins, TT             137.6 ps         43.3 ps          85.7 ps
+Clock network power on the workload             19.4 mW          19.1 mW          15.4 mW
+=============================================== ================ ================ ================
 
-The SRAM and slew targets are met in full-3, but insertion and skew are not.
-The clock gates sat on a separate tree above subtrees of two or three levels,
-and the gated branches were balanced against the register tree only
-coarsely. The same structure clocked each gate about 200 ps before the
-registers that launch its enable, which is where the setup misses of full-3
-lie (run record *Full pass after full-2's closure changes*). The cloned
-gates and their delay chains described above are the change for the next
-run, and no routed run has measured them yet.
+In full-4 the cloned gates and their delay chains took the clock gate
+enables out of the worst paths (setup -9.5 ps against -75.3 ps in full-3),
+and mean insertion and clock power fell. Skew rose, as the delay chains
+intend, so the whole-tree skew target no longer describes the tree. Sign-off
+bounds the skew between the registers at the ports instead, and that is
+45.0 ps against 47.2 ps for clk_core at SS. Clock slew broke its limit,
+because a clone drives its group of up to 20 registers with no buffer
+between, and some groups spread over more than 20 um (21 x 29 um for
+``u_vertex_decompressor.window_slot[2].gate``). The groups must be cut by
+span as well as by count. The SRAM clock pins arrive 31.4 ps after the
+register mean, outside the 20 ps target. A late SRAM clock costs hold at
+the SRAM inputs, and the hold misses of full-4 lie at the write-data pins
+of ring bank 3.
 
 Power grid
 ----------

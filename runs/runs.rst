@@ -42,9 +42,13 @@ r11       6f00096    placement   +3.3 func         n.r.              n.r.       
                      tree        -30.7 func        -208 func         +7.4 func FF  n.r.      n.r.  22,462 with macros
                      global rt.  -75.0 func        -2,624 func       +6.7 func FF  0         n.r.  22,485 with macros
 r11-grt   ea2eaab    global rt.  -4.6 func         -6 func           +6.7 func FF  0         n.r.  n.r.
-r12       ea2eaab    placement   +3.3 func         n.r.              n.r.          n.r.      n.r.  n.r.
-                     tree        -30.7 func        -208 func         +7.4 func FF  n.r.      n.r.  n.r.
+full-4    ea2eaab    placement   +3.3 func         n.r.              n.r.          n.r.      n.r.  n.r.
+(r12)                tree        -30.7 func        -208 func         +7.4 func FF  n.r.      n.r.  n.r.
                      global rt.  -4.6 func         -6 func           +6.7 func FF  0         n.r.  n.r.
+                     detail rt.  -9.5 func SS      -15 func SS       -2.1 FF       n.r.      0     22,491 with macros
+                     ECO         n.r. (78 markers) n.r.              n.r.          n.r.      78    n.r.
+                     sign-off    -9.5 func SS      -15 func SS       -2.1 FF       n.r.      pass  15,574 + 6,742
+full-5    1a4116f    ECO         -14.8 func SS     -15 func SS       +4.3 FF       n.r.      0     n.r.
 ========= ========== =========== ================= ================= ============= ========= ===== =================
 
 Records: synth-1.rst, place-2.rst, place-3.rst, full-1.rst, place-6.rst,
@@ -60,7 +64,8 @@ on full-3's placement, r11's tree stage and r11-grt, a trial of setup
 repair at global routing on r11's tree; from r10-a on, the
 global-route hold figures include a 20 ps port hold margin) and
 refill-priority.rst (full-3's gatesim miss, its cause in the space manager
-and the bench run that now catches it). DRC reads
+and the bench run that now catches it), full-4.rst (the flow of ea2eaab
+signed off, and run full-5, its ECO with the whole die routed again). DRC reads
 pass where the sign-off run's drc, lvs and routing checks passed.
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off run made with --record. It is

@@ -9,72 +9,69 @@ lines back, corrects and decompresses them, and sends the vertices to
 rasterizer setup. It is one flat block, `floe_gso`, on ASAP7 with M8 and M9
 removed, with a 1.06 GHz core clock and eight SRAM macros.
 
-![Routed floe_gso, run full-3](doc/images/routed.png)
+![Routed floe_gso, run full-4](doc/images/routed.png)
 
-The design is **not signed off**. The last full sign-off run, full-3, took
-the RTL of commit 9b2694d through every stage to a routed GDS and the full
-sign-off run (`make -j2 signoff`, stage inputs of commit b005670, build r9).
-`signoff run` ended in SIGNOFF FAIL on two checks:
+The design is **not signed off**. The last full sign-off run, full-4, took
+the RTL of commit d0c4c10 through every stage to a routed GDS and the full
+sign-off run (`make -j2 signoff`, stage inputs of commit ea2eaab, build
+r12). `signoff run` ended in SIGNOFF FAIL. Gatesim, IR, DRC, LVS, routing
+and 20 further checks pass. What misses:
 
-- slack: setup -75.3 ps at SS on 93 endpoints (TNS 0.90 ns), at the enables
-  of the line packer's clock gates, and hold -8.5 ps at FF on two scan-in
-  port paths. Both stand in `signoff/pending`.
-- gatesim: one gate-level run of the synthesized netlist (test=batches at
-  seed 2) read a ring slot from L2 that was never spilled. The cause was the
-  priority of the refill pointer in the space manager, fixed in commit
-  d0c4c10. The bench run of test=batches now uses traffic that reaches the
-  same case and fails on the old RTL (runs/refill-priority.rst). With the fix
-  the synthesized netlist passes all 12 gatesim runs, and no final netlist
-  has been judged yet.
+- slack: setup -9.5 ps at SS on 2 endpoints in the vertex decompressor and
+  hold -2.1 ps at FF on 5 write-data pins of ring bank 3. Both stand in
+  `signoff/pending`. The ECO stage repaired both on the extracted
+  database, but routing only the touched nets left 78 router markers, so
+  full-4 was signed off without the repair.
+- clocks: clock slew 85.7 ps at TT (limit 60 ps) at 46 register clock pins
+  behind cloned clock gates that drive up to 20 registers over more than
+  20 um.
+- electrical: slew up to 0.370 ns (limit 0.32 ns) at 24 to 63 pins, on
+  long single-load nets from NOR2x1 cells, on the end of scan chain 11 and
+  on one 90-load net.
 
-Since full-3 the tree stage clones the clock gates per group of 20
-registers, clocks each clone as a leaf and delays the gates whose enables
-still miss (doc/plan.rst, Clock tree). Run r11 took the fixed RTL (stage
-inputs of commit 6f00096, build r11) through global routing. Setup after
-the tree and its repair went from -123.4 ps in full-3 to -30.7 ps, and at
-global routing from -92.5 ps to -75.0 ps (TNS -2.6 ns), with no overflow.
-r11 was not routed in detail, because setup at global routing was still far
-from met. A trial of the global-route stage with a setup repair added
-(r11-grt, on r11's tree) ended at -4.6 ps (TNS -6 ps), hold +6.7 ps at FF
-and no overflow, and the stage now repairs setup (commit ea2eaab,
-runs/tree-1.rst). Run r12, the flow of that commit on the same RTL (build
-r12), gave the same figures through global routing and was stopped as
-detailed routing began.
+The ECO stage now routes the whole die again from its guides after the
+repair (commit 1a4116f). On a copy of full-4's routed database (run full-5,
+build r12b) it routed the 38 hold buffers and the pin swap with no router
+marker. Extracted hold then met (+4.3 ps at FF), but setup at the same
+register read -14.8 ps, so one round of repair does not close it. Full-5
+was not signed off. runs/full-4.rst records both runs.
 
 ## Targets and results
 
-Each figure names the run that made it; the records are in `runs/`. The
-bench, mutant and coverage figures come from `signoff run --only
-lock,design,bench,mutants,coverage,size` at commit 621126d (build
-r11-rtlchecks2), with the space manager fix and the new batches traffic. Run
-full-3 is RTL commit 9b2694d with the stage inputs of commit b005670
-(build r9), and run r11 is RTL commit d0c4c10 with the stage inputs of
-commit 6f00096 (build r11), stopped after global routing.
+Each figure names the run that made it; the records are in `runs/`. Run
+full-4 is RTL commit d0c4c10 with the stage inputs of commit ea2eaab
+(build r12), signed off at commit 1a4116f, whose bench, RTL and
+constraints are those of ea2eaab. Its sign-off run also gives the bench,
+mutant and coverage figures. Run full-3 is RTL commit 9b2694d with the
+stage inputs of commit b005670 (build r9).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Vertices written per cycle | at least 1.0 | 1.000; 1.000 during and after refill | bench `test=workload`, commit 621126d |
-| Vertices binned per cycle | at least 1.0 | 1.000; 1.000 after refill (0.053 during refill, while the binner reads spilled lines from L2) | bench `test=workload`, commit 621126d |
-| First vertex of a pass | at most 11 cycles | 10 | bench `test=latency`, commit 621126d |
-| Bench runs | all pass | 12 of 12 | bench, commit 621126d |
-| Mutants caught | 85% overall, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%); survivors listed in doc/design_review.rst | signoff mutants, commit 621126d |
-| Line and branch coverage | at least 90% | 99.2% lines, 98.1% branches | signoff --only coverage, commit 621126d (full-3 the same) |
-| Cells | about 48,000 (estimate) | 108,245 synthesized in r11; 109,071 synthesized and 115,544 final in full-3 | r11, full-3 |
-| SLVT share of cells | at most 28% | 12.1% synthesized, 7.4% final | full-3 |
-| Utilization, outline | 52%, 1.6 : 1 | 52.5% at floorplan (frozen outline), 58.1% final; core 248.40 x 155.52 um, die 252.72 x 159.84 um (40,395 um2) | place-6, full-3 |
-| Setup at SS, after the tree and its repair | met | -30.7 ps func (TNS -208 ps); full-3 -123.4 ps | r11 |
-| Setup at SS, global route | met | -4.6 ps func (TNS -6 ps), overflow 0, with the stage's new setup repair (r11-grt); -75.0 ps without it (r11); full-3 -92.5 ps | r11-grt, r11 |
-| Setup and hold signed off at SS, TT and FF, both modes | met | setup -75.3 ps (func, SS, 93 endpoints); hold -8.5 ps FF, -5.8 ps TT, -3.4 ps SS (2 scan-in port paths); all else met | full-3 sign-off |
-| DRC and LVS on the GDS; router markers | clean | DRC, LVS and routing pass; 0 router markers | full-3 sign-off |
-| Static IR drop per rail | at most 3% | VDD 2.50% (17.5 mV), VSS 1.96% (13.7 mV) | full-3 sign-off |
-| Power on the workload | -- | 136.0 mW, of it 67.6 mW in the SRAMs and 19.1 mW in the clock network (19.4 mW in full-2) | full-3 sign-off |
-| Slew, capacitance, fanout, port buffers | met | met; every port has a buffer | full-3 sign-off |
-| Clock slew at TT | at most 60 ps | 43.3 ps (137.6 ps in full-2) | full-3 sign-off |
-| Hold buffers after the tree | -- | 4,428 in r11 (2,516 in full-3, 8,431 in full-2) | r11 |
-| clk_core register insertion and skew, SS | mean 300 ps, skew 60 ps (doc/plan.rst) | mean 334.6 ps (290.4 to 388.9), skew 98.5 ps; SRAM clock pins 19.5 ps after the register mean (full-2: 348.5 ps, 88.1 ps, 36.3 ps); targets missed | full-3, `make signoff` |
-| Geometry above M7 | none | none | full-3, `make signoff` |
-| Scan shift through every chain | passes | passes, 16 chains, 15,902 flops | full-3, `make signoff` |
-| Recycle loop | one cycle, no exception | single-cycle, +101.6 ps at SS, no exception | full-3, `make signoff` |
+| Vertices written per cycle | at least 1.0 | 1.000; 1.000 during and after refill | full-4 sign-off, bench `test=workload` |
+| Vertices binned per cycle | at least 1.0 | 1.000; 1.000 after refill (0.053 during refill, while the binner reads spilled lines from L2) | full-4 sign-off, bench `test=workload` |
+| First vertex of a pass | at most 11 cycles | 10 | full-4 sign-off, bench `test=latency` |
+| Bench runs | all pass | 12 of 12 | full-4 sign-off |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | full-4 sign-off (23 of 24 in full-3) |
+| Mutants caught | 85% overall, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%); survivors listed in doc/design_review.rst | full-4 sign-off |
+| Line and branch coverage | at least 90% | 99.2% lines, 98.1% branches | full-4 sign-off |
+| Cells | about 48,000 (estimate) | 108,245 synthesized, 116,642 placed in the final database | full-4 |
+| SLVT share of cells | at most 28% | 12.4% synthesized, 8.3% final | full-4 |
+| Utilization, outline | 52%, 1.6 : 1 | 52.5% at floorplan (frozen outline), 58.2% final; core 248.40 x 155.52 um, die 252.72 x 159.84 um (40,395 um2) | place-6, full-4 |
+| Setup at SS, after the tree and its repair | met | -30.7 ps func (TNS -208 ps); full-3 -123.4 ps | full-4 |
+| Setup at SS, global route | met | -4.6 ps func (TNS -6 ps), overflow 0; full-3 -92.5 ps | full-4 |
+| Setup and hold signed off at SS, TT and FF, both modes | met | setup -9.5 ps (func, SS, 2 endpoints); hold -2.1 ps at FF (5 SRAM write-data pins); all else met. full-3: -75.3 ps, -8.5 ps | full-4 sign-off |
+| ECO repair, routed | 0 router markers | 78 markers when only the touched nets are routed again (full-4); 0 with the whole die routed again from its guides, then setup -14.8 ps and hold +4.3 ps extracted (full-5) | full-4, full-5 |
+| DRC and LVS on the GDS; router markers | clean | DRC, LVS and routing pass; 0 router markers | full-4 sign-off |
+| Static IR drop per rail | at most 3% | VDD 2.48% (17.4 mV), VSS 1.94% (13.6 mV) | full-4 sign-off |
+| Power on the workload | -- | 132.9 mW, of it 67.6 mW in the SRAMs and 15.4 mW in the clock network (19.1 mW in full-3) | full-4 sign-off |
+| Slew, capacitance, fanout, port buffers | met | slew missed at 24 to 63 pins, up to 0.370 ns against 0.32 ns; capacitance and port buffers met (full-3: all met) | full-4 sign-off |
+| Clock slew at TT | at most 60 ps | 85.7 ps at 46 pins behind cloned clock gates (43.3 ps in full-3) | full-4 sign-off |
+| Port skew, clk_core at SS | at most 47.2 ps | 45.0 ps | full-4 sign-off |
+| Hold buffers after the tree | -- | 4,428 (2,516 in full-3, 8,431 in full-2) | full-4 |
+| clk_core register insertion and skew, SS | mean 300 ps, skew 60 ps (doc/plan.rst) | mean 306.7 ps (249.9 to 386.6), skew 136.6 ps; SRAM clock pins 31.4 ps after the register mean (full-3: 334.6 ps, 98.5 ps, 19.5 ps); skew and SRAM targets missed, the skew on purpose (delay chains) | full-4, `make signoff` |
+| Geometry above M7 | none | none | full-4, `make signoff` |
+| Scan shift through every chain | passes | passes, 16 chains, 15,902 flops | full-4, `make signoff` |
+| Recycle loop | one cycle, no exception | single-cycle, +146.3 ps at SS, no exception | full-4, `make signoff` |
 
 The synthesized design is about twice the specification's estimate of
 48,000 cells. runs/synth-1.rst gives the breakdown and why READ_LANES stays
@@ -86,26 +83,34 @@ The project's own checks (scan shift through every chain, SLVT share, grid
 share of the M6 and M7 tracks, geometry above M7, the recycle loop and the
 layout figures) run in `make signoff` after the sign-off run and write their
 misses to `signoff/pending` under keys without a colon. Each was seen to fail
-on a bad input (runs/own-checks.rst). Their results on full-3 are in
-runs/full-3.rst. `make ir-maps` paints the IR map of the last sign-off run
-(scripts/ir_map.py), and runs/images holds those of full-2 and full-3.
+on a bad input (runs/own-checks.rst). Their results on full-4 are in
+runs/full-4.rst. `make ir-maps` paints the IR map of the last sign-off run
+(scripts/ir_map.py), and runs/images holds those of full-2, full-3 and
+full-4.
 
 ## Open items
 
-- Setup is not met in any signed-off run. With the global-route setup
-  repair, r11's tree misses by 4.6 ps at SS in the flow's global-route
-  view; before it the misses lay at the vertex decompressor's window and
-  chunk registers and at the line packer's record_out_gate enables.
-- No run after full-3 has been routed in detail, extracted or signed off, so
-  the hold, clock, IR and gate-level figures of the new tree and of the
-  fixed RTL are not measured.
-- The ECO stage now repairs by default, but no run has yet routed one of its
-  repairs to the end.
+- Slack misses by 9.5 ps (setup) and 2.1 ps (hold) in full-4. The ECO
+  stage's repair closes both in the estimate. With the whole die routed
+  again it routes clean and closes hold (full-5), but setup at
+  `u_vertex_decompressor.v_bits[162]` reads -14.8 ps after the new routes,
+  so the stage needs a second round or a margin. No sign-off run has judged
+  a repaired database yet.
+- Clock slew at TT (85.7 ps against 60 ps): the clone groups of the clock
+  gates are cut by count only. The tree stage must cut them by span too, or
+  buffer them, and the flow must run again from the tree stage.
+- Slew at 24 to 63 pins (up to 0.370 ns against 0.32 ns) on long
+  single-load nets, the end of scan chain 11 and one 90-load net. Why the
+  repair stages left them is not yet read.
 - The clk_core skew target of 60 ps in doc/plan.rst predates the delay
-  chains, which spread the register arrivals on purpose (137.4 ps at SS
-  after r11's tree stage, in the flow's view).
-- `make ci` is projected at about 30 minutes against an aim of 20
-  (runs/ci-2.rst), and synthesis is now its longest step.
+  chains, which spread the register arrivals on purpose (136.6 ps at SS in
+  the sign-off run of full-4). Port skew, which sign-off bounds, is 45.0 ps
+  against 47.2 ps.
+- The ECO stage with the whole die routed again takes about as long as
+  detailed routing (107 minutes on seven cores in full-5).
+- `make ci` took 2,072 s at the last landing against an aim of 20 minutes
+  (runs/ci-2.rst), and synthesis is its longest step.
+- Release 1.0 is not cut, because no run has signed off.
 
 ## Repository
 
