@@ -130,8 +130,12 @@ Slew. Three kinds of net exceed 0.32 ns. NOR2x1 cells in the south band
 drive one buffer each from placement repair, 55 to 70 um away
 (``place13211``, ``place13177``, ``place13208``). The last flop of scan
 chain 11 (an SDFHx1) drives its functional loads and the scan_out[11] port
-buffer over 92 um. A BUFx12f drives 90 loads (net17198). The stages after
-placement did not repair these, and why is not yet read.
+buffer over 92 um. A BUFx12f drives 90 loads (net17198). On full-4's
+global-route database the same pins read 248 to 268 ps at SS by the
+global-route estimate, just under the 272 ps that the stage's slew margin
+of 15 % aims for, so its repair left them. Extraction then read up to 370
+ps, 38 % more. The margin, or the estimate of these long M2 to M5 nets,
+must change.
 
 Own checks
 ----------

@@ -100,8 +100,9 @@ full-4.
   gates are cut by count only. The tree stage must cut them by span too, or
   buffer them, and the flow must run again from the tree stage.
 - Slew at 24 to 63 pins (up to 0.370 ns against 0.32 ns) on long
-  single-load nets, the end of scan chain 11 and one 90-load net. Why the
-  repair stages left them is not yet read.
+  single-load nets, the end of scan chain 11 and one 90-load net. The
+  global-route estimate put them just under the 15 % slew margin of its
+  repair, and extraction read up to 38 % more.
 - The clk_core skew target of 60 ps in doc/plan.rst predates the delay
   chains, which spread the register arrivals on purpose (136.6 ps at SS in
   the sign-off run of full-4). Port skew, which sign-off bounds, is 45.0 ps
