@@ -174,3 +174,25 @@ here. The stage must repair again from the new extraction, or repair with
 a margin. The repair step took 107 minutes, most of it in detailed
 routing. Full-5's finish and sign-off steps were stopped unfinished, so it
 has no sign-off result.
+
+Trial r13t
+----------
+
+Trial r13t ran the tree stage of commit 638f42e on branch clone-span, which
+also cuts a clone group at 24 um of half perimeter, on full-4's scan-stitched
+database (build r13t, cores 0-7, 8 threads). The worst register clock slew
+at TT, by the placement estimate of the tree stage's database, fell from
+65.4 ps (full-4, 24 pins over 60 ps, 85.7 ps once extracted) to 42.3 ps (no
+pin over). Setup after the tree and its repair fell from -30.7 ps to
+-69.5 ps (TNS -230 ps), with 525 clones against 350 and 4,602 hold buffers
+against 4,428:
+
+::
+
+    cts: u_line_packer.record_out_gate.gate enable -101.1 ps, its registers' paths 38.4 ps, 1 buffers
+    cts: after repair SS: setup WNS -69.5 TNS -229.9 ps, hold WNS 14.1 TNS 0.0 ps
+
+Cut by span, the record_out_gate groups hold registers whose own paths leave
+a delay chain no room. The change is therefore not merged, and a leaf buffer
+behind each wide group is the next thing to try. The trial was not taken
+past the tree stage.

@@ -49,6 +49,7 @@ full-4    ea2eaab    placement   +3.3 func         n.r.              n.r.       
                      ECO         n.r. (78 markers) n.r.              n.r.          n.r.      78    n.r.
                      sign-off    -9.5 func SS      -15 func SS       -2.1 FF       n.r.      pass  15,574 + 6,742
 full-5    1a4116f    ECO         -14.8 func SS     -15 func SS       +4.3 FF       n.r.      0     n.r.
+r13t      638f42e    tree        -69.5 func        -230 func         +8.1 func FF  n.r.      n.r.  n.r.
 ========= ========== =========== ================= ================= ============= ========= ===== =================
 
 Records: synth-1.rst, place-2.rst, place-3.rst, full-1.rst, place-6.rst,
