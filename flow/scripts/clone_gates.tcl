@@ -159,3 +159,85 @@ proc delay_clock_gates {buffer_name step margin limit} {
     }
     puts "cts: [llength $chains] clock gates delayed by $added buffers"
 }
+
+# Worst estimated slew, in ps, at the input pins on the net that a clock
+# driver's output drives
+proc clock_load_slew {inst output} {
+    set worst 0.0
+    foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+# Give each clock driver (gate, or buffer of the built tree) the weakest
+# master of its ladder at whose output every clock pin that it drives sees
+# at most limit ps, by the placement estimate. ladders maps a master to the
+# next stronger one. In run full-4 every clone was an ICGx4, whose output
+# slew at TT is 89.7 ps into 46 fF by its table, and the widest groups read
+# 85.7 ps at TT once extracted against the limit of 60 ps; ICGx8DC gives
+# 45.7 ps into the same load. A stronger gate loads the tree above it with
+# more input capacitance (6.2 fF for ICGx8DC, 2.3 for ICGx4), so the tree's
+# buffers are judged in the same rounds. Each round moves a driver up one
+# master and estimates again.
+proc size_clock_drivers {ladders limit} {
+    set block [ord::get_db_block]
+    set counts [dict create]
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set changed 0
+        set worst 0.0
+        foreach inst [$block getInsts] {
+            set name [[$inst getMaster] getName]
+            if {![dict exists $ladders $name]} {
+                continue
+            }
+            set output [expr {[string match ICG* $name] ? "GCLK" : "Y"}]
+            set net [[$inst findITerm $output] getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+                continue
+            }
+            set slew [clock_load_slew $inst $output]
+            set worst [expr {max($worst, $slew)}]
+            set next [dict get $ladders $name]
+            if {$slew <= $limit || $next eq ""} {
+                continue
+            }
+            $inst swapMaster [[ord::get_db] findMaster $next]
+            dict incr counts "$name to $next"
+            incr changed
+        }
+        puts [format "cts: clock driver sizing round %d, worst clock pin slew %.1f ps, %d drivers up a size" \
+            $round $worst $changed]
+        if {$changed == 0} {
+            break
+        }
+    }
+    estimate_parasitics -placement
+    set worst 0.0
+    set over 0
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![dict exists $ladders $name]} {
+            continue
+        }
+        set output [expr {[string match ICG* $name] ? "GCLK" : "Y"}]
+        set net [[$inst findITerm $output] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set slew [clock_load_slew $inst $output]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $limit} {
+            incr over
+        }
+    }
+    puts [format "cts: clock drivers sized up: %s; worst clock pin slew %.1f ps, %d drivers over %.1f ps" \
+        [expr {[dict size $counts] ? $counts : "none"}] $worst $over $limit]
+}

@@ -130,6 +130,17 @@ foreach entry $macro_pins {
 }
 
 set_propagated_clock [all_clocks]
+
+# Size each clock gate, and each tree buffer, for the slew at the clock pins
+# that it drives. The limit is sign-off's 60 ps at TT less 5 ps, taken to SS
+# by the gate tables' ratio (1.53) and to the placement estimate by the ratio
+# that run full-4's extraction read on the same pins (85.7 ps against 65.4,
+# 1.31): 55 x 1.53 / 1.31 = 64 ps, of which 55 ps is kept.
+size_clock_drivers {
+    ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L
+    ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L {}
+    BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L {}
+} 55.0
 estimate_parasitics -placement
 
 # Mean register insertion delay of one clock at SS

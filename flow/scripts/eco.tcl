@@ -208,8 +208,13 @@ grt::read_segments $segment_file
 global_route -start_incremental
 puts "eco: global routes loaded in [elapsed]"
 
-# Repair setup at SS, then hold at SS and FF
-repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 5
+# Repair slew and load from the extraction, then setup at SS, then hold at
+# SS and FF. Run full-4 signed off with signal slew up to 0.370 ns against
+# 0.32 on long nets that the global-route estimate read under its margin.
+# Setup is repaired with 5 ps to spare: in run full-5 routing the repaired
+# die again cost the worst path 18 ps against the estimate.
+repair_design -slew_margin 5
+repair_timing -setup -setup_margin 5 -repair_tns 10 -max_passes 5
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 report_corner_slack "eco: repaired, estimated"
 puts "eco: repaired in [elapsed]"
@@ -280,96 +285,158 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 global_connect
 puts "eco: global routes updated in [elapsed]"
 
-# Take the wires off every other signal and clock net too, keeping the
-# guides, so that the whole die is routed again. Routing only the touched
-# nets over the old wires left 78 markers in run r12 after 30 iterations,
-# most of them spacing between the supply rails and the clock root nets.
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
-}
-puts "eco: wires of $rerouted nets taken off, the die is routed again from its guides"
+# Route the touched nets over the other wires. Where the router leaves
+# markers, the wires of every signal and clock net that a marker names are
+# taken off and routed again, twice at most; only if markers are still left
+# is every signal and clock wire taken off and the whole die routed from its
+# guides. Routing only the touched nets left 78 markers in run r12, most of
+# them spacing between the supply rails and the clock root nets; the whole
+# die routed again was clean but took 107 minutes (run full-5).
+source $project/flow/scripts/route_common.tcl
 
 # Route, and route again after DRT-1231. The router can stop with DRT-1231
 # (a pin without access point) on a net that the repair did not touch, once
 # its pin access has been computed again. The wires of that net are then
 # destroyed, so that the router gives the pin a new access, and detailed
-# routing is run again, at most three more times.
-source $project/flow/scripts/route_common.tcl
-set retries 3
-set access_failures [dict create]
-for {set attempt 0} {1} {incr attempt} {
-    file delete $reports/eco_drc.rpt
-    utl::teeStringBegin
-    set failed [catch {route_and_count $reports/eco_drc.rpt $reports/antenna_eco.rpt} result]
-    set router_log [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    if {![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $router_log -> inst_name pin_name]} {
-        error "eco: detailed routing stopped ($result); no database written"
-    }
-    if {$attempt == $retries} {
-        error "eco: DRT-1231 on $inst_name/$pin_name after $retries new routes; no database written"
-    }
-
-    # Find the pin and the nearest changed cell
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
-        error "eco: DRT-1231 names $inst_name/$pin_name, which is not in the database; no database written"
-    }
-    set box [$inst getBBox]
-    set nearest ""
-    set nearest_cell {}
-    set gap 1e9
-    foreach cell $changed_cells {
-        set other [$cell getBBox]
-        set dx [expr {max(0, max([$other xMin] - [$box xMax], [$box xMin] - [$other xMax]))}]
-        set dy [expr {max(0, max([$other yMin] - [$box yMax], [$box yMin] - [$other yMax]))}]
-        if {hypot($dx, $dy) < $gap} {
-            set gap [expr {hypot($dx, $dy)}]
-            set nearest_cell $cell
-            set nearest "[$cell getName] ([[$cell getMaster] getName], dx [format %.3f [expr {$dx / 1000.0}]] um,\
-dy [format %.3f [expr {$dy / 1000.0}]] um)"
+# routing is run again, at most three more times. Returns the markers and
+# the nets that break antenna rules.
+proc route_with_retries {} {
+    global reports block changed_cells rerouted
+    set retries 3
+    set access_failures [dict create]
+    for {set attempt 0} {1} {incr attempt} {
+        file delete $reports/eco_drc.rpt
+        utl::teeStringBegin
+        set failed [catch {route_and_count $reports/eco_drc.rpt $reports/antenna_eco.rpt} result]
+        set router_log [utl::teeStringEnd]
+        if {!$failed} {
+            return $result
         }
-    }
-    puts "eco: DRT-1231 on [$inst getName]/$pin_name ([[$inst getMaster] getName]) of net [$net getName],\
+        if {![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $router_log -> inst_name pin_name]} {
+            error "eco: detailed routing stopped ($result); no database written"
+        }
+        if {$attempt == $retries} {
+            error "eco: DRT-1231 on $inst_name/$pin_name after $retries new routes; no database written"
+        }
+
+        # Find the pin and the nearest changed cell
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+            error "eco: DRT-1231 names $inst_name/$pin_name, which is not in the database; no database written"
+        }
+        set box [$inst getBBox]
+        set nearest ""
+        set nearest_cell {}
+        set gap 1e9
+        foreach cell $changed_cells {
+            set other [$cell getBBox]
+            set dx [expr {max(0, max([$other xMin] - [$box xMax], [$box xMin] - [$other xMax]))}]
+            set dy [expr {max(0, max([$other yMin] - [$box yMax], [$box yMin] - [$other yMax]))}]
+            if {hypot($dx, $dy) < $gap} {
+                set gap [expr {hypot($dx, $dy)}]
+                set nearest_cell $cell
+                set nearest "[$cell getName] ([[$cell getMaster] getName], dx [format %.3f [expr {$dx / 1000.0}]] um,\
+dy [format %.3f [expr {$dy / 1000.0}]] um)"
+            }
+        }
+        puts "eco: DRT-1231 on [$inst getName]/$pin_name ([[$inst getMaster] getName]) of net [$net getName],\
 nearest changed cell $nearest"
 
-    # Take the wires off that net, or off every net of the cell and of its
-    # nearest changed cell if the same pin fails twice, and route again
-    set nets [list $net]
-    if {[dict exists $access_failures [$inst getName]/$pin_name]} {
-        foreach cell [concat [list $inst] $nearest_cell] {
-            foreach cell_iterm [$cell getITerms] {
-                set cell_net [$cell_iterm getNet]
-                if {$cell_net ne "NULL" && [$cell_net getSigType] eq "SIGNAL"} {
-                    lappend nets $cell_net
+        # Take the wires off that net, or off every net of the cell and of its
+        # nearest changed cell if the same pin fails twice, and route again
+        set nets [list $net]
+        if {[dict exists $access_failures [$inst getName]/$pin_name]} {
+            foreach cell [concat [list $inst] $nearest_cell] {
+                foreach cell_iterm [$cell getITerms] {
+                    set cell_net [$cell_iterm getNet]
+                    if {$cell_net ne "NULL" && [$cell_net getSigType] eq "SIGNAL"} {
+                        lappend nets $cell_net
+                    }
                 }
             }
         }
+        dict set access_failures [$inst getName]/$pin_name 1
+        foreach net [lsort -unique $nets] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr rerouted
+            }
+        }
+        puts "eco: wires of [llength [lsort -unique $nets]] nets destroyed, routing again\
+([expr {$attempt + 1}] of $retries) after [elapsed]"
     }
-    dict set access_failures [$inst getName]/$pin_name 1
-    foreach net [lsort -unique $nets] {
+}
+
+# Signal and clock nets that the router's marker report names
+proc marker_nets {drc_report} {
+    global block
+    set nets [dict create]
+    if {![file exists $drc_report]} {
+        return {}
+    }
+    set channel [open $drc_report]
+    foreach line [split [read $channel] \n] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            continue
+        }
+        foreach source [split [string trim $sources]] {
+            regsub {^net:} $source {} name
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    close $channel
+    return [dict values $nets]
+}
+
+# Take the wires off a list of nets
+proc take_wires_off {nets} {
+    global rerouted
+    set count 0
+    foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
             incr rerouted
+            incr count
         }
     }
-    puts "eco: wires of [llength [lsort -unique $nets]] nets destroyed, routing again\
-([expr {$attempt + 1}] of $retries) after [elapsed]"
+    return $count
 }
-lassign $result markers antenna_nets
+
+lassign [route_with_retries] markers antenna_nets
+puts "eco: touched nets routed, $markers router violations, in [elapsed]"
+for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
+    set nets [marker_nets $reports/eco_drc.rpt]
+    if {[llength $nets] == 0} {
+        puts "eco: the $markers markers name no signal or clock net"
+        break
+    }
+    set count [take_wires_off $nets]
+    puts "eco: round $round, wires of $count nets named by markers taken off"
+    lassign [route_with_retries] markers antenna_nets
+    puts "eco: round $round, $markers router violations, in [elapsed]"
+}
+if {$markers > 0} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+            lappend nets $net
+        }
+    }
+    set count [take_wires_off $nets]
+    puts "eco: wires of $count nets taken off, the die is routed again from its guides"
+    lassign [route_with_retries] markers antenna_nets
+}
 puts "eco: $markers router violations, $antenna_nets nets break antenna rules, $rerouted nets rerouted,\
 routed in [elapsed]"
 if {![design_is_routed -verbose]} {

@@ -58,13 +58,22 @@ if {$overflow > 0} {
 # the nets that change. Setup repair takes a quarter of the failing
 # endpoints. On r11's tree it took 210 s and moved setup from -75.0 to
 # -5.5 ps, mostly by swapping Vt.
-repair_design -slew_margin 15
+#
+# The slew margin is 30 %. In run full-4 a margin of 15 % (272 ps against
+# sign-off's 320) left long nets in the south band, a scan chain's last flop
+# 92 um from its output port and one 90-load net at 248 to 268 ps by this
+# estimate, and extraction read up to 38 % more on them (0.370 ns). A miss
+# that extraction still finds is repaired from the extraction in the ECO
+# stage.
+repair_design -slew_margin 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 25 -max_passes 10
-repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+# The hold margin is 12 ps: in run full-4 a margin of 8 ps left FF hold at
+# +6.7 ps here and -2.1 ps once extracted, on SRAM write-data pins.
+repair_timing -hold -hold_margin 12 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
