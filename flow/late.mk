@@ -59,17 +59,24 @@ route: route_global
 		$(LATE_OPENROAD) flow/scripts/route.tcl
 	@grep "^route:" $(call LATE_LOG,route) || true
 
-# Timing ECO on the routed database: extract it, repair from that
-# extraction when setup or hold misses, then extract the result and time it
-# at SS and FF. ECO_REPAIR=0 passes the routed database through.
+# Timing ECO on the routed database, in two rounds: extract it, repair from
+# that extraction when setup or hold misses, and extract the result; then the
+# same again from the first round's result, which passes through unchanged
+# when it meets timing. The repaired result is timed at SS and FF.
+# ECO_REPAIR=0 passes the routed database through.
 ECO_REPAIR ?= 1
 export ECO_REPAIR
+ECO_ROUND = ECO_STEP=repair ECO_INPUT=$(1) $(LATE_OPENROAD) flow/scripts/eco.tcl \
+	&& ECO_STEP=extract ECO_DATABASE=5_2_eco $(LATE_OPENROAD) flow/scripts/eco.tcl
 eco: route
 	@$(STAGE) eco $(call LATE_STAMP,eco) $(FLOW_DIR)/5_2_eco.odb -- \
-		$(call LATE_STAMP,route) flow/scripts/eco.tcl flow/scripts/route_common.tcl $(CORNER_SETTINGS) "ECO_REPAIR=$(ECO_REPAIR)" -- \
+		$(call LATE_STAMP,route) flow/scripts/eco.tcl flow/scripts/route_common.tcl $(CORNER_SETTINGS) \
+		"ECO_REPAIR=$(ECO_REPAIR)" "ECO_ROUNDS=2" -- \
 		bash -c 'ECO_STEP=extract ECO_DATABASE=5_route $(LATE_OPENROAD) flow/scripts/eco.tcl \
-			&& ECO_STEP=repair $(LATE_OPENROAD) flow/scripts/eco.tcl \
-			&& ECO_STEP=extract ECO_DATABASE=5_2_eco $(LATE_OPENROAD) flow/scripts/eco.tcl \
+			&& $(call ECO_ROUND,5_route) \
+			&& mv $(FLOW_DIR)/5_2_eco.odb $(FLOW_DIR)/5_2_eco_1.odb \
+			&& mv $(FLOW_DIR)/eco/5_2_eco.spef $(FLOW_DIR)/eco/5_2_eco_1.spef \
+			&& $(call ECO_ROUND,5_2_eco_1) \
 			&& ECO_STEP=report $(LATE_OPENROAD) flow/scripts/eco.tcl'
 	@grep "^eco:" $(call LATE_LOG,eco) || true
 

@@ -15,7 +15,7 @@ proc elapsed {} {
 if {$::env(ECO_STEP) eq "extract"} {
     set name $::env(ECO_DATABASE)
     if {$name eq "5_2_eco" && [file exists $eco_dir/5_2_eco.spef]} {
-        puts "eco: 5_2_eco.odb is 5_route.odb unchanged, so 5_route.spef serves as its extraction"
+        puts "eco: 5_2_eco.odb is the round's input unchanged, so the input's extraction serves as its own"
         exit
     }
     open_corners $flow_dir/$name.odb {SS}
@@ -39,17 +39,21 @@ if {$::env(ECO_STEP) eq "report"} {
     exit
 }
 
+# Repair one round. ECO_INPUT names the database that the round starts
+# from, with its extraction beside it: 5_route for the first round, the
+# first round's result for the second.
+set input $::env(ECO_INPUT)
 file delete $flow_dir/5_2_eco.odb $eco_dir/5_2_eco.spef
-open_corners $flow_dir/5_route.odb {SS FF}
+open_corners $flow_dir/$input.odb {SS FF}
 read_mode_sdc func
 
 # Refuse a database with unrouted nets
 if {![design_is_routed -verbose]} {
-    error "eco: 5_route.odb has unrouted nets; no database written"
+    error "eco: $input.odb has unrouted nets; no database written"
 }
 
 foreach corner {SS FF} {
-    read_spef -corner $corner $eco_dir/5_route.spef
+    read_spef -corner $corner $eco_dir/$input.spef
 }
 report_corner_slack "eco: before, extracted"
 
@@ -61,16 +65,16 @@ proc worst_of {side} {
     return $worst
 }
 if {[worst_of max] >= 0 && [worst_of min] >= 0} {
-    file copy -force $flow_dir/5_route.odb $flow_dir/5_2_eco.odb
-    file copy -force $eco_dir/5_route.spef $eco_dir/5_2_eco.spef
+    file copy -force $flow_dir/$input.odb $flow_dir/5_2_eco.odb
+    file copy -force $eco_dir/$input.spef $eco_dir/5_2_eco.spef
     puts "eco: timing met at SS and FF, no change; wrote $flow_dir/5_2_eco.odb"
     exit
 }
 
 # Pass the database through when the repair is turned off
 if {$::env(ECO_REPAIR) eq "0"} {
-    file copy -force $flow_dir/5_route.odb $flow_dir/5_2_eco.odb
-    file copy -force $eco_dir/5_route.spef $eco_dir/5_2_eco.spef
+    file copy -force $flow_dir/$input.odb $flow_dir/5_2_eco.odb
+    file copy -force $eco_dir/$input.spef $eco_dir/5_2_eco.spef
     puts "eco: repair off (ECO_REPAIR=$::env(ECO_REPAIR)); wrote $flow_dir/5_2_eco.odb unchanged"
     exit
 }
@@ -124,7 +128,7 @@ for {set level 0} {$level <= [$tech getRoutingLayerCount]} {incr level} {
     set layer [$tech findRoutingLayer $level]
     lappend layer_names [expr {$layer eq "NULL" ? "" : [$layer getName]}]
 }
-set segment_file $eco_dir/5_route.segments
+set segment_file $eco_dir/$input.segments
 set channel [open $segment_file w]
 foreach net [$block getNets] {
     set guides [$net getGuides]
