@@ -160,12 +160,16 @@ proc delay_clock_gates {buffer_name step margin limit} {
     puts "cts: [llength $chains] clock gates delayed by $added buffers"
 }
 
-# Worst estimated slew, in ps, at the input pins on the net that a clock
-# driver's output drives
+# Worst estimated slew, in ps, at the clock pins of registers, gates and
+# SRAMs on the net that a clock driver's output drives, or -1 if the net
+# drives only buffers of the tree
 proc clock_load_slew {inst output} {
-    set worst 0.0
+    set worst -1.0
     foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
             continue
         }
         set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
@@ -176,44 +180,100 @@ proc clock_load_slew {inst output} {
     return $worst
 }
 
-# Give each clock driver (gate, or buffer of the built tree) the weakest
-# master of its ladder at whose output every clock pin that it drives sees
-# at most limit ps, by the placement estimate. ladders maps a master to the
-# next stronger one. In run full-4 every clone was an ICGx4, whose output
-# slew at TT is 89.7 ps into 46 fF by its table, and the widest groups read
-# 85.7 ps at TT once extracted against the limit of 60 ps; ICGx8DC gives
-# 45.7 ps into the same load. A stronger gate loads the tree above it with
-# more input capacitance (6.2 fF for ICGx8DC, 2.3 for ICGx4), so the tree's
-# buffers are judged in the same rounds. Each round moves a driver up one
-# master and estimates again.
-proc size_clock_drivers {ladders limit} {
+# Split the registers behind a clock gate into two groups along the longer
+# side of their spread, and give the second group a new gate of the same
+# master beside it
+proc split_clock_gate {inst} {
     set block [ord::get_db_block]
+    set output [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] < 2} {
+        return 0
+    }
+    lassign [split_sinks $sinks [expr {([llength $sinks] + 1) / 2}]] kept moved
+    set serial 0
+    while {[$block findInst "[$inst getName]_split_$serial"] ne "NULL"} {
+        incr serial
+    }
+    set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split_$serial"]
+    set net [odb::dbNet_create $block "[$output getName]_split_$serial"]
+    $net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    [$clone findITerm GCLK] connect $net
+    foreach sink $moved {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
+    }
+    foreach pair [list [list $inst $kept] [list $clone $moved]] {
+        lassign $pair gate group
+        set xs [lmap sink $group {lindex $sink 1}]
+        set ys [lmap sink $group {lindex $sink 2}]
+        place_within_core $gate [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+            [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    }
+    return 1
+}
+
+# Give each clock driver (gate, or buffer of the built tree) that drives
+# register, gate or SRAM clock pins the weakest master of its ladder at whose
+# output those pins see at most limit ps, by the placement estimate at SS.
+# ladders maps a master to the next stronger one. A gate at the top of its
+# ladder that still misses is split in two. In run full-4 every clone was an
+# ICGx4, whose output slew at TT is 89.7 ps into 46 fF by its table, and the
+# widest groups read 85.7 ps at TT once extracted against the limit of 60
+# ps; ICGx8DC gives 45.7 ps into the same load. A stronger gate loads the
+# tree above it with more input capacitance (6.2 fF for ICGx8DC, 2.3 for
+# ICGx4), so the tree's leaf buffers are judged in the same rounds. Each
+# round moves a driver up one master, or splits it, and estimates again.
+proc clock_drivers {ladders} {
+    set drivers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![dict exists $ladders $name]} {
+            continue
+        }
+        set output [expr {[string match ICG* $name] ? "GCLK" : "Y"}]
+        set net [[$inst findITerm $output] getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            lappend drivers [list $inst $output]
+        }
+    }
+    return $drivers
+}
+proc size_clock_drivers {ladders limit} {
     set counts [dict create]
-    for {set round 0} {$round < 4} {incr round} {
+    for {set round 0} {$round < 6} {incr round} {
         estimate_parasitics -placement
         set changed 0
         set worst 0.0
-        foreach inst [$block getInsts] {
+        foreach driver [clock_drivers $ladders] {
+            lassign $driver inst output
             set name [[$inst getMaster] getName]
-            if {![dict exists $ladders $name]} {
-                continue
-            }
-            set output [expr {[string match ICG* $name] ? "GCLK" : "Y"}]
-            set net [[$inst findITerm $output] getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-                continue
-            }
             set slew [clock_load_slew $inst $output]
             set worst [expr {max($worst, $slew)}]
-            set next [dict get $ladders $name]
-            if {$slew <= $limit || $next eq ""} {
+            if {$slew <= $limit} {
                 continue
             }
-            $inst swapMaster [[ord::get_db] findMaster $next]
-            dict incr counts "$name to $next"
-            incr changed
+            set next [dict get $ladders $name]
+            if {$next ne ""} {
+                $inst swapMaster [[ord::get_db] findMaster $next]
+                dict incr counts "$name to $next"
+                incr changed
+            } elseif {$output eq "GCLK" && [split_clock_gate $inst]} {
+                dict incr counts "$name split"
+                incr changed
+            }
         }
-        puts [format "cts: clock driver sizing round %d, worst clock pin slew %.1f ps, %d drivers up a size" \
+        puts [format "cts: clock driver sizing round %d, worst clock pin slew %.1f ps, %d drivers changed" \
             $round $worst $changed]
         if {$changed == 0} {
             break
@@ -221,23 +281,18 @@ proc size_clock_drivers {ladders limit} {
     }
     estimate_parasitics -placement
     set worst 0.0
-    set over 0
-    foreach inst [$block getInsts] {
-        set name [[$inst getMaster] getName]
-        if {![dict exists $ladders $name]} {
-            continue
-        }
-        set output [expr {[string match ICG* $name] ? "GCLK" : "Y"}]
-        set net [[$inst findITerm $output] getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-            continue
-        }
+    set over {}
+    foreach driver [clock_drivers $ladders] {
+        lassign $driver inst output
         set slew [clock_load_slew $inst $output]
         set worst [expr {max($worst, $slew)}]
         if {$slew > $limit} {
-            incr over
+            lappend over [format "%s (%s) %.1f ps" [$inst getName] [[$inst getMaster] getName] $slew]
         }
     }
-    puts [format "cts: clock drivers sized up: %s; worst clock pin slew %.1f ps, %d drivers over %.1f ps" \
-        [expr {[dict size $counts] ? $counts : "none"}] $worst $over $limit]
+    puts [format "cts: clock drivers changed: %s; worst clock pin slew %.1f ps, %d drivers over %.1f ps" \
+        [expr {[dict size $counts] ? $counts : "none"}] $worst [llength $over] $limit]
+    foreach line $over {
+        puts "cts: over the limit: $line"
+    }
 }

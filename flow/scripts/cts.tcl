@@ -131,16 +131,20 @@ foreach entry $macro_pins {
 
 set_propagated_clock [all_clocks]
 
-# Size each clock gate, and each tree buffer, for the slew at the clock pins
-# that it drives. The limit is sign-off's 60 ps at TT less 5 ps, taken to SS
-# by the gate tables' ratio (1.53) and to the placement estimate by the ratio
-# that run full-4's extraction read on the same pins (85.7 ps against 65.4,
-# 1.31): 55 x 1.53 / 1.31 = 64 ps, of which 55 ps is kept.
+# Size each clock gate, and each leaf buffer of the tree, for the slew at
+# the clock pins that it drives, and split a gate that the largest master
+# does not bring under the limit. The limit is sign-off's 60 ps at TT less
+# 5 ps, taken to the placement estimate by the ratio that run full-4's
+# extraction read on the same pins (85.7 ps against 65.4 estimated, 1.31),
+# and to SS by the ratio that this estimate gives on the widest groups,
+# where the wire dominates (59.0 ps at SS against 50.9 at TT, 1.16, trial
+# r14 of the tree): 55 / 1.31 x 1.16 = 48.7 ps.
 size_clock_drivers {
     ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L
     ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L {}
-    BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L {}
-} 55.0
+    BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L {}
+} 48.0
 estimate_parasitics -placement
 
 # Mean register insertion delay of one clock at SS
