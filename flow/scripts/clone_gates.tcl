@@ -230,9 +230,9 @@ proc split_clock_gate {inst} {
 # ladder that still misses is split in two. In run full-4 every clone was an
 # ICGx4, whose output slew at TT is 89.7 ps into 46 fF by its table, and the
 # widest groups read 85.7 ps at TT once extracted against the limit of 60
-# ps; ICGx8DC gives 45.7 ps into the same load. A stronger gate loads the
-# tree above it with more input capacitance (6.2 fF for ICGx8DC, 2.3 for
-# ICGx4), so the tree's leaf buffers are judged in the same rounds. Each
+# ps; ICGx5 gives 74.4 ps into the same load. A changed gate loads the tree
+# above it differently, so the tree's leaf buffers are judged in the same
+# rounds. Each
 # round moves a driver up one master, or splits it, and estimates again.
 proc clock_drivers {ladders} {
     set drivers {}

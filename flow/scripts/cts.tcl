@@ -133,15 +133,19 @@ set_propagated_clock [all_clocks]
 
 # Size each clock gate, and each leaf buffer of the tree, for the slew at
 # the clock pins that it drives, and split a gate that the largest master
-# does not bring under the limit. The limit is sign-off's 60 ps at TT less
+# allowed does not bring under the limit. The limit is sign-off's 60 ps at TT less
 # 5 ps, taken to the placement estimate by the ratio that run full-4's
 # extraction read on the same pins (85.7 ps against 65.4 estimated, 1.31),
 # and to SS by the ratio that this estimate gives on the widest groups,
 # where the wire dominates (59.0 ps at SS against 50.9 at TT, 1.16, trial
 # r14 of the tree): 55 / 1.31 x 1.16 = 48.7 ps.
+#
+# Gates go up to ICGx5 only. The stronger ICGx6p67DC and ICGx8DC need 30 ps
+# more enable setup at SS by their tables (84.99 against 47.24 ps for ICGx4
+# at the middle slew), and with them in trial r14 the tree stage ended at
+# -65.7 ps on record_out_gate's enable, against -30.7 ps in run full-4.
 size_clock_drivers {
-    ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L
-    ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L {}
+    ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_L {}
     BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
     BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L {}
 } 48.0
