@@ -534,6 +534,19 @@ reaches a gate one cell above the registers, in place of the top of a
 subtree two or three levels deep (run tree-1, recorded in *Clock gates
 against their enables*).
 
+Once the tree is built, every driver of register, gate or SRAM clock pins
+is sized for the slew at those pins. A gate goes from ICGx4 to ICGx5, and
+a gate that ICGx5 does not bring under the limit is split in two along the
+longer side of its group, each half with a gate beside it. A leaf buffer
+goes up to BUFx16f. The limit is 48 ps at SS by the placement estimate:
+sign-off's 60 ps at TT less 5 ps, divided by 1.31 (extracted against
+estimated slew on the same pins in run full-4, 85.7 against 65.4 ps) and
+multiplied by 1.16 (SS against TT by the estimate on the widest groups,
+where the wire dominates). The stronger ICGx6p67DC and ICGx8DC are not
+used, because their enable setup at SS is about 30 ps longer than ICGx4's
+by their tables. In run full-4, without this sizing, the widest ICGx4
+groups read 85.7 ps at TT once extracted.
+
 The tree builder still clocks the gates on a separate tree, up to 110 ps
 before the registers that launch their enables. After the first repair of
 slew, load and setup, each gate whose enable still misses therefore gets a
