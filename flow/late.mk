@@ -29,7 +29,7 @@ scan_stitch: detail_place
 # Clock trees and timing repair
 cts: scan_stitch
 	@$(STAGE) cts $(call LATE_STAMP,cts) $(FLOW_DIR)/4_cts.odb -- \
-		$(call LATE_STAMP,scan_stitch) flow/scripts/cts.tcl scripts/clock_report.tcl $(CORNER_SETTINGS) -- \
+		$(call LATE_STAMP,scan_stitch) flow/scripts/cts.tcl flow/scripts/clone_gates.tcl scripts/clock_report.tcl $(CORNER_SETTINGS) -- \
 		$(LATE_OPENROAD) flow/scripts/cts.tcl
 	@grep "^cts: \(before\|after\)\|^clock " $(call LATE_LOG,cts) || true
 

@@ -29,6 +29,46 @@ proc place_within_core {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
+# The registers behind a clock gate, each as {iterm x y}
+proc gate_sinks {gate} {
+    set sinks {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+    }
+    return $sinks
+}
+
+# A new gate of a master on the clock and enables of a gate, driving a new
+# net, with a group of the gate's registers moved onto that net
+proc copy_gate {gate master name net_name group} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+        [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$inst findITerm GCLK] connect $net
+    foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $inst
+}
+
+# Place a gate at the centre of its group of registers
+proc place_at_centroid {inst group} {
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    place_within_core $inst [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
 # Give every group of nearby registers behind a clock gate a gate of its own.
 # Synthesis makes one gate per enable, with up to 344 registers over 128 um
 # behind it, and the tree builder then clocks the gate at the top of a subtree
@@ -46,39 +86,18 @@ proc clone_clock_gates {size master_name} {
     set added 0
     foreach gate $gates {
         set output [[$gate findITerm GCLK] getNet]
-        set sinks {}
-        foreach iterm [$output getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            lassign [$iterm getAvgXY] found x y
-            lappend sinks [list $iterm $x $y]
-        }
-        set groups [split_sinks $sinks $size]
+        set groups [split_sinks [gate_sinks $gate] $size]
         $gate swapMaster $master
         set index 0
         foreach group $groups {
             if {$index == 0} {
                 set inst $gate
             } else {
-                set inst [odb::dbInst_create $block $master "[$gate getName]_clone_$index"]
-                set net [odb::dbNet_create $block "[$output getName]_clone_$index"]
-                $net setSigType CLOCK
-                foreach pin {CLK ENA SE} {
-                    [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
-                }
-                [$inst findITerm GCLK] connect $net
-                foreach sink $group {
-                    set iterm [lindex $sink 0]
-                    $iterm disconnect
-                    $iterm connect $net
-                }
+                set inst [copy_gate $gate $master "[$gate getName]_clone_$index" \
+                    "[$output getName]_clone_$index" $group]
                 incr added
             }
-            set xs [lmap sink $group {lindex $sink 1}]
-            set ys [lmap sink $group {lindex $sink 2}]
-            place_within_core $inst [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-                [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            place_at_centroid $inst $group
             incr index
         }
     }
@@ -186,14 +205,7 @@ proc clock_load_slew {inst output} {
 proc split_clock_gate {inst} {
     set block [ord::get_db_block]
     set output [[$inst findITerm GCLK] getNet]
-    set sinks {}
-    foreach iterm [$output getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $iterm $x $y]
-    }
+    set sinks [gate_sinks $inst]
     if {[llength $sinks] < 2} {
         return 0
     }
@@ -202,24 +214,10 @@ proc split_clock_gate {inst} {
     while {[$block findInst "[$inst getName]_split_$serial"] ne "NULL"} {
         incr serial
     }
-    set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split_$serial"]
-    set net [odb::dbNet_create $block "[$output getName]_split_$serial"]
-    $net setSigType CLOCK
-    foreach pin {CLK ENA SE} {
-        [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
-    }
-    [$clone findITerm GCLK] connect $net
-    foreach sink $moved {
-        [lindex $sink 0] disconnect
-        [lindex $sink 0] connect $net
-    }
-    foreach pair [list [list $inst $kept] [list $clone $moved]] {
-        lassign $pair gate group
-        set xs [lmap sink $group {lindex $sink 1}]
-        set ys [lmap sink $group {lindex $sink 2}]
-        place_within_core $gate [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-            [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    }
+    set clone [copy_gate $inst [$inst getMaster] "[$inst getName]_split_$serial" \
+        "[$output getName]_split_$serial" $moved]
+    place_at_centroid $inst $kept
+    place_at_centroid $clone $moved
     return 1
 }
 
