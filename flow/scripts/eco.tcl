@@ -34,6 +34,9 @@ if {$::env(ECO_STEP) eq "report"} {
         read_spef -corner $corner $eco_dir/5_2_eco.spef
     }
     report_corner_slack "eco: after, extracted"
+    puts "eco: after, extracted: [sta::max_slew_violation_count] slew and\
+[sta::max_capacitance_violation_count] capacitance violations at SS and FF"
+    report_check_types -max_slew -max_capacitance -violators
     report_checks -path_delay max -corner SS -format end -group_path_count 5
     report_checks -path_delay min -corner FF -format end -group_path_count 5
     exit
@@ -64,10 +67,16 @@ proc worst_of {side} {
     }
     return $worst
 }
-if {[worst_of max] >= 0 && [worst_of min] >= 0} {
+# Slew and load misses count as well: in run r14 extracted setup and hold
+# met while 28 to 43 pins missed the slew limit, which a round that passed
+# timing through left in place.
+set slew_misses [sta::max_slew_violation_count]
+set load_misses [sta::max_capacitance_violation_count]
+puts "eco: before, extracted: $slew_misses slew and $load_misses capacitance violations at SS and FF"
+if {[worst_of max] >= 0 && [worst_of min] >= 0 && $slew_misses == 0 && $load_misses == 0} {
     file copy -force $flow_dir/$input.odb $flow_dir/5_2_eco.odb
     file copy -force $eco_dir/$input.spef $eco_dir/5_2_eco.spef
-    puts "eco: timing met at SS and FF, no change; wrote $flow_dir/5_2_eco.odb"
+    puts "eco: timing, slew and load met at SS and FF, no change; wrote $flow_dir/5_2_eco.odb"
     exit
 }
 
@@ -213,8 +222,9 @@ global_route -start_incremental
 puts "eco: global routes loaded in [elapsed]"
 
 # Repair slew and load from the extraction, then setup at SS, then hold at
-# SS and FF. Run full-4 signed off with signal slew up to 0.370 ns against
-# 0.32 on long nets that the global-route estimate read under its margin.
+# SS and FF. Runs full-4 and r14 signed off with signal slew up to 0.370 ns
+# against 0.32 on long nets that the global-route estimate read under its
+# margin.
 # Setup is repaired with 5 ps to spare: in run full-5 routing the repaired
 # die again cost the worst path 18 ps against the estimate.
 repair_design -slew_margin 5
