@@ -50,6 +50,13 @@ full-4    ea2eaab    placement   +3.3 func         n.r.              n.r.       
                      sign-off    -9.5 func SS      -15 func SS       -2.1 FF       n.r.      pass  15,574 + 6,742
 full-5    1a4116f    ECO         -14.8 func SS     -15 func SS       +4.3 FF       n.r.      0     n.r.
 r13t      638f42e    tree        -69.5 func        -230 func         +8.1 func FF  n.r.      n.r.  n.r.
+r14-t2    180fefc    tree        -65.7 func        -614 func         +7.2 func FF  n.r.      n.r.  n.r.
+full-6    4973a21    tree        -33.9 func        -162 func         +7.3 func FF  n.r.      n.r.  22,509 with macros
+(r14)                global rt.  -10.4 func        -14 func          +6.5 func FF  0         n.r.  22,634 with macros
+                     detail rt.  +0.2 func SS      0                 +3.2 FF       n.r.      0     n.r.
+                     sign-off    +0.2 func SS      0                 +3.2 FF       n.r.      pass  15,717 + 6,742
+full-7    e06900f    ECO         +5.6 func SS      0                 +5.5 FF       n.r.      0     n.r.
+(r14e)               sign-off    +5.6 func SS      0                 +5.5 FF       n.r.      pass  15,718 + 6,742
 ========= ========== =========== ================= ================= ============= ========= ===== =================
 
 Records: synth-1.rst, place-2.rst, place-3.rst, full-1.rst, place-6.rst,
@@ -66,7 +73,10 @@ repair at global routing on r11's tree; from r10-a on, the
 global-route hold figures include a 20 ps port hold margin) and
 refill-priority.rst (full-3's gatesim miss, its cause in the space manager
 and the bench run that now catches it), full-4.rst (the flow of ea2eaab
-signed off, and run full-5, its ECO with the whole die routed again). DRC reads
+signed off, and run full-5, its ECO with the whole die routed again),
+tree-2.rst (r14-t1, r14-t2 and r14: clock gates sized and split for clock
+slew), full-6.rst (full-6, the flow of 4973a21 signed off, and full-7, its
+ECO repairing slew from the extraction) and release-1.0.rst. DRC reads
 pass where the sign-off run's drc, lvs and routing checks passed.
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off run made with --record. It is
