@@ -22,9 +22,10 @@ whether they pass.
 Status
 ------
 
-Checks of the signoff flow are those of run full-4 (run record *Full pass
-with the cloned clock gates*), the last full sign-off run, on the RTL of
-commit d0c4c10. It ended in SIGNOFF FAIL. Testbench runs are those of the
+Checks of the signoff flow are those of run full-7 (run record *Full passes
+with sized clock gates and the slew-repairing ECO*), the last full sign-off
+run, on the RTL of commit d0c4c10. It ended in SIGNOFF PASS. Figures of
+earlier runs are named where they are given. Testbench runs are those of the
 same RTL and testbench, run as signoff runs them, under Verilator with the
 default seed. You run both models with make model, and the four-state reset
 simulation with make fourstate (scripts/fourstate/run.sh).
@@ -64,7 +65,7 @@ simulation with make fourstate (scripts/fourstate/run.sh).
    * - model/space_pipeline.m
      - 8,259,138 states explored with no error in 163 s
    * - Four-state reset simulation
-     - Passes in full-4, with 23 control outputs known in 420 samples after
+     - Passes in full-7, with 23 control outputs known in 420 samples after
        reset
 
 Findings
@@ -179,7 +180,7 @@ Findings
        read, and rst_fabric_n with beats in flight), test=reset_core (see
        T2), four-state reset simulation (no control output unknown in or
        after reset)
-     - in place, passes. The four-state simulation passes in full-4.
+     - in place, passes. The four-state simulation passes in full-7.
    * - R8
      - A spill write gets SLVERR, and the refill returns the previous lap's
        line, a valid codeword. A DECERR read returns zeros, which are a
@@ -208,12 +209,12 @@ Findings
        sixth of the M6 tracks for both rails.
      - signoff ir check fed at the M7 straps under the pads of the worst offset,
        and the track-share report of the grid stage (flow/scripts/pdn.tcl)
-     - passes in full-4 with a static drop of 2.48 % on VDD and 1.94 % on
-       VSS, against 3 %, with M6 straps of 0.416 um and two M7 straps of each
-       rail a pitch. The grid holds 8.0 to 8.6 % of the M6 and 20.7 to
-       21.9 % of the M7 tracks of each rail (hand-off track report of
-       full-4). Full-3 passed with 2.50 % and 1.96 %, and full-2 missed with
-       4.89 % and 4.39 %.
+     - passes in full-7 with a static drop of 2.48 % on VDD and 1.94 % on
+       VSS, against 3 %, the same as full-4, with M6 straps of 0.416 um and
+       two M7 straps of each rail a pitch. The grid holds 8.0 to 8.6 % of
+       the M6 and 20.7 to 21.9 % of the M7 tracks of each rail (hand-off
+       track report of full-4). Full-3 passed with 2.50 % and 1.96 %, and
+       full-2 missed with 4.89 % and 4.39 %.
    * - R10
      - With the scanner alternating bank pairs every cycle and a record read
        of two cycles, a retire FIFO of four entries frees two records every
@@ -239,9 +240,9 @@ Findings
      - constraints/func.sdc (100 ps on top of the hold and setup
        uncertainty of those crossings), and the signoff sdc and slack checks
        at SS and FF
-     - in place. The sdc check passes in full-4. The slack check is open in
-       full-4 (setup -9.5 ps at SS in the vertex decompressor, hold -2.1 ps
-       at FF at ring bank 3), but on no path between clk_core and clk_ctrl.
+     - in place. The sdc and slack checks pass in full-7 (setup +5.6 ps at
+       SS, hold +5.5 ps at FF). In full-4 the slack check was open on paths
+       inside the core domain only (setup -9.5 ps, hold -2.1 ps).
    * - R12
      - A 14-bit primitive ID, strip cut, end of primitive and end of pass do
        not fit in setup_out_side[15:0].
@@ -324,7 +325,7 @@ Findings
      - test=reset_core (rst_l2_n with rst_core_n in its third reset) in signoff
        gatesim (random and all-ones starts), four-state reset simulation
      - in place. The four-state simulation passes in full-4. gatesim
-       passes 24 of 24 in full-4, on the synthesized and the final netlist.
+       passes 24 of 24 in full-7, on the synthesized and the final netlist.
        In full-3 test=batches at seed 2 on the synthesized netlist failed.
        The cause was the priority of the refill pointer in the space manager
        (fixed in d0c4c10), not the reset.
@@ -373,9 +374,8 @@ Findings
        address, write data and a read address, and once before a core edge
        that takes a vertex and a setup beat), signoff timing port budgets
        (constraints/func.sdc) and crossings check
-     - in place. Both runs pass. The crossings check passes in full-4, and
-       the slack check is open in full-4 on paths inside the core domain (see
-       R11).
+     - in place. Both runs pass. The crossings and slack checks pass in
+       full-7.
    * - T1
      - No run measured the emit rate while refill closes the spill ranges, so
        a design that holds emit while any range is open, the failure of R4,
@@ -462,7 +462,8 @@ Mutants
 The signoff mutant check draws 30 mutants over all modules and 20 in control
 logic, and needs 26 and 14 of them caught. On the current RTL (commit
 d0c4c10) with the testbench of T1, T2 and T3 the bench catches 28 of 30 and
-18 of 20 in run full-4, as it did in run full-2 on the frozen RTL. The draw follows the RTL.
+18 of 20 in runs full-4 and full-7, as it did in run full-2 on the frozen
+RTL. The draw follows the RTL.
 The numbers in the table are therefore those of the current run, while
 mutants 3, 5, 9 and 19 below were drawn on earlier RTL. The proof that
 replaces a mutant which changes no output did not run, because yosys-abc

@@ -8,8 +8,9 @@ product, without M8 and M9. What the block does at its ports is specified in
 the interface specification, which wins where it differs from these notes.
 
 Figures taken from a layout name the run that made them. They come from
-run full-4 (RTL commit d0c4c10, flow commit ea2eaab, build r12), which is
-not signed off (see Timing below).
+run full-7 (RTL commit d0c4c10, stage inputs of commit 4973a21 to
+detailed routing in build r14, and the ECO, finish and sign-off of commit
+e06900f in build r14e), which is signed off (SIGNOFF PASS).
 Each table of such figures names the hand-off file or report it was copied
 from, and after a new run you refresh the table from that file.
 
@@ -42,7 +43,7 @@ clocks, resets, ``scan_en``,  south  M5    25    x 122.364          x 130.380
 tiler, ``tile_*``             south  M5    36    x 139.020          x 140.700
 ============================= ====== ===== ===== ================== =================
 
-The table is taken from ``floe_gso_pins.txt`` in the hand-off of run full-4,
+The table is taken from ``floe_gso_pins.txt`` in the hand-off of run full-7,
 which lists every port with its edge, layer, extent and pitch. All 1,672 pins
 are placed, and the abstract LEF carries the same shapes.
 
@@ -74,19 +75,20 @@ port, so you can balance the chip's tree against them.
 =================================== ======================= ============
 Clock sinks                         Insertion at SS (ps)    Skew (ps)
 =================================== ======================= ============
-clk_core registers                  249.9 to 386.6, mean    136.6
+clk_core registers                  251.1 to 386.1, mean    135.0
                                     306.7
-clk_core SRAM clock pins            331.5 to 344.9, mean    13.4
-                                    338.1
-clk_ctrl registers                  mean 331.2              4.6
-clk_fabric registers                mean 217.7              78.4
+clk_core SRAM clock pins            331.7 to 346.4, mean    14.7
+                                    338.3
+clk_ctrl registers                  mean 330.5              4.6
+clk_fabric registers                mean 214.9              57.4
 =================================== ======================= ============
 
-The figures are those of run full-4, from the layout figures of
-``make signoff`` (extracted parasitics). The clk_core skew includes delay
-chains at some clock gates, which clock their registers later on purpose.
-The registers at the ports of each clock lie within 45.0 ps (clk_core),
-2.6 ps (clk_ctrl) and 38.3 ps (clk_fabric) of each other at SS.
+The figures are those of run full-7, from the layout-figures check of its
+hand-off (extracted parasitics). The clk_core skew includes delay chains at
+some clock gates, which clock their registers later on purpose. The
+registers at the ports of each clock lie within 45.4 ps (clk_core), 2.7 ps
+(clk_ctrl) and 37.1 ps (clk_fabric) of each other at SS, by the sign-off
+run's clocks check.
 
 Port budgets
 ------------
@@ -137,16 +139,14 @@ derated by 10%, and these figures are estimates.
 ======== ======================= =======================
 Corner   Setup WNS (ps)          Hold WNS (ps)
 ======== ======================= =======================
-SS       +0.5                    +24.4
-TT       +132.3                  +12.2
-FF       +178.8                  -2.1
+SS       +5.6                    +23.3
+TT       +148.9                  +16.5
+FF       +195.4                  +4.7
 ======== ======================= =======================
 
 The figures are from the ``handoff: extracted`` lines of the hand-off log of
-run full-4. The sign-off run of full-4 read -9.5 ps of setup at SS (two
-registers inside the vertex decompressor) and -2.1 ps of hold at FF (five
-write-data pins of ring bank 3), and the block is therefore not signed off.
-Neither path crosses the boundary.
+run full-7. The sign-off run of full-7 read +5.6 ps of setup at SS and
++5.5 ps of hold at FF, with the driving cells.
 
 Resets
 ------
@@ -241,16 +241,16 @@ below is for the array as given.
 =========================== ================= ================= ====================
 Rail                        Power             Current           Static IR drop
 =========================== ================= ================= ====================
-VDD                         132.9 mW          190 mA at 0.7 V   2.48% (17.4 mV)
-VSS                         132.9 mW          190 mA at 0.7 V   1.94% (13.6 mV)
+VDD                         133.5 mW          191 mA at 0.7 V   2.48% (17.4 mV)
+VSS                         133.5 mW          191 mA at 0.7 V   1.94% (13.6 mV)
 =========================== ================= ================= ====================
 
-The figures are from the sign-off report of run full-4, with the power on
+The figures are from the sign-off report of run full-7, with the power on
 the testbench workload at TT, macros included, 67.6 mW of it in the eight
 SRAMs. The SRAM power rests on their typical-only view and is an estimate.
 
 Within the block the static drop is held to 3% of the supply on each rail,
-from ideal supplies at the feed points. Full-4 meets it, with the worst drop
+from ideal supplies at the feed points. Full-7 meets it, with the worst drop
 at the record SRAMs. The drop in the supply
 network, package and bumps of the chip up to the feed points adds to the
 drop in the block. Your budget for the chip is therefore the total allowed at
@@ -270,7 +270,7 @@ both      16.6%      41.6%      16.6%       42.8%
 ========= ========== ========== =========== =========== ==================
 
 The table is taken from ``floe_gso_tracks.txt`` in the hand-off of run
-full-4.
+full-7.
 
 Routing blockages
 -----------------
@@ -302,7 +302,7 @@ Chains      Clock        Flip-flops   Inverts
 15          clk_fabric   870          no
 =========== ============ ============ ==========
 
-The table is taken from ``scan_chains.txt`` of run full-4 (build r12,
+The table is taken from ``scan_chains.txt`` of run full-7 (build r14e,
 15,902 scan flip-flops). The chains are stitched after placement, so their
 order and lengths follow the layout and change from run to run.
 The four first stages of the reset synchronizers are not scanned.
@@ -364,7 +364,8 @@ handoff`` alone reuses the sign-off report in ``build/signoff/full/`` and
 fails if that report judged another final database. HANDOFF_RUN names the
 run in the manifest, and defaults to the build folder's name.
 
-The whole build takes several hours. In full-4, on eight cores, global
-placement took 13 minutes, the tree 24, global routing 24, detailed routing
-75 and the sign-off run 78. The hand-off views and their read-back took 33
-minutes beside the sign-off run.
+The whole build takes several hours. In full-6 and full-7, on eight
+cores, synthesis took 6 minutes, global placement 7, the tree 15, global
+routing 20, detailed routing 36, the ECO stage 27 (one repair round) and the
+sign-off run about 40. In full-4, on a slower machine, global routing took
+24 minutes, detailed routing 75 and the sign-off run 78.

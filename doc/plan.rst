@@ -586,16 +586,16 @@ Clock slew at the register pins, TT             60 ps          the specification
 The layout-figures check measures the first three on the final database,
 and the sign-off run the fourth.
 
-=============================================== ================ ================ ================
-Measured, extracted                             full-2           full-3           full-4
-=============================================== ================ ================ ================
-Mean register insertion delay, SS               348.5 ps         334.6 ps         306.7 ps
-Register skew, SS                               88.1 ps          98.5 ps          136.6 ps
-Register skew, FF                               52.5 ps          64.3 ps          77.7 ps
-SRAM clock pins against the mean register, SS   +36.3 ps         +19.5 ps         +31.4 ps
-Clock slew at the register pins, TT             137.6 ps         43.3 ps          85.7 ps
-Clock network power on the workload             19.4 mW          19.1 mW          15.4 mW
-=============================================== ================ ================ ================
+=============================================== ============ ============ ============ ============
+Measured, extracted                             full-2       full-3       full-4       full-7
+=============================================== ============ ============ ============ ============
+Mean register insertion delay, SS               348.5 ps     334.6 ps     306.7 ps     306.7 ps
+Register skew, SS                               88.1 ps      98.5 ps      136.6 ps     135.0 ps
+Register skew, FF                               52.5 ps      64.3 ps      77.7 ps      75.7 ps
+SRAM clock pins against the mean register, SS   +36.3 ps     +19.5 ps     +31.4 ps     +31.6 ps
+Clock slew at the register pins, TT             137.6 ps     43.3 ps      85.7 ps      40.4 ps
+Clock network power on the workload             19.4 mW      19.1 mW      15.4 mW      15.7 mW
+=============================================== ============ ============ ============ ============
 
 In full-4 the cloned gates and their delay chains took the clock gate
 enables out of the worst paths (setup -9.5 ps against -75.3 ps in full-3),
@@ -605,11 +605,17 @@ bounds the skew between the registers at the ports instead, and that is
 45.0 ps against 47.2 ps for clk_core at SS. Clock slew broke its limit,
 because a clone drives its group of up to 20 registers with no buffer
 between, and some groups spread over more than 20 um (21 x 29 um for
-``u_vertex_decompressor.window_slot[2].gate``). The groups must be cut by
-span as well as by count. The SRAM clock pins arrive 31.4 ps after the
-register mean, outside the 20 ps target. A late SRAM clock costs hold at
-the SRAM inputs, and the hold misses of full-4 lie at the write-data pins
-of ring bank 3.
+``u_vertex_decompressor.window_slot[2].gate``). The SRAM clock pins arrive
+31.4 ps after the register mean, outside the 20 ps target. A late SRAM
+clock costs hold at the SRAM inputs, and the hold misses of full-4 lie at
+the write-data pins of ring bank 3.
+
+In full-7 the gates are sized and split for slew after the tree is built
+(Clock tree, above), and clock slew at TT is 40.4 ps. Insertion and skew
+are as in full-4, because the tree and its delay chains are built the same
+way, and clock power rose by 0.3 mW. The SRAM clock pins still arrive
+31.6 ps after the register mean, outside the 20 ps target, but hold at the
+SRAM inputs met at FF (+5.5 ps worst over the block, sign-off of full-7).
 
 Power grid
 ----------

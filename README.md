@@ -9,69 +9,67 @@ lines back, corrects and decompresses them, and sends the vertices to
 rasterizer setup. It is one flat block, `floe_gso`, on ASAP7 with M8 and M9
 removed, with a 1.06 GHz core clock and eight SRAM macros.
 
-![Routed floe_gso, run full-4](doc/images/routed.png)
+![Routed floe_gso, run full-7](doc/images/routed.png)
 
-The design is **not signed off**. The last full sign-off run, full-4, took
-the RTL of commit d0c4c10 through every stage to a routed GDS and the full
-sign-off run (`make -j2 signoff`, stage inputs of commit ea2eaab, build
-r12). `signoff run` ended in SIGNOFF FAIL. Gatesim, IR, DRC, LVS, routing
-and 20 further checks pass. What misses:
+The design is **signed off** in run full-7: `signoff run` ended in SIGNOFF
+PASS for `floe_gso` (29 checks passed, none open, `signoff/pending`
+empty). Full-7 is the RTL of commit d0c4c10 taken to a routed GDS with the
+stage inputs of commit 4973a21 (build r14, run full-6) and, from the routed
+database on, the ECO stage of commit e06900f (build r14e). runs/full-6.rst
+records both runs. Full-6, the same flow with an ECO round that repaired
+only timing, signed off with setup and hold met but 43 pins of one
+112-load net over the slew limit; full-7's ECO repaired them from the
+extraction with 4 buffers.
 
-- slack: setup -9.5 ps at SS on 2 endpoints in the vertex decompressor and
-  hold -2.1 ps at FF on 5 write-data pins of ring bank 3. Both stand in
-  `signoff/pending`. The ECO stage repaired both on the extracted
-  database, but routing only the touched nets left 78 router markers, so
-  full-4 was signed off without the repair.
-- clocks: clock slew 85.7 ps at TT (limit 60 ps) at 46 register clock pins
-  behind cloned clock gates that drive up to 20 registers over more than
-  20 um.
-- electrical: slew up to 0.370 ns (limit 0.32 ns) at 24 to 63 pins, on
-  long single-load nets from NOR2x1 cells, on the end of scan chain 11 and
-  on one 90-load net.
+The project's own checks on full-7 are listed under Targets. Release 1.0
+(below) is the same flow from a clean checkout; its state is given there.
 
-The ECO stage now routes the whole die again from its guides after the
-repair (commit 1a4116f). On a copy of full-4's routed database (run full-5,
-build r12b) it routed the 38 hold buffers and the pin swap with no router
-marker. Extracted hold then met (+4.3 ps at FF), but setup at the same
-register read -14.8 ps, so one round of repair does not close it. Full-5
-was not signed off. runs/full-4.rst records both runs.
+## Release 1.0
+
+The release run is `make -j2 signoff LATE_CPUS=8-14 LATE_THREADS=8
+SIGNOFF_ARGS=--record` from a clean clone of commit 33d41c7 with an empty
+build folder (/var/cache/floe_gso_release). Its stage inputs equal those of
+full-7, and its stages up to the tree gave the same figures line for line
+(the tree stage's source was reorganised in commit 0a7ad3c without a change
+of behaviour). It had not finished when this was written, so release 1.0
+is not cut; runs/release-1.0.rst records how far it got.
 
 ## Targets and results
 
 Each figure names the run that made it; the records are in `runs/`. Run
-full-4 is RTL commit d0c4c10 with the stage inputs of commit ea2eaab
-(build r12), signed off at commit 1a4116f, whose bench, RTL and
-constraints are those of ea2eaab. Its sign-off run also gives the bench,
-mutant and coverage figures. Run full-3 is RTL commit 9b2694d with the
-stage inputs of commit b005670 (build r9).
+full-7 is RTL commit d0c4c10 with the stage inputs of commit 4973a21 through
+detailed routing (build r14, shared with run full-6) and the ECO, finish and
+sign-off of commit e06900f (build r14e). Its sign-off run also gives the
+bench, mutant and coverage figures. Run full-4 is the previous signed-off
+flow (stage inputs of commit ea2eaab, build r12).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Vertices written per cycle | at least 1.0 | 1.000; 1.000 during and after refill | full-4 sign-off, bench `test=workload` |
-| Vertices binned per cycle | at least 1.0 | 1.000; 1.000 after refill (0.053 during refill, while the binner reads spilled lines from L2) | full-4 sign-off, bench `test=workload` |
-| First vertex of a pass | at most 11 cycles | 10 | full-4 sign-off, bench `test=latency` |
-| Bench runs | all pass | 12 of 12 | full-4 sign-off |
-| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | full-4 sign-off (23 of 24 in full-3) |
-| Mutants caught | 85% overall, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%); survivors listed in doc/design_review.rst | full-4 sign-off |
-| Line and branch coverage | at least 90% | 99.2% lines, 98.1% branches | full-4 sign-off |
-| Cells | about 48,000 (estimate) | 108,245 synthesized, 116,642 placed in the final database | full-4 |
-| SLVT share of cells | at most 28% | 12.4% synthesized, 8.3% final | full-4 |
-| Utilization, outline | 52%, 1.6 : 1 | 52.5% at floorplan (frozen outline), 58.2% final; core 248.40 x 155.52 um, die 252.72 x 159.84 um (40,395 um2) | place-6, full-4 |
-| Setup at SS, after the tree and its repair | met | -30.7 ps func (TNS -208 ps); full-3 -123.4 ps | full-4 |
-| Setup at SS, global route | met | -4.6 ps func (TNS -6 ps), overflow 0; full-3 -92.5 ps | full-4 |
-| Setup and hold signed off at SS, TT and FF, both modes | met | setup -9.5 ps (func, SS, 2 endpoints); hold -2.1 ps at FF (5 SRAM write-data pins); all else met. full-3: -75.3 ps, -8.5 ps | full-4 sign-off |
-| ECO repair, routed | 0 router markers | 78 markers when only the touched nets are routed again (full-4); 0 with the whole die routed again from its guides, then setup -14.8 ps and hold +4.3 ps extracted (full-5) | full-4, full-5 |
-| DRC and LVS on the GDS; router markers | clean | DRC, LVS and routing pass; 0 router markers | full-4 sign-off |
-| Static IR drop per rail | at most 3% | VDD 2.48% (17.4 mV), VSS 1.94% (13.6 mV) | full-4 sign-off |
-| Power on the workload | -- | 132.9 mW, of it 67.6 mW in the SRAMs and 15.4 mW in the clock network (19.1 mW in full-3) | full-4 sign-off |
-| Slew, capacitance, fanout, port buffers | met | slew missed at 24 to 63 pins, up to 0.370 ns against 0.32 ns; capacitance and port buffers met (full-3: all met) | full-4 sign-off |
-| Clock slew at TT | at most 60 ps | 85.7 ps at 46 pins behind cloned clock gates (43.3 ps in full-3) | full-4 sign-off |
-| Port skew, clk_core at SS | at most 47.2 ps | 45.0 ps | full-4 sign-off |
-| Hold buffers after the tree | -- | 4,428 (2,516 in full-3, 8,431 in full-2) | full-4 |
-| clk_core register insertion and skew, SS | mean 300 ps, skew 60 ps (doc/plan.rst) | mean 306.7 ps (249.9 to 386.6), skew 136.6 ps; SRAM clock pins 31.4 ps after the register mean (full-3: 334.6 ps, 98.5 ps, 19.5 ps); skew and SRAM targets missed, the skew on purpose (delay chains) | full-4, `make signoff` |
-| Geometry above M7 | none | none | full-4, `make signoff` |
-| Scan shift through every chain | passes | passes, 16 chains, 15,902 flops | full-4, `make signoff` |
-| Recycle loop | one cycle, no exception | single-cycle, +146.3 ps at SS, no exception | full-4, `make signoff` |
+| Vertices written per cycle | at least 1.0 | 1.000; 1.000 during and after refill | full-7 sign-off, bench `test=workload` |
+| Vertices binned per cycle | at least 1.0 | 1.000; 1.000 after refill (0.053 during refill, while the binner reads spilled lines from L2) | full-7 sign-off, bench `test=workload` |
+| First vertex of a pass | at most 11 cycles | 10 | full-7 sign-off, bench `test=latency` |
+| Bench runs | all pass | 17 of 17 items | full-7 sign-off |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | full-7 sign-off |
+| Mutants caught | 85% overall, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%); survivors listed in doc/design_review.rst | full-7 sign-off |
+| Line and branch coverage | at least 90% | 99.2% lines, 98.1% branches | full-7 sign-off |
+| Cells | about 48,000 (estimate) | 108,245 synthesized, 117,965 placed in the final database | full-7 |
+| SLVT share of cells | at most 28% | 12.4% synthesized, 8.0% final | full-7 |
+| Utilization, outline | 52%, 1.6 : 1 | 52.5% at floorplan (frozen outline), 58.6% final; core 248.40 x 155.52 um, die 252.72 x 159.84 um (40,395 um2) | place-6, full-7 |
+| Setup at SS, after the tree and its repair | met | -33.9 ps func (TNS -162 ps); full-4 -30.7 ps | full-6 |
+| Setup at SS, global route | met | -10.4 ps func (TNS -14 ps), overflow 0; full-4 -4.6 ps | full-6 |
+| Setup and hold signed off at SS, TT and FF, both modes | met | setup +5.6 ps (func, SS), hold +5.5 ps (FF); full-6 +0.2 and +3.2 ps; full-4 -9.5 and -2.1 ps | full-7 sign-off |
+| ECO repair, routed | 0 router markers | 4 slew buffers, 14 nets routed again, 0 markers, in one round; the second round found all met | full-7 |
+| DRC and LVS on the GDS; router markers | clean | DRC, LVS and routing pass; 0 router markers | full-7 sign-off |
+| Static IR drop per rail | at most 3% | VDD 2.48% (17.4 mV), VSS 1.94% (13.6 mV) | full-7 sign-off |
+| Power on the workload | -- | 133.5 mW, of it 67.6 mW in the SRAMs and 15.7 mW in the clock network (15.4 mW in full-4) | full-7 sign-off |
+| Slew, capacitance, fanout, port buffers | met | met (full-6: slew up to 0.369 ns at 43 pins of one net; full-4: up to 0.370 ns at 24 to 63 pins) | full-7 sign-off |
+| Clock slew at TT | at most 60 ps | 40.4 ps (full-4: 85.7 ps) | full-7 sign-off |
+| Port skew, clk_core at SS | at most 47.2 ps (5% of the period) | 45.4 ps (full-4: 45.0 ps) | full-7 sign-off |
+| Hold buffers after the tree | -- | 4,470 (4,428 in full-4, 8,431 in full-2) | full-6 |
+| clk_core register insertion and skew, SS | mean 300 ps, skew 60 ps (doc/plan.rst) | mean 306.7 ps (251.1 to 386.1), skew 135.0 ps; SRAM clock pins 31.6 ps after the register mean; skew and SRAM targets missed, the skew on purpose (delay chains) | full-7, own check |
+| Geometry above M7 | none | none | full-7, own check |
+| Scan shift through every chain | passes | passes, 16 chains, 15,902 flops | full-7, own check |
+| Recycle loop | one cycle, no exception | single-cycle, +144.2 ps at SS, no exception | full-7, own check |
 
 The synthesized design is about twice the specification's estimate of
 48,000 cells. runs/synth-1.rst gives the breakdown and why READ_LANES stays
@@ -83,35 +81,36 @@ The project's own checks (scan shift through every chain, SLVT share, grid
 share of the M6 and M7 tracks, geometry above M7, the recycle loop and the
 layout figures) run in `make signoff` after the sign-off run and write their
 misses to `signoff/pending` under keys without a colon. Each was seen to fail
-on a bad input (runs/own-checks.rst). Their results on full-4 are in
-runs/full-4.rst. `make ir-maps` paints the IR map of the last sign-off run
-(scripts/ir_map.py), and runs/images holds those of full-2, full-3 and
-full-4.
+on a bad input (runs/own-checks.rst). Their results on full-7 are in the
+table above and in runs/full-6.rst. `make ir-maps` paints the IR map of the
+last sign-off run (scripts/ir_map.py), and runs/images holds those of
+full-2, full-3, full-4 and full-7.
 
 ## Open items
 
-- Slack misses by 9.5 ps (setup) and 2.1 ps (hold) in full-4. The ECO
-  stage's repair closes both in the estimate. With the whole die routed
-  again it routes clean and closes hold (full-5), but setup at
-  `u_vertex_decompressor.v_bits[162]` reads -14.8 ps after the new routes,
-  so the stage needs a second round or a margin. No sign-off run has judged
-  a repaired database yet.
-- Clock slew at TT (85.7 ps against 60 ps): the clone groups of the clock
-  gates are cut by count only. The tree stage must cut them by span too, or
-  buffer them, and the flow must run again from the tree stage.
-- Slew at 24 to 63 pins (up to 0.370 ns against 0.32 ns) on long
-  single-load nets, the end of scan chain 11 and one 90-load net. The
-  global-route estimate put them just under the 15 % slew margin of its
-  repair, and extraction read up to 38 % more.
-- The clk_core skew target of 60 ps in doc/plan.rst predates the delay
-  chains, which spread the register arrivals on purpose (136.6 ps at SS in
-  the sign-off run of full-4). Port skew, which sign-off bounds, is 45.0 ps
+- Setup and hold are met with little to spare (+5.6 ps at SS, +5.5 ps at
+  FF in full-7). Full-6, without the ECO's four slew buffers, met setup by
+  only 0.23 ps.
+- The global-route estimate still misses some long or wide nets: in full-6
+  one 112-load net read 369 ps at FF once extracted and was under the 30 %
+  slew margin by the estimate. The ECO stage repairs such misses from the
+  extraction; the estimate itself was not corrected.
+- Two leaf buffers of the clk_fabric tree stay over the tree stage's slew
+  limit by the estimate (57.2 and 62.8 ps at SS), driving gate clock pins
+  along 96 to 135 um. Sign-off's clock slew check passed (40.4 ps at TT),
+  and from its pin count it does not judge gate clock pins; that was
+  inferred, not read in its documentation.
+- The clk_core whole-tree skew target of 60 ps in doc/plan.rst predates the
+  delay chains, which spread the register arrivals on purpose (135.0 ps at
+  SS in full-7's sign-off). Port skew, which sign-off bounds, is 45.4 ps
   against 47.2 ps.
-- The ECO stage with the whole die routed again takes about as long as
-  detailed routing (107 minutes on seven cores in full-5).
-- `make ci` took 2,072 s at the last landing against an aim of 20 minutes
-  (runs/ci-2.rst), and synthesis is its longest step.
-- Release 1.0 is not cut, because no run has signed off.
+- `make ci` took 2,005 s at the last landing against an aim of 20 minutes
+  (runs/ci-2.rst); synthesis is its longest step. It was not timed again.
+- The locked limits plan 96,000 cells, against about 48,000 in the
+  requirements; the design has 108,245 synthesized cells.
+- Signoff's equivalence proof of surviving mutants stops in yosys-abc on an
+  internal assertion (full-7 as in full-4), so no survivor was tried for
+  equivalence; the mutant check passes on the counts alone.
 
 ## Repository
 
