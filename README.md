@@ -17,12 +17,15 @@ empty). Full-7 is the RTL of commit d0c4c10 taken to a routed GDS with the
 stage inputs of commit 4973a21 (build r14, run full-6) and, from the routed
 database on, the ECO stage of commit e06900f (build r14e). runs/full-6.rst
 records both runs. Full-6, the same flow with an ECO round that repaired
-only timing, signed off with setup and hold met but 43 pins of one
-112-load net over the slew limit; full-7's ECO repaired them from the
+only timing, ended in SIGNOFF FAIL with setup and hold met but 43 pins of
+one 112-load net over the slew limit; full-7's ECO repaired them from the
 extraction with 4 buffers.
 
-The project's own checks on full-7 are listed under Targets. Release 1.0
-(below) is the same flow from a clean checkout; its state is given there.
+Full-7's sign-off was run by `make signoff-run` with the earlier stages
+held (`make -o`), and its hand-off views and the project's own checks by
+the same targets that `make signoff` runs, one after another; all of them
+pass (listed under Targets). Release 1.0 (below) is the same flow from a
+clean checkout in one `make signoff`; its state is given there.
 
 ## Release 1.0
 
@@ -173,4 +176,4 @@ Other targets:
 | `make synth` | synthesis |
 | `make flow` | every stage through detailed placement and its timing report |
 | `make -j2 signoff` | every stage to GDS, the full sign-off run beside the hand-off views, then the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, which the `signoff` command writes |
-| `make eco` | the timing repair on the routed database, run when extracted setup or hold misses; `ECO_REPAIR=0` passes the database through. No run has yet routed a repair to the end (runs/eco-1.rst) |
+| `make eco` | the repair on the routed database in two rounds, each run when extracted setup, hold, slew or load misses: repair from the extraction, route the touched nets, then the nets that router markers name, and the whole die only if markers remain; `ECO_REPAIR=0` passes the database through. Full-7 routed its repair with 0 markers (runs/full-6.rst) |
