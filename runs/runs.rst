@@ -57,6 +57,7 @@ full-6    4973a21    tree        -33.9 func        -162 func         +7.3 func F
                      sign-off    +0.2 func SS      0                 +3.2 FF       n.r.      pass  15,717 + 6,742
 full-7    e06900f    ECO         +5.6 func SS      0                 +5.5 FF       n.r.      0     n.r.
 (r14e)               sign-off    +5.6 func SS      0                 +5.5 FF       n.r.      pass  15,718 + 6,742
+release   33d41c7    sign-off    +5.6 func SS      0                 +5.5 FF       n.r.      pass  15,718 + 6,742
 ========= ========== =========== ================= ================= ============= ========= ===== =================
 
 Records: synth-1.rst, place-2.rst, place-3.rst, full-1.rst, place-6.rst,

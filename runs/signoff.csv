@@ -6,16 +6,16 @@ floe_gso,bench_refill_vertices_binned_per_cycle,0.052631
 floe_gso,bench_refill_vertices_written_per_cycle,1
 floe_gso,bench_vertices_binned_per_cycle,1
 floe_gso,bench_vertices_written_per_cycle,1
-floe_gso,cell_area_um2,15574.3
+floe_gso,cell_area_um2,15717.6
 floe_gso,core_area_um2,38631.2
 floe_gso,die_area_um2,40394.8
 floe_gso,excepted_endpoints,29
 floe_gso,exceptions,7
-floe_gso,hold_slack_ns,-0.002133
+floe_gso,hold_slack_ns,0.005493
 floe_gso,max_delays_ns,0.9434
 floe_gso,period_ns,0.9434
-floe_gso,power_mw,132.872
-floe_gso,setup_slack_ns,-0.009462
+floe_gso,power_mw,133.48
+floe_gso,setup_slack_ns,0.005557
 floe_gso,synth_cells,108245
-floe_gso,timed_endpoints,68298
-floe_gso,wire_length_um,926459
+floe_gso,timed_endpoints,68490
+floe_gso,wire_length_um,934987

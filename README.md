@@ -25,17 +25,20 @@ Full-7's sign-off was run by `make signoff-run` with the earlier stages
 held (`make -o`), and its hand-off views and the project's own checks by
 the same targets that `make signoff` runs, one after another; all of them
 pass (listed under Targets). Release 1.0 (below) is the same flow from a
-clean checkout in one `make signoff`; its state is given there.
+clean checkout in one `make signoff`, and it signed off too.
 
 ## Release 1.0
 
-The release run is `make -j2 signoff LATE_CPUS=8-14 LATE_THREADS=8
-SIGNOFF_ARGS=--record` from a clean clone of commit 33d41c7 with an empty
-build folder (/var/cache/floe_gso_release). Its stage inputs equal those of
-full-7, and its stages up to the tree gave the same figures line for line
-(the tree stage's source was reorganised in commit 0a7ad3c without a change
-of behaviour). It had not finished when this was written, so release 1.0
-is not cut; runs/release-1.0.rst records how far it got.
+Release 1.0 is commit 33d41c7. From a clean clone of it with an empty
+build folder, `make -j2 signoff LATE_CPUS=8-14 LATE_THREADS=8
+SIGNOFF_ARGS=--record` ran every stage to GDS, the sign-off run, the
+hand-off views with their read-back, and the project's own checks. The
+verdict was **SIGNOFF PASS** for `floe_gso` (27 passed; lock and record not
+applicable, since the clone had no locked limits beside it and `--record`
+writes the figures instead of comparing them). All own checks passed and
+`signoff/pending` stayed empty. Its figures equal full-7's, so the table
+below holds for the release. runs/release-1.0.rst records the run and its
+stage times, and `runs/signoff.csv` holds its figures.
 
 ## Targets and results
 
