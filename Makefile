@@ -63,7 +63,7 @@ synth: platform
 define stage_rule
 $(1): $(2)
 	@$$(STAGE) $(1) $$(STAMPS)/$(1)_lanes$$(READ_LANES).stamp $$(FLOW_DIR)/$(1).odb -- \
-		$$(STAMPS)/$(3)_lanes$$(READ_LANES).stamp flow/scripts/$(1).tcl $$(SETTINGS) $$(SDC_FILES) $(4) -- \
+		$$(STAMPS)/$(3)_lanes$$(READ_LANES).stamp flow/scripts/$(1).tcl $$(SETTINGS) $$(SDC_FILES) $(4) "THREADS=$$(THREADS)" -- \
 		$$(OPENROAD) flow/scripts/$(1).tcl
 endef
 

@@ -3,9 +3,10 @@
 # Included by the top-level Makefile, whose variables (STAGE, STAMPS,
 # FLOW_DIR, READ_LANES, SETTINGS, SDC_FILES, PLATFORM_DIR, KIT_DIR) it uses.
 
-# Four threads on four pinned cores
-LATE_THREADS := 4
-LATE_CPUS ?= 0-3
+# Eight threads on eight pinned cores. A stage repeats exactly only at the
+# thread count that built it, so the count is part of each stage's inputs.
+LATE_THREADS := 8
+LATE_CPUS ?= 0-7
 LATE_OPENROAD := taskset -c $(LATE_CPUS) openroad -no_init -no_splash -threads $(LATE_THREADS) -exit
 HANDOFF_DIR := $(BUILD)/handoff
 CHECKS_DIR := $(BUILD)/checks
@@ -21,7 +22,7 @@ export HANDOFF_DIR
 # Scan chains
 scan_stitch: detail_place
 	@$(STAGE) scan_stitch $(call LATE_STAMP,scan_stitch) $(FLOW_DIR)/scan_stitch.odb -- \
-		$(call LATE_STAMP,detail_place) flow/scripts/scan_stitch.tcl flow/scripts/scan_stitch_chains.tcl flow/scripts/fanout_tree.tcl \
+		$(call LATE_STAMP,detail_place) "THREADS=$(LATE_THREADS)" flow/scripts/scan_stitch.tcl flow/scripts/scan_stitch_chains.tcl flow/scripts/fanout_tree.tcl \
 		$(SETTINGS) $(SDC_FILES) -- \
 		$(LATE_OPENROAD) flow/scripts/scan_stitch.tcl
 	@grep "^scan_stitch: \(chain\|WARNING\)" $(call LATE_LOG,scan_stitch) || true
@@ -29,7 +30,7 @@ scan_stitch: detail_place
 # Clock trees and timing repair
 cts: scan_stitch
 	@$(STAGE) cts $(call LATE_STAMP,cts) $(FLOW_DIR)/4_cts.odb -- \
-		$(call LATE_STAMP,scan_stitch) flow/scripts/cts.tcl flow/scripts/clone_gates.tcl scripts/clock_report.tcl $(CORNER_SETTINGS) -- \
+		$(call LATE_STAMP,scan_stitch) "THREADS=$(LATE_THREADS)" flow/scripts/cts.tcl flow/scripts/clone_gates.tcl scripts/clock_report.tcl $(CORNER_SETTINGS) -- \
 		$(LATE_OPENROAD) flow/scripts/cts.tcl
 	@grep "^cts: \(before\|after\)\|^clock " $(call LATE_LOG,cts) || true
 
@@ -47,7 +48,7 @@ cts-report: cts
 # Global routing, judged by its overflow
 route_global: cts
 	@$(STAGE) route_global $(call LATE_STAMP,route_global) $(FLOW_DIR)/5_1_grt.odb -- \
-		$(call LATE_STAMP,cts) flow/scripts/route_global.tcl $(CORNER_SETTINGS) -- \
+		$(call LATE_STAMP,cts) "THREADS=$(LATE_THREADS)" flow/scripts/route_global.tcl $(CORNER_SETTINGS) -- \
 		$(LATE_OPENROAD) flow/scripts/route_global.tcl \
 		|| { grep "^route_global:" $(call LATE_LOG,route_global); exit 1; }
 	@grep "^route_global:" $(call LATE_LOG,route_global) || true
@@ -55,7 +56,7 @@ route_global: cts
 # Detailed routing
 route: route_global
 	@$(STAGE) route $(call LATE_STAMP,route) $(FLOW_DIR)/5_route.odb -- \
-		$(call LATE_STAMP,route_global) flow/scripts/route.tcl flow/scripts/route_common.tcl $(CORNER_SETTINGS) -- \
+		$(call LATE_STAMP,route_global) "THREADS=$(LATE_THREADS)" flow/scripts/route.tcl flow/scripts/route_common.tcl $(CORNER_SETTINGS) -- \
 		$(LATE_OPENROAD) flow/scripts/route.tcl
 	@grep "^route:" $(call LATE_LOG,route) || true
 
@@ -70,7 +71,7 @@ ECO_ROUND = ECO_STEP=repair ECO_INPUT=$(1) $(LATE_OPENROAD) flow/scripts/eco.tcl
 	&& ECO_STEP=extract ECO_DATABASE=5_2_eco $(LATE_OPENROAD) flow/scripts/eco.tcl
 eco: route
 	@$(STAGE) eco $(call LATE_STAMP,eco) $(FLOW_DIR)/5_2_eco.odb -- \
-		$(call LATE_STAMP,route) flow/scripts/eco.tcl flow/scripts/route_common.tcl $(CORNER_SETTINGS) \
+		$(call LATE_STAMP,route) "THREADS=$(LATE_THREADS)" flow/scripts/eco.tcl flow/scripts/route_common.tcl $(CORNER_SETTINGS) \
 		"ECO_REPAIR=$(ECO_REPAIR)" "ECO_ROUNDS=2" -- \
 		bash -c 'ECO_STEP=extract ECO_DATABASE=5_route $(LATE_OPENROAD) flow/scripts/eco.tcl \
 			&& $(call ECO_ROUND,5_route) \
@@ -83,7 +84,7 @@ eco: route
 # Fill, final database, netlist, DEF, GDS and picture
 finish: eco
 	@$(STAGE) finish $(call LATE_STAMP,finish) $(FLOW_DIR)/final.gds -- \
-		$(call LATE_STAMP,eco) flow/scripts/finish.tcl flow/scripts/finish_image.py \
+		$(call LATE_STAMP,eco) "THREADS=$(LATE_THREADS)" flow/scripts/finish.tcl flow/scripts/finish_image.py \
 		$(PLATFORM_DIR)/KLayout/asap7_m7.lyt $(CORNER_SETTINGS) -- \
 		$(LATE_OPENROAD) flow/scripts/finish.tcl
 
@@ -93,7 +94,7 @@ HANDOFF_VIEWS := layout func shift SS TT FF
 HANDOFF_COMMIT = $(shell git rev-parse HEAD) $(if $(shell git status --porcelain --untracked-files=no),dirty,clean)
 handoff-views: finish
 	@$(STAGE) handoff $(call LATE_STAMP,handoff) $(HANDOFF_DIR)/floe_gso_FF.lib -- \
-		$(call LATE_STAMP,finish) flow/scripts/handoff.tcl flow/platform/derive.tcl $(CORNER_SETTINGS) \
+		$(call LATE_STAMP,finish) "THREADS=$(LATE_THREADS)" flow/scripts/handoff.tcl flow/platform/derive.tcl $(CORNER_SETTINGS) \
 		scripts/handoff_readback.sh scripts/handoff_readback.tcl scripts/gds_layers.py -- \
 		bash -c 'mkdir -p $(HANDOFF_DIR)/work && echo "$(HANDOFF_COMMIT)" > $(HANDOFF_DIR)/work/views.commit; \
 			for view in $(HANDOFF_VIEWS); do echo "handoff: $$view"; \
@@ -109,7 +110,7 @@ HANDOFF_RUN ?= $(notdir $(BUILD))
 HANDOFF_IR_REPORT := $(BUILD)/signoff/full/report.json
 handoff: handoff-views $(if $(filter signoff signoff-run,$(MAKECMDGOALS)),signoff-run)
 	@$(STAGE) handoff_manifest $(call LATE_STAMP,handoff_manifest) $(HANDOFF_DIR)/manifest.txt -- \
-		$(call LATE_STAMP,handoff) $(HANDOFF_IR_REPORT) scripts/handoff_manifest.sh scripts/grid_tracks.tcl \
+		$(call LATE_STAMP,handoff) "THREADS=$(LATE_THREADS)" $(HANDOFF_IR_REPORT) scripts/handoff_manifest.sh scripts/grid_tracks.tcl \
 		"COMMIT=$(HANDOFF_COMMIT)" "BUILD=$(BUILD)" "RUN=$(HANDOFF_RUN)" -- \
 		env CPUS=$(LATE_CPUS) scripts/handoff_manifest.sh $(HANDOFF_DIR) $(FLOW_DIR) $(HANDOFF_IR_REPORT) $(BUILD) $(HANDOFF_RUN)
 	@cat $(HANDOFF_DIR)/floe_gso_tracks.txt
