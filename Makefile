@@ -100,6 +100,9 @@ clean-flow:
 # Stages from scan stitching to GDS, and the own checks on them
 include flow/late.mk
 
+# Release 1.1, the corrected-error interrupt ECO
+include flow/eco.mk
+
 # Protocol models, outside CI
 .PHONY: model fourstate bench ci signoff
 model:
@@ -124,7 +127,7 @@ OWN_CHECKS := scan-shift slvt-share grid-tracks gds-layers recycle-loop layout-f
 .PHONY: signoff-run
 signoff-run: finish
 	@mkdir -p $(CHECKS_DIR)
-	@python3 scripts/check_sources.py signoff/floe_gso.toml $(FLOW_DIR)/power_sources.toml
+	@python3 scripts/check_sources.py signoff/floe_gso.common.toml $(FLOW_DIR)/power_sources.toml
 	@{ signoff run signoff/floe_gso.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full \
 		> $(CHECKS_DIR)/signoff_run.log 2>&1 && echo 0 || echo $$?; } > $(CHECKS_DIR)/signoff_run.status
 	@tail -n 1 $(CHECKS_DIR)/signoff_run.log
