@@ -179,6 +179,7 @@ define ci_step
 if taskset -c $(2) $(4) > $(CI_DIR)/$(1)/$(1).log 2>&1; then \
 	grep -e "$(3)" $(CI_DIR)/$(1)/$(1).log || true; \
 	echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	echo "$(1) $$(( $$(date +%s) - start ))" >> $(CI_DIR)/times.txt; \
 else \
 	tail -n 60 $(CI_DIR)/$(1)/$(1).log; \
 	echo "$(1): FAILED after $$(( $$(date +%s) - start )) s, log in $(CI_DIR)/$(1)/$(1).log"; \
@@ -189,12 +190,20 @@ endef
 # Run the RTL sign-off beside the flow, then the placed design checks side by
 # side. Keep going after a failure (-k), so that one run shows every failed
 # branch with its log.
-.PHONY: ci-bench ci-place ci-func ci-shift ci-floorplan ci-early
+# Print the time of every step at the end, since the CI figures in the README
+# hold only for the machine that measured them.
+.PHONY: ci-bench ci-eco-bench ci-place ci-func ci-shift ci-floorplan ci-early
 ci:
 	@test "$$(nproc)" -ge 15 || echo "ci: $$(nproc) cores here, the CI_*_CPUS sets assume 15"
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/times.txt
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j 5 ci-bench ci-func ci-shift ci-floorplan ci-early \
-		|| { echo "ci: FAILED after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+	stages_before=$$(cat $(STAMPS)/times.txt 2>/dev/null | wc -l); \
+	status=0; \
+	$(MAKE) --no-print-directory -k -j 6 ci-bench ci-eco-bench ci-func ci-shift ci-floorplan ci-early || status=$$?; \
+	echo "ci: step times in seconds on $$(nproc) cores of $$(hostname)"; \
+	{ cat $(CI_DIR)/times.txt; tail -n +$$(( stages_before + 1 )) $(STAMPS)/times.txt; } 2>/dev/null | sed 's/^/ci:   /'; \
+	if [ $$status -ne 0 ]; then echo "ci: FAILED after $$(( $$(date +%s) - start )) s"; exit 1; fi; \
 	echo "ci: passed in $$(( $$(date +%s) - start )) s"
 
 # Sign-off of the RTL: bench, mutants and coverage. The list stands in a
@@ -203,6 +212,12 @@ CI_BENCH_CHECKS := lock,design,bench,mutants,coverage
 ci-bench:
 	$(call ci_step,ci-bench,$(CI_BENCH_CPUS),.,signoff run signoff/floe_gso.toml -j $(call ci_cores,$(CI_BENCH_CPUS)) \
 		--only $(CI_BENCH_CHECKS) --out $(BUILD)/signoff/ci-bench)
+
+# Design and bench checks of release 1.1 on the patched copy, on the bench
+# cores once the first run is done
+ci-eco-bench: ci-bench
+	$(call ci_step,ci-eco-bench,$(CI_BENCH_CPUS),.,bash -c '$(MAKE) --no-print-directory eco-sources \
+		&& signoff run $(ECO_CONFIG) -j $(call ci_cores,$(CI_BENCH_CPUS)) --only design,bench --out $(BUILD)/signoff/ci-eco-bench')
 
 # Flow through global placement, one thread a core
 ci-place:
