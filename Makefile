@@ -198,7 +198,7 @@ ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/times.txt
 	@start=$$(date +%s); \
-	stages_before=$$(cat $(STAMPS)/times.txt 2>/dev/null | wc -l); \
+	stages_before=$$(cat $(STAMPS)/times.txt 2>/dev/null | wc -l || true); \
 	status=0; \
 	$(MAKE) --no-print-directory -k -j 6 ci-bench ci-eco-bench ci-func ci-shift ci-floorplan ci-early || status=$$?; \
 	echo "ci: step times in seconds on $$(nproc) cores of $$(hostname)"; \
