@@ -54,12 +54,15 @@ Verdict
 
     SIGNOFF PASS floe_gso: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-``lock`` was not applicable because the clone's folder has no locked limits
-beside it (``there is no ../shared/lock, so nothing was compared``); in
-full-7's run, from the project's own checkout, lock passed with the same
-``signoff/floe_gso.limits.toml``. ``record`` was not applicable because the
-run was made with ``--record``: it wrote its 20 figures to
-``runs/signoff.csv`` (committed after the run) and compared none.
+``lock`` was not applicable in this run, because the locked limits were not
+beside the clone and there was nothing to compare
+``signoff/floe_gso.limits.toml`` with. The lock comparison for commit
+33d41c7 is the one that CI made when the commit landed, since ``make ci``
+runs ``signoff run --only lock,design,bench,mutants,coverage``. Full-7's
+sign-off run, made in the project's own checkout, passed lock with the same
+limits file. ``record`` was not applicable because the run was made with
+``--record``. It wrote its 20 figures to ``runs/signoff.csv`` (committed
+after the run) and compared none.
 
 Each check's item count equals full-7's. The figures equal full-7's:
 setup +5.557 ps (func, SS), hold +5.493 ps (FF), power 133.48 mW, 117,965
@@ -82,6 +85,15 @@ layout-figures PASS at SS and FF; clk_core registers at SS 251.1 to
                386.1 ps, mean 306.7, skew 135.0 ps
 fourstate      PASS, 23 control outputs known in 420 samples
 ============== ===================================================
+
+The grid-tracks check read the hand-off track report of the final
+database. Over the core the grid holds 8.2 % (VDD) and 8.3 % (VSS) of the
+M6 tracks and 20.7 % and 20.9 % of the M7 tracks. Over the macros it holds
+8.0 % and 8.6 % of M6 and 21.9 % and 20.9 % of M7, and both rails together
+hold 16.6 % of M6 there, against the check's limit of 45 %. The power grid
+stage's own report read 9.4 %, 9.5 %, 23.0 % and 23.3 % for the same
+straps, because it counts the tracks in another way (Floe-GSO plan, Power
+grid). Both reports equal those of full-7.
 
 The make command ended after the last own check with no miss written to
 ``signoff/pending``. Every figure in the README comes from full-7, and
