@@ -23,12 +23,15 @@ Status
 ------
 
 Checks of the signoff flow are those of run full-7 (run record *Full passes
-with sized clock gates and the slew-repairing ECO*), the last full sign-off
-run, on the RTL of commit d0c4c10. It ended in SIGNOFF PASS. Figures of
-earlier runs are named where they are given. Testbench runs are those of the
-same RTL and testbench, run as signoff runs them, under Verilator with the
-default seed. You run both models with make model, and the four-state reset
-simulation with make fourstate (scripts/fourstate/run.sh).
+with sized clock gates and the slew-repairing ECO*) on the RTL of commit
+d0c4c10. It ended in SIGNOFF PASS with 29 checks passed and none open. The
+release run of commit 33d41c7 (run record *Release 1.0 run*), the last full
+sign-off run, took the same RTL from a clean clone to GDS, ended in SIGNOFF
+PASS and read the same figures. Figures of earlier runs are named where they
+are given. Testbench runs are those of the same RTL and testbench, run as
+signoff runs them, under Verilator with the default seed. You run both models
+with make model, and the four-state reset simulation with make fourstate
+(scripts/fourstate/run.sh).
 
 .. list-table::
    :header-rows: 1
@@ -37,36 +40,40 @@ simulation with make fourstate (scripts/fourstate/run.sh).
    * - Check or run
      - Result
    * - signoff slack
-     - Open with setup -9.5 ps at two vertex decompressor registers and hold
-       -2.1 ps at FF on five write-data pins of ring bank 3. Both misses
-       stand in signoff/pending.
+     - Passes in full-7 and in the release run, with setup +5.6 ps at SS
+       (func) and hold +5.5 ps at FF. signoff/pending is empty.
    * - signoff clocks
-     - Fails with a clock slew of 85.7 ps at TT (limit 60 ps) at 46 register
-       clock pins behind cloned clock gates
+     - Passes in full-7 and in the release run, with a clock slew of 40.4 ps
+       at TT (limit 60 ps) and a port skew of 45.4 ps for clk_core at SS
+       (limit 47.2 ps)
    * - signoff electrical
-     - Fails with slew up to 0.370 ns (limit 0.32 ns) at 24 to 63 pins
+     - Passes in full-7 and in the release run, with no pin over the slew
+       limit. The ECO of full-7 added 4 buffers on the 112-load net whose 43
+       pins read up to 0.369 ns in full-6.
    * - signoff gatesim
-     - All 24 runs pass, on the synthesized and the final netlist
+     - Passes in full-7 and in the release run, all 24 runs on the
+       synthesized and the final netlist
    * - All other signoff checks, among them bench, mutants, coverage, equiv,
        rtl, crossings, sdc, ir, drc and lvs
-     - Pass
+     - Pass in full-7 and in the release run. lock passes in full-7. In the
+       release run lock and record were not applicable (see the run record).
    * - Testbench runs
-     - All pass. test=l2_errors passes also with seeds 2 to 7, 9 and 12
-       (+verilator+seed+N).
+     - All pass in full-7's bench check. test=l2_errors passes also with
+       seeds 2 to 7, 9 and 12 (+verilator+seed+N).
    * - Workload run
-     - 1.000 written and 1.000 binned vertices per cycle
+     - 1.000 written and 1.000 binned vertices per cycle (full-7)
    * - Latency run
-     - 10 cycles, one more than planned, for the record data register that
-       closure added in front of the tile test
+     - 10 cycles (full-7), one more than planned, for the record data
+       register that closure added in front of the tile test
    * - signoff coverage, all runs together
-     - 99.2 % of the lines and 98.1 % of the branches of the RTL
+     - 99.2 % of the lines and 98.1 % of the branches of the RTL (full-7)
    * - model/ring_messages.m
      - 4,134,959 states explored with no error in 49 s
    * - model/space_pipeline.m
      - 8,259,138 states explored with no error in 163 s
    * - Four-state reset simulation
-     - Passes in full-7, with 23 control outputs known in 420 samples after
-       reset
+     - Passes in full-7 and in the release run, with 23 control outputs
+       known in 420 samples after reset
 
 Findings
 --------
@@ -208,13 +215,16 @@ Findings
        over the block). The grid starts at a quarter of the M7 tracks and a
        sixth of the M6 tracks for both rails.
      - signoff ir check fed at the M7 straps under the pads of the worst offset,
-       and the track-share report of the grid stage (flow/scripts/pdn.tcl)
-     - passes in full-7 with a static drop of 2.48 % on VDD and 1.94 % on
-       VSS, against 3 %, the same as full-4, with M6 straps of 0.416 um and
-       two M7 straps of each rail a pitch. The grid holds 8.0 to 8.6 % of
-       the M6 and 20.7 to 21.9 % of the M7 tracks of each rail (hand-off
-       track report of full-4). Full-3 passed with 2.50 % and 1.96 %, and
-       full-2 missed with 4.89 % and 4.39 %.
+       and the grid-tracks check (scripts/grid_tracks.tcl), which fails when
+       the grid holds more than 45 % of the M6 tracks over the macros
+     - passes in full-7 and in the release run with a static drop of 2.48 %
+       on VDD and 1.94 % on VSS, against 3 %, with M6 straps of 0.416 um and
+       two M7 straps of each rail a pitch. Over the core the grid holds 8.2
+       to 8.3 % of the M6 and 20.7 to 20.9 % of the M7 tracks of each rail,
+       and over the macros 16.6 % of the M6 tracks for both rails (hand-off
+       track report of full-7, read the same in the release run). Full-3
+       passed with 2.50 % and 1.96 %, and full-2 missed with 4.89 % and
+       4.39 %.
    * - R10
      - With the scanner alternating bank pairs every cycle and a record read
        of two cycles, a retire FIFO of four entries frees two records every
@@ -240,9 +250,8 @@ Findings
      - constraints/func.sdc (100 ps on top of the hold and setup
        uncertainty of those crossings), and the signoff sdc and slack checks
        at SS and FF
-     - in place. The sdc and slack checks pass in full-7 (setup +5.6 ps at
-       SS, hold +5.5 ps at FF). In full-4 the slack check was open on paths
-       inside the core domain only (setup -9.5 ps, hold -2.1 ps).
+     - in place. The sdc and slack checks pass in full-7 and in the release
+       run (setup +5.6 ps at SS, hold +5.5 ps at FF).
    * - R12
      - A 14-bit primitive ID, strip cut, end of primitive and end of pass do
        not fit in setup_out_side[15:0].
@@ -324,8 +333,9 @@ Findings
        used only when rst_core_n is asserted alone.
      - test=reset_core (rst_l2_n with rst_core_n in its third reset) in signoff
        gatesim (random and all-ones starts), four-state reset simulation
-     - in place. The four-state simulation passes in full-4. gatesim
-       passes 24 of 24 in full-7, on the synthesized and the final netlist.
+     - in place. The four-state simulation passes in full-7 and in the
+       release run. gatesim passes 24 of 24 in both, on the synthesized and
+       the final netlist.
        In full-3 test=batches at seed 2 on the synthesized netlist failed.
        The cause was the priority of the refill pointer in the space manager
        (fixed in d0c4c10), not the reset.
@@ -375,7 +385,7 @@ Findings
        that takes a vertex and a setup beat), signoff timing port budgets
        (constraints/func.sdc) and crossings check
      - in place. Both runs pass. The crossings and slack checks pass in
-       full-7.
+       full-7 and in the release run.
    * - T1
      - No run measured the emit rate while refill closes the spill ranges, so
        a design that holds emit while any range is open, the failure of R4,
@@ -462,8 +472,8 @@ Mutants
 The signoff mutant check draws 30 mutants over all modules and 20 in control
 logic, and needs 26 and 14 of them caught. On the current RTL (commit
 d0c4c10) with the testbench of T1, T2 and T3 the bench catches 28 of 30 and
-18 of 20 in runs full-4 and full-7, as it did in run full-2 on the frozen
-RTL. The draw follows the RTL.
+18 of 20 in runs full-4, full-7 and the release run, as it did in run
+full-2 on the frozen RTL. The draw follows the RTL.
 The numbers in the table are therefore those of the current run, while
 mutants 3, 5, 9 and 19 below were drawn on earlier RTL. The proof that
 replaces a mutant which changes no output did not run, because yosys-abc
