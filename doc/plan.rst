@@ -623,19 +623,30 @@ Power grid
 Rails are on M1 and M2, and straps on M5 and M7 (vertical) and M6
 (horizontal). VDD and VSS straps alternate half a pitch apart. M5 straps
 cross the M4 supply stripes of the macros and connect to them at twice the
-core density. A strap takes up its width plus the spacing that a wide wire
-needs on each side, counted in tracks of 0.064 um.
+core density. A strap holds every track on which a minimum-width wire
+would come closer to it than the minimum spacing of 0.032 um. Tracks on M6
+and M7 are 0.064 um apart, and the track next to each edge of a strap lies
+exactly at that spacing and stays free, so an M6 strap holds 7 tracks and an
+M7 strap 9.
 
 ====== ============ ======== ================================ ==================
-Layer  Direction    Width    Straps of each rail              Tracks, each rail
+Layer  Direction    Width    Straps of each rail              Tracks over the
+                                                              core, each rail
 ====== ============ ======== ================================ ==================
 M5     vertical     0.12 um  one every 5.376 um (2.688 over   not reported
                              macros)
-M6     horizontal   0.416 um one every 5.376 um               9.4 to 9.5 %
-M7     vertical     0.544 um two every 5.376 um               23.0 to 23.3 %
+M6     horizontal   0.416 um one every 5.376 um               8.2 to 8.3 %
+M7     vertical     0.544 um two every 5.376 um               20.7 to 20.9 %
 ====== ============ ======== ================================ ==================
 
-The track shares come from the report of the power grid stage (run full-3).
+The track shares are those of the hand-off track report of run full-7, which
+the release run read again (scripts/grid_tracks.tcl, on the final database).
+Over the macros alone they are 8.0 to 8.6 % on M6 and 20.9 to 21.9 % on M7.
+The power grid stage's own report (flow/scripts/pdn.tcl) gives 9.4 to 9.5 %
+and 23.0 to 23.3 % for the same straps, because it divides the strap width,
+two spacings and one wire width by the pitch. That counts 8 tracks for an M6
+strap and 10 for an M7 strap, one more than the routing grid loses.
+
 The grid was sized from the IR map of run full-2, whose grid had M6 straps of
 0.288 um and one M7 strap of each rail every 5.376 um. Its drop was 4.89 %
 on VDD and 4.39 % on VSS, against the limit of 3 %. Most of it lay in the
@@ -703,8 +714,9 @@ M6 over the eastern ring pair
 
 About 560 to 710 signals cross the eastern ring pair, and over a macro M6 is
 their only horizontal layer. The pair is 84 um high, which gives 1,312 M6
-tracks. The grid holds 19 % of them, about 250, and leaves about 1,060, so
-the crossing uses 53 to 67 % of the free tracks. The M6 share of the grid
-over the macros therefore cannot grow much further. Where the IR map asks for
+tracks. Over the macros the grid holds 16.6 % of the M6 tracks for both
+rails (hand-off track report of full-7), about 220 of them, and leaves about
+1,090, so the crossing uses 51 to 65 % of the free tracks. The M6 share of
+the grid over the macros therefore cannot grow much further. Where the IR map asks for
 more metal, M7 takes it first, because few signals cross the ring row from
 north to south.
