@@ -10,7 +10,9 @@ the interface specification, which wins where it differs from these notes.
 Figures taken from a layout name the run that made them. They come from
 run full-7 (RTL commit d0c4c10, stage inputs of commit 4973a21 to
 detailed routing in build r14, and the ECO, finish and sign-off of commit
-e06900f in build r14e), which is signed off (SIGNOFF PASS).
+e06900f in build r14e), which is signed off (SIGNOFF PASS). Release 1.0,
+commit 33d41c7, was built again from a clean clone by the release run, which
+also ended in SIGNOFF PASS and read the same figures.
 Each table of such figures names the hand-off file or report it was copied
 from, and after a new run you refresh the table from that file.
 
@@ -270,7 +272,9 @@ both      16.6%      41.6%      16.6%       42.8%
 ========= ========== ========== =========== =========== ==================
 
 The table is taken from ``floe_gso_tracks.txt`` in the hand-off of run
-full-7.
+full-7, and the hand-off of the release run reads the same. The power grid
+stage reports one track more a strap for the same straps (Floe-GSO plan,
+Power grid).
 
 Routing blockages
 -----------------
