@@ -694,7 +694,7 @@ clock tree and the data logic at 15 % activity add about 6 mW. The power of
 the workload run replaces it.
 
 The estimate was far below the design as built. The workload power of run
-full-2 was 132.9 mW on the 0.040 mm2 die (3.3 W/mm2), 190 mA on each rail.
+full-7 was 133.5 mW on the 0.040 mm2 die (3.3 W/mm2), 191 mA on each rail.
 
 Each rail is fed from bumps on a 50 um square array, with the VSS array offset
 by 25 um from the VDD array, and each pad is 16 um across. A pad lands on
