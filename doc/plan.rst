@@ -340,8 +340,8 @@ d0c4c10      In the space manager, a spill range entered in the cycle that
 ============ =============================================================
 
 The register copies carry the keep attribute, because synthesis merges
-equal registers. Synthesis now gives 109,071 cells (SLVT 12.1 %), against
-98,519 at freeze. The outline stays as frozen.
+equal registers. Synthesis of the RTL of d0c4c10 gives 108,245 cells
+(SLVT 12.4 %, run full-7), against 98,519 at freeze. The outline stays as frozen.
 
 Pins per edge
 ~~~~~~~~~~~~~
