@@ -30,9 +30,9 @@ clean checkout in one `make signoff`, and it signed off too.
 ## Release 1.0
 
 Release 1.0 is commit 33d41c7. From a clean clone of it with an empty
-build folder, `make -j2 signoff LATE_CPUS=8-14 LATE_THREADS=8
-SIGNOFF_ARGS=--record` ran every stage to GDS, the sign-off run, the
-hand-off views with their read-back, and the project's own checks. The
+build folder, `make -j2 signoff SIGNOFF_ARGS=--record`, with the late stages
+on 8 threads pinned to cores 8-14, ran every stage to GDS, the sign-off run,
+the hand-off views with their read-back, and the project's own checks. The
 verdict was **SIGNOFF PASS** for `floe_gso` (27 passed; lock and record not
 applicable, since the clone had no locked limits beside it and `--record`
 writes the figures instead of comparing them). All own checks passed and
@@ -46,8 +46,9 @@ Each figure names the run that made it; the records are in `runs/`. Run
 full-7 is RTL commit d0c4c10 with the stage inputs of commit 4973a21 through
 detailed routing (build r14, shared with run full-6) and the ECO, finish and
 sign-off of commit e06900f (build r14e). Its sign-off run also gives the
-bench, mutant and coverage figures. Run full-4 is the previous signed-off
-flow (stage inputs of commit ea2eaab, build r12).
+bench, mutant and coverage figures, and the release run read the same
+figures. Run full-4 is the last full pass before the clock gates were sized
+(stage inputs of commit ea2eaab, build r12), and it ended in SIGNOFF FAIL.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -171,6 +172,23 @@ the placed design one after another. runs/ci-1.rst gives the time of each
 step, and runs/ci-2.rst the change that cut global placement to about a
 third of its time.
 
+The release command, which builds the block from a clean checkout and signs
+it off, is:
+
+    make signoff
+
+It runs every stage to GDS, the sign-off run, the hand-off views with their
+read-back and the project's own checks, whose misses go to
+`signoff/pending`. Every stage runs on 8 threads, the late ones pinned to
+cores 0-7 (`LATE_CPUS` moves them). These are the thread counts that built
+release 1.0, and each stage counts its thread count among its inputs, so a
+stage built at another count runs again. `make -j2 signoff` runs the
+sign-off run beside the hand-off views and gives the same results sooner.
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, which the `signoff`
+command writes. Release 1.0 was built on cores 8-14 (runs/release-1.0.rst),
+and a clean run of plain `make signoff` on these defaults has not been made
+yet.
+
 Other targets:
 
 | Target | What it does |
@@ -178,5 +196,5 @@ Other targets:
 | `make model` | the Murphi models of the ring protocol (outside CI) |
 | `make synth` | synthesis |
 | `make flow` | every stage through detailed placement and its timing report |
-| `make -j2 signoff` | every stage to GDS, the full sign-off run beside the hand-off views, then the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, which the `signoff` command writes |
+| `make signoff-run` | every stage to GDS and the full sign-off run alone, into `build/signoff/full/` |
 | `make eco` | the repair on the routed database in two rounds, each run when extracted setup, hold, slew or load misses: repair from the extraction, route the touched nets, then the nets that router markers name, and the whole die only if markers remain; `ECO_REPAIR=0` passes the database through. Full-7 routed its repair with 0 markers (runs/full-6.rst) |
