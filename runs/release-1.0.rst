@@ -80,7 +80,7 @@ scan-shift     SCAN SHIFT PASS, 16 chains
 slvt-share     PASS, SLVT 8.0 % of the final cells
 grid-tracks    PASS
 gds-layers     PASS, no shape above M7
-recycle-loop   PASS
+recycle-loop   PASS, worst loop setup slack +144.2 ps at SS
 layout-figures PASS at SS and FF; clk_core registers at SS 251.1 to
                386.1 ps, mean 306.7, skew 135.0 ps
 fourstate      PASS, 23 control outputs known in 420 samples

@@ -89,7 +89,8 @@ share of the M6 and M7 tracks, geometry above M7, the recycle loop and the
 layout figures) run in `make signoff` after the sign-off run and write their
 misses to `signoff/pending` under keys without a colon. Each was seen to fail
 on a bad input (runs/own-checks.rst). Their results on full-7 are in the
-table above and in runs/full-6.rst. `make ir-maps` paints the IR map of the
+table above, and the release run, which read the same, lists them in
+runs/release-1.0.rst. `make ir-maps` paints the IR map of the
 last sign-off run (scripts/ir_map.py), and runs/images holds those of
 full-2, full-3, full-4 and full-7.
 
