@@ -86,8 +86,8 @@ layout-figures PASS at SS and FF; clk_core registers at SS 251.1 to
 fourstate      PASS, 23 control outputs known in 420 samples
 ============== ===================================================
 
-The grid-tracks check read the hand-off track report of the final
-database. Over the core the grid holds 8.2 % (VDD) and 8.3 % (VSS) of the
+The grid-tracks check and the hand-off track report measure the final
+database with the same script and read the same shares. Over the core the grid holds 8.2 % (VDD) and 8.3 % (VSS) of the
 M6 tracks and 20.7 % and 20.9 % of the M7 tracks. Over the macros it holds
 8.0 % and 8.6 % of M6 and 21.9 % and 20.9 % of M7, and both rails together
 hold 16.6 % of M6 there, against the check's limit of 45 %. The power grid
