@@ -25,7 +25,7 @@ Full-7's sign-off was run by `make signoff-run` with the earlier stages
 held (`make -o`), and its hand-off views and the project's own checks by
 the same targets that `make signoff` runs, one after another; all of them
 pass (listed under Targets). Release 1.0 (below) is the same flow from a
-clean checkout in one `make signoff`, and it signed off too.
+clean checkout in one `make -j2 signoff`, and it signed off too.
 
 ## Release 1.0
 
