@@ -215,9 +215,10 @@ ci-bench:
 
 # Design and bench checks of release 1.1 on the patched copy, on the bench
 # cores once the first run is done
+CI_ECO_CHECKS := design,bench
 ci-eco-bench: ci-bench
 	$(call ci_step,ci-eco-bench,$(CI_BENCH_CPUS),.,bash -c '$(MAKE) --no-print-directory eco-sources \
-		&& signoff run $(ECO_CONFIG) -j $(call ci_cores,$(CI_BENCH_CPUS)) --only design,bench --out $(BUILD)/signoff/ci-eco-bench')
+		&& signoff run $(ECO_CONFIG) -j $(call ci_cores,$(CI_BENCH_CPUS)) --only $(CI_ECO_CHECKS) --out $(BUILD)/signoff/ci-eco-bench')
 
 # Flow through global placement, one thread a core
 ci-place:
