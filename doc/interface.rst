@@ -459,7 +459,8 @@ when any line that holds bits of this vertex, or an earlier line of the same
 primitive, was uncorrectable. With setup_out_error high, setup_out_data and
 the primitive ID are undefined, but the strip cut and end of primitive bits
 and the number of vertices are still those of the record. A corrected single
-error is invisible at the port and counts in ECC_CORRECTED.
+error is invisible at the port. It counts in ECC_CORRECTED and sets
+IRQ_STATUS.CORRECTED.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -507,7 +508,7 @@ changes nothing.
 ========= ================== ====== ============ ==========================================
 Address   Name               Access Reset        Description
 ========= ================== ====== ============ ==========================================
-0x00      ID                 RO     0x4753_0001  Block identifier and version
+0x00      ID                 RO     0x4753_0002  Block identifier and version
 0x04      RING_BASE          RW     0x0000_0000  L2 byte address of the ring
 0x08      RING_SIZE          RW     0x0000_0000  Ring size in lines
 0x0C      TILES              RW     0x0001_1F3F  Screen size in tiles and tile size
@@ -543,7 +544,8 @@ ECC_UNCORRECTABLE  [15:0]                  Uncorrectable lines, saturating
 L2_ERRORS          [15:0]                  L2 responses other than OKAY, saturating
 IRQ_STATUS         [0]      UNCORRECTABLE  Set when ECC_UNCORRECTABLE has grown
 IRQ_STATUS         [1]      L2             Set when L2_ERRORS has grown
-IRQ_ENABLE         [1:0]                   Enables for IRQ_STATUS
+IRQ_STATUS         [2]      CORRECTED      Set when ECC_CORRECTED has grown
+IRQ_ENABLE         [2:0]                   Enables for IRQ_STATUS
 COMMAND            [0]                     Write 1 to clear the three counters
 COMMAND            [1]                     Write 1 to flip bit INJECT_BIT of the next
                                            line written
@@ -553,17 +555,24 @@ COMMAND            [2]                     Write 1 to flip bits INJECT_BIT and
 INJECT_BIT         [6:0]                   Codeword bit for COMMAND
 ================== ======== ============== =============================================
 
+This specification describes release 1.1, and you can tell the releases
+apart by ID. Release 1.0 reads ID 0x4753_0001, has no CORRECTED bit in
+IRQ_STATUS, and its IRQ_ENABLE holds bits [1:0] only.
+
 While STATUS.IDLE is set, EMIT_IDLE is 1 and the other fields of STATUS are 0.
 
-cfg_irq is high while any bit of IRQ_STATUS & IRQ_ENABLE is set. It follows a
-register change within two clk_ctrl cycles.
+cfg_irq is high while any of the three bits of IRQ_STATUS & IRQ_ENABLE is
+set. It follows a register change within two clk_ctrl cycles.
 
 The counters are kept in the core domain. The control domain reads them
-directly, because the two clocks are synchronous, and sets an IRQ_STATUS bit
-when a counter has grown since its previous control edge. A counter has grown
-when it differs from the value sampled at the previous control edge and is
-not zero, and a saturated counter therefore raises its bit once. A COMMAND
-reaches the core domain as one core cycle pulse within three clk_core cycles.
+directly, because the two clocks are synchronous, and sets the IRQ_STATUS bit
+of a counter when that counter has grown since its previous control edge
+(CORRECTED for ECC_CORRECTED, UNCORRECTABLE for ECC_UNCORRECTABLE and L2 for
+L2_ERRORS). A counter has grown when it differs from the value sampled at the
+previous control edge and is not zero, and a saturated counter therefore
+raises its bit once. A COMMAND reaches the core domain as one core cycle pulse
+within three clk_core cycles. A clear takes effect at the end of that pulse,
+at a core edge that is also a control edge.
 
 RING_BASE, RING_SIZE and TILES are copied into the core domain only while
 STATUS.IDLE is high. Write them before the first vertex of a render pass.
