@@ -596,9 +596,25 @@ Where requests meet
      - The clear wins.
    * - Counter events in one cycle (two corrected lines in one cycle)
      - Each counts.
-   * - IRQ_STATUS write-one-to-clear and a new counter increase seen at the
-       same control edge
+   * - COMMAND clear and a corrected error near the control edge at which
+       the clear takes effect
+     - A corrected error in the core cycle that ends at that edge is not
+       counted and does not set CORRECTED. Whether an error in the core cycle
+       before it sets CORRECTED is not specified, and neither is whether
+       errors in the first core cycle after the clear set it when they bring
+       ECC_CORRECTED back to its value from before the clear. Both depend on
+       which side of the shared core edge a control edge samples the
+       counters. UNCORRECTABLE and L2 behave in the same way.
+   * - IRQ_STATUS write-one-to-clear of a bit (UNCORRECTABLE, L2 or
+       CORRECTED) and a new increase of its counter seen at the same control
+       edge
      - The bit stays set.
+   * - A corrected line and an uncorrectable line in the same cycle
+     - Each counts in its own counter, and CORRECTED and UNCORRECTABLE are
+       set at the same control edge. A single line never counts in both. One
+       with a single error that its lap field or an L2 read error makes
+       uncorrectable counts in ECC_UNCORRECTABLE alone and does not set
+       CORRECTED.
    * - Error injection and a line written in the same cycle
      - The injection applies to the first line loaded into the encoders in or
        after the cycle of the command pulse in the core. When two lines are
