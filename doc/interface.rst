@@ -675,13 +675,16 @@ rst_core_n     vtx_in_ready, tile_req_ready and setup_out_valid drop. All vertic
                later than eight cycles after the later of the release and the last owed
                response, and setup_out_valid stays low until they open. The register block
                keeps its configuration and answers reads, with STATUS and the counters at
-               their reset values. The fabric pass-through is unaffected.
+               their reset values. IRQ_STATUS keeps its bits, and the clearing of the
+               counters sets none of them. The fabric pass-through is unaffected.
 rst_ctrl_n     cfg_awready, cfg_wready, cfg_arready, cfg_bvalid and cfg_rvalid drop, and all
-               registers return to their reset values. cfg_irq is therefore low from the sixth
-               rising clk_ctrl edge after rst_ctrl_n falls. An access accepted before the port
-               closes gets no response. The AXI4-Lite master shares this reset. The core
-               domain keeps running with the configuration it has and takes the reset values
-               at its next idle cycle.
+               registers return to their reset values except STATUS and the three counters, which
+               the core domain holds. cfg_irq is therefore low from the sixth rising clk_ctrl
+               edge after rst_ctrl_n falls. The counters keep counting, but an increase seen at a
+               control edge while the control logic is in reset sets no IRQ_STATUS bit, also
+               after the release. An access accepted before the port closes gets no response. The
+               AXI4-Lite master shares this reset. The core domain keeps running with the
+               configuration it has and takes the reset values at its next idle cycle.
 rst_fabric_n   fabric_out_valid drops and the three pipeline stages are emptied. Beats in
                flight are lost, and so is any beat offered before the release or in the first
                two clk_fabric cycles after it. Each beat offered from the third cycle after
