@@ -112,8 +112,6 @@ full-2, full-3, full-4 and full-7.
   delay chains, which spread the register arrivals on purpose (135.0 ps at
   SS in full-7's sign-off). Port skew, which sign-off bounds, is 45.4 ps
   against 47.2 ps.
-- `make ci` took 2,005 s at the last landing against an aim of 20 minutes
-  (runs/ci-2.rst); synthesis is its longest step. It was not timed again.
 - The locked limits plan 96,000 cells, against about 48,000 in the
   requirements; the design has 108,245 synthesized cells.
 - Signoff's equivalence proof of surviving mutants stops in yosys-abc on an
@@ -157,6 +155,7 @@ together once placement is done.
 | Step | Cores | What it runs |
 | --- | --- | --- |
 | `ci-bench` | 0-6 | `signoff run signoff/floe_gso.toml --only lock,design,bench,mutants,coverage` |
+| `ci-eco-bench` | 0-6, after `ci-bench` | `make eco-sources`, then `signoff run signoff/floe_gso_corrected_irq.toml --only design,bench` on the patched copy of release 1.1 |
 | `ci-place` | 7-14, 8 threads | synthesis and every stage through global placement |
 | `ci-func`, `ci-shift` | 12, 13 | `flow/scripts/ci_checks.tcl` in each mode: unconstrained endpoints, SDC queries that match nothing, exceptions, macros and supplies |
 | `ci-floorplan` | 14 | `scripts/check_floorplan.tcl`, the floorplan and scan targets |
@@ -169,9 +168,12 @@ a single run shows every failure. To run CI on another machine, you set the
 core lists `CI_BENCH_CPUS`, `CI_FLOW_CPUS`, `CI_EARLY_CPUS`,
 `CI_FUNC_CPUS`, `CI_SHIFT_CPUS` and `CI_FLOORPLAN_CPUS`. Each step takes as
 many threads as its list has cores. `make ci-flow` still runs the checks of
-the placed design one after another. runs/ci-1.rst gives the time of each
-step, and runs/ci-2.rst the change that cut global placement to about a
-third of its time.
+the placed design one after another. `make ci` ends with the time of each
+step and stage on the machine that ran it. From a clean clone on this
+machine it took 853 s (run ci-3a), with synthesis at 267 s and placement at
+393 s the longest steps, against the aim of 20 minutes (runs/ci-3.rst).
+runs/ci-1.rst and runs/ci-2.rst record the earlier changes that brought it
+there.
 
 The release command, which builds the block from a clean checkout and signs
 it off, is:
