@@ -81,7 +81,7 @@
       "+test=batches +seed=113",
       "+test=spill",
       "+test=l2_errors",
-      "+test=ring_full",
+      "+test=ring_full +then=irq_corrected",
       "+test=ecc",
       "+test=reset_core",
       "+test=reset_ctrl",
