@@ -132,24 +132,35 @@ signoff-run: finish
 		> $(CHECKS_DIR)/signoff_run.log 2>&1 && echo 0 || echo $$?; } > $(CHECKS_DIR)/signoff_run.status
 	@tail -n 1 $(CHECKS_DIR)/signoff_run.log
 
-signoff: signoff-run handoff
-	@touch signoff/pending
-	@status=$$(cat $(CHECKS_DIR)/signoff_run.status 2>/dev/null || echo 1); \
-	for check in $(OWN_CHECKS); do \
-		echo "signoff: own check $$check, log in $(CHECKS_DIR)/$$check.log"; \
-		sed -i "/^$$check[[:space:]]/d" signoff/pending; \
-		if FOURSTATE_DIR=$(CHECKS_DIR)/fourstate $(MAKE) --no-print-directory $$check \
-				GRID_IR_REPORT=$(BUILD)/signoff/full/report.json > $(CHECKS_DIR)/$$check.log 2>&1; then \
-			grep -h "PASS" $(CHECKS_DIR)/$$check.log | tail -n 1; \
-		else \
-			status=1; \
-			miss=$$(grep -h "FAIL" $(CHECKS_DIR)/$$check.log | head -n 1); \
-			miss=$${miss:-no verdict, see $(CHECKS_DIR)/$$check.log}; \
-			echo "signoff: $$check missed: $$miss"; \
-			printf '%-16s %s\n' $$check "$$miss" >> signoff/pending; \
-		fi; \
-	done; \
-	exit $$status
+# Run each own check with MAKE_COMMAND, whose miss replaces the check's row,
+# named PREFIX and the check, in signoff/pending. STATUS_FILE holds the exit
+# status of the sign-off run.
+# $(call own_checks,MAKE_COMMAND,PREFIX,STATUS_FILE,CHECKS_FOLDER,IR_REPORT)
+define own_checks
+@touch signoff/pending
+@status=$$(cat $(3) 2>/dev/null || echo 1); \
+for check in $(OWN_CHECKS); do \
+	echo "signoff: own check $(2)$$check, log in $(4)/$$check.log"; \
+	sed -i "/^$(2)$$check[[:space:]]/d" signoff/pending; \
+	if FOURSTATE_DIR=$(4)/fourstate $(1) $$check GRID_IR_REPORT=$(5) > $(4)/$$check.log 2>&1; then \
+		grep -h "PASS" $(4)/$$check.log | tail -n 1; \
+	else \
+		status=1; \
+		miss=$$(grep -h "FAIL" $(4)/$$check.log | head -n 1); \
+		miss=$${miss:-no verdict, see $(4)/$$check.log}; \
+		echo "signoff: $(2)$$check missed: $$miss"; \
+		printf '%-16s %s\n' $(2)$$check "$$miss" >> signoff/pending; \
+	fi; \
+done; \
+exit $$status
+endef
+
+.PHONY: signoff-checks
+signoff-checks: signoff-run handoff
+	$(call own_checks,$(MAKE) --no-print-directory,,$(CHECKS_DIR)/signoff_run.status,$(CHECKS_DIR),$(BUILD)/signoff/full/report.json)
+
+# Release 1.0 first, then release 1.1's ECO on its final database
+signoff: signoff-checks eco-checks
 
 # IR maps of the last full sign-off run, worst drop in each 2 um square
 .PHONY: ir-maps

@@ -4,7 +4,17 @@ name = "floe_gso-corrected-irq"
 design = "eco/corrected_irq/design.json"
 patience = 4
 
+[vars]
+start = "build/flow"
+eco = "build/eco/corrected_irq"
+
 [files]
-synth = "build/eco/corrected_irq/synth/floe_gso.v"
-odb = "build/eco/corrected_irq/final.odb"
-gds = "build/eco/corrected_irq/final.gds"
+synth = "$eco/synth/floe_gso.v"
+odb = "$eco/flow/final.odb"
+gds = "$eco/flow/final.gds"
+
+# Release 1.0's final database, of which the ECO may change only its own cells
+[frozen]
+start = "$start/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the corrected-error interrupt is an all-layer ECO on release 1.0's routed database"
