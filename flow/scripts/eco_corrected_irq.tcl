@@ -113,11 +113,11 @@ set sampled_low {}
 for {set bit 0} {$bit < 16} {incr bit} {
     set count_inverted [inverted "corrected_count\[$bit\]"]
     lappend count_low $count_inverted
-    set count [gate INVx1$logic eco_irq_count_$bit [list A $count_inverted] Y "eco_irq_count\[$bit\]"]
+    set count [gate INVx1$logic eco_irq_count_$bit [list A $count_inverted] Y "eco_net_count\[$bit\]"]
     set sample [odb::dbInst_create $block [$db findMaster $flop] "u_reg_block.corrected_sampled\\\[$bit\\\]\$_DFF_P_"]
     [$sample findITerm D] connect $count
     lappend added $sample
-    set sample_inverted [odb::dbNet_create $block "eco_irq_sampled_inverted\[$bit\]"]
+    set sample_inverted [odb::dbNet_create $block "eco_net_sampled_inverted\[$bit\]"]
     [$sample findITerm QN] connect $sample_inverted
     lappend sampled_low $sample_inverted
 }
@@ -126,7 +126,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
 set differs {}
 for {set bit 0} {$bit < 16} {incr bit} {
     lappend differs [gate XOR2x1$logic eco_irq_differs_$bit \
-        [list A [lindex $count_low $bit] B [lindex $sampled_low $bit]] Y "eco_irq_differs\[$bit\]"]
+        [list A [lindex $count_low $bit] B [lindex $sampled_low $bit]] Y "eco_net_differs\[$bit\]"]
 }
 set any_groups {}
 set zero_groups {}
@@ -134,43 +134,43 @@ for {set group 0} {$group < 4} {incr group} {
     set first [expr {$group * 4}]
     set last [expr {$first + 3}]
     lappend any_groups [gate OR4x1$logic eco_irq_any_$group \
-        [concat {*}[lmap pin {A B C D} net [lrange $differs $first $last] {list $pin $net}]] Y "eco_irq_any\[$group\]"]
+        [concat {*}[lmap pin {A B C D} net [lrange $differs $first $last] {list $pin $net}]] Y "eco_net_any\[$group\]"]
     lappend zero_groups [gate AND4x1$logic eco_irq_zero_$group \
-        [concat {*}[lmap pin {A B C D} net [lrange $count_low $first $last] {list $pin $net}]] Y "eco_irq_zero\[$group\]"]
+        [concat {*}[lmap pin {A B C D} net [lrange $count_low $first $last] {list $pin $net}]] Y "eco_net_zero\[$group\]"]
 }
 set differs_any [gate OR4x1$logic eco_irq_any \
-    [concat {*}[lmap pin {A B C D} net $any_groups {list $pin $net}]] Y eco_irq_differs_any]
+    [concat {*}[lmap pin {A B C D} net $any_groups {list $pin $net}]] Y eco_net_differs_any]
 set count_zero [gate AND4x1$logic eco_irq_zero \
-    [concat {*}[lmap pin {A B C D} net $zero_groups {list $pin $net}]] Y eco_irq_count_zero]
-set count_nonzero [gate INVx1$logic eco_irq_nonzero [list A $count_zero] Y eco_irq_count_nonzero]
+    [concat {*}[lmap pin {A B C D} net $zero_groups {list $pin $net}]] Y eco_net_count_zero]
+set count_nonzero [gate INVx1$logic eco_irq_nonzero [list A $count_zero] Y eco_net_count_nonzero]
 
 # Decode the held write: IRQ_STATUS is word 8 and IRQ_ENABLE word 9
 set write_now [gate NOR2x1$logic eco_irq_write_now \
-    [list A [inverted address_held] B [inverted data_held]] Y eco_irq_write_now]
+    [list A [inverted address_held] B [inverted data_held]] Y eco_net_write_now]
 set word_high_zero [gate AND4x1$logic eco_irq_write_high \
     [list A [inverted "write_word\[1\]"] B [inverted "write_word\[2\]"] \
-        C [inverted "write_word\[4\]"] D [inverted "write_word\[5\]"]] Y eco_irq_write_high_zero]
-set write_base [gate AND2x2$logic eco_irq_write_base [list A $write_now B $word_high_zero] Y eco_irq_write_base]
-set word_bit3 [gate INVx1$logic eco_irq_write_bit3 [list A [inverted "write_word\[3\]"]] Y eco_irq_write_word3]
-set word_bit0 [gate INVx1$logic eco_irq_write_bit0 [list A [inverted "write_word\[0\]"]] Y eco_irq_write_word0]
+        C [inverted "write_word\[4\]"] D [inverted "write_word\[5\]"]] Y eco_net_write_high_zero]
+set write_base [gate AND2x2$logic eco_irq_write_base [list A $write_now B $word_high_zero] Y eco_net_write_base]
+set word_bit3 [gate INVx1$logic eco_irq_write_bit3 [list A [inverted "write_word\[3\]"]] Y eco_net_write_word3]
+set word_bit0 [gate INVx1$logic eco_irq_write_bit0 [list A [inverted "write_word\[0\]"]] Y eco_net_write_word0]
 set write_status [gate AND3x1$logic eco_irq_write_status \
-    [list A $write_base B $word_bit3 C [inverted "write_word\[0\]"]] Y eco_irq_write_status]
+    [list A $write_base B $word_bit3 C [inverted "write_word\[0\]"]] Y eco_net_write_status]
 set write_enable [gate AND3x1$logic eco_irq_write_enable \
-    [list A $write_base B $word_bit3 C $word_bit0] Y eco_irq_write_enable]
-set strobe_low [gate INVx1$logic eco_irq_strobe [list A [inverted "write_strobe\[0\]"]] Y eco_irq_strobe0]
-set value_bit2 [gate INVx1$logic eco_irq_value [list A [inverted "write_value\[2\]"]] Y eco_irq_value2]
+    [list A $write_base B $word_bit3 C $word_bit0] Y eco_net_write_enable]
+set strobe_low [gate INVx1$logic eco_irq_strobe [list A [inverted "write_strobe\[0\]"]] Y eco_net_strobe0]
+set value_bit2 [gate INVx1$logic eco_irq_value [list A [inverted "write_value\[2\]"]] Y eco_net_value2]
 
 # IRQ_STATUS bit 2: cleared by a one written, set by growth, which wins
-set status_inverted [odb::dbNet_create $block eco_irq_status2_inverted]
-set enable_inverted [odb::dbNet_create $block eco_irq_enable2_inverted]
+set status_inverted [odb::dbNet_create $block eco_net_status2_inverted]
+set enable_inverted [odb::dbNet_create $block eco_net_enable2_inverted]
 set status_clear [gate AND3x1$logic eco_irq_status_clear \
-    [list A $write_status B $strobe_low C $value_bit2] Y eco_irq_status2_clear]
+    [list A $write_status B $strobe_low C $value_bit2] Y eco_net_status2_clear]
 set status_keep [gate NOR2x1$logic eco_irq_status_keep \
-    [list A $status_inverted B $status_clear] Y eco_irq_status2_keep]
+    [list A $status_inverted B $status_clear] Y eco_net_status2_keep]
 set status_set [gate AO21x1$logic eco_irq_status_set \
-    [list A1 $differs_any A2 $count_nonzero B $status_keep] Y eco_irq_status2_set]
+    [list A1 $differs_any A2 $count_nonzero B $status_keep] Y eco_net_status2_set]
 set status_next [gate AND2x2$logic eco_irq_status_next \
-    [list A $ctrl_running B $status_set] Y eco_irq_status2_next]
+    [list A $ctrl_running B $status_set] Y eco_net_status2_next]
 set status [odb::dbInst_create $block [$db findMaster $flop] {u_reg_block.irq_status\[2\]$_SDFF_PP0_}]
 [$status findITerm D] connect $status_next
 [$status findITerm QN] connect $status_inverted
@@ -178,13 +178,13 @@ lappend added $status
 
 # IRQ_ENABLE bit 2: loaded from byte 0 of a write, held otherwise
 set enable_load [gate AND2x2$logic eco_irq_enable_load \
-    [list A $write_enable B $strobe_low] Y eco_irq_enable2_load]
+    [list A $write_enable B $strobe_low] Y eco_net_enable2_load]
 set enable_written [gate AND2x2$logic eco_irq_enable_written \
-    [list A $enable_load B $value_bit2] Y eco_irq_enable2_written]
+    [list A $enable_load B $value_bit2] Y eco_net_enable2_written]
 set enable_held [gate NOR2x1$logic eco_irq_enable_held \
-    [list A $enable_load B $enable_inverted] Y eco_irq_enable2_held]
+    [list A $enable_load B $enable_inverted] Y eco_net_enable2_held]
 set enable_next [gate OA21x2$logic eco_irq_enable_next \
-    [list A1 $enable_written A2 $enable_held B $ctrl_running] Y eco_irq_enable2_next]
+    [list A1 $enable_written A2 $enable_held B $ctrl_running] Y eco_net_enable2_next]
 set enable [odb::dbInst_create $block [$db findMaster $flop] {u_reg_block.irq_enable\[2\]$_SDFFE_PP0P_}]
 [$enable findITerm D] connect $enable_next
 [$enable findITerm QN] connect $enable_inverted
@@ -202,32 +202,32 @@ proc redrive {register master name inputs output} {
 }
 
 # cfg_irq: bit 2 joins the enabled causes
-set both [gate NOR2x1$logic eco_irq_line_cause [list A $status_inverted B $enable_inverted] Y eco_irq_line_cause]
-redrive irq_flop AO21x1$logic eco_irq_line [list A1 $ctrl_running A2 $both B OLD_D] eco_irq_line_next
+set both [gate NOR2x1$logic eco_irq_line_cause [list A $status_inverted B $enable_inverted] Y eco_net_line_cause]
+redrive irq_flop AO21x1$logic eco_irq_line [list A1 $ctrl_running A2 $both B OLD_D] eco_net_line_next
 
 # Read data: ID 0x4753_0002 and bit 2 of IRQ_STATUS and IRQ_ENABLE
-set held [gate INVx1$logic eco_irq_read_held [list A [inverted read_held]] Y eco_irq_read_held]
+set held [gate INVx1$logic eco_irq_read_held [list A [inverted read_held]] Y eco_net_read_held]
 set read_high_zero [gate AND4x1$logic eco_irq_read_high \
     [list A [inverted "read_word\[1\]"] B [inverted "read_word\[2\]"] \
-        C [inverted "read_word\[4\]"] D [inverted "read_word\[5\]"]] Y eco_irq_read_high_zero]
-set read_base [gate AND2x2$logic eco_irq_read_base [list A $held B $read_high_zero] Y eco_irq_read_base]
-set read_bit3 [gate INVx1$logic eco_irq_read_bit3 [list A [inverted "read_word\[3\]"]] Y eco_irq_read_word3]
-set read_bit0 [gate INVx1$logic eco_irq_read_bit0 [list A [inverted "read_word\[0\]"]] Y eco_irq_read_word0]
+        C [inverted "read_word\[4\]"] D [inverted "read_word\[5\]"]] Y eco_net_read_high_zero]
+set read_base [gate AND2x2$logic eco_irq_read_base [list A $held B $read_high_zero] Y eco_net_read_base]
+set read_bit3 [gate INVx1$logic eco_irq_read_bit3 [list A [inverted "read_word\[3\]"]] Y eco_net_read_word3]
+set read_bit0 [gate INVx1$logic eco_irq_read_bit0 [list A [inverted "read_word\[0\]"]] Y eco_net_read_word0]
 set read_id_inverted [gate NAND3x1$logic eco_irq_read_id_inverted \
-    [list A $read_base B [inverted "read_word\[0\]"] C [inverted "read_word\[3\]"]] Y eco_irq_read_id_inverted]
+    [list A $read_base B [inverted "read_word\[0\]"] C [inverted "read_word\[3\]"]] Y eco_net_read_id_inverted]
 set read_id [gate AND3x1$logic eco_irq_read_id \
-    [list A $read_base B [inverted "read_word\[0\]"] C [inverted "read_word\[3\]"]] Y eco_irq_read_id]
+    [list A $read_base B [inverted "read_word\[0\]"] C [inverted "read_word\[3\]"]] Y eco_net_read_id]
 set read_status [gate AND3x1$logic eco_irq_read_status \
-    [list A $read_base B $read_bit3 C [inverted "read_word\[0\]"]] Y eco_irq_read_status]
+    [list A $read_base B $read_bit3 C [inverted "read_word\[0\]"]] Y eco_net_read_status]
 set read_enable [gate AND3x1$logic eco_irq_read_enable \
-    [list A $read_base B $read_bit3 C $read_bit0] Y eco_irq_read_enable]
-set status_bit [gate INVx1$logic eco_irq_status_bit [list A $status_inverted] Y eco_irq_status2]
-set enable_bit [gate INVx1$logic eco_irq_enable_bit [list A $enable_inverted] Y eco_irq_enable2]
+    [list A $read_base B $read_bit3 C $read_bit0] Y eco_net_read_enable]
+set status_bit [gate INVx1$logic eco_irq_status_bit [list A $status_inverted] Y eco_net_status2]
+set enable_bit [gate INVx1$logic eco_irq_enable_bit [list A $enable_inverted] Y eco_net_enable2]
 set read_bit2 [gate AO22x1$logic eco_irq_read_bit2 \
-    [list A1 $read_status A2 $status_bit B1 $read_enable B2 $enable_bit] Y eco_irq_read_bit2]
-redrive {rdata_flop[0]} AND2x2$logic eco_irq_rdata0 [list A OLD_D B $read_id_inverted] eco_irq_rdata0_next
-redrive {rdata_flop[1]} OR2x2$logic eco_irq_rdata1 [list A OLD_D B $read_id] eco_irq_rdata1_next
-redrive {rdata_flop[2]} OR2x2$logic eco_irq_rdata2 [list A OLD_D B $read_bit2] eco_irq_rdata2_next
+    [list A1 $read_status A2 $status_bit B1 $read_enable B2 $enable_bit] Y eco_net_read_bit2]
+redrive {rdata_flop[0]} AND2x2$logic eco_irq_rdata0 [list A OLD_D B $read_id_inverted] eco_net_rdata0_next
+redrive {rdata_flop[1]} OR2x2$logic eco_irq_rdata1 [list A OLD_D B $read_id] eco_net_rdata1_next
+redrive {rdata_flop[2]} OR2x2$logic eco_irq_rdata2 [list A OLD_D B $read_bit2] eco_net_rdata2_next
 puts "eco: [llength $added] cells added to the netlist in [elapsed]"
 
 # Start each new cell at the centre of the placed pins on its nets, twice,
