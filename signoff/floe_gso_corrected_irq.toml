@@ -17,4 +17,22 @@ gds = "$eco/flow/final.gds"
 [frozen]
 start = "$start/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the corrected-error interrupt is an all-layer ECO on release 1.0's routed database"
+reason = "the corrected-error interrupt is an all-layer ECO on release 1.0's routed database; the new flip-flops join clk_ctrl leaves and the control chain, and the eco_irq cells are the patch and its delay buffers"
+except = ["u_reg_block.corrected_sampled*", "u_reg_block.irq_status[2]*", "u_reg_block.irq_enable[2]*", "eco_irq_*"]
+
+# Targets of the ECO, from its plan (runs/eco-corrected-irq.rst)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 255

@@ -40,6 +40,28 @@ writes the figures instead of comparing them). All own checks passed and
 below holds for the release. runs/release-1.0.rst records the run and its
 stage times, and `runs/signoff.csv` holds its figures.
 
+A second clean clone, of commit 94718ca, ran the plain `make signoff` with
+the default thread counts and the locked limits beside it. It ended in
+**SIGNOFF PASS** (29 passed, lock and record among them), so the record
+check held every figure to `runs/signoff.csv` and release 1.0 rebuilds
+unchanged (runs/release-1.0-rebuild.rst).
+
+## Release 1.1 (not signed off)
+
+Release 1.1 adds IRQ_STATUS.CORRECTED, IRQ_ENABLE bit 2 and ID 0x4753_0002
+(doc/interface.rst) as a functional ECO on release 1.0's final database.
+The RTL and testbench changes are patches in `eco/corrected_irq/`, and
+`flow/scripts/eco_corrected_irq.tcl` adds 18 scan flip-flops, 77 gates and
+160 delay buffers beside the register block without moving a start cell.
+Its sign-off configuration is `signoff/floe_gso_corrected_irq.toml`. The
+first full sign-off run of the ECO (runs/eco-corrected-irq.rst) ended in
+SIGNOFF FAIL with 26 checks passed, rtl and gatesim among them. Hold misses
+by 3.8 ps at FF on one new path, equivalence against the patched RTL's own
+synthesis leaves 58 decoder registers undecided, and the ECO's own checks
+have not run. Each stands in `signoff/pending`. Release 1.1 is not signed
+off, and `make signoff` has not yet been run on both releases from one
+clean checkout.
+
 ## Targets and results
 
 Each figure names the run that made it; the records are in `runs/`. Run
