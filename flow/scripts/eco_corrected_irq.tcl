@@ -110,6 +110,7 @@ puts "eco: control reset, active low, is [$ctrl_running getName] from\
 # Sample the corrected count at every control edge
 set count_low {}
 set sampled_low {}
+set samples {}
 for {set bit 0} {$bit < 16} {incr bit} {
     set count_inverted [inverted "corrected_count\[$bit\]"]
     lappend count_low $count_inverted
@@ -117,6 +118,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
     set sample [odb::dbInst_create $block [$db findMaster $flop] "u_reg_block.corrected_sampled\\\[$bit\\\]\$_DFF_P_"]
     [$sample findITerm D] connect $count
     lappend added $sample
+    lappend samples $sample
     set sample_inverted [odb::dbNet_create $block "eco_net_sampled_inverted\[$bit\]"]
     [$sample findITerm QN] connect $sample_inverted
     lappend sampled_low $sample_inverted
@@ -454,35 +456,32 @@ if {!$found} {
     error "eco: the chain that ends on [$chain_end getName] is not in $::env(ECO_CHAINS)"
 }
 
-# Repair hold on the new paths only. The sampled count crosses from
-# clk_core to clk_ctrl, whose leaves come later, and in a trial on release
-# 1.0's database these paths missed hold by up to 78.9 ps at FF once
-# extracted, as 1.0's own count samples did before its repair (8 BUFx2 on
-# each). Every net and cell of the start database is held, so that the
-# repair can only buffer the nets of the new cells.
-set new_nets {}
-foreach inst $added {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ([$iterm isOutputSignal] ||
-            ([string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {D SI}))} {
-            lappend new_nets $net
-        }
-    }
-}
-set_dont_touch [get_nets *]
-set_dont_touch [get_cells *]
-foreach net [lsort -unique $new_nets] {
-    unset_dont_touch [get_nets -quiet [$net getName]]
-}
+# Delay the sampled count. The count crosses from clk_core to clk_ctrl,
+# whose leaves come later, and in a trial on release 1.0's database these
+# paths missed hold by up to 78.9 ps at FF once extracted, as 1.0's own
+# count samples did before its repair put 8 BUFx2 on each. A chain of 10
+# BUFx2 at about 9 ps each at FF is put in front of every sampled bit;
+# repair_timing -hold, held to the new nets, stopped at 2 buffers a path
+# (RSZ-0064).
 estimate_parasitics -placement
 report_corner_slack "eco: placed, estimated"
-repair_timing -hold -hold_margin 20 -max_buffer_percent 1
-report_corner_slack "eco: hold repaired, estimated"
-unset_dont_touch [get_nets *]
-unset_dont_touch [get_cells *]
+set chain_length 10
+foreach sample $samples {
+    set d [$sample findITerm D]
+    set net [$d getNet]
+    $d disconnect
+    regexp {\[([0-9]+)\\?\]} [$sample getName] -> bit
+    for {set stage 0} {$stage < $chain_length} {incr stage} {
+        set net [gate BUFx2$logic eco_irq_hold_${bit}_$stage [list A $net] Y "eco_net_hold_${bit}\[$stage\]"]
+        [lindex $added end] setLocation {*}[$sample getLocation]
+        [lindex $added end] setPlacementStatus PLACED
+    }
+    $d connect $net
+}
+estimate_parasitics -placement
+report_corner_slack "eco: count delayed, estimated"
 
-# Legalize the repair's buffers, the start database locked again
+# Legalize the delay buffers, the start database locked again
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
