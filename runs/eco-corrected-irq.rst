@@ -10,7 +10,7 @@ finds the register block's flip-flops by name and edits the database.
 
 This run (build s9) started from release 1.0's final database of the
 release run of commit 33d41c7, whose figures equal those of run full-7, and
-ran the flow of commit 3bc7201 with the hold change described below::
+ran the flow of commit 75f473d::
 
     make eco-checks -o finish STAMPS=<1.0 build>/stamps FLOW_DIR=<1.0 build>/flow LATE_CPUS=8-14
 
