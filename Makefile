@@ -156,7 +156,7 @@ exit $$status
 endef
 
 .PHONY: signoff-checks
-signoff-checks: signoff-run handoff
+signoff-checks: signoff-run handoff-1.0
 	$(call own_checks,$(MAKE) --no-print-directory,,$(CHECKS_DIR)/signoff_run.status,$(CHECKS_DIR),$(BUILD)/signoff/full/report.json)
 
 # Release 1.0 first, then release 1.1's ECO on its final database

@@ -314,9 +314,11 @@ The four first stages of the reset synchronizers are not scanned.
 Hand-off views
 --------------
 
-``make handoff`` writes every view of the final database into
-``build/handoff/``, reads each one back with the tool that uses it, and lists
-them in ``manifest.txt`` with the commit and build that made them.
+``make handoff`` writes every view of release 1.1's final database into
+``build/eco/corrected_irq/handoff/``, reads each one back with the tool that
+uses it, and lists them in ``manifest.txt`` with the commit and build that
+made them. ``make handoff-1.0`` writes the same views of release 1.0 into
+``build/handoff/``.
 
 =========================== =============================================================
 File                        Content
@@ -345,7 +347,7 @@ installed kit, run::
 It writes the technology LEF ``asap7_tech_m7.lef``, the RC and track
 settings and the KLayout layer map without M8, M9, V7 and V8 into OUT_DIR.
 
-The read-back of ``make handoff`` shows that each view opens. OpenROAD reads
+The read-back of either target shows that each view opens. OpenROAD reads
 the LEF on the derived technology and each Liberty file in a separate
 session, and each is compared with the ports of the netlist. The SDC of each
 mode loads on the netlist without fill with no object left unmatched.
@@ -358,14 +360,16 @@ Rebuilding the views
 
 From a clean checkout, with the tools of the README installed, run::
 
-    make -j2 signoff
+    make signoff
 
-It derives the platform, synthesizes, runs every stage to the GDS, and then
-runs the sign-off beside the hand-off views, so the track report can take
-each rail's IR drop from the same run. To rebuild only the views and the
-sign-off run that they need, run ``make -j2 signoff-run handoff``. ``make
-handoff`` alone reuses the sign-off report in ``build/signoff/full/`` and
-fails if that report judged another final database. HANDOFF_RUN names the
+It derives the platform, synthesizes, runs every stage of release 1.0 to the
+GDS, and then runs its sign-off, its hand-off views and its own checks. It
+goes on with release 1.1's ECO on that final database, the ECO's sign-off,
+views and own checks. The track report takes each rail's IR drop from the
+sign-off run of the same release. ``make handoff`` (or ``make handoff-1.0``)
+alone reuses the sign-off report of its release, in
+``build/signoff/eco/`` or ``build/signoff/full/``, and fails if that report
+judged another final database. HANDOFF_RUN names the
 run in the manifest, and defaults to the build folder's name.
 
 The whole build takes several hours. In full-6 and full-7, on eight

@@ -61,12 +61,14 @@ eco-finish: eco-edit
 		$(PLATFORM_DIR)/KLayout/asap7_m7.lyt $(CORNER_SETTINGS) -- \
 		$(ECO_OPENROAD) flow/scripts/finish.tcl
 
-# Sign-off of release 1.1 by its own configuration
+# Sign-off of release 1.1 by its own configuration. ECO_SIGNOFF_ARGS=--record
+# writes its row of runs/signoff.csv.
 ECO_CHECKS := $(ECO_DIR)/checks
 ECO_SIGNOFF := $(BUILD)/signoff/eco
+ECO_SIGNOFF_ARGS ?=
 eco-signoff-run: eco-finish eco-synth
 	@mkdir -p $(ECO_CHECKS)
-	@{ signoff run $(ECO_CONFIG) -D start=$(FLOW_DIR) -D eco=$(ECO_DIR) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF) \
+	@{ signoff run $(ECO_CONFIG) -D start=$(FLOW_DIR) -D eco=$(ECO_DIR) $(ECO_SIGNOFF_ARGS) --out $(ECO_SIGNOFF) \
 		> $(ECO_CHECKS)/signoff_run.log 2>&1 && echo 0 || echo $$?; } > $(ECO_CHECKS)/signoff_run.status
 	@tail -n 1 $(ECO_CHECKS)/signoff_run.log
 
@@ -77,8 +79,10 @@ ECO_MAKE = $(MAKE) --no-print-directory -o finish FLOW_DIR=$(ECO_FLOW) STAMPS=$(
 	HANDOFF_IR_REPORT=$(ECO_SIGNOFF)/report.json HANDOFF_RUN=$(notdir $(BUILD))-$(ECO_NAME)
 
 # Hand-off views of release 1.1, once its sign-off run has judged the database
-eco-handoff: eco-finish $(if $(filter signoff eco-checks,$(MAKECMDGOALS)),eco-signoff-run)
-	@$(ECO_MAKE) handoff
+.PHONY: handoff
+handoff: eco-handoff
+eco-handoff: eco-finish $(if $(filter signoff eco-checks handoff,$(MAKECMDGOALS)),eco-signoff-run)
+	@$(ECO_MAKE) handoff-manifest
 
 # Own checks of release 1.1, after release 1.0's, each row in signoff/pending
 # named eco- and the check

@@ -16,7 +16,7 @@ CORNER_SETTINGS := $(SETTINGS) flow/scripts/cts_corners.tcl $(SDC_FILES)
 
 export HANDOFF_DIR
 
-.PHONY: scan_stitch cts cts-report route_global route eco finish handoff-views handoff \
+.PHONY: scan_stitch cts cts-report route_global route eco finish handoff-views handoff-manifest handoff-1.0 \
 	scan-shift slvt-share grid-tracks gds-layers recycle-loop layout-figures late-checks
 
 # Scan chains
@@ -104,17 +104,21 @@ handoff-views: finish
 
 # Track shares and manifest. The track report puts each rail's IR drop from
 # the sign-off run beside its shares, so the run must have judged this final
-# database. make signoff and make signoff-run handoff run it first; alone,
-# this step takes the report that is there and fails if it is stale.
+# database. make signoff and make signoff-run handoff-1.0 run it first; alone,
+# this step takes the report that is there and fails if it is stale. The
+# ECO's rules run the same steps on release 1.1's folders.
 HANDOFF_RUN ?= $(notdir $(BUILD))
 HANDOFF_IR_REPORT := $(BUILD)/signoff/full/report.json
-handoff: handoff-views $(if $(filter signoff signoff-run,$(MAKECMDGOALS)),signoff-run)
+handoff-manifest: handoff-views $(if $(filter signoff signoff-run,$(MAKECMDGOALS)),signoff-run)
 	@$(STAGE) handoff_manifest $(call LATE_STAMP,handoff_manifest) $(HANDOFF_DIR)/manifest.txt -- \
 		$(call LATE_STAMP,handoff) "THREADS=$(LATE_THREADS)" $(HANDOFF_IR_REPORT) scripts/handoff_manifest.sh scripts/grid_tracks.tcl \
 		"COMMIT=$(HANDOFF_COMMIT)" "BUILD=$(BUILD)" "RUN=$(HANDOFF_RUN)" -- \
 		env CPUS=$(LATE_CPUS) scripts/handoff_manifest.sh $(HANDOFF_DIR) $(FLOW_DIR) $(HANDOFF_IR_REPORT) $(BUILD) $(HANDOFF_RUN)
 	@cat $(HANDOFF_DIR)/floe_gso_tracks.txt
 	@ls $(HANDOFF_DIR)
+
+# Views of release 1.0
+handoff-1.0: handoff-manifest
 
 # Own checks on the final layout
 scan-shift: finish
@@ -134,13 +138,13 @@ gds-layers: finish
 	@taskset -c $(LATE_CPUS) klayout -zz -rd gds=$(FLOW_DIR)/final.gds -rd derived=$(PLATFORM_DIR)/KLayout/asap7_m7.lyt \
 		-rd kit=$(KIT_DIR)/KLayout/asap7.lyt -r scripts/gds_layers.py
 
-recycle-loop: handoff
+recycle-loop: handoff-manifest
 	@mkdir -p $(CHECKS_DIR)
 	@LOOP_DATABASE=$(FLOW_DIR)/final.odb LOOP_SPEF=$(HANDOFF_DIR)/floe_gso_SS.spef \
 		LOOP_REPORT=$(CHECKS_DIR)/recycle_loop.txt \
 		$(LATE_OPENROAD) scripts/recycle_loop.tcl 2>&1 | grep "^recycle_loop"
 
-layout-figures: handoff
+layout-figures: handoff-manifest
 	@mkdir -p $(CHECKS_DIR)
 	@for corner in SS FF; do \
 		FIGURES_DATABASE=$(FLOW_DIR)/final.odb FIGURES_CORNER=$$corner \

@@ -33,11 +33,14 @@ commit_of_checkout() {
 [ -f "$ir_report" ] || fail "$ir_report is missing; run make signoff-run first"
 echo "handoff_manifest: hashing $flow/final.odb"
 database_hash=$(sha256sum < "$flow/final.odb" | cut -d' ' -f1)
-judged_hash=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get("build/flow/final.odb", ""))' "$ir_report") \
+# The report keys its inputs by their paths from the project folder, as the
+# configuration names them: build/flow for release 1.0, the ECO's folder for 1.1
+database_key=$(python3 -c 'import os, sys; print(os.path.relpath(sys.argv[1], sys.argv[2]))' "$flow/final.odb" "$project")
+judged_hash=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], ""))' "$ir_report" "$database_key") \
     || fail "$ir_report can't be read"
 [ "$database_hash" = "$judged_hash" ] \
-    || fail "$ir_report judged final.odb ${judged_hash:-(none)}, not this one ($database_hash)"
-echo "handoff_manifest: $ir_report judged this final.odb"
+    || fail "$ir_report judged $database_key ${judged_hash:-(none)}, not this one ($database_hash)"
+echo "handoff_manifest: $ir_report judged this $database_key"
 
 # Write the track shares beside each rail's IR drop
 GRID_DATABASE=$flow/final.odb GRID_REPORT=$handoff/floe_gso_tracks.txt GRID_IR_REPORT=$ir_report \

@@ -35,4 +35,8 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 255
+max = 259
+
+[[goal]]
+figure = "nets_rerouted"
+max = 618

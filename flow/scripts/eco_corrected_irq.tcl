@@ -478,6 +478,22 @@ foreach sample $samples {
     }
     $d connect $net
 }
+
+# IRQ_STATUS bit 2 also takes the count from clk_core, through the zero and
+# growth gates only. In the first sign-off run of this ECO, the path from
+# corrected_count[8] through the zero detect missed hold at FF by 3.8 ps
+# once extracted (460 ps of setup to spare at SS), so a chain of 4 BUFx2
+# (about 36 ps at FF, 130 ps at SS) goes in front of its D pin.
+set status_chain_length 4
+set d [$status findITerm D]
+set net [$d getNet]
+$d disconnect
+for {set stage 0} {$stage < $status_chain_length} {incr stage} {
+    set net [gate BUFx2$logic eco_irq_hold_status_$stage [list A $net] Y "eco_net_hold_status\[$stage\]"]
+    [lindex $added end] setLocation {*}[$status getLocation]
+    [lindex $added end] setPlacementStatus PLACED
+}
+$d connect $net
 estimate_parasitics -placement
 report_corner_slack "eco: count delayed, estimated"
 
