@@ -135,11 +135,11 @@ signoff-run: finish
 # Run each own check with MAKE_COMMAND, whose miss replaces the check's row,
 # named PREFIX and the check, in signoff/pending. STATUS_FILE holds the exit
 # status of the sign-off run.
-# $(call own_checks,MAKE_COMMAND,PREFIX,STATUS_FILE,CHECKS_FOLDER,IR_REPORT)
+# $(call own_checks,MAKE_COMMAND,PREFIX,STATUS_FILE,CHECKS_FOLDER,IR_REPORT,CHECKS)
 define own_checks
 @touch signoff/pending
 @status=$$(cat $(3) 2>/dev/null || echo 1); \
-for check in $(OWN_CHECKS); do \
+for check in $(6); do \
 	echo "signoff: own check $(2)$$check, log in $(4)/$$check.log"; \
 	sed -i "/^$(2)$$check[[:space:]]/d" signoff/pending; \
 	if FOURSTATE_DIR=$(4)/fourstate $(1) $$check GRID_IR_REPORT=$(5) > $(4)/$$check.log 2>&1; then \
@@ -157,7 +157,7 @@ endef
 
 .PHONY: signoff-checks
 signoff-checks: signoff-run handoff-1.0
-	$(call own_checks,$(MAKE) --no-print-directory,,$(CHECKS_DIR)/signoff_run.status,$(CHECKS_DIR),$(BUILD)/signoff/full/report.json)
+	$(call own_checks,$(MAKE) --no-print-directory,,$(CHECKS_DIR)/signoff_run.status,$(CHECKS_DIR),$(BUILD)/signoff/full/report.json,$(OWN_CHECKS))
 
 # Release 1.0 first, then release 1.1's ECO on its final database
 signoff: signoff-checks eco-checks

@@ -84,20 +84,20 @@ handoff: eco-handoff
 eco-handoff: eco-finish $(if $(filter signoff eco-checks handoff,$(MAKECMDGOALS)),eco-signoff-run)
 	@$(ECO_MAKE) handoff-manifest
 
-# Own checks of release 1.1, after release 1.0's, each row in signoff/pending
-# named eco- and the check
-eco-checks: eco-signoff-run eco-handoff $(if $(filter signoff,$(MAKECMDGOALS)),signoff-checks)
-	$(call own_checks,$(ECO_MAKE),eco-,$(ECO_CHECKS)/signoff_run.status,$(ECO_CHECKS),$(ECO_SIGNOFF)/report.json)
-
-.PHONY: eco-xor-cones eco-xor-cones-test
-
 # Prove the D cones that the sign-off run's equivalence check left undecided,
-# final netlist against the reference synthesis, from the files as they are
+# final netlist against the reference synthesis, from the files as they are.
+# It stands in for equiv on those registers only, and equiv stays failed.
+.PHONY: xor-cones xor-cones-test
 XOR_CONES_INPUTS = $(ECO_FLOW)/final.v $(ECO_DIR)/synth/floe_gso.v $(ECO_SIGNOFF)/equiv/points.txt $(KIT_DIR)/lib/NLDM
-eco-xor-cones:
+xor-cones:
 	@mkdir -p $(ECO_CHECKS)
 	@taskset -c $(LATE_CPUS) python3 scripts/xor_cones.py $(XOR_CONES_INPUTS) $(ECO_CHECKS)/xor_cones.txt
 
 # The same check on netlists with one gate changed, a renamed leaf and bad lists
-eco-xor-cones-test:
+xor-cones-test:
 	@taskset -c $(LATE_CPUS) scripts/test_xor_cones.sh $(XOR_CONES_INPUTS) $(ECO_CHECKS)/xor_cones_test
+
+# Own checks of release 1.1, after release 1.0's, each row in signoff/pending
+# named eco- and the check
+eco-checks: eco-signoff-run eco-handoff $(if $(filter signoff,$(MAKECMDGOALS)),signoff-checks)
+	$(call own_checks,$(ECO_MAKE),eco-,$(ECO_CHECKS)/signoff_run.status,$(ECO_CHECKS),$(ECO_SIGNOFF)/report.json,$(OWN_CHECKS) xor-cones)
