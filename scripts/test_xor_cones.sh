@@ -99,32 +99,26 @@ print(register)
 EOF
 }
 
+# Run one netlist mutation and expect its verdict line
+mutation_case() {
+    local kind=$1 name=$2 line=$3 register
+    if register=$(mutate "$kind" "$work/final_$kind.v"); then
+        expect_fail "$name" "$register" "$work/final_$kind.v" "$synth" "$points" "$liberty"
+        expect_line "$name" "$register" "$line"
+    else
+        echo "test_xor_cones: MISS $name, no netlist copy"
+        failed=$((failed + 1))
+    fi
+}
+
 # One XNOR2 of a listed cone becomes an XOR2
-if register=$(mutate xnor "$work/final_xor.v"); then
-    expect_fail xnor_to_xor "$register" "$work/final_xor.v" "$synth" "$points" "$liberty"
-    expect_line xnor_to_xor "$register" "DIFFERS, functions differ"
-else
-    echo "test_xor_cones: MISS xnor_to_xor, no netlist copy"
-    failed=$((failed + 1))
-fi
+mutation_case xnor xnor_to_xor "DIFFERS, functions differ"
 
 # Another flip-flop of that cone takes another name in the final netlist
-if register=$(mutate leaf "$work/final_leaf.v"); then
-    expect_fail renamed_leaf "$register" "$work/final_leaf.v" "$synth" "$points" "$liberty"
-    expect_line renamed_leaf "$register" "_moved (register) not in"
-else
-    echo "test_xor_cones: MISS renamed_leaf, no netlist copy"
-    failed=$((failed + 1))
-fi
+mutation_case leaf renamed_leaf "_moved (register) not in"
 
 # One gate in the cone of an unnamed leaf flip-flop changes, so the pair fails
-if register=$(mutate unnamed "$work/final_unnamed.v"); then
-    expect_fail unnamed_pair "$register" "$work/final_unnamed.v" "$synth" "$points" "$liberty"
-    expect_line unnamed_pair "$register" "unnamed pair) DIFFERS, functions differ"
-else
-    echo "test_xor_cones: MISS unnamed_pair, no netlist copy"
-    failed=$((failed + 1))
-fi
+mutation_case unnamed unnamed_pair "unnamed pair) DIFFERS, functions differ"
 
 # Lists that the check must refuse
 : > "$work/empty_points.txt"
