@@ -17,8 +17,8 @@ gds = "$eco/flow/final.gds"
 [frozen]
 start = "$start/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the corrected-error interrupt is an all-layer ECO on release 1.0's routed database; the new flip-flops join clk_ctrl leaves and the control chain, and the eco_irq cells are the patch and its delay buffers"
-except = ["u_reg_block.corrected_sampled*", "u_reg_block.irq_status[2]*", "u_reg_block.irq_enable[2]*", "eco_irq_*"]
+reason = "the corrected-error interrupt is an all-layer ECO on release 1.0's routed database; the 18 new flip-flops join clk_ctrl leaves, the only change to the clock tree"
+except = ["u_reg_block.corrected_sampled*", "u_reg_block.irq_status[2]*", "u_reg_block.irq_enable[2]*"]
 
 # Targets of the ECO, from its plan (runs/eco-corrected-irq.rst)
 [[goal]]
