@@ -101,3 +101,11 @@ xor-cones-test:
 # named eco- and the check
 eco-checks: eco-signoff-run eco-handoff $(if $(filter signoff,$(MAKECMDGOALS)),signoff-checks)
 	$(call own_checks,$(ECO_MAKE),eco-,$(ECO_CHECKS)/signoff_run.status,$(ECO_CHECKS),$(ECO_SIGNOFF)/report.json,$(OWN_CHECKS) xor-cones)
+
+# Picture of the new cells among the start cells and fillers around them
+.PHONY: eco-window-image
+eco-window-image: eco-finish
+	@taskset -c $(LATE_CPUS) klayout -zz -rd definition=$(ECO_FLOW)/final.def \
+		-rd lefs="$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_*.lef)" -rd prefix=eco_irq_ \
+		-rd registers="u_reg_block.corrected_sampled u_reg_block.irq_status[2] u_reg_block.irq_enable[2]" \
+		-rd out=$(ECO_FLOW)/eco_window.png -r scripts/eco_window_image.py
