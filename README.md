@@ -11,21 +11,21 @@ removed, with a 1.06 GHz core clock and eight SRAM macros.
 
 ![Routed floe_gso, run full-7](doc/images/routed.png)
 
-The design is **signed off** in run full-7: `signoff run` ended in SIGNOFF
-PASS for `floe_gso` (29 checks passed, none open, `signoff/pending`
-empty). Full-7 is the RTL of commit d0c4c10 taken to a routed GDS with the
-stage inputs of commit 4973a21 (build r14, run full-6) and, from the routed
-database on, the ECO stage of commit e06900f (build r14e). runs/full-6.rst
-records both runs. Full-6, the same flow with an ECO round that repaired
-only timing, ended in SIGNOFF FAIL with setup and hold met but 43 pins of
-one 112-load net over the slew limit; full-7's ECO repaired them from the
-extraction with 4 buffers.
+Release 1.0 of the design is **signed off**: `signoff run` ended in
+SIGNOFF PASS for `floe_gso` in run full-7 (29 checks passed, none open) and
+again in the release runs below. Full-7 is the RTL of commit d0c4c10 taken
+to a routed GDS with the stage inputs of commit 4973a21 (build r14, run
+full-6) and, from the routed database on, the ECO stage of commit e06900f
+(build r14e). runs/full-6.rst records both runs. Full-6, the same flow with
+an ECO round that repaired only timing, ended in SIGNOFF FAIL with setup and
+hold met but 43 pins of one 112-load net over the slew limit; full-7's ECO
+repaired them from the extraction with 4 buffers.
 
-Full-7's sign-off was run by `make signoff-run` with the earlier stages
-held (`make -o`), and its hand-off views and the project's own checks by
-the same targets that `make signoff` runs, one after another; all of them
-pass (listed under Targets). Release 1.0 (below) is the same flow from a
-clean checkout in one `make -j2 signoff`, and it signed off too.
+Release 1.1, a functional ECO on release 1.0 that adds the corrected-error
+interrupt, is **not signed off**. Every check of its own sign-off
+configuration passes but equiv, which the `signoff` command cannot decide on
+58 parity trees; that item stands open under a `tool:` row in
+`signoff/pending`, with the project's own proof in its place (below).
 
 ## Release 1.0
 
@@ -52,53 +52,65 @@ Release 1.1 adds IRQ_STATUS.CORRECTED, IRQ_ENABLE bit 2 and ID 0x4753_0002
 (doc/interface.rst) as a functional ECO on release 1.0's final database.
 The RTL and testbench changes are patches in `eco/corrected_irq/`, and
 `flow/scripts/eco_corrected_irq.tcl` adds 18 scan flip-flops, 77 gates and
-160 delay buffers beside the register block without moving a start cell.
-Its sign-off configuration is `signoff/floe_gso_corrected_irq.toml`. The
-first full sign-off run of the ECO (runs/eco-corrected-irq.rst) ended in
-SIGNOFF FAIL with 26 checks passed, rtl and gatesim among them. Hold misses
-by 3.8 ps at FF on one new path, equivalence against the patched RTL's own
-synthesis leaves 58 decoder registers undecided, and the ECO's own checks
-have not run. Each stands in `signoff/pending`. Release 1.1 is not signed
-off, and `make signoff` has not yet been run on both releases from one
-clean checkout.
+164 delay buffers beside the register block without moving a start cell.
+Its sign-off configuration is `signoff/floe_gso_corrected_irq.toml`, with
+release 1.0's final database as the start of its frozen check.
+
+![New cells of release 1.1 in red, run eco-irq-2](doc/images/eco-window.png)
+
+In run eco-irq-2 (runs/eco-corrected-irq.rst) every check of release 1.1's
+sign-off passed but one: setup +2.2 ps at SS, hold +5.5 ps at FF, DRC, LVS,
+IR drop, the bench with the new tests, gatesim on the ECO netlist, rtl
+against the patched RTL, the frozen check and the ECO's targets (259 cells
+added, none moved, resized or removed, 489 nets routed again against a
+plan of 618). The one that fails is equiv, which leaves 58 SEC-DED parity
+trees undecided between the ECO netlist and the patched RTL's own
+synthesis. That is a limit of the `signoff` command's proof engine, so it
+stands open in `signoff/pending` under a `tool:` row, and the project's
+`make xor-cones` proves those 58 registers equal by BDDs in its place.
+Release 1.1 is therefore **not signed off**: its verdict is SIGNOFF OPEN,
+not SIGNOFF PASS. Every own check of release 1.1 passed.
 
 ## Targets and results
 
-Each figure names the run that made it; the records are in `runs/`. Run
-full-7 is RTL commit d0c4c10 with the stage inputs of commit 4973a21 through
-detailed routing (build r14, shared with run full-6) and the ECO, finish and
-sign-off of commit e06900f (build r14e). Its sign-off run also gives the
-bench, mutant and coverage figures, and the release run read the same
-figures. Run full-4 is the last full pass before the clock gates were sized
-(stage inputs of commit ea2eaab, build r12), and it ended in SIGNOFF FAIL.
+The table gives release 1.1's figures. Each names the run that made it, and
+the records are in `runs/`. Run eco-irq-2 is release 1.1's ECO (flow of
+commit 80e08f4) on a rebuild of release 1.0 whose figures equal full-7's,
+and its sign-off run gives the bench, mutant and coverage figures of the
+patched RTL. The stage figures before the ECO are release 1.0's own, from
+run full-6, which shares its flow through detailed routing with full-7 and
+the release runs. Release 1.0's figures are in runs/release-1.0.rst and
+runs/full-6.rst.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Vertices written per cycle | at least 1.0 | 1.000; 1.000 during and after refill | full-7 sign-off, bench `test=workload` |
-| Vertices binned per cycle | at least 1.0 | 1.000; 1.000 after refill (0.053 during refill, while the binner reads spilled lines from L2) | full-7 sign-off, bench `test=workload` |
-| First vertex of a pass | at most 11 cycles | 10 | full-7 sign-off, bench `test=latency` |
-| Bench runs | all pass | 17 of 17 items | full-7 sign-off |
-| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | full-7 sign-off |
-| Mutants caught | 85% overall, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%); survivors listed in doc/design_review.rst | full-7 sign-off |
-| Line and branch coverage | at least 90% | 99.2% lines, 98.1% branches | full-7 sign-off |
-| Cells | about 48,000 (estimate) | 108,245 synthesized, 117,965 placed in the final database | full-7 |
-| SLVT share of cells | at most 28% | 12.4% synthesized, 8.0% final | full-7 |
-| Utilization, outline | 52%, 1.6 : 1 | 52.5% at floorplan (frozen outline), 58.6% final; core 248.40 x 155.52 um, die 252.72 x 159.84 um (40,395 um2) | place-6, full-7 |
-| Setup at SS, after the tree and its repair | met | -33.9 ps func (TNS -162 ps); full-4 -30.7 ps | full-6 |
-| Setup at SS, global route | met | -10.4 ps func (TNS -14 ps), overflow 0; full-4 -4.6 ps | full-6 |
-| Setup and hold signed off at SS, TT and FF, both modes | met | setup +5.6 ps (func, SS), hold +5.5 ps (FF); full-6 +0.2 and +3.2 ps; full-4 -9.5 and -2.1 ps | full-7 sign-off |
-| ECO repair, routed | 0 router markers | 4 slew buffers, 14 nets routed again, 0 markers, in one round; the second round found all met | full-7 |
-| DRC and LVS on the GDS; router markers | clean | DRC, LVS and routing pass; 0 router markers | full-7 sign-off |
-| Static IR drop per rail | at most 3% | VDD 2.48% (17.4 mV), VSS 1.94% (13.6 mV) | full-7 sign-off |
-| Power on the workload | -- | 133.5 mW, of it 67.6 mW in the SRAMs and 15.7 mW in the clock network (15.4 mW in full-4) | full-7 sign-off |
-| Slew, capacitance, fanout, port buffers | met | met (full-6: slew up to 0.369 ns at 43 pins of one net; full-4: up to 0.370 ns at 24 to 63 pins) | full-7 sign-off |
-| Clock slew at TT | at most 60 ps | 40.4 ps (full-4: 85.7 ps) | full-7 sign-off |
-| Port skew, clk_core at SS | at most 47.2 ps (5% of the period) | 45.4 ps (full-4: 45.0 ps) | full-7 sign-off |
-| Hold buffers after the tree | -- | 4,470 (4,428 in full-4, 8,431 in full-2) | full-6 |
-| clk_core register insertion and skew, SS | mean 300 ps, skew 60 ps (doc/plan.rst) | mean 306.7 ps (251.1 to 386.1), skew 135.0 ps; SRAM clock pins 31.6 ps after the register mean; skew and SRAM targets missed, the skew on purpose (delay chains) | full-7, own check |
-| Geometry above M7 | none | none | full-7, own check |
-| Scan shift through every chain | passes | passes, 16 chains, 15,902 flops | full-7, own check |
-| Recycle loop | one cycle, no exception | single-cycle, +144.2 ps at SS, no exception | full-7, own check |
+| Vertices written per cycle | at least 1.0 | 1.000; 1.000 during and after refill | eco-irq-2 sign-off, bench `test=workload` |
+| Vertices binned per cycle | at least 1.0 | 1.000; 1.000 after refill (0.053 during refill, while the binner reads spilled lines from L2) | eco-irq-2 sign-off, bench `test=workload` |
+| First vertex of a pass | at most 11 cycles | 10 | eco-irq-2 sign-off, bench `test=latency` |
+| IRQ_STATUS.CORRECTED | raised once for a corrected error with and without the enable, once at a saturated counter, kept by a clear at the same control edge as an increase; cfg_irq follows IRQ_ENABLE bit 2; ID reads 0x4753_0002 | passes (`+test=ring_full +then=irq_corrected`); the same checks fail on release 1.0's RTL | eco-irq-2 sign-off, bench |
+| Bench runs | all pass | 17 of 17 items | eco-irq-2 sign-off |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | eco-irq-2 sign-off |
+| Mutants caught | 85% overall, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%); survivors listed in doc/design_review.rst | eco-irq-2 sign-off |
+| Line and branch coverage | at least 90% | 99.2% lines, 98.2% branches | eco-irq-2 sign-off |
+| Cells | about 48,000 (estimate) | 108,876 synthesized from the patched RTL, 118,224 placed in the final database (117,965 in release 1.0) | eco-irq-2 |
+| SLVT share of cells | at most 28% | 11.7% synthesized, 8.0% final | eco-irq-2 |
+| Utilization, outline | 52%, 1.6 : 1 | 52.5% at floorplan (frozen outline), 58.7% final; core 248.40 x 155.52 um, die 252.72 x 159.84 um (40,395 um2) | place-6, eco-irq-2 |
+| Setup at SS, after the tree and its repair | met | -33.9 ps func (TNS -162 ps) | full-6 |
+| Setup at SS, global route | met | -10.4 ps func (TNS -14 ps), overflow 0 | full-6 |
+| Setup and hold signed off at SS, TT and FF, both modes | met | setup +2.2 ps (func, SS), hold +5.5 ps (FF); release 1.0 +5.6 and +5.5 ps | eco-irq-2 sign-off |
+| ECO of release 1.1 | no start cell moved, resized or removed; at most 259 cells added and 618 nets routed again (the plan in runs/eco-corrected-irq.rst) | 0 moved, resized or removed; 259 added; 489 nets routed again; 0 router markers | eco-irq-2 sign-off, frozen |
+| Equivalence of the ECO netlist with the patched RTL's synthesis | proved | 15,866 of 15,924 next states, ports, outputs, clocks, resets and macro inputs proved; 58 parity trees undecided by the tool and proved by `make xor-cones` | eco-irq-2 sign-off, own check |
+| DRC and LVS on the GDS; router markers | clean | DRC, LVS and routing pass; 0 router markers | eco-irq-2 sign-off |
+| Static IR drop per rail | at most 3% | VDD 2.48% (17.4 mV), VSS 1.94% (13.6 mV) | eco-irq-2 sign-off |
+| Power on the workload | -- | 133.5 mW, of it 67.6 mW in the SRAMs and 15.7 mW in the clock network | eco-irq-2 sign-off |
+| Slew, capacitance, fanout, port buffers | met | met | eco-irq-2 sign-off |
+| Clock slew at TT | at most 60 ps | 40.4 ps | eco-irq-2 sign-off |
+| Port skew, clk_core at SS | at most 47.2 ps (5% of the period) | 45.5 ps | eco-irq-2 sign-off |
+| Hold buffers | -- | 4,470 after the tree (full-6), and 164 delay buffers in the ECO | full-6, eco-irq-2 |
+| clk_core register insertion and skew, SS | mean 300 ps, skew 60 ps (doc/plan.rst) | mean 306.9 ps (251.3 to 386.2), skew 134.9 ps; SRAM clock pins 31.6 ps after the register mean; skew and SRAM targets missed, the skew on purpose (delay chains) | eco-irq-2, own check |
+| Geometry above M7 | none | none | eco-irq-2, own check |
+| Scan shift through every chain | passes | passes, 16 chains, 15,920 flops | eco-irq-2, own check |
+| Recycle loop | one cycle, no exception | single-cycle, +144.2 ps at SS, no exception | eco-irq-2, own check |
 
 The synthesized design is about twice the specification's estimate of
 48,000 cells. runs/synth-1.rst gives the breakdown and why READ_LANES stays
@@ -110,16 +122,30 @@ The project's own checks (scan shift through every chain, SLVT share, grid
 share of the M6 and M7 tracks, geometry above M7, the recycle loop and the
 layout figures) run in `make signoff` after the sign-off run and write their
 misses to `signoff/pending` under keys without a colon. Each was seen to fail
-on a bad input (runs/own-checks.rst). Their results on full-7 are in the
-table above, and the release run, which read the same, lists them in
-runs/release-1.0.rst. `make ir-maps` paints the IR map of the
+on a bad input (runs/own-checks.rst). `make signoff` runs them on release
+1.1 too, with `make xor-cones` added, and the table above gives release
+1.1's results. Release 1.0's are in runs/release-1.0.rst. `make ir-maps` paints the IR map of the
 last sign-off run (scripts/ir_map.py), and runs/images holds those of
 full-2, full-3, full-4 and full-7.
 
 ## Open items
 
+- Release 1.1 is not signed off. equiv leaves 58 next states undecided, the
+  SEC-DED parity trees of the two decoders, the two encoders and the ring
+  store's staging check bits. The ECO netlist keeps release 1.0's synthesis
+  of those trees, and the patched RTL's own synthesis decomposes them
+  differently (a one-constant change to the RTL changed 70% of the register
+  cones). `signoff/pending` holds it as a `tool:` row, and `make xor-cones`
+  proves the 58 registers equal with BDDs, with leaves matched by name
+  (three unnamed flip-flops by the net they drive). It does not replace
+  equiv's proof of clocks, resets and outputs, which passed.
+- Release 1.1 lost 3.3 ps of setup at SS on release 1.0's worst path
+  (u_tile_scanner.match_read[0] to u_line_fetcher.range_line[1], +2.2 ps),
+  though none of its data nets was routed again. The router reshaped the
+  pin access of 24 clock nets near the new cells, the likely cause; it was
+  not traced further.
 - Setup and hold are met with little to spare (+5.6 ps at SS, +5.5 ps at
-  FF in full-7). Full-6, without the ECO's four slew buffers, met setup by
+  FF in full-7, +2.2 and +5.5 ps in release 1.1). Full-6, without the ECO's four slew buffers, met setup by
   only 0.23 ps.
 - The global-route estimate still misses some long or wide nets: in full-6
   one 112-load net read 369 ps at FF once extracted and was under the 30 %
@@ -202,17 +228,21 @@ it off, is:
 
     make signoff
 
-It runs every stage to GDS, the sign-off run, the hand-off views with their
-read-back and the project's own checks, whose misses go to
-`signoff/pending`. Every stage runs on 8 threads, the late ones pinned to
-cores 0-7 (`LATE_CPUS` moves them). These are the thread counts that built
-release 1.0, and each stage counts its thread count among its inputs, so a
-stage built at another count runs again. `make -j2 signoff` runs the
-sign-off run beside the hand-off views and gives the same results sooner.
-`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, which the `signoff`
-command writes. Release 1.0 was built on cores 8-14 (runs/release-1.0.rst),
-and a clean run of plain `make signoff` on these defaults has not been made
-yet.
+It builds release 1.0 and then release 1.1 on it. For release 1.0 it runs
+every stage to GDS, the sign-off run, the hand-off views with their
+read-back and the project's own checks. For release 1.1 it applies the
+patches, synthesizes the patched RTL, runs the ECO on release 1.0's final
+database, and then the ECO's sign-off, views and own checks, with `eco-`
+before each own check's row in `signoff/pending`. Every stage runs on 8
+threads, the late ones pinned to cores 0-7 (`LATE_CPUS` moves them). These
+are the thread counts that built release 1.0, and each stage counts its
+thread count among its inputs, so a stage built at another count runs
+again. `SIGNOFF_ARGS=--record` renews release 1.0's row of
+`runs/signoff.csv`, and `ECO_SIGNOFF_ARGS=--record` release 1.1's; the
+`signoff` command writes both. A clean clone of commit 94718ca rebuilt
+release 1.0 with plain `make signoff` and passed the record check
+(runs/release-1.0-rebuild.rst). runs/release-1.1.rst records the clean run
+of both releases.
 
 Other targets:
 
@@ -222,4 +252,10 @@ Other targets:
 | `make synth` | synthesis |
 | `make flow` | every stage through detailed placement and its timing report |
 | `make signoff-run` | every stage to GDS and the full sign-off run alone, into `build/signoff/full/` |
+| `make handoff` | release 1.1's hand-off views, read back, into `build/eco/corrected_irq/handoff/` (doc/integration.rst) |
+| `make handoff-1.0` | release 1.0's hand-off views, read back, into `build/handoff/` |
+| `make eco-bench` | the patched copy of the RTL and testbench, and its bench, mutants and coverage |
+| `make eco-checks` | release 1.1's ECO, sign-off run (into `build/signoff/eco/`), views and own checks, on release 1.0's final database |
+| `make xor-cones` | the stand-in proof of the registers that release 1.1's equiv leaves undecided; `make xor-cones-test` shows it failing on bad inputs |
+| `make eco-window-image` | the picture of release 1.1's new cells |
 | `make eco` | the repair on the routed database in two rounds, each run when extracted setup, hold, slew or load misses: repair from the extraction, route the touched nets, then the nets that router markers name, and the whole die only if markers remain; `ECO_REPAIR=0` passes the database through. Full-7 routed its repair with 0 markers (runs/full-6.rst) |
