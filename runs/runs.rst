@@ -58,6 +58,10 @@ full-6    4973a21    tree        -33.9 func        -162 func         +7.3 func F
 full-7    e06900f    ECO         +5.6 func SS      0                 +5.5 FF       n.r.      0     n.r.
 (r14e)               sign-off    +5.6 func SS      0                 +5.5 FF       n.r.      pass  15,718 + 6,742
 release   33d41c7    sign-off    +5.6 func SS      0                 +5.5 FF       n.r.      pass  15,718 + 6,742
+eco-irq-1 75f473d    1.1 ECO     +2.4 func SS      0                 -3.8 FF       n.r.      0     n.r.
+                     sign-off    +2.4 func SS      0                 -3.8 FF       n.r.      pass  15,743 + 6,742
+eco-irq-2 80e08f4    1.1 ECO     +2.2 func SS      0                 +5.5 FF       n.r.      0     n.r.
+                     sign-off    +2.2 func SS      0                 +5.5 FF       n.r.      pass  15,743 + 6,742
 ========= ========== =========== ================= ================= ============= ========= ===== =================
 
 Records: synth-1.rst, place-2.rst, place-3.rst, full-1.rst, place-6.rst,
@@ -77,9 +81,13 @@ and the bench run that now catches it), full-4.rst (the flow of ea2eaab
 signed off, and run full-5, its ECO with the whole die routed again),
 tree-2.rst (r14-t1, r14-t2 and r14: clock gates sized and split for clock
 slew), full-6.rst (full-6, the flow of 4973a21 signed off, and full-7, its
-ECO repairing slew from the extraction) and release-1.0.rst. DRC reads
+ECO repairing slew from the extraction), release-1.0.rst,
+release-1.0-rebuild.rst, eco-corrected-irq.rst (eco-irq-1 and eco-irq-2,
+release 1.1's functional ECO on release 1.0's final database) and
+release-1.1.rst (both releases from one clean ``make signoff``). DRC reads
 pass where the sign-off run's drc, lvs and routing checks passed.
 
-``runs/signoff.csv`` holds the main figures of the last sign-off run made with --record. It is
-written by the ``signoff`` command itself (``make -j2 signoff
-SIGNOFF_ARGS=--record``), and later sign-off runs are held to it.
+``runs/signoff.csv`` holds the main figures of the last sign-off run of each
+configuration made with --record. It is written by the ``signoff`` command
+itself (``SIGNOFF_ARGS=--record`` for release 1.0, ``ECO_SIGNOFF_ARGS=--record``
+for release 1.1), and later sign-off runs are held to it.
