@@ -203,5 +203,7 @@ Not checked
 
 - Shift-mode hold at FF passed (+5.52 ps), but the new scan links were not
   reported alone.
-- The xor-cones stand-in was run on eco-irq-1's netlists by hand, and runs
-  on later ones as an own check.
+- The xor-cones stand-in was run on eco-irq-1's netlists by hand, and on
+  eco-irq-2's as an own check (PASS, 58 of 58 in 19.4 s). It trusts the
+  names of its leaves, takes each cell's function from the first SS Liberty
+  that defines it, and holds scan enable low.
