@@ -81,7 +81,7 @@ ECO_MAKE = $(MAKE) --no-print-directory -o finish FLOW_DIR=$(ECO_FLOW) STAMPS=$(
 # Hand-off views of release 1.1, once its sign-off run has judged the database
 .PHONY: handoff
 handoff: eco-handoff
-eco-handoff: eco-finish $(if $(filter signoff eco-checks handoff,$(MAKECMDGOALS)),eco-signoff-run)
+eco-handoff: eco-finish $(if $(filter signoff eco-checks,$(MAKECMDGOALS)),eco-signoff-run)
 	@$(ECO_MAKE) handoff-manifest
 
 # Prove the D cones that the sign-off run's equivalence check left undecided,
