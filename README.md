@@ -58,59 +58,64 @@ release 1.0's final database as the start of its frozen check.
 
 ![New cells of release 1.1 in red, run eco-irq-2](doc/images/eco-window.png)
 
-In run eco-irq-2 (runs/eco-corrected-irq.rst) every check of release 1.1's
-sign-off passed but one: setup +2.2 ps at SS, hold +5.5 ps at FF, DRC, LVS,
-IR drop, the bench with the new tests, gatesim on the ECO netlist, rtl
-against the patched RTL, the frozen check and the ECO's targets (259 cells
-added, none moved, resized or removed, 489 nets routed again against a
-plan of 618). The one that fails is equiv, which leaves 58 SEC-DED parity
-trees undecided between the ECO netlist and the patched RTL's own
+A clean clone ran `make signoff ECO_SIGNOFF_ARGS=--record`, which rebuilt
+release 1.0 and signed it off again (SIGNOFF PASS, 29 passed, its record
+check holding every figure), and then built and judged release 1.1 (run
+release-1.1, runs/release-1.1.rst). Release 1.1's sign-off ended in
+**SIGNOFF OPEN** with 28 checks passed and equiv open: setup +2.2 ps at SS,
+hold +5.5 ps at FF, DRC, LVS, IR drop, the bench with the new tests, gatesim
+on the ECO netlist, rtl against the patched RTL, the frozen check and the
+ECO's targets (259 cells added, none moved, resized or removed, 489 nets
+routed again against a plan of 618) all passed. equiv leaves 58 SEC-DED
+parity trees undecided between the ECO netlist and the patched RTL's own
 synthesis. That is a limit of the `signoff` command's proof engine, so it
 stands open in `signoff/pending` under a `tool:` row, and the project's
-`make xor-cones` proves those 58 registers equal by BDDs in its place.
-Release 1.1 is therefore **not signed off**: its verdict is SIGNOFF OPEN,
-not SIGNOFF PASS. Every own check of release 1.1 passed.
+`make xor-cones` proves those 58 registers equal with BDDs in its place.
+Release 1.1 is therefore **not signed off**. Every own check of release
+1.1 passed. The clone was moved during the run to a commit that changed
+only `signoff/pending` and the ECO configuration's except list, as the
+record says.
 
 ## Targets and results
 
 The table gives release 1.1's figures. Each names the run that made it, and
-the records are in `runs/`. Run eco-irq-2 is release 1.1's ECO (flow of
-commit 80e08f4) on a rebuild of release 1.0 whose figures equal full-7's,
-and its sign-off run gives the bench, mutant and coverage figures of the
-patched RTL. The stage figures before the ECO are release 1.0's own, from
-run full-6, which shares its flow through detailed routing with full-7 and
-the release runs. Release 1.0's figures are in runs/release-1.0.rst and
-runs/full-6.rst.
+the records are in `runs/`. Run release-1.1 built both releases from a
+clean clone (runs/release-1.1.rst), and its release 1.1 sign-off gives the
+bench, mutant and coverage figures of the patched RTL; run eco-irq-2, the
+same ECO flow on another build of release 1.0, read the same figures. The
+stage figures before the ECO are release 1.0's, which release-1.1 and
+full-6 share. Release 1.0's sign-off figures are in runs/release-1.0.rst
+and runs/full-6.rst.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Vertices written per cycle | at least 1.0 | 1.000; 1.000 during and after refill | eco-irq-2 sign-off, bench `test=workload` |
-| Vertices binned per cycle | at least 1.0 | 1.000; 1.000 after refill (0.053 during refill, while the binner reads spilled lines from L2) | eco-irq-2 sign-off, bench `test=workload` |
-| First vertex of a pass | at most 11 cycles | 10 | eco-irq-2 sign-off, bench `test=latency` |
-| IRQ_STATUS.CORRECTED | raised once for a corrected error with and without the enable, once at a saturated counter, kept by a clear at the same control edge as an increase; cfg_irq follows IRQ_ENABLE bit 2; ID reads 0x4753_0002 | passes (`+test=ring_full +then=irq_corrected`); the same checks fail on release 1.0's RTL | eco-irq-2 sign-off, bench |
-| Bench runs | all pass | 17 of 17 items | eco-irq-2 sign-off |
-| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | eco-irq-2 sign-off |
-| Mutants caught | 85% overall, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%); survivors listed in doc/design_review.rst | eco-irq-2 sign-off |
-| Line and branch coverage | at least 90% | 99.2% lines, 98.2% branches | eco-irq-2 sign-off |
-| Cells | about 48,000 (estimate) | 108,876 synthesized from the patched RTL, 118,224 placed in the final database (117,965 in release 1.0) | eco-irq-2 |
-| SLVT share of cells | at most 28% | 11.7% synthesized, 8.0% final | eco-irq-2 |
-| Utilization, outline | 52%, 1.6 : 1 | 52.5% at floorplan (frozen outline), 58.7% final; core 248.40 x 155.52 um, die 252.72 x 159.84 um (40,395 um2) | place-6, eco-irq-2 |
-| Setup at SS, after the tree and its repair | met | -33.9 ps func (TNS -162 ps) | full-6 |
-| Setup at SS, global route | met | -10.4 ps func (TNS -14 ps), overflow 0 | full-6 |
-| Setup and hold signed off at SS, TT and FF, both modes | met | setup +2.2 ps (func, SS), hold +5.5 ps (FF); release 1.0 +5.6 and +5.5 ps | eco-irq-2 sign-off |
-| ECO of release 1.1 | no start cell moved, resized or removed; at most 259 cells added and 618 nets routed again (the plan in runs/eco-corrected-irq.rst) | 0 moved, resized or removed; 259 added; 489 nets routed again; 0 router markers | eco-irq-2 sign-off, frozen |
-| Equivalence of the ECO netlist with the patched RTL's synthesis | proved | 15,866 of 15,924 next states, ports, outputs, clocks, resets and macro inputs proved; 58 parity trees undecided by the tool and proved by `make xor-cones` | eco-irq-2 sign-off, own check |
-| DRC and LVS on the GDS; router markers | clean | DRC, LVS and routing pass; 0 router markers | eco-irq-2 sign-off |
-| Static IR drop per rail | at most 3% | VDD 2.48% (17.4 mV), VSS 1.94% (13.6 mV) | eco-irq-2 sign-off |
-| Power on the workload | -- | 133.5 mW, of it 67.6 mW in the SRAMs and 15.7 mW in the clock network | eco-irq-2 sign-off |
-| Slew, capacitance, fanout, port buffers | met | met | eco-irq-2 sign-off |
-| Clock slew at TT | at most 60 ps | 40.4 ps | eco-irq-2 sign-off |
-| Port skew, clk_core at SS | at most 47.2 ps (5% of the period) | 45.5 ps | eco-irq-2 sign-off |
-| Hold buffers | -- | 4,470 after the tree (full-6), and 164 delay buffers in the ECO | full-6, eco-irq-2 |
-| clk_core register insertion and skew, SS | mean 300 ps, skew 60 ps (doc/plan.rst) | mean 306.9 ps (251.3 to 386.2), skew 134.9 ps; SRAM clock pins 31.6 ps after the register mean; skew and SRAM targets missed, the skew on purpose (delay chains) | eco-irq-2, own check |
-| Geometry above M7 | none | none | eco-irq-2, own check |
-| Scan shift through every chain | passes | passes, 16 chains, 15,920 flops | eco-irq-2, own check |
-| Recycle loop | one cycle, no exception | single-cycle, +144.2 ps at SS, no exception | eco-irq-2, own check |
+| Vertices written per cycle | at least 1.0 | 1.000; 1.000 during and after refill | release-1.1 sign-off, bench `test=workload` |
+| Vertices binned per cycle | at least 1.0 | 1.000; 1.000 after refill (0.053 during refill, while the binner reads spilled lines from L2) | release-1.1 sign-off, bench `test=workload` |
+| First vertex of a pass | at most 11 cycles | 10 | release-1.1 sign-off, bench `test=latency` |
+| IRQ_STATUS.CORRECTED | raised once for a corrected error with and without the enable, once at a saturated counter, kept by a clear at the same control edge as an increase; cfg_irq follows IRQ_ENABLE bit 2; ID reads 0x4753_0002 | passes (`+test=ring_full +then=irq_corrected`); the same checks fail on release 1.0's RTL | release-1.1 sign-off, bench |
+| Bench runs | all pass | 17 of 17 items | release-1.1 sign-off |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | release-1.1 sign-off |
+| Mutants caught | 85% overall, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%); survivors listed in doc/design_review.rst | release-1.1 sign-off |
+| Line and branch coverage | at least 90% | 99.2% lines, 98.2% branches | release-1.1 sign-off |
+| Cells | about 48,000 (estimate) | 108,876 synthesized from the patched RTL, 118,224 placed in the final database (117,965 in release 1.0) | release-1.1 |
+| SLVT share of cells | at most 28% | 11.7% synthesized, 8.0% final | release-1.1 |
+| Utilization, outline | 52%, 1.6 : 1 | 52.5% at floorplan (frozen outline), 58.7% final; core 248.40 x 155.52 um, die 252.72 x 159.84 um (40,395 um2) | place-6, release-1.1 |
+| Setup at SS, after the tree and its repair | met | -33.9 ps func (TNS -162 ps) | full-6, release-1.1 |
+| Setup at SS, global route | met | -10.4 ps func (TNS -14 ps), overflow 0 | full-6, release-1.1 |
+| Setup and hold signed off at SS, TT and FF, both modes | met | setup +2.2 ps (func, SS), hold +5.5 ps (FF); release 1.0 +5.6 and +5.5 ps | release-1.1 sign-off |
+| ECO of release 1.1 | no start cell moved, resized or removed; at most 259 cells added and 618 nets routed again (the plan in runs/eco-corrected-irq.rst) | 0 moved, resized or removed; 259 added; 489 nets routed again; 0 router markers | release-1.1 sign-off, frozen |
+| Equivalence of the ECO netlist with the patched RTL's synthesis | proved | 15,866 of 15,924 next states, ports, outputs, clocks, resets and macro inputs proved; 58 parity trees undecided by the tool and proved by `make xor-cones` | release-1.1 sign-off, own check |
+| DRC and LVS on the GDS; router markers | clean | DRC, LVS and routing pass; 0 router markers | release-1.1 sign-off |
+| Static IR drop per rail | at most 3% | VDD 2.48% (17.4 mV), VSS 1.94% (13.6 mV) | release-1.1 sign-off |
+| Power on the workload | -- | 133.5 mW, of it 67.6 mW in the SRAMs and 15.7 mW in the clock network | release-1.1 sign-off |
+| Slew, capacitance, fanout, port buffers | met | met | release-1.1 sign-off |
+| Clock slew at TT | at most 60 ps | 40.4 ps | release-1.1 sign-off |
+| Port skew, clk_core at SS | at most 47.2 ps (5% of the period) | 45.5 ps | release-1.1 sign-off |
+| Hold buffers | -- | 4,470 after the tree (full-6), and 164 delay buffers in the ECO | full-6, release-1.1 |
+| clk_core register insertion and skew, SS | mean 300 ps, skew 60 ps (doc/plan.rst) | mean 306.9 ps (251.3 to 386.2), skew 134.9 ps; SRAM clock pins 31.6 ps after the register mean; skew and SRAM targets missed, the skew on purpose (delay chains) | release-1.1, own check |
+| Geometry above M7 | none | none | release-1.1, own check |
+| Scan shift through every chain | passes | passes, 16 chains, 15,920 flops | release-1.1, own check |
+| Recycle loop | one cycle, no exception | single-cycle, +144.2 ps at SS, no exception | release-1.1, own check |
 
 The synthesized design is about twice the specification's estimate of
 48,000 cells. runs/synth-1.rst gives the breakdown and why READ_LANES stays
