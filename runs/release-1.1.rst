@@ -11,7 +11,7 @@ clone, with the default thread counts (8 threads, late stages on cores
 
     make signoff ECO_SIGNOFF_ARGS=--record
 
-The run started at 15:35 UTC and ended at {END} ({DURATION}).
+The run started at 15:35 UTC and ended at 20:34 UTC (4 h 59 min), and make exited with status 0.
 
 At 16:53, while release 1.0's detailed routing ran, the clone was moved to
 commit ab99c2b. That commit changes two files, and neither is read before
@@ -28,7 +28,7 @@ from a clean checkout, apart from that move.
 ``runs/signoff.csv``, since the file had none. Release 1.0's sign-off ran
 without it and was held to its row. The own checks of release 1.1 in this
 run are those of 80e08f4, which did not yet list xor-cones. It ran after
-the run, on the run's files ({XORLINE}).
+the run, on the run's files (``xor_cones: PASS 58 of 58 registers equal, and the 3 unnamed leaf flip-flops paired by net (20.3 s)``).
 
 Cores 8-14 carried run eco-irq-2's sign-off, own checks and views until
 about 17:40, so the stage times up to the detailed routing are not those of
@@ -37,30 +37,29 @@ a quiet machine.
 Stage times
 -----------
 
-=============================== ======== ========================
-Stage                           Time (s) Release 1.0 rebuild (s)
-=============================== ======== ========================
-synthesis                       356      338
-floorplan to power grid         109      104
-global placement                457      439
-detailed placement              85       75
-scan stitching                  63       61
-tree                            1,003    853
-global routing                  1,266    1,156
-detailed routing                2,429    2,350
-ECO                             1,801    1,657
-finish                          111      95
-1.0 sign-off run                about 1,770
-1.0 hand-off views              598      564
-1.0 own checks                  about 510
-1.1 ECO (eco_edit)              1,438
-1.1 finish                      116
-1.1 synthesis of the patched    397
-RTL
-1.1 sign-off run                {ECOSIGNOFF}
-1.1 hand-off views              {ECOHANDOFF}
-1.1 own checks                  {ECOCHECKS}
-=============================== ======== ========================
+============================== ============ ========================
+Stage                          Time (s)     Release 1.0 rebuild (s)
+============================== ============ ========================
+synthesis                      356          338
+floorplan to power grid        109          104
+global placement               457          439
+detailed placement             85           75
+scan stitching                 63           61
+tree                           1,003        853
+global routing                 1,266        1,156
+detailed routing               2,429        2,350
+ECO                            1,801        1,657
+finish                         111          95
+1.0 sign-off run               about 1,770
+1.0 hand-off views             598          564
+1.0 own checks                 about 510
+1.1 ECO (eco_edit)             1,438
+1.1 finish                     116
+1.1 synthesis, patched RTL     397
+1.1 sign-off run               about 3,110
+1.1 hand-off views             709
+1.1 own checks                 about 570
+============================== ============ ========================
 
 Release 1.0
 -----------
@@ -123,7 +122,23 @@ removed
 nets_rerouted               489 (goal 618)
 =========================== ================
 
-{OWN}
+The hand-off views of release 1.1 read back, and the manifest found that
+release 1.1's sign-off report judged this final database. Every own check
+of release 1.1 passed, and none wrote a row to ``signoff/pending``:
+
+============== ===================================================
+Check          Result
+============== ===================================================
+scan-shift     SCAN SHIFT PASS, 16 chains, 15,920 flip-flops
+slvt-share     PASS, SLVT 8.0 % of the final cells
+grid-tracks    PASS
+gds-layers     PASS, no shape above M7
+recycle-loop   PASS, worst loop setup slack +144.2 ps at SS
+layout-figures PASS at SS and FF
+fourstate      PASS on the patched RTL, 23 control outputs known in
+               420 samples
+xor-cones      PASS, 58 of 58 registers equal (run after make, above)
+============== ===================================================
 
 Not checked
 -----------

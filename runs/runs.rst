@@ -62,6 +62,8 @@ eco-irq-1 75f473d    1.1 ECO     +2.4 func SS      0                 -3.8 FF    
                      sign-off    +2.4 func SS      0                 -3.8 FF       n.r.      pass  15,743 + 6,742
 eco-irq-2 80e08f4    1.1 ECO     +2.2 func SS      0                 +5.5 FF       n.r.      0     n.r.
                      sign-off    +2.2 func SS      0                 +5.5 FF       n.r.      pass  15,743 + 6,742
+release-  80e08f4    1.0 sign-o. +5.6 func SS      0                 +5.5 FF       n.r.      pass  15,718 + 6,742
+1.1       (ab99c2b)  1.1 sign-o. +2.2 func SS      0                 +5.5 FF       n.r.      pass  15,743 + 6,742
 ========= ========== =========== ================= ================= ============= ========= ===== =================
 
 Records: synth-1.rst, place-2.rst, place-3.rst, full-1.rst, place-6.rst,
