@@ -20,6 +20,7 @@
     "rtl/secded_decoder.v",
     "rtl/vertex_decompressor.v",
     "rtl/setup_out_slice.v",
+    "rtl/revision_tie.v",
     "rtl/reg_block.v",
     "rtl/fabric_pipeline.v",
     "rtl/floe_gso.v"
@@ -81,7 +82,7 @@
       "+test=batches +seed=113",
       "+test=spill",
       "+test=l2_errors",
-      "+test=ring_full",
+      "+test=ring_full +then=irq_corrected",
       "+test=ecc",
       "+test=reset_core",
       "+test=reset_ctrl",

@@ -1,5 +1,8 @@
 // Fabric bus pass-through
 
+// Synthesis maps this unit as a module of its own, so that a change in
+// another unit leaves its gates as they are.
+(* keep_hierarchy *)
 module fabric_pipeline (
   input  wire         clk,
   input  wire         rst,

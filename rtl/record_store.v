@@ -1,5 +1,8 @@
 // Primitive record store
 
+// Synthesis maps this unit as a module of its own, so that a change in
+// another unit leaves its gates as they are.
+(* keep_hierarchy *)
 module record_store (
   input  wire        clk,
   input  wire        rst,

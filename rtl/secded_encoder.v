@@ -1,5 +1,8 @@
 // SEC-DED line encoder
 
+// Synthesis maps this unit as a module of its own, so that a change in
+// another unit leaves its gates as they are.
+(* keep_hierarchy *)
 module secded_encoder (
   input  wire         clk,
   input  wire         rst,

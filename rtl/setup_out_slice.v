@@ -1,4 +1,7 @@
 // Rasterizer setup output slice
+// Synthesis maps this unit as a module of its own, so that a change in
+// another unit leaves its gates as they are.
+(* keep_hierarchy *)
 module setup_out_slice (
   input clk,
   input rst,

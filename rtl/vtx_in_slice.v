@@ -1,5 +1,8 @@
 // Vertex input slice
 
+// Synthesis maps this unit as a module of its own, so that a change in
+// another unit leaves its gates as they are.
+(* keep_hierarchy *)
 module vtx_in_slice (
   input  wire         clk,
   input  wire         rst,
