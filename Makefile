@@ -38,7 +38,7 @@ RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
 SETTINGS := flow/scripts/settings.tcl flow/scripts/open.tcl
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
 
-.PHONY: all platform synth floorplan scan tapcell pdn place detail_place report flow ci-flow floorplan-check clean-flow
+.PHONY: all platform synth floorplan scan tapcell pdn spares place detail_place report flow ci-flow floorplan-check clean-flow
 
 all: report
 
@@ -71,7 +71,8 @@ $(eval $(call stage_rule,floorplan,synth,synth,$(STAMPS)/platform.stamp))
 $(eval $(call stage_rule,scan,floorplan,floorplan,))
 $(eval $(call stage_rule,tapcell,scan,scan,))
 $(eval $(call stage_rule,pdn,tapcell,tapcell,))
-$(eval $(call stage_rule,place,pdn,pdn,))
+$(eval $(call stage_rule,spares,pdn,pdn,))
+$(eval $(call stage_rule,place,spares,spares,))
 $(eval $(call stage_rule,detail_place,place,place,flow/scripts/fanout_tree.tcl))
 
 report: detail_place

@@ -41,6 +41,59 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 detailed_placement
 optimize_mirroring
+
+# Put a tie cell of the opposite value beside each revision tie of ID, so
+# that a metal change can move the bit from one to the other, and fix both
+set block [ord::get_db_block]
+set revision_ties {}
+foreach inst [$block getInsts] {
+    if {[string match "u_reg_block.g_revision*" [$inst getName]] && [string match TIE* [[$inst getMaster] getName]]} {
+        lappend revision_ties $inst
+    }
+}
+if {[llength $revision_ties] != 8} {
+    error "detail_place: [llength $revision_ties] revision tie cells left after repair, not 8"
+}
+proc overlaps_placed {x0 y0 x1 y1} {
+    global block
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$inst isPlaced] && [$box xMax] > $x0 && [$box xMin] < $x1
+            && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach tie $revision_ties {
+    regexp {g_revision\D*(\d+)} [$tie getName] -> bit
+    set opposite [expr {[string match TIEHI* [[$tie getMaster] getName]] ? "TIELOx1_ASAP7_75t_L" : "TIEHIx1_ASAP7_75t_L"}]
+    set master [[ord::get_db] findMaster $opposite]
+    set box [$tie getBBox]
+    set width [$master getWidth]
+    set place ""
+    for {set step 0} {$step < 40 && $place eq ""} {incr step} {
+        foreach x [list [expr {[$box xMax] + $step * $site_width}] [expr {[$box xMin] - $width - $step * $site_width}]] {
+            if {![overlaps_placed $x [$box yMin] [expr {$x + $width}] [$box yMax]]} {
+                set place $x
+                break
+            }
+        }
+    }
+    if {$place eq ""} {
+        error "detail_place: no free site beside [$tie getName]"
+    }
+    set companion [odb::dbInst_create $block $master spare_revision_$bit]
+    $companion setOrient [$tie getOrient]
+    $companion setLocation $place [$box yMin]
+    $companion setPlacementStatus FIRM
+    $companion setDoNotTouch 1
+    $tie setPlacementStatus FIRM
+    puts [format "detail_place: revision bit %s, %s beside %s at %.3f um" $bit $opposite [$tie getName] \
+        [expr {abs($place - [$box xMin]) / double([$block getDbUnitsPerMicron])}]]
+}
+global_connect
 check_placement -verbose
 
 estimate_parasitics -placement

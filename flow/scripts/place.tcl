@@ -1,7 +1,7 @@
 # Global placement
 
 source $::env(PROJECT_DIR)/flow/scripts/open.tcl
-open_stage pdn
+open_stage spares
 
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_global_routing_layer_adjustment $routing_layers $layer_adjustment

@@ -164,6 +164,11 @@ foreach inst [$block getInsts] {
         continue
     }
 
+    # Leave the spare flip-flops out, unclocked with every input tied low
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
+
     # Keep every synchronizer's first stage out of the chains. It sees the
     # asynchronous reset port, and the crossing check allows it no load but
     # the second stage. Its scan input is tied low, so that the reset port
