@@ -14,6 +14,10 @@ THREADS := 8
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 RTL_DIR ?= $(PROJECT_DIR)/rtl
+
+# Each unit of the plan is mapped as a module of its own; 0 maps the design
+# flat, as releases 1.0 and 1.1 were
+SYNTH_KEEP_UNITS ?= 1
 READ_LANES ?= 2
 SLVT_LIMIT := 28
 
@@ -29,7 +33,7 @@ FLOW_DIR := $(BUILD)/flow/lanes$(READ_LANES)
 endif
 NETLIST := $(SYNTH_DIR)/floe_gso.v
 
-export PROJECT_DIR FLOW_HOME PLATFORM_DIR RTL_DIR READ_LANES FLOW_DIR NETLIST
+export PROJECT_DIR FLOW_HOME PLATFORM_DIR RTL_DIR READ_LANES FLOW_DIR NETLIST SYNTH_KEEP_UNITS
 export NUM_CORES := $(THREADS)
 export DONT_USE_CELLS
 export TMPDIR := /tmp
@@ -55,7 +59,7 @@ synth: platform
 	@test -f $(RTL_DIR)/floe_gso.v || { echo "synth: $(RTL_DIR)/floe_gso.v is missing"; exit 1; }
 	@$(STAGE) synth $(STAMPS)/synth_lanes$(READ_LANES).stamp $(NETLIST) -- \
 		$(STAMPS)/platform.stamp flow/config.mk flow/scripts/synth.sh constraints/func.sdc $(RTL_FILES) \
-		"READ_LANES=$(READ_LANES)" "DONT_USE_CELLS=$(DONT_USE_CELLS)" -- \
+		"READ_LANES=$(READ_LANES)" "DONT_USE_CELLS=$(DONT_USE_CELLS)" "SYNTH_KEEP_UNITS=$(SYNTH_KEEP_UNITS)" -- \
 		flow/scripts/synth.sh $(SYNTH_DIR)/orfs $(NETLIST)
 	@tclsh flow/scripts/check_vt.tcl $(NETLIST) $(SLVT_LIMIT)
 
@@ -101,8 +105,11 @@ clean-flow:
 # Stages from scan stitching to GDS, and the own checks on them
 include flow/late.mk
 
-# Release 1.1, the corrected-error interrupt ECO
-include flow/eco.mk
+# Spare map and picture
+-include flow/spares.mk
+
+# Synthesis stability of the kept units
+-include flow/stability.mk
 
 # Protocol models, outside CI
 .PHONY: model fourstate bench ci signoff
@@ -123,8 +130,10 @@ bench:
 # once). Each own check runs whatever the others gave, and its miss replaces
 # its own row in signoff/pending. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv, the figures that the record check holds later runs to.
-SIGNOFF_ARGS ?=
-OWN_CHECKS := scan-shift slvt-share grid-tracks gds-layers recycle-loop layout-figures fourstate
+# While the file holds no row of this design, as after a new base, the run
+# records one.
+SIGNOFF_ARGS ?= $(if $(shell grep -s '^floe_gso,' runs/signoff.csv),,--record)
+OWN_CHECKS := scan-shift slvt-share grid-tracks gds-layers recycle-loop layout-figures fourstate spare-map
 .PHONY: signoff-run
 signoff-run: finish
 	@mkdir -p $(CHECKS_DIR)
@@ -157,11 +166,10 @@ exit $$status
 endef
 
 .PHONY: signoff-checks
-signoff-checks: signoff-run handoff-1.0
+signoff-checks: signoff-run handoff
 	$(call own_checks,$(MAKE) --no-print-directory,,$(CHECKS_DIR)/signoff_run.status,$(CHECKS_DIR),$(BUILD)/signoff/full/report.json,$(OWN_CHECKS))
 
-# Release 1.0 first, then release 1.1's ECO on its final database
-signoff: signoff-checks eco-checks
+signoff: signoff-checks
 
 # IR maps of the last full sign-off run, worst drop in each 2 um square
 .PHONY: ir-maps
@@ -204,7 +212,7 @@ endef
 # branch with its log.
 # Print the time of every step at the end, since the CI figures in the README
 # hold only for the machine that measured them.
-.PHONY: ci-bench ci-eco-bench ci-place ci-func ci-shift ci-floorplan ci-early
+.PHONY: ci-bench ci-place ci-func ci-shift ci-floorplan ci-early
 ci:
 	@test "$$(nproc)" -ge 15 || echo "ci: $$(nproc) cores here, the CI_*_CPUS sets assume 15"
 	@mkdir -p $(CI_DIR)
@@ -212,7 +220,7 @@ ci:
 	@start=$$(date +%s); \
 	stages_before=$$(cat $(STAMPS)/times.txt 2>/dev/null | wc -l || true); \
 	status=0; \
-	$(MAKE) --no-print-directory -k -j 6 ci-bench ci-eco-bench ci-func ci-shift ci-floorplan ci-early || status=$$?; \
+	$(MAKE) --no-print-directory -k -j 6 ci-bench ci-func ci-shift ci-floorplan ci-early || status=$$?; \
 	echo "ci: step times in seconds on $$(nproc) cores of $$(hostname)"; \
 	{ cat $(CI_DIR)/times.txt; tail -n +$$(( stages_before + 1 )) $(STAMPS)/times.txt; } 2>/dev/null | sed 's/^/ci:   /'; \
 	if [ $$status -ne 0 ]; then echo "ci: FAILED after $$(( $$(date +%s) - start )) s"; exit 1; fi; \
@@ -224,13 +232,6 @@ CI_BENCH_CHECKS := lock,design,bench,mutants,coverage
 ci-bench:
 	$(call ci_step,ci-bench,$(CI_BENCH_CPUS),.,signoff run signoff/floe_gso.toml -j $(call ci_cores,$(CI_BENCH_CPUS)) \
 		--only $(CI_BENCH_CHECKS) --out $(BUILD)/signoff/ci-bench)
-
-# Design and bench checks of release 1.1 on the patched copy, on the bench
-# cores once the first run is done
-CI_ECO_CHECKS := design,bench
-ci-eco-bench: ci-bench
-	$(call ci_step,ci-eco-bench,$(CI_BENCH_CPUS),.,bash -c '$(MAKE) --no-print-directory eco-sources \
-		&& signoff run $(ECO_CONFIG) -j $(call ci_cores,$(CI_BENCH_CPUS)) --only $(CI_ECO_CHECKS) --out $(BUILD)/signoff/ci-eco-bench')
 
 # Flow through global placement, one thread a core
 ci-place:

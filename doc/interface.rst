@@ -508,7 +508,7 @@ changes nothing.
 ========= ================== ====== ============ ==========================================
 Address   Name               Access Reset        Description
 ========= ================== ====== ============ ==========================================
-0x00      ID                 RO     0x4753_0002  Block identifier and version
+0x00      ID                 RO     0x4753_0003  Block identifier and revision
 0x04      RING_BASE          RW     0x0000_0000  L2 byte address of the ring
 0x08      RING_SIZE          RW     0x0000_0000  Ring size in lines
 0x0C      TILES              RW     0x0001_1F3F  Screen size in tiles and tile size
@@ -525,6 +525,9 @@ Address   Name               Access Reset        Description
 ================== ======== ============== =============================================
 Register           Bits     Field          Description
 ================== ======== ============== =============================================
+ID                 [31:8]   IDENTIFIER     0x4753_00, fixed
+ID                 [7:0]    REVISION       0x03 in release 1.2. Each bit is
+                                           metal-programmable
 RING_BASE          [31:12]                 L2 byte address of the ring, 4 KiB aligned
 RING_BASE          [11:0]                  Read as zero
 RING_SIZE          [2:0]                   log2(lines) - 10. 0 to 4 give 1,024 to
@@ -555,9 +558,23 @@ COMMAND            [2]                     Write 1 to flip bits INJECT_BIT and
 INJECT_BIT         [6:0]                   Codeword bit for COMMAND
 ================== ======== ============== =============================================
 
-This specification describes release 1.1, and you can tell the releases
-apart by ID. Release 1.0 reads ID 0x4753_0001, has no CORRECTED bit in
-IRQ_STATUS, and its IRQ_ENABLE holds bits [1:0] only.
+This specification describes release 1.2. The releases differ as follows,
+and software can tell them apart by ID.
+
+======= =========== ==========================================================
+Release ID          Difference from release 1.2
+======= =========== ==========================================================
+1.0     0x4753_0001 No CORRECTED bit in IRQ_STATUS, and IRQ_ENABLE holds
+                    bits [1:0] only
+1.1     0x4753_0002 Same function and registers as release 1.2, built as a
+                    change to release 1.0's layout
+1.2     0x4753_0003 --
+======= =========== ==========================================================
+
+Each bit of REVISION is driven by a tie cell, with a tie cell of the
+opposite value placed beside it. A later release can therefore change any
+bit of REVISION by a change to the metal layers alone, and it will read its
+own revision in that byte. The upper 24 bits of ID are fixed.
 
 While STATUS.IDLE is set, EMIT_IDLE is 1 and the other fields of STATUS are 0.
 

@@ -16,7 +16,7 @@ CORNER_SETTINGS := $(SETTINGS) flow/scripts/cts_corners.tcl $(SDC_FILES)
 
 export HANDOFF_DIR
 
-.PHONY: scan_stitch cts cts-report route_global route eco finish handoff-views handoff-manifest handoff-1.0 \
+.PHONY: scan_stitch cts cts-report route_global route eco finish handoff-views handoff-manifest handoff \
 	scan-shift slvt-share grid-tracks gds-layers recycle-loop layout-figures late-checks
 
 # Scan chains
@@ -104,9 +104,8 @@ handoff-views: finish
 
 # Track shares and manifest. The track report puts each rail's IR drop from
 # the sign-off run beside its shares, so the run must have judged this final
-# database. make signoff and make signoff-run handoff-1.0 run it first; alone,
-# this step takes the report that is there and fails if it is stale. The
-# ECO's rules run the same steps on release 1.1's folders.
+# database. make signoff and make signoff-run handoff run it first; alone,
+# this step takes the report that is there and fails if it is stale.
 HANDOFF_RUN ?= $(notdir $(BUILD))
 HANDOFF_IR_REPORT := $(BUILD)/signoff/full/report.json
 handoff-manifest: handoff-views $(if $(filter signoff signoff-run,$(MAKECMDGOALS)),signoff-run)
@@ -117,8 +116,8 @@ handoff-manifest: handoff-views $(if $(filter signoff signoff-run,$(MAKECMDGOALS
 	@cat $(HANDOFF_DIR)/floe_gso_tracks.txt
 	@ls $(HANDOFF_DIR)
 
-# Views of release 1.0
-handoff-1.0: handoff-manifest
+# Views of the release, with the spare map
+handoff: handoff-manifest spare-map
 
 # Own checks on the final layout
 scan-shift: finish
@@ -152,3 +151,14 @@ layout-figures: handoff-manifest
 		$(LATE_OPENROAD) scripts/layout_figures.tcl 2>&1 | grep "^layout_figures\|^clock\|^utilization" || exit 1; done
 
 late-checks: scan-shift slvt-share grid-tracks gds-layers recycle-loop layout-figures
+
+# Routing demand of the global route in 5 um tiles, with the spare groups
+# outlined on the picture and their tiles ranked against the core's
+CONGESTION_DIR := $(FLOW_DIR)/reports
+.PHONY: congestion-map
+congestion-map: route_global
+	@CONGESTION_DATABASE=$(FLOW_DIR)/5_1_grt.odb CONGESTION_TILES=$(CONGESTION_DIR)/congestion_tiles.csv \
+		CONGESTION_GROUPS=$(CONGESTION_DIR)/congestion_groups.csv \
+		$(LATE_OPENROAD) scripts/congestion_map.tcl 2>&1 | grep "^congestion_map"
+	@python3 scripts/congestion_map.py $(CONGESTION_DIR)/congestion_tiles.csv $(CONGESTION_DIR)/congestion_groups.csv \
+		$(CONGESTION_DIR)/congestion_map.png $(CONGESTION_DIR)/congestion_map.txt

@@ -66,6 +66,7 @@ proc overlaps_placed {x0 y0 x1 y1} {
     return 0
 }
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set companions {}
 foreach tie $revision_ties {
     regexp {g_revision\D*(\d+)} [$tie getName] -> bit
     set opposite [expr {[string match TIEHI* [[$tie getMaster] getName]] ? "TIELOx1_ASAP7_75t_L" : "TIEHIx1_ASAP7_75t_L"}]
@@ -88,12 +89,15 @@ foreach tie $revision_ties {
     $companion setOrient [$tie getOrient]
     $companion setLocation $place [$box yMin]
     $companion setPlacementStatus FIRM
-    $companion setDoNotTouch 1
+    lappend companions $companion
     $tie setPlacementStatus FIRM
     puts [format "detail_place: revision bit %s, %s beside %s at %.3f um" $bit $opposite [$tie getName] \
         [expr {abs($place - [$box xMin]) / double([$block getDbUnitsPerMicron])}]]
 }
 global_connect
+foreach companion $companions {
+    $companion setDoNotTouch 1
+}
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -13,7 +13,7 @@ set_global_routing_layer_adjustment $routing_layers $layer_adjustment
 # several times.
 set freed 0
 foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -67,7 +67,7 @@ proc clock_port {net} {
 set chains_of {clk_core {0 1 2 3 4 5 6 7 8 9 10 11 12 13} clk_ctrl {14} clk_fabric {15}}
 set flops_of {clk_core {} clk_ctrl {} clk_fabric {}}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set port [clock_port [[$inst findITerm CLK] getNet]]

@@ -283,6 +283,7 @@ proc input_pins {master} {
 # Place each group, its cells abutted in consecutive rows
 set spare_count 0
 set hold_count 0
+set untouchable {}
 set group_index 0
 set group_report {}
 foreach centre [lsort -real -index 0 [lsort -real -index 1 $centres]] {
@@ -332,7 +333,7 @@ foreach centre [lsort -real -index 0 [lsort -real -index 1 $centres]] {
             $inst setOrient $orient
             $inst setLocation $x $y
             $inst setPlacementStatus FIRM
-            $inst setDoNotTouch 1
+            lappend untouchable $inst
             lappend hold_nets $net
             lappend placed_boxes [list $x $y [expr {$x + [$hold_master getWidth]}] [expr {$y + [$hold_master getHeight]}]]
             incr x [$hold_master getWidth]
@@ -354,15 +355,13 @@ foreach centre [lsort -real -index 0 [lsort -real -index 1 $centres]] {
             # unclocked, so the spare flip-flops rely on their fixed place
             # and tied inputs alone
             if {$kind ne "sdf"} {
-                $inst setDoNotTouch 1
+                lappend untouchable $inst
             }
             lappend placed_boxes [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]
             incr x [$master getWidth]
             incr spare_count
         }
-        foreach net $hold_nets {
-            $net setDoNotTouch 1
-        }
+        lappend untouchable {*}$hold_nets
     }
     lappend group_report [format "spares: group %s at (%.1f, %.1f)" $group $cx $cy]
     incr group_index
@@ -371,10 +370,10 @@ foreach centre [lsort -real -index 0 [lsort -real -index 1 $centres]] {
 set revision_ties 0
 foreach inst [$block getInsts] {
     if {[string match "u_reg_block.g_revision*" [$inst getName]] && [string match TIE* [[$inst getMaster] getName]]} {
-        $inst setDoNotTouch 1
+        lappend untouchable $inst
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                [$iterm getNet] setDoNotTouch 1
+                lappend untouchable [$iterm getNet]
             }
         }
         incr revision_ties
@@ -384,7 +383,11 @@ if {$revision_ties != 8} {
     error "spares: $revision_ties revision tie cells in the netlist, not 8"
 }
 
+# Connect the supplies first, since global_connect skips do-not-touch cells
 global_connect
+foreach object $untouchable {
+    $object setDoNotTouch 1
+}
 puts [join $group_report "\n"]
 puts "spares: $spare_count spare cells in $group_index groups, $hold_count tie cells holding their inputs"
 

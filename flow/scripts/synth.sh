@@ -12,7 +12,17 @@ results=$work/results/asap7/floe_gso/$variant
 rm -rf "$work"
 mkdir -p "$work" "$(dirname "$netlist")"
 
-echo "synth: READ_LANES=$READ_LANES, $NUM_CORES threads"
+# Map the whole design at once where SYNTH_KEEP_UNITS is 0, for comparison
+# with the kept units: the same RTL without its keep_hierarchy attributes
+if [ "${SYNTH_KEEP_UNITS:-1}" = 0 ]; then
+    mkdir -p "$work/rtl"
+    for file in "$RTL_DIR"/*.v; do
+        grep -v '^(\* keep_hierarchy \*)$' "$file" > "$work/rtl/$(basename "$file")"
+    done
+    export RTL_DIR=$work/rtl
+fi
+
+echo "synth: READ_LANES=$READ_LANES, SYNTH_KEEP_UNITS=${SYNTH_KEEP_UNITS:-1}, $NUM_CORES threads"
 export TMPDIR=/tmp
 export TERM=${TERM:-xterm}
 [ "$TERM" = dumb ] && export TERM=xterm
