@@ -154,5 +154,9 @@ expect missing_database FAIL "is missing" "$work/none.odb"
 echo "not a database" > "$work/text.odb"
 expect unreadable_database FAIL "can.t be read" "$work/text.odb"
 
-echo "test_spare_map: $passed met, $failed missed"
-[ $failed -eq 0 ]
+if [ $failed -eq 0 ]; then
+    echo "test_spare_map: PASS, $passed of $passed expectations met"
+else
+    echo "test_spare_map: FAIL, $failed of $((passed + failed)) expectations missed"
+    exit 1
+fi
