@@ -104,6 +104,9 @@ include flow/late.mk
 # Release 1.1, the corrected-error interrupt ECO
 include flow/eco.mk
 
+# Spare cell map, picture and checks
+include flow/spares.mk
+
 # Protocol models, outside CI
 .PHONY: model fourstate bench ci signoff
 model:
