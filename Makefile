@@ -111,6 +111,9 @@ include flow/late.mk
 # Synthesis stability of the kept units
 -include flow/stability.mk
 
+# Spare cell map, picture and checks
+include flow/spares.mk
+
 # Protocol models, outside CI
 .PHONY: model fourstate bench ci signoff
 model:
