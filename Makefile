@@ -105,14 +105,11 @@ clean-flow:
 # Stages from scan stitching to GDS, and the own checks on them
 include flow/late.mk
 
-# Spare map and picture
--include flow/spares.mk
+# Spare cell map, picture and checks
+include flow/spares.mk
 
 # Synthesis stability of the kept units
 -include flow/stability.mk
-
-# Spare cell map, picture and checks
-include flow/spares.mk
 
 # Protocol models, outside CI
 .PHONY: model fourstate bench ci signoff
