@@ -103,6 +103,9 @@ include flow/late.mk
 # Release 1.1, the corrected-error interrupt ECO
 include flow/eco.mk
 
+# Synthesis stability of the kept units
+include flow/stability.mk
+
 # Protocol models, outside CI
 .PHONY: model fourstate bench ci signoff
 model:
