@@ -406,9 +406,12 @@ def register_keys(netlist):
     return keys
 
 
-def cone_signatures(netlist, signatures):
+# Also mark every net whose cone holds a gate of a changed unit, to tell
+# the differences that a changed unit carries out through its outputs
+def cone_signatures(netlist, signatures, changed):
     keys = register_keys(netlist)
     memo = {}
+    through = set()
     undriven = signatures.number(("undriven",))
     open_input = signatures.number(("open",))
     cells = netlist.cells
@@ -427,7 +430,8 @@ def cone_signatures(netlist, signatures):
                 inputs = []
                 for pin in cell.inputs:
                     inputs.extend(connections.get(pin) or [None] * len(cell.bits(pin)))
-                gate_inputs[net] = (signatures.number(("master", master, driver[2])), inputs)
+                gate_inputs[net] = (signatures.number(("master", master, driver[2])), inputs,
+                                    unit_of(name) in changed)
             elif cell.kind == "tie":
                 memo[net] = signatures.number(("constant", cell.outputs[driver[2].split("[")[0]]))
             elif cell.kind == "macro":
@@ -469,6 +473,8 @@ def cone_signatures(netlist, signatures):
                 else:
                     memo[net] = signatures.number(
                         (gate_inputs[net][0], tuple(value(source) for source in sources)))
+                if (driver[0] == "cell" and gate_inputs[net][2]) or any(source in through for source in sources):
+                    through.add(net)
                 continue
             visiting.add(net)
             for source in missing:
@@ -477,8 +483,13 @@ def cone_signatures(netlist, signatures):
                 stack.append(source)
 
     # Collect the endpoints: every non-clock input of a register, clock gate
-    # or latch, and every input bit of a macro
+    # or latch, every input bit of a macro and every output port bit
     endpoints = {}
+    for name, direction in netlist.ports.items():
+        if direction == "output":
+            width = netlist.widths[name]
+            for net in ([name] if width is None else [f"{name} {bit}" for bit in span(*width)]):
+                endpoints[shown(net)] = ("output port", (("", value(net)),), net in through)
     for index, (master, name, connections) in enumerate(instances):
         cell = cells[master]
         if cell.kind in ("logic", "tie"):
@@ -489,12 +500,12 @@ def cone_signatures(netlist, signatures):
             bits = connections.get(pin) or [None] * len(cell.bits(pin))
             for bit_name, net in zip(cell.bits(pin), bits):
                 if cell.kind == "macro":
-                    endpoints[f"{name}/{bit_name}"] = ("macro pin", ((bit_name, value(net)),))
+                    endpoints[f"{name}/{bit_name}"] = ("macro pin", ((bit_name, value(net)),), net in through)
                 else:
                     key = keys[index]
-                    kind, pins = endpoints.get(key, (cell.kind, ()))
-                    endpoints[key] = (kind, pins + ((bit_name, value(net)),))
-    undriven_count = sum(1 for kind, pins in endpoints.values() for _, number in pins if number == undriven)
+                    kind, pins, crossed = endpoints.get(key, (cell.kind, (), False))
+                    endpoints[key] = (kind, pins + ((bit_name, value(net)),), crossed or net in through)
+    undriven_count = sum(1 for _, pins, _ in endpoints.values() for _, number in pins if number == undriven)
     return endpoints, undriven_count
 
 
@@ -505,7 +516,8 @@ def unit_of(name):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Compare the fan-in cone of every register and macro input of two flat mapped netlists.")
+        description="Compare the fan-in cone of every register, macro input and output port of two flat "
+                    "mapped netlists.")
     parser.add_argument("base")
     parser.add_argument("variant")
     parser.add_argument("liberty", nargs="+", help="Liberty files (.lib or .lib.gz) of every cell used")
@@ -542,9 +554,9 @@ def main():
         results = []
         for netlist in netlists:
             netlist.link(cells)
-            endpoints, undriven_count = cone_signatures(netlist, signatures)
+            endpoints, undriven_count = cone_signatures(netlist, signatures, set(options.changed))
             counts = {}
-            for kind, _ in endpoints.values():
+            for kind, _, _ in endpoints.values():
                 counts[kind] = counts.get(kind, 0) + 1
             say(f"{netlist.label}: " + ", ".join(f"{count} {kind}s" for kind, count in sorted(counts.items()))
                 + f", {undriven_count} undriven endpoint inputs ({time.time() - started:.1f} s)")
@@ -560,21 +572,20 @@ def main():
         say(f"FAIL --changed names {' '.join(unknown)}, in neither netlist (units: {' '.join(units)})")
         return 2
 
-    # Compare endpoint by endpoint
+    # Compare endpoint by endpoint. An entry is through when its cone, in
+    # either netlist, holds a gate of a changed unit.
     table = {unit: {"compared": 0, "differ": 0, "base only": 0, "variant only": 0} for unit in units}
     flip_flops = {"compared": 0, "differ": 0}
     listed = []
     for name in sorted(set(base) | set(variant)):
         unit = unit_of(name)
-        kind = (base.get(name) or variant.get(name))[0]
-        if name not in variant:
-            table[unit]["base only"] += 1
-            listed.append((unit, name, kind, "only in the base"))
+        if name not in variant or name not in base:
+            side = "base" if name in base else "variant"
+            kind, _, through = base.get(name) or variant.get(name)
+            table[unit][f"{side} only"] += 1
+            listed.append((unit, name, kind, f"only in the {side}", through))
             continue
-        if name not in base:
-            table[unit]["variant only"] += 1
-            listed.append((unit, name, kind, "only in the variant"))
-            continue
+        kind = base[name][0]
         table[unit]["compared"] += 1
         if kind == "flip-flop":
             flip_flops["compared"] += 1
@@ -586,9 +597,9 @@ def main():
                 flip_flops["differ"] += 1
             pins = sorted(pin for pin in set(base_pins) | set(variant_pins)
                           if base_pins.get(pin) != variant_pins.get(pin))
-            listed.append((unit, name, kind, "differs at " + " ".join(pins)))
+            listed.append((unit, name, kind, "differs at " + " ".join(pins), base[name][2] or variant[name][2]))
 
-    # Print the table by unit
+    # Print the table by unit, and a few of the differences outside
     say(f"{'unit':<24} {'compared':>9} {'differ':>7} {'base only':>10} {'variant only':>13}")
     for unit in units:
         row = table[unit]
@@ -598,21 +609,24 @@ def main():
     outside = [entry for entry in listed if entry[0] not in options.changed]
     inside = [entry for entry in listed if entry[0] in options.changed]
     for unit in units:
-        shown_entries = [entry for entry in outside if entry[0] == unit][:3]
-        for _, name, kind, reason in shown_entries:
-            say(f"  {kind} {name} {reason}")
+        for _, name, kind, reason, through in [entry for entry in outside if entry[0] == unit][:3]:
+            say(f"  {kind} {name} {reason}" + (", through a changed unit" if through else ""))
 
     if options.list:
         try:
             with open(options.list, "w") as stream:
-                for unit, name, kind, reason in listed:
-                    stream.write(f"{unit} {kind.replace(' ', '_')} {name} {reason}\n")
+                for unit, name, kind, reason, through in listed:
+                    stream.write(f"{unit} {kind.replace(' ', '_')} {name} {reason}"
+                                 + (", through a changed unit\n" if through else "\n"))
         except OSError as error:
             say(f"FAIL cannot write {options.list}: {error}")
             return 2
 
     compared = sum(row["compared"] for row in table.values())
     one_side = sum(1 for entry in listed if entry[3].startswith("only"))
+    differ_inside = sum(1 for entry in inside if entry[3].startswith("differs"))
+    differ_outside = sum(1 for entry in outside if entry[3].startswith("differs"))
+    outside_through = sum(1 for entry in outside if entry[4])
     elapsed = time.time() - started
     allowed = " ".join(options.changed) or "none"
     if options.report_only:
@@ -626,9 +640,9 @@ def main():
         by_unit = {}
         for unit, *_ in outside:
             by_unit[unit] = by_unit.get(unit, 0) + 1
-        say(f"FAIL {len(outside)} endpoints outside the changed units ({allowed}) differ or are in one netlist "
-            f"only: " + ", ".join(f"{unit} {count}" for unit, count in sorted(by_unit.items()))
-            + f" ({elapsed:.1f} s)")
+        say(f"FAIL endpoints outside the changed units ({allowed}) that differ or stand in one netlist only: "
+            f"{len(outside)} (" + ", ".join(f"{unit} {count}" for unit, count in sorted(by_unit.items()))
+            + f"), {outside_through} of them with a gate of a changed unit in their cone ({elapsed:.1f} s)")
         status = 1
     else:
         verdict = "PASS"
@@ -642,18 +656,16 @@ def main():
             new = not os.path.exists(options.row) or os.path.getsize(options.row) == 0
             with open(options.row, "a") as stream:
                 if new:
-                    stream.write(f"{'comparison':<26} {'changed':<16} {'endpoints':>9} {'differ inside':>13} "
-                                 f"{'differ outside':>14} {'one side only':>13} {'flip-flops differing':>22}  verdict\n")
-                differ_inside = sum(1 for entry in inside if not entry[3].startswith("only"))
-                differ_outside = sum(1 for entry in outside if not entry[3].startswith("only"))
+                    stream.write(f"{'comparison':<25} {'changed':<16} {'endpoints':>9} {'differ inside':>13} "
+                                 f"{'differ outside':>14} {'through changed':>15} {'one side only':>13} "
+                                 f"{'flip-flops differing':>20}  verdict\n")
                 flops = f"{flip_flops['differ']} of {flip_flops['compared']}"
-                stream.write(f"{label:<26} {allowed:<16} {compared:>9} {differ_inside:>13} {differ_outside:>14} "
-                             f"{one_side:>13} {flops:>22}  {verdict}\n")
+                stream.write(f"{label:<25} {allowed:<16} {compared:>9} {differ_inside:>13} {differ_outside:>14} "
+                             f"{outside_through:>15} {one_side:>13} {flops:>20}  {verdict}\n")
         except OSError as error:
             say(f"FAIL cannot write {options.row}: {error}")
             return 2
     return status
-
 
 if __name__ == "__main__":
     sys.exit(main())
