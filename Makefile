@@ -111,6 +111,9 @@ include flow/spares.mk
 # Synthesis stability of the kept units
 -include flow/stability.mk
 
+# Synthesis stability of the kept units
+include flow/stability.mk
+
 # Protocol models, outside CI
 .PHONY: model fourstate bench ci signoff
 model:
