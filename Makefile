@@ -109,9 +109,6 @@ include flow/late.mk
 include flow/spares.mk
 
 # Synthesis stability of the kept units
--include flow/stability.mk
-
-# Synthesis stability of the kept units
 include flow/stability.mk
 
 # Protocol models, outside CI

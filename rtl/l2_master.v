@@ -1,8 +1,5 @@
 // L2 port master
 
-// Synthesis maps this unit as a module of its own, so that a change in
-// another unit leaves its gates as they are.
-(* keep_hierarchy *)
 module l2_master (
   input  wire         clk,
   input  wire         rst,

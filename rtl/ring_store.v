@@ -1,8 +1,5 @@
 // Ring line store
 
-// Synthesis maps this unit as a module of its own, so that a change in
-// another unit leaves its gates as they are.
-(* keep_hierarchy *)
 module ring_store (
   input  wire         clk,
   input  wire         rst,

@@ -1,7 +1,4 @@
 // Tile pass scanner
-// Synthesis maps this unit as a module of its own, so that a change in
-// another unit leaves its gates as they are.
-(* keep_hierarchy *)
 module tile_scanner #(
   parameter READ_LANES = 2
 ) (

@@ -1,7 +1,4 @@
 // Vertex decompressor
-// Synthesis maps this unit as a module of its own, so that a change in
-// another unit leaves its gates as they are.
-(* keep_hierarchy *)
 module vertex_decompressor #(
   parameter READ_LANES = 2
 ) (

@@ -306,8 +306,8 @@ foreach {x0 y0 x1 y1} $group_boxes {
     incr index
 }
 
-# Check every spare and hold tie: fixed, inputs on a tie net, outputs
-# driving nothing, supply pins on their rails
+# Check every spare and hold tie: fixed, inputs on a tie net but the
+# flip-flops' clocks, outputs driving nothing, supply pins on their rails
 proc tie_net {net} {
     global tie_nets
     set name [$net getName]
@@ -331,6 +331,7 @@ set tie_nets {}
 set status_counts {}
 set not_fixed {}
 set loose_inputs {}
+set unclocked {}
 set driving_outputs {}
 set off_rail {}
 set every_spare {}
@@ -353,6 +354,13 @@ foreach inst [concat $every_spare $hold_ties] {
             set rail [expr {$type eq "POWER" ? "VDD" : "VSS"}]
             if {$net eq "NULL" || [$net getName] ne $rail} {
                 lappend off_rail "$name/$pin"
+            }
+            continue
+        }
+        # The spare flip-flops' clock pins hang on the clk_core tree
+        if {$pin eq "CLK"} {
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+                lappend unclocked "$name/$pin"
             }
             continue
         }
@@ -391,6 +399,9 @@ if {[llength $not_fixed]} {
 }
 if {[llength $loose_inputs]} {
     fail "spare inputs not on a tie net" $loose_inputs
+}
+if {[llength $unclocked]} {
+    fail "spare flip-flop clock pins off the clock tree" $unclocked
 }
 if {[llength $driving_outputs]} {
     fail "spare outputs driving a load" $driving_outputs

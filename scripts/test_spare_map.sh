@@ -140,6 +140,14 @@ puts "case: spare_g30_xor2_0/B taken off [$net getName]"'; then
     expect loose_input FAIL "spare inputs not on a tie net" "$work/loose_input.odb"
 fi
 
+# Take one spare flip-flop off the clock tree
+if make_case unclocked '
+set inst [$block findInst spare_g12_sdf_1]
+[$inst findITerm CLK] disconnect
+puts "case: spare_g12_sdf_1/CLK taken off the clock tree"'; then
+    expect unclocked FAIL "spare flip-flop clock pins off the clock tree" "$work/unclocked.odb"
+fi
+
 # Remove the opposite tie of revision bit 3
 if make_case no_opposite '
 set inst [$block findInst spare_revision_3]

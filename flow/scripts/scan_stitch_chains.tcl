@@ -164,7 +164,7 @@ foreach inst [$block getInsts] {
         continue
     }
 
-    # Leave the spare flip-flops out, unclocked with every input tied low
+    # Leave the spare flip-flops out, with every input but the clock tied low
     if {[string match spare_* [$inst getName]]} {
         continue
     }
@@ -402,7 +402,7 @@ set tied 0
 set foreign {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match SDFH* $master] && ![string match ICG* $master]} {
+    if {(![string match SDFH* $master] && ![string match ICG* $master]) || [string match spare_* [$inst getName]]} {
         continue
     }
     set enable [$inst findITerm SE]

@@ -266,11 +266,11 @@ foreach cell $cell_list {
     lset row_widths $shortest [expr {[lindex $row_widths $shortest] + [lindex $cell 3]}]
 }
 
-# Count each row's inputs, for its hold ties
+# Count each row's inputs, for its hold ties. Clock pins are left out.
 proc input_pins {master} {
     set pins {}
     foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND}} {
+        if {[$mterm getSigType] in {POWER GROUND CLOCK} || [$mterm getName] eq "CLK"} {
             continue
         }
         if {[$mterm getIoType] eq "INPUT"} {
@@ -279,6 +279,10 @@ proc input_pins {master} {
     }
     return $pins
 }
+
+# The spare flip-flops hang on clk_core ahead of the tree, so that the tree
+# balances them with the registers and no register is left unclocked
+set clock_net [[$block findBTerm clk_core] getNet]
 
 # Place each group, its cells abutted in consecutive rows
 set spare_count 0
@@ -347,13 +351,15 @@ foreach centre [lsort -real -index 0 [lsort -real -index 1 $centres]] {
                 [$inst findITerm $pin] connect [lindex $hold_nets [expr {$pin_index / $pins_per_hold_tie}]]
                 incr pin_index
             }
+            if {[$inst findITerm CLK] ne "NULL"} {
+                [$inst findITerm CLK] connect $clock_net
+            }
             $inst setOrient $orient
             $inst setLocation $x $y
             $inst setPlacementStatus FIRM
 
-            # A flip-flop marked do-not-touch stops the tree builder, even
-            # unclocked, so the spare flip-flops rely on their fixed place
-            # and tied inputs alone
+            # A flip-flop marked do-not-touch stops the tree builder, so the
+            # spare flip-flops rely on their fixed place and tied inputs alone
             if {$kind ne "sdf"} {
                 lappend untouchable $inst
             }
