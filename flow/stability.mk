@@ -41,15 +41,19 @@ python3 scripts/cone_compare.py $(4) --label $(1) --row $(STABILITY_DIR)/report.
 grep -h "^cone_compare: \(PASS\|FAIL\|REPORT\)" $(STABILITY_DIR)/$(1).log || tail -n 5 $(STABILITY_DIR)/$(1).log
 endef
 
-# Each variant against its base: the kept-unit variants must differ only in
-# the unit that their patch changed, and the flat pair gives the count that
-# the kept units are to bring down
+# Each variant against its base. Cut at the kept units' edges, a variant
+# must differ only in the unit that its patch changed; the space manager is
+# mapped with the top level, so its unit is the top. Whole cones, which run
+# on through the changed unit's combinational outputs, are counted beside
+# them, and the flat pair gives the count that the kept units bring down.
 .PHONY: synth-stability
 synth-stability: synth stability-reg_block_constant stability-space_manager_gate stability-flat stability-flat_reg_block_constant
 	@rm -f $(STABILITY_DIR)/report.txt
 	@status=0; \
-	$(call stability_compare,reg_block_constant,$(NETLIST),$(STABILITY_DIR)/reg_block_constant/floe_gso.v,--changed u_reg_block); \
-	$(call stability_compare,space_manager_gate,$(NETLIST),$(STABILITY_DIR)/space_manager_gate/floe_gso.v,--changed u_space_manager); \
+	$(call stability_compare,reg_block_constant,$(NETLIST),$(STABILITY_DIR)/reg_block_constant/floe_gso.v,--unit-cones --changed u_reg_block); \
+	$(call stability_compare,space_manager_gate,$(NETLIST),$(STABILITY_DIR)/space_manager_gate/floe_gso.v,--unit-cones --changed top); \
+	$(call stability_compare,reg_block_constant_whole,$(NETLIST),$(STABILITY_DIR)/reg_block_constant/floe_gso.v,--report-only); \
+	$(call stability_compare,space_manager_gate_whole,$(NETLIST),$(STABILITY_DIR)/space_manager_gate/floe_gso.v,--report-only); \
 	$(call stability_compare,flat_reg_block_constant,$(STABILITY_DIR)/flat/floe_gso.v,$(STABILITY_DIR)/flat_reg_block_constant/floe_gso.v,--report-only); \
 	cat $(STABILITY_DIR)/report.txt; \
 	exit $$status

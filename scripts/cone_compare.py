@@ -147,6 +147,7 @@ INSTANCE = re.compile(r"\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(\s*$"
 PIN = re.compile(r"\s*\.([A-Za-z_]\w*)\s*\(")
 COMMENT = re.compile(r"\s*(/\*.*\*/)?\s*$")
 SUFFIX = re.compile(r"\$_[A-Z]+_[A-Z0-9]+_$")
+GATE_NAME = re.compile(r"_\d+_")
 
 
 def plain(name):
@@ -408,8 +409,9 @@ def register_keys(netlist):
 
 # Also mark every net whose cone holds a gate of a changed unit, to tell
 # the differences that a changed unit carries out through its outputs
-def cone_signatures(netlist, signatures, changed):
+def cone_signatures(netlist, signatures, changed, kept=None):
     keys = register_keys(netlist)
+    gate_unit = {}
     memo = {}
     through = set()
     undriven = signatures.number(("undriven",))
@@ -431,13 +433,33 @@ def cone_signatures(netlist, signatures, changed):
                 for pin in cell.inputs:
                     inputs.extend(connections.get(pin) or [None] * len(cell.bits(pin)))
                 gate_inputs[net] = (signatures.number(("master", master, driver[2])), inputs,
-                                    unit_of(name) in changed)
+                                    unit_of(name, kept) in changed)
+                gate_unit[net] = unit_of(name, kept)
             elif cell.kind == "tie":
                 memo[net] = signatures.number(("constant", cell.outputs[driver[2].split("[")[0]]))
             elif cell.kind == "macro":
                 memo[net] = signatures.number(("macro", name, driver[2]))
             else:
                 memo[net] = signatures.number(("register", keys[driver[1]], driver[2]))
+
+    # With kept units, a cone stops where it meets a gate of another unit,
+    # and the net there is its leaf, named as the netlist names it
+    def final_net(net):
+        for _ in range(len(drivers)):
+            driver = drivers.get(net)
+            if driver is None or driver[0] != "alias":
+                return net
+            net = driver[1]
+        return net
+
+    def crosses(net, unit):
+        if kept is None or net is None:
+            return False
+        source = final_net(net)
+        return source in gate_unit and gate_unit[source] != unit
+
+    def boundary(net):
+        return signatures.number(("boundary", shown(net)))
 
     def value(net):
         if net is None:
@@ -464,7 +486,9 @@ def cone_signatures(netlist, signatures, changed):
                 continue
             driver = drivers[net]
             sources = [driver[1]] if driver[0] == "alias" else gate_inputs[net][1]
-            missing = [source for source in sources if value(source) is None]
+            unit = gate_unit.get(net)
+            missing = [source for source in sources
+                       if not (driver[0] == "cell" and crosses(source, unit)) and value(source) is None]
             if not missing:
                 visiting.discard(net)
                 stack.pop()
@@ -472,7 +496,8 @@ def cone_signatures(netlist, signatures, changed):
                     memo[net] = value(driver[1])
                 else:
                     memo[net] = signatures.number(
-                        (gate_inputs[net][0], tuple(value(source) for source in sources)))
+                        (gate_inputs[net][0], tuple(boundary(source) if crosses(source, unit) else value(source)
+                                                    for source in sources)))
                 if (driver[0] == "cell" and gate_inputs[net][2]) or any(source in through for source in sources):
                     through.add(net)
                 continue
@@ -489,7 +514,8 @@ def cone_signatures(netlist, signatures, changed):
         if direction == "output":
             width = netlist.widths[name]
             for net in ([name] if width is None else [f"{name} {bit}" for bit in span(*width)]):
-                endpoints[shown(net)] = ("output port", (("", value(net)),), net in through)
+                number = boundary(net) if crosses(net, "top") else value(net)
+                endpoints[shown(net)] = ("output port", (("", number),), net in through)
     for index, (master, name, connections) in enumerate(instances):
         cell = cells[master]
         if cell.kind in ("logic", "tie"):
@@ -498,20 +524,42 @@ def cone_signatures(netlist, signatures, changed):
             if pin in cell.clocks:
                 continue
             bits = connections.get(pin) or [None] * len(cell.bits(pin))
+            unit = unit_of(name, kept)
             for bit_name, net in zip(cell.bits(pin), bits):
+                number = boundary(net) if crosses(net, unit) else value(net)
                 if cell.kind == "macro":
-                    endpoints[f"{name}/{bit_name}"] = ("macro pin", ((bit_name, value(net)),), net in through)
+                    endpoints[f"{name}/{bit_name}"] = ("macro pin", ((bit_name, number),), net in through)
                 else:
                     key = keys[index]
                     kind, pins, crossed = endpoints.get(key, (cell.kind, (), False))
-                    endpoints[key] = (kind, pins + ((bit_name, value(net)),), crossed or net in through)
+                    endpoints[key] = (kind, pins + ((bit_name, number),), crossed or net in through)
     undriven_count = sum(1 for _, pins, _ in endpoints.values() for _, number in pins if number == undriven)
     return endpoints, undriven_count
 
 
-def unit_of(name):
+# A name's unit is its first component. Given the kept units, a unit that
+# synthesis mapped with the top level counts as the top level.
+def unit_of(name, kept=None):
     head, dot, _ = name.partition(".")
-    return head if dot else "top"
+    if kept is None:
+        return head if dot else "top"
+    parts = name.split(".")
+    for length in range(1, len(parts)):
+        prefix = ".".join(parts[:length])
+        if prefix in kept:
+            return prefix
+    return "top"
+
+
+# The kept units are those whose own gates carry the names that the mapper
+# gives inside a module
+def kept_units(netlist):
+    kept = set()
+    for master, name, _ in netlist.instances:
+        prefix, dot, rest = name.rpartition(".")
+        if dot and netlist.cells[master].kind == "logic" and GATE_NAME.fullmatch(rest):
+            kept.add(prefix)
+    return kept
 
 
 def main():
@@ -528,6 +576,9 @@ def main():
     parser.add_argument("--list", metavar="FILE", help="write every differing endpoint to FILE")
     parser.add_argument("--row", metavar="FILE", help="append one row of results to the table in FILE")
     parser.add_argument("--label", default=None, help="name of the comparison in the row")
+    parser.add_argument("--unit-cones", action="store_true",
+                        help="stop each cone at the gates of other kept units, so that it compares one "
+                             "unit's own gates; units mapped with the top level count as the top level")
     options = parser.parse_args()
     started = time.time()
     label = options.label or os.path.basename(os.path.dirname(os.path.abspath(options.variant)))
@@ -554,7 +605,17 @@ def main():
         results = []
         for netlist in netlists:
             netlist.link(cells)
-            endpoints, undriven_count = cone_signatures(netlist, signatures, set(options.changed))
+        kept = None
+        if options.unit_cones:
+            kept = kept_units(netlists[0])
+            if kept != kept_units(netlists[1]):
+                raise InputError("the two netlists keep different units: "
+                                 + " ".join(sorted(kept ^ kept_units(netlists[1]))))
+            if not kept:
+                raise InputError(f"{options.base} keeps no unit apart from the top level")
+            say(f"kept units: {' '.join(sorted(kept))}; the rest counts as top")
+        for netlist in netlists:
+            endpoints, undriven_count = cone_signatures(netlist, signatures, set(options.changed), kept)
             counts = {}
             for kind, _, _ in endpoints.values():
                 counts[kind] = counts.get(kind, 0) + 1
@@ -566,7 +627,7 @@ def main():
         return 2
 
     base, variant = results
-    units = sorted({unit_of(name) for name in list(base) + list(variant)})
+    units = sorted({unit_of(name, kept) for name in list(base) + list(variant)})
     unknown = [unit for unit in options.changed if unit not in units]
     if unknown:
         say(f"FAIL --changed names {' '.join(unknown)}, in neither netlist (units: {' '.join(units)})")
@@ -578,7 +639,7 @@ def main():
     flip_flops = {"compared": 0, "differ": 0}
     listed = []
     for name in sorted(set(base) | set(variant)):
-        unit = unit_of(name)
+        unit = unit_of(name, kept)
         if name not in variant or name not in base:
             side = "base" if name in base else "variant"
             kind, _, through = base.get(name) or variant.get(name)
