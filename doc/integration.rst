@@ -314,11 +314,10 @@ The four first stages of the reset synchronizers are not scanned.
 Hand-off views
 --------------
 
-``make handoff`` writes every view of release 1.1's final database into
-``build/eco/corrected_irq/handoff/``, reads each one back with the tool that
-uses it, and lists them in ``manifest.txt`` with the commit and build that
-made them. ``make handoff-1.0`` writes the same views of release 1.0 into
-``build/handoff/``.
+``make handoff`` writes every view of release 1.2's final database into
+``build/handoff/``, reads each one back with the tool that uses it, and
+lists them in ``manifest.txt`` with the commit and build that made them. It
+also writes the spare map.
 
 =========================== =============================================================
 File                        Content
@@ -337,6 +336,9 @@ TT, FF                      extraction rules, so the three files hold the same v
 ``floe_gso_tracks.txt``     share of M6 and M7 tracks held by the grid per rail, beside
                             the rail's static IR drop
 ``manifest.txt``            every file with its commit, checkout state, build and run
+``floe_gso_spares.txt``     every spare cell and hold tie with its master, place,
+                            orientation and group, and each revision tie of ID with the
+                            tie of the opposite value beside it
 =========================== =============================================================
 
 You read the views on the derived technology. To derive it from the
@@ -362,15 +364,14 @@ From a clean checkout, with the tools of the README installed, run::
 
     make signoff
 
-It derives the platform, synthesizes, runs every stage of release 1.0 to the
-GDS, and then runs its sign-off, its hand-off views and its own checks. It
-goes on with release 1.1's ECO on that final database, the ECO's sign-off,
-views and own checks. The track report takes each rail's IR drop from the
-sign-off run of the same release. ``make handoff`` (or ``make handoff-1.0``)
-alone reuses the sign-off report of its release, in
-``build/signoff/eco/`` or ``build/signoff/full/``, and fails if that report
-judged another final database. HANDOFF_RUN names the
-run in the manifest, and defaults to the build folder's name.
+It derives the platform, synthesizes, runs every stage of release 1.2 to the
+GDS, and then runs its sign-off, its hand-off views and its own checks. The
+track report takes each rail's IR drop from the sign-off run.
+``make handoff`` alone reuses the sign-off report in
+``build/signoff/full/``, and fails if that report judged another final
+database. HANDOFF_RUN names the run in the manifest, and defaults to the
+build folder's name. Releases 1.0 and 1.1 are rebuilt from their own
+commits, as the README's release table gives.
 
 The whole build takes several hours. In full-6 and full-7, on eight
 cores, synthesis took 6 minutes, global placement 7, the tree 15, global

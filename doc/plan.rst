@@ -77,6 +77,37 @@ ring_sram            fakeram_256x128 wrapper
 record_sram          fakeregfile_128x64 wrapper
 ==================== ============================================================
 
+Synthesis units
+---------------
+
+Synthesis maps most units as modules of their own, so that a fix inside one
+of them leaves the gates of every other unit as they were. Sign-off's
+equivalence check then finds the unchanged units gate for gate, and a
+metal-only fix needs to touch only the unit that it changes. These units
+carry ``(* keep_hierarchy *)``:
+
+- vtx_in_slice, position_quantizer, strip_assembler, delta_coder and
+  line_packer
+- both secded_encoder and both secded_decoder instances
+- record_store, setup_out_slice, reg_block and fabric_pipeline
+
+The space manager, ring store, L2 master, line fetcher, tile scanner and
+vertex decompressor are mapped together with the top level. Paths through
+three or four of them end in one cycle. A tile match reaches the line fetch
+through the space manager's range check and the ring arbiter, for example.
+The mapper sees one module at a time, with every input arriving at the clock
+edge and every output due at the period, so it cannot shorten a path that is
+split across modules. Kept apart, these six units missed setup by 493 ps
+after placement. Merged, their worst path after placement came within
+1.5 ps of a flat synthesis's, and detailed placement met setup in both
+(run record *Runs units-1 to units-3 and flat-1*). A fix in one of them changes
+the gates of all six, and its equivalence is proved over the merged logic.
+The wrappers are mapped with the unit that holds them.
+
+flow/scripts/synth.sh flattens the mapped netlist afterwards without
+changing a gate. Every later stage and sign-off read one module whose names
+join the module path with dots, as before.
+
 Signals between the parts
 -------------------------
 
@@ -616,6 +647,74 @@ are as in full-4, because the tree and its delay chains are built the same
 way, and clock power rose by 0.3 mW. The SRAM clock pins still arrive
 31.6 ps after the register mean, outside the 20 ps target, but hold at the
 SRAM inputs met at FF (+5.5 ps worst over the block, sign-off of full-7).
+
+Spare cells and revision ties
+-----------------------------
+
+A fix after tape-out is cheapest in the metal layers alone, so the base
+layers hold spare cells for it. flow/scripts/spares.tcl places 51 groups
+after the power grid and before global placement. Their cells are FIRM, so
+no placer or repair moves them, and do-not-touch, so that timing repair,
+the tree and the ECO stage leave them alone. The spare flip-flops are the
+exception, because a do-not-touch flip-flop stops the tree builder. Nothing
+in those stages edits a cell whose inputs are tied and whose outputs are
+open, and the spare map checks that every spare is where the spare stage
+placed it.
+
+Release 1.1's change took 18 flip-flops, 77 gates (16 XOR2, 26 inverters,
+6 AND2, 6 AND3, 7 AND4, 5 OR4, 2 OR2, 4 NOR2, 1 NAND3, 2 AO21, 1 AO22 and 1
+OA21) and 164 BUFx2 for hold (run eco-irq-2). A metal-only fix of that kind is a few state bits with their compare
+and enable logic, so each group holds the mix below. A larger fix takes
+cells from the neighbouring groups, 26 to 28 um away.
+
+======================= ===== ==================================================
+Cell                    Count Use
+======================= ===== ==================================================
+SDFHx1 (LVT)            2     state bits
+BUFx2                   4     hold delay and repeaters
+INVx1                   4     polarity
+NAND2x1, NOR2x1         2, 2  decode
+AND2x2, OR2x2           2, 2  enables
+NAND3x1, AND4x1, OR4x1  1, 1, 1 wide decode and compare trees
+AO21x1, OA21x2          1, 1  set and clear terms
+AOI21x1, OAI21x1        1, 1
+AO22x1, AOI22x1         1, 1  two-way selects
+XOR2x1, XNOR2x1         2, 1  compares and parity
+TIEHIx1, TIELOx1        1, 1  new constants
+======================= ===== ==================================================
+
+That is 32 cells a group and 1,632 in all, 1.4 % of the placed cells. The
+logic is RVT, as the fixes of release 1.1 were. The inputs of each row of a
+group are held low by TIELO cells of their own, at most ten pins each (408
+in all), so that a fix disconnects one spare input without touching the
+others. The outputs are open.
+
+The groups start from a grid of 9 by 6 points, 27.6 x 25.9 um apart. Each
+point moves to the nearest place outside the macros, their halos and the
+bank channels, and a point with none within half a pitch is dropped. Then a
+group is added wherever a cell site still lies more than 24 um from a group
+centre. The middles of the bank channels lie 25 to 33 um from anything
+outside them, so six groups stand in the channels (g16 to g18, g24, g25 and
+g36). Every design cell lies within 30 um of a group, which the spare map
+checks on the final database.
+
+The spare flip-flops are clocked from clk_core ahead of the tree and are
+not stitched into the scan chains. Sign-off counts an unclocked register as
+unconstrained, and a fix that uses one finds its clock pin already on the
+balanced tree. A chain through the spares would have to be cut and stitched
+again by any fix that used one, so their scan enable, scan input and data
+input are tied low. The tree gets 102 more sinks, 0.6 % of its registers.
+Nothing observes the spares, so scan tests none of their faults. They are
+not part of the function, and no coverage figure of the project counts
+them.
+
+Each bit of ID's revision byte comes from a tie cell of its own
+(revision_tie, a kit cell instance that synthesis keeps). The spare stage
+marks the eight ties and their nets do-not-touch, and after detailed
+placement flow/scripts/detail_place.tcl puts a tie of the opposite value in
+the next free site of the same row and fixes both. A later release changes
+a bit of REVISION by moving the bit's net from one tie to the other in the
+metal layers.
 
 Power grid
 ----------

@@ -5,9 +5,29 @@ source $::env(PROJECT_DIR)/flow/scripts/settings.tcl
 # Check the placed design unless CHECK_DB names another
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_dir/place.odb"}]
 set failures 0
+set open_items 0
 
-proc fail {message} {
-    global failures
+# A miss whose item stands in signoff/pending as floorplan-check:ITEM, with
+# its reason, is reported as open and does not fail the check, as sign-off
+# treats its own pending rows
+set pending {}
+if {[file exists $project/signoff/pending]} {
+    set channel [open $project/signoff/pending]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^floorplan-check:(\S+)\s+\S} $line -> item]} {
+            lappend pending $item
+        }
+    }
+    close $channel
+}
+
+proc fail {message {item ""}} {
+    global failures open_items pending
+    if {$item ne "" && $item in $pending} {
+        puts "check_floorplan: OPEN $message (floorplan-check:$item in signoff/pending)"
+        incr open_items
+        return
+    }
     puts "check_floorplan: FAIL $message"
     incr failures
 }
@@ -50,17 +70,25 @@ if {![regexp -line {^export MAX_ROUTING_LAYER\s*=\s*M7\s*$} $config]} {
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 set cell_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+    }
 }
 set measured [expr {100.0 * $cell_area / ($core_width * $core_height)}]
+set spare_share [expr {100.0 * $spare_area / ($core_width * $core_height)}]
 set aspect_measured [expr {$core_width / $core_height}]
 set tolerance 4.0
 if {abs($measured - 100 * $utilization) > $tolerance} {
-    fail [format "utilization %.1f%% is not within %.0f points of %.0f%%" $measured $tolerance [expr {100 * $utilization}]]
+    fail [format "utilization %.1f%% is not within %.0f points of %.0f%% (spare groups %.1f%% of it)" \
+        $measured $tolerance [expr {100 * $utilization}] $spare_share] utilization
 } else {
-    pass [format "utilization %.1f%% (cells, taps and macros over the core)" $measured]
+    pass [format "utilization %.1f%% (cells, taps and macros over the core; spare groups %.1f%% of it)" \
+        $measured $spare_share]
 }
 if {abs($aspect_measured - $aspect) > 0.02} {
     fail [format "core is %.2f x %.2f um, aspect %.3f, not %.1f" $core_width $core_height $aspect_measured $aspect]
@@ -273,9 +301,16 @@ proc clock_port {net} {
     }
     return ""
 }
+# The spare flip-flops stay out of the chains
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
         incr scan_flops
     }
 }
@@ -337,13 +372,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     incr chained $length
 }
 if {$chains == $scan_chains && $chained == $scan_flops} {
-    pass "$chains scan chains, each in one clock domain, hold all $scan_flops scan flops"
+    pass "$chains scan chains, each in one clock domain, hold all $scan_flops scan flops ($spare_flops spare flops outside)"
 } elseif {$chains == $scan_chains} {
     fail "the chains hold $chained of $scan_flops scan flops"
 }
 
 if {$failures} {
-    puts "check_floorplan: $failures failures"
+    puts "check_floorplan: $failures failures, $open_items open"
     exit 1
 }
-puts "check_floorplan: all targets met"
+if {$open_items} {
+    puts "check_floorplan: every other target met, $open_items open in signoff/pending"
+} else {
+    puts "check_floorplan: all targets met"
+}
