@@ -1,105 +1,106 @@
-Run stability-1: synthesis stability of the kept units
-======================================================
+Runs stability-1 and stability-2: synthesis stability of the kept units
+======================================================================
 
-Release 1.2 keeps every unit of the plan as its own module through
-technology mapping, so that a one-line fix changes the gates of its own unit
-and no others. Run stability-1 measured that. It ran ``make
-synth-stability`` at commit c280619 in an empty build folder, on cores 8 to
-11::
-
-    taskset -c 8-11 make -j2 synth-stability THREADS=4
-
-The run made five syntheses (4 to 6.5 min each) and three comparisons (15 to
-18 s each) in 941 s. Each variant is a copy of rtl/ with one patch of
-tests/stability applied:
+Release 1.2 maps units of the plan as modules of their own, so that a
+one-line fix changes the gates of its own unit and no others (doc/plan.rst,
+Synthesis units). ``make synth-stability`` measures that. It synthesizes the
+base and two variants, each a copy of rtl/ with one patch of
+tests/stability applied, and the base and the first variant again with
+every ``(* keep_hierarchy *)`` removed, as releases 1.0 and 1.1 were
+synthesized:
 
 - reg_block_constant changes the reset value of TILES.X_M1 from 63 to 62.
 - space_manager_gate turns one AND of the next state of the space manager's
   plan_ready into an OR.
 
-The flat reference is the base and reg_block_constant again, each with every
-``(* keep_hierarchy *)`` line removed, so that they are synthesized flat as
-releases 1.0 and 1.1 were.
-
 scripts/cone_compare.py compares two netlists endpoint by endpoint. The
-endpoints are the data and control inputs of every flip-flop and clock gate,
-every input bit of a macro and every output port bit. An endpoint's cone is
-compared by its structure (cell masters and the pins that connect them, down
-to flip-flops, macros, input ports and constants), so a renamed gate or net
-makes no difference, while a different drive strength or threshold voltage
-does. Flip-flops are matched by name without the type suffix that yosys
-adds (``$_SDFF_PP0_`` and the like), because a changed reset value changes
-that suffix.
+endpoints are the data and control inputs of every flip-flop and clock
+gate, every input bit of a macro and every output port bit. An endpoint's
+cone is compared by its structure (cell masters and the pins that connect
+them, down to flip-flops, macros, input ports and constants), so a renamed
+gate or net makes no difference, while a different drive strength or
+threshold voltage does. Flip-flops are matched by name without the type
+suffix that yosys adds (``$_SDFF_PP0_`` and the like), because a changed
+reset value changes that suffix.
 
-Results
--------
+With ``--unit-cones`` a cone stops where it meets a gate of another kept
+unit, and the net there becomes a leaf, named as the netlist names it. The
+comparison then asks exactly whether each unit's own gates stayed as they
+were. The kept units are read from the netlist (a unit is kept when its
+gates carry the mapper's names inside it, ``u_reg_block._123_``), and the
+units that synthesis maps with the top level count as the top. Without the
+option, cones run on through every unit, which shows how far a change
+reaches through combinational outputs.
 
-======================= ================= =============== ========== ============ =========
-Variant                 Allowed to differ Endpoints       Differ     Differ       Verdict
-                                          (flip-flops)    inside     outside
-======================= ================= =============== ========== ============ =========
-reg_block_constant      u_reg_block       18,023 (15,994) 149        0            PASS
-space_manager_gate      u_space_manager   18,021 (15,992) 934        2,360        FAIL
-flat reg_block_constant none              17,933 (15,904) n.a.       12,700       report
-======================= ================= =============== ========== ============ =========
+Run stability-2
+---------------
 
-The figure that the kept units were to bring down is the share of
-flip-flops whose cone changes with one constant:
+``make -j3 synth-stability`` at commit 6ac88b4 in the build folder of this
+checkout, on cores 12 to 14 beside other runs. Each synthesis took 369 to
+433 s, each comparison 14 to 16 s.
+
+=========================== ============= ========= ======= ======== ============== =========
+Comparison                  Allowed to    Endpoints Differ  Differ   Flip-flops     Verdict
+                            differ                  inside  outside  with a changed
+                                                                     cone
+=========================== ============= ========= ======= ======== ============== =========
+reg_block_constant, unit    u_reg_block   18,022    124     0        124 of 15,993  PASS
+cones
+space_manager_gate, unit    top           18,002    9,764   0        9,198 of       PASS
+cones                                                                15,973
+reg_block_constant, whole   none          18,022    --      124      124 of 15,993  report
+cones
+space_manager_gate, whole   none          18,002    --      11,167   10,541 of      report
+cones                                                                15,973
+flat, reg_block_constant    none          17,933    --      12,607   11,993 of      report
+                                                                     15,904
+=========================== ============= ========= ======= ======== ============== =========
+
+The share of flip-flops whose cone a one-constant change moves:
 
 ============================== ================= ================ =====
 Synthesis                      Constant changed  Flip-flops with  Share
                                                  a changed cone
 ============================== ================= ================ =====
-Flat, run eco-corrected-irq    ID                11,050 of 15,886 69.6%
-Flat, stability-1              TILES.X_M1 reset  12,074 of 15,904 75.9%
-Kept units, stability-1        TILES.X_M1 reset  149 of 15,994    0.9%
+Flat, run eco-irq-1            ID                11,050 of 15,886 69.6 %
+Flat, stability-2              TILES.X_M1 reset  11,993 of 15,904 75.4 %
+Kept units, stability-2        TILES.X_M1 reset  124 of 15,993    0.8 %
 ============================== ================= ================ =====
 
-The first row is taken from the ECO record (section Equivalence), which
-does not say how it was counted, so it and the second row were not counted
-by the same script.
+The first row comes from the ECO record (section Equivalence), which does
+not say how it was counted, so it and the others were not counted by the
+same script.
 
-The flat pair also has 20 flip-flops on each side that appear in one
-netlist only. They are flip-flops that yosys left unnamed (``_196043_`` and
-the like), whose numbers shift from one flat synthesis to the next.
+The register block's outputs to other units are registered, so its change
+stays inside it even in whole cones. The space manager is mapped with the
+top level (doc/plan.rst), together with five other units, so its variant
+changes the gates of all six: 9,764 endpoints of the top level differ, and
+20 unnamed flip-flops of the top level (``_196043_`` and the like) stand in
+one netlist only on each side, since their numbers shift when the top level
+is mapped again. No endpoint of a kept unit differs in unit cones. In whole
+cones the top level's new gates reach 1,403 endpoints of the kept units
+through its combinational outputs, the write-path handshakes to the line
+packer among them, though none of those units' own gates changed.
 
-After the run, its base was compared by hand with a build of the same
-commit in another folder. The two files differ in 9 lines, all of them net
-names that carry the path of the RTL file
-(``u_tile_scanner.end_step$func$/<folder>/rtl/tile_scanner.v:359...``), and
-cone_compare finds none of their 18,023 endpoints different, so the
-synthesis is repeatable. Note that these names change with the folder of the
-checkout, so two netlists of the same RTL are equal in structure but not
-always in text.
+``make cone-compare-test`` met 9 of 9 expectations on stability-2's
+netlists. It passes the base against itself and the space manager variant
+in unit cones with the top level allowed, and fails on that variant when
+only u_reg_block may differ (whole and unit cones), on a NAND2 of the line
+packer turned NOR2 (whole and unit cones), on a renamed tile scanner
+flip-flop, on a line it cannot read and on a missing netlist.
 
-The space manager variant
--------------------------
+Run stability-1
+---------------
 
-cone_compare ended::
-
-    cone_compare: FAIL endpoints outside the changed units (u_space_manager) that differ or stand in one netlist only: 2360 (u_l2_master 1258, u_line_fetcher 62, u_line_packer 746, u_record_store 45, u_ring_store 45, u_secded_encoder0 1, u_secded_encoder1 1, u_tile_scanner 59, u_vertex_decompressor 143), 2360 of them with a gate of a changed unit in their cone (17.0 s)
-
-One changed gate made ABC map the whole space manager again, so 934 of its
-1,008 endpoints differ. Several of its outputs are combinational
-(wr_line_ready, line_write, spill_push, lr_spilled, wr_rec_ready,
-record_write_valid, failed_write_valid, retire_rd_valid), and the endpoints
-of the other units that read them have the space manager's new gates in
-their cones. Every one of the 2,360 differences outside is of that kind.
-After the run, the cells of both variants were compared by hand with the
-base's, unit by unit and as text. Outside the changed unit the only cells
-that differ are those that read or drive the path-named nets above (2 in
-u_tile_scanner, and 4 in u_space_manager for the register block variant),
-so no other unit's own gates moved. That text comparison is not part of the
-make target.
-
-The register block passed because its outputs to the other units are
-registered, and the cones of the ports that it drives through gates
-(cfg_awready and the like) came out the same.
-
-The check stays as it is and fails on this variant. A fix in a unit with
-combinational outputs can change the cones of the registers that read
-them, as it did here, even though no gate of those registers' own units
-changes.
+Run stability-1 (commit c280619) had every unit of the plan kept, before
+six of them were merged into the top level (run record *Runs units-1 to
+units-3 and flat-1*), and whole cones only. The register block variant
+passed (149 of 15,994 flip-flops, 0 outside). The space manager variant
+failed: 934 of its own 1,008 endpoints and 2,360 endpoints of other units
+differed, every one of the latter through the space manager's combinational
+outputs (wr_line_ready, line_write, spill_push and others). That failure
+led to the unit cones above, which tell a unit's own gates from what its
+outputs carry.
 
 Not checked
 -----------
@@ -110,10 +111,8 @@ Not checked
   computes another function.
 - Flip-flops are matched by name. A flip-flop renamed in one netlist is
   reported as missing from the other, and every cone that reads it differs.
+- Net names hold the path of the checkout (``u_tile_scanner.end_step$func$
+  /<folder>/rtl/tile_scanner.v:359...``), so netlists of the same RTL built
+  in two folders are equal in structure but not in text. In stability-1 two
+  such builds compared equal on every endpoint.
 - READ_LANES=1 and the netlists after scan insertion were not compared.
-
-``make cone-compare-test`` shows the comparison failing on the space
-manager variant when only u_reg_block may differ, on a NAND2 of the ring
-store turned NOR2, on a renamed tile scanner flip-flop, on a line it cannot
-read and on a missing netlist, and passing the base against itself (6 of 6
-expectations met on stability-1's netlists).
