@@ -4,7 +4,7 @@ Release 1.0 run
 Command and commit
 ------------------
 
-From a clean clone of commit 33d41c7 in /var/cache/floe_gso_release/src,
+From a clean clone of commit 33d41c7 in a folder outside the checkout,
 with its ``build`` a link to an empty folder, on cores 8-14::
 
     taskset -c 8-14 make -j2 signoff LATE_CPUS=8-14 LATE_THREADS=8 SIGNOFF_ARGS=--record

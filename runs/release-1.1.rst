@@ -4,7 +4,7 @@ Release 1.1 run
 Command and commit
 ------------------
 
-From a clean clone of commit 80e08f4 in /var/cache/floe_gso_rel3/repo, with
+From a clean clone of commit 80e08f4 in a folder outside the checkout, with
 its ``build`` a link to an empty folder and the locked limits beside the
 clone, with the default thread counts (8 threads, late stages on cores
 0-7)::
