@@ -64,6 +64,14 @@ eco-irq-2 80e08f4    1.1 ECO     +2.2 func SS      0                 +5.5 FF    
                      sign-off    +2.2 func SS      0                 +5.5 FF       n.r.      pass  15,743 + 6,742
 release-  80e08f4    1.0 sign-o. +5.6 func SS      0                 +5.5 FF       n.r.      pass  15,718 + 6,742
 1.1       (ab99c2b)  1.1 sign-o. +2.2 func SS      0                 +5.5 FF       n.r.      pass  15,743 + 6,742
+units-1   5111e2b    global pl.  -493.1 func       -100,532 func     n.r.          n.r.      n.r.  n.r.
+                     detail pl.  -244.5 func       -60,317 func      n.r.          n.r.      n.r.  22,146 with macros
+units-2   5111e2b    global pl.  -315.7 func       -96,797 func      n.r.          n.r.      n.r.  22,093 with macros
+(edited)
+units-3   ed2b1bf    global pl.  -119.7 func       -134,258 func     n.r.          n.r.      n.r.  21,976 with macros
+                     detail pl.  +4.5 func         0                 n.r.          n.r.      n.r.  22,028 with macros
+flat-1    ed2b1bf    global pl.  -201.5 func       -8,884 func       n.r.          n.r.      n.r.  21,570 with macros
+(flat)               detail pl.  +3.5 func         0                 n.r.          n.r.      n.r.  21,765 with macros
 ========= ========== =========== ================= ================= ============= ========= ===== =================
 
 Records: synth-1.rst, place-2.rst, place-3.rst, full-1.rst, place-6.rst,

@@ -11,7 +11,7 @@ import sys
 
 from png_image import colour, write_png
 
-scale = 6
+scale = 12
 
 
 def read_rows(path, fields):
