@@ -70,8 +70,12 @@ units-2   5111e2b    global pl.  -315.7 func       -96,797 func      n.r.       
 (edited)
 units-3   ed2b1bf    global pl.  -119.7 func       -134,258 func     n.r.          n.r.      n.r.  21,976 with macros
                      detail pl.  +4.5 func         0                 n.r.          n.r.      n.r.  22,028 with macros
-flat-1    ed2b1bf    global pl.  -201.5 func       -8,884 func       n.r.          n.r.      n.r.  21,570 with macros
-(flat)               detail pl.  +3.5 func         0                 n.r.          n.r.      n.r.  21,765 with macros
+units-4   ed2b1bf    global pl.  -212.7 func       -3,489 func       n.r.          n.r.      n.r.  n.r.
+(edited)             detail pl.  -0.4 func         -0.4 func         n.r.          n.r.      n.r.  21,996 with macros
+flat-1    6e4daaa    global pl.  -211.3 func       -4,971 func       n.r.          n.r.      n.r.  21,653 with macros
+(flat)               detail pl.  -15.8 func        -17.3 func        n.r.          n.r.      n.r.  21,849 with macros
+                     tree        -36.8 func        -288 func         +9.2 func FF  n.r.      n.r.  22,649 with macros
+                     global rt.  -46.0 func        -227 func         +9.6 func FF  0         n.r.  22,767 with macros
 ========= ========== =========== ================= ================= ============= ========= ===== =================
 
 Records: synth-1.rst, place-2.rst, place-3.rst, full-1.rst, place-6.rst,

@@ -18,16 +18,17 @@ units-2      as units-1, with the space manager, ring store, L2 master and  5111
              line fetcher mapped with the top level                         RTL edited
 units-3      as units-2, with the tile scanner and vertex decompressor      ed2b1bf
              mapped with the top level as well
-flat-1       the RTL of units-3 with every keep_hierarchy removed           ed2b1bf,
-             (``SYNTH_KEEP_UNITS=0``)                                       see below
+units-4      as units-3, with the line packer mapped with the top level     ed2b1bf,
+             as well                                                        RTL edited
+flat-1       the RTL of units-3 with every keep_hierarchy removed           6e4daaa
+             (``SYNTH_KEEP_UNITS=0``)
 ============ ============================================================== =========
 
-units-2 was a copy of the checkout with the four attributes removed by hand;
-units-3's RTL is the one committed in ed2b1bf. flat-1 ran the early stages
-from the working tree of 4e32c67 with ``SYNTH_KEEP_UNITS=0`` (its
-synthesis strips the attributes from a copy of rtl/), and its netlist is
-that of any later commit's flat synthesis, since only comments and
-attributes changed in rtl/ since.
+units-2 and units-4 were copies of the checkout with the attributes removed
+by hand. units-1 to units-3 ran the spare stage of 4e32c67, whose spare
+flip-flops were not yet clocked. flat-1 ran at 6e4daaa, whose stage inputs
+are those of ed2b1bf, through the tree and global routing on cores 8-14,
+beside the release run.
 
 Results
 -------
@@ -45,7 +46,8 @@ units-1  111,997    about      -493.1 / -100,532 -244.5 / -60,317  55.9 %
                     20,300
 units-2  112,363    20,269.4   -315.7 / -96,797  not run           55.8 %
 units-3  111,139    20,167.2   -119.7 / -134,258 +4.5 / 0          55.6 %
-flat-1   108,682    19,940.3   -201.5 / -8,884   +3.5 / 0          55.0 %
+units-4  110,910    20,168.9   -212.7 / -3,489   -0.4 / -0.4       not read
+flat-1   108,035    19,895.0   -211.3 / -4,971   -15.8 / -17.3     54.9 %
 ======== ========== ========== ================= ================= ================
 
 The cell areas are yosys's, macros included. units-1's synthesis report
@@ -63,11 +65,11 @@ L2 master and the space manager (to -98.5 ps) and 222 the chain above (to
 the tile scanner into the merged logic and on into the vertex decompressor
 (-315.7 ps and -271.0 ps). units-3 merged those two as well. Its worst
 endpoints cross from the line packer into the merged logic and back (-119.7
-ps), about where flat-1's internal paths stand (-118.2 ps; flat-1's worst
-was an L2 write-data port at -201.5 ps before port buffering), and its
-detailed placement met setup as flat-1's did. Its TNS after global
-placement is larger than flat-1's, with 2,207 failing clk_core endpoints
-against 416, most of them the line packer's wide data registers behind one
+ps), about where a flat synthesis's internal paths stood in the first flat run
+below (-118.2 ps; its worst was an L2 write-data port at -201.5 ps before port
+buffering), and its detailed placement met setup. Its TNS after global
+placement is far larger than the flat synthesis's, with 2,207 failing
+clk_core endpoints against 416 in that first flat run, most of them the line packer's wide data registers behind one
 stall term; the detailed-placement repair cleared them. The endpoint counts
 and the units that each path crosses were read from report_checks over every
 failing clk_core endpoint of the placed database, one session per run, with
@@ -82,8 +84,43 @@ strip_assembler, delta_coder, line_packer, the two secded_encoder and two
 secded_decoder instances, record_store, setup_out_slice, reg_block and
 fabric_pipeline, and maps the other six units with the top level.
 
-After global routing
---------------------
+units-4 shows where the rest of that TNS lies: with the line packer merged
+as well, the TNS after global placement fell to -3,489 ps, flat-1's level.
+The line packer stays kept in release 1.2, since its detailed placement met
+setup within 0.4 ps either way, and the tree and global routing below were
+judged with it kept.
 
-Filled in from the release run and from flat-1 taken on through the tree
-and global routing.
+After the tree and global routing
+---------------------------------
+
+Release 1.2 as built by its release run (units-3's synthesis, the spare
+flip-flops clocked), against flat-1, both at 8 threads with the same stage
+inputs. Setup and hold at SS in the func mode; the tree's figures are
+after its repair, by placement parasitics, and global routing's after its
+repair, by global-route parasitics. Both global routes had no overflow.
+
+=============================== =================== ===================
+Figure                          Release 1.2         flat-1
+                                (units kept)
+=============================== =================== ===================
+Synthesized cells               111,139             108,035
+Synthesized cell area           20,167.2 um2        19,895.0 um2
+Utilization at floorplan        55.6 %              54.9 %
+Global placement WNS / TNS      -248.6 / -144,259   -211.3 / -4,971
+Detailed placement WNS / TNS    -0.4 / -0.4         -15.8 / -17.3
+Tree WNS / TNS, hold            -56.7 / -800.4,     -36.8 / -288.2,
+                                +15.1               +18.5
+Global routing WNS / TNS, hold  -10.0 / -366.0,     -46.0 / -226.5,
+                                +22.7               +25.5
+Cell area after global routing  23,110 um2          22,767 um2
+=============================== =================== ===================
+
+Keeping the units costs 2.9 % more cells, 1.4 % more synthesized area and
+1.5 % more area after global routing. Setup lands within the scatter that
+placement alone brings. A first flat run, with the spare stage of 4e32c67
+and an RTL that differed from flat-1's only in comments (108,682 cells, the
+names of some nets carry line numbers), read -201.5 ps after global
+placement and +3.5 ps after detailed placement, against flat-1's -211.3 and
+-15.8 ps. The kept units leave more endpoints
+failing by a little (TNS -800 against -288 ps after the tree), most of them
+behind the line packer's boundary, as units-4 shows.
