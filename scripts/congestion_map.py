@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 # Routing demand map with the spare groups
 #
-# Usage: congestion_map.py TILES_CSV GROUPS_CSV OUT_PNG REPORT
+# Usage: congestion_map.py TILES_CSV GROUPS_CSV OUT_PNG REPORT [KEEPOUTS [RUN]]
 # Reads the tiles and boxes that congestion_map.tcl wrote, draws each tile's
 # demand as a share of its tracks (white at none, black at the fullest
 # tile), outlines macros in grey and spare groups in blue, and reports the
 # demand of the tiles under each group against the rest of the core.
 import csv
+import os
 import sys
 
 from png_image import colour, write_png
@@ -23,6 +24,8 @@ def read_rows(path, fields):
 
 
 tiles_path, groups_path, out, report_path = sys.argv[1:5]
+keepout_path = sys.argv[5] if len(sys.argv) > 5 else None
+run_name = sys.argv[6] if len(sys.argv) > 6 else os.path.basename(tiles_path)
 tiles = read_rows(tiles_path, ["x0_um", "y0_um", "x1_um", "y1_um", "demand", "capacity"])
 boxes = read_rows(groups_path, ["name", "x0_um", "y0_um", "x1_um", "y1_um"])
 tile_um = float(tiles[0]["x1_um"]) - float(tiles[0]["x0_um"])
@@ -74,6 +77,18 @@ lines.append(f"congestion_map: {len(crowded)} of {len(groups)} groups touch a ti
 with open(report_path, "w") as handle:
     handle.write("\n".join(lines) + "\n")
 print("\n".join(lines[:2] + lines[-1:]))
+
+# Optionally write the tiles above the core's 90th percentile as boxes that
+# the spare stage keeps its groups out of
+if keepout_path:
+    with open(keepout_path, "w") as handle:
+        handle.write(f"# Written by scripts/congestion_map.py from the global route of {run_name}: tiles of {tile_um:.1f} um outside\n"
+                     f"# the macros whose routing demand lies above the core's 90th percentile ({high:.3f}).\n"
+                     "# x0_um y0_um x1_um y1_um\n")
+        for (column, row), value in sorted(usage.items()):
+            if (column, row) not in macro_tiles and value > high:
+                handle.write(f"{column * tile_um:.1f} {row * tile_um:.1f} {(column + 1) * tile_um:.1f} {(row + 1) * tile_um:.1f}\n")
+    print(f"congestion_map: wrote {keepout_path}")
 
 # Picture, north up
 pixels = [[255] * (3 * columns * scale) for _ in range(rows * scale)]
