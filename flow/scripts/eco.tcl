@@ -168,6 +168,59 @@ foreach net [$block getNets] {
         }
     }
 
+    # Reach every pin whose gcell no guide covers, on M2 along the row and
+    # M3 along the column to the nearest node. The guides of a clock leaf can
+    # miss a register that detailed placement moved after the last global
+    # route (GRT-0263 in the release-1.2 run).
+    set pin_points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                lappend pin_points [list $x $y]
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend pin_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    foreach point $pin_points {
+        lassign $point x y
+        set pi [expr {$x / $pitch_x}]
+        set pj [expr {$y / $pitch_y}]
+        if {[llength [dict keys $nodes "$pi $pj *"]]} {
+            continue
+        }
+        set best ""
+        set best_distance 0
+        foreach node [dict keys $nodes] {
+            lassign $node i j level
+            set distance [expr {abs($i - $pi) + abs($j - $pj)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $node
+                set best_distance $distance
+            }
+        }
+        lassign $best bi bj blevel
+        dict set nodes "$pi $pj 1" 1
+        set step [expr {$bi >= $pi ? 1 : -1}]
+        for {set i $pi} {$i != $bi} {incr i $step} {
+            dict set nodes "$i $pj 2" 1
+            dict set nodes "[expr {$i + $step}] $pj 2" 1
+            lappend edges [list "$i $pj 2" "[expr {$i + $step}] $pj 2"]
+        }
+        dict set nodes "$bi $pj 2" 1
+        dict set nodes "$bi $pj 3" 1
+        set step [expr {$bj >= $pj ? 1 : -1}]
+        for {set j $pj} {$j != $bj} {incr j $step} {
+            dict set nodes "$bi $j 3" 1
+            dict set nodes "$bi [expr {$j + $step}] 3" 1
+            lappend edges [list "$bi $j 3" "$bi [expr {$j + $step}] 3"]
+        }
+        puts "eco: [$net getName] reaches a pin at gcell ($pi, $pj) outside its guides, $best_distance gcells away"
+    }
+
     # Via stacks
     set stacks [dict create]
     foreach node [dict keys $nodes] {
