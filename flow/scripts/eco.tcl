@@ -139,6 +139,9 @@ for {set level 0} {$level <= [$tech getRoutingLayerCount]} {incr level} {
 }
 set segment_file $eco_dir/$input.segments
 set channel [open $segment_file w]
+set stubs 0
+set longest_stub 0
+set longest_net ""
 foreach net [$block getNets] {
     set guides [$net getGuides]
     if {[llength $guides] == 0} {
@@ -168,57 +171,59 @@ foreach net [$block getNets] {
         }
     }
 
-    # Reach every pin whose gcell no guide covers, on M2 along the row and
-    # M3 along the column to the nearest node. The guides of a clock leaf can
-    # miss a register that detailed placement moved after the last global
-    # route (GRT-0263 in the release-1.2 run).
-    set pin_points {}
+    # Reach every gcell that a pin touches and no guide covers, on M2 along
+    # the row and M3 along the column to the net's nearest node. The router
+    # may place a pin that straddles a gcell edge in either gcell, and in the
+    # release-1.2 run it placed the clock pin of one register of a clock
+    # leaf outside the leaf's saved guides (GRT-0263).
+    set pin_boxes {}
     foreach iterm [$net getITerms] {
         if {[$iterm getSigType] ni {POWER GROUND}} {
-            lassign [$iterm getAvgXY] found x y
-            if {$found} {
-                lappend pin_points [list $x $y]
-            }
+            lappend pin_boxes [$iterm getBBox]
         }
     }
     foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend pin_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        lappend pin_boxes [$bterm getBBox]
     }
-    foreach point $pin_points {
-        lassign $point x y
-        set pi [expr {$x / $pitch_x}]
-        set pj [expr {$y / $pitch_y}]
-        if {[llength [dict keys $nodes "$pi $pj *"]]} {
-            continue
-        }
-        set best ""
-        set best_distance 0
-        foreach node [dict keys $nodes] {
-            lassign $node i j level
-            set distance [expr {abs($i - $pi) + abs($j - $pj)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $node
-                set best_distance $distance
+    foreach box $pin_boxes {
+        for {set pi [expr {[$box xMin] / $pitch_x}]} {$pi <= ([$box xMax] - 1) / $pitch_x} {incr pi} {
+            for {set pj [expr {[$box yMin] / $pitch_y}]} {$pj <= ([$box yMax] - 1) / $pitch_y} {incr pj} {
+                if {[llength [dict keys $nodes "$pi $pj *"]]} {
+                    continue
+                }
+                set best ""
+                set best_distance 0
+                foreach node [dict keys $nodes] {
+                    lassign $node i j level
+                    set distance [expr {abs($i - $pi) + abs($j - $pj)}]
+                    if {$best eq "" || $distance < $best_distance} {
+                        set best $node
+                        set best_distance $distance
+                    }
+                }
+                lassign $best bi bj blevel
+                dict set nodes "$pi $pj 1" 1
+                set step [expr {$bi >= $pi ? 1 : -1}]
+                for {set i $pi} {$i != $bi} {incr i $step} {
+                    dict set nodes "$i $pj 2" 1
+                    dict set nodes "[expr {$i + $step}] $pj 2" 1
+                    lappend edges [list "$i $pj 2" "[expr {$i + $step}] $pj 2"]
+                }
+                dict set nodes "$bi $pj 2" 1
+                dict set nodes "$bi $pj 3" 1
+                set step [expr {$bj >= $pj ? 1 : -1}]
+                for {set j $pj} {$j != $bj} {incr j $step} {
+                    dict set nodes "$bi $j 3" 1
+                    dict set nodes "$bi [expr {$j + $step}] 3" 1
+                    lappend edges [list "$bi $j 3" "$bi [expr {$j + $step}] 3"]
+                }
+                incr stubs
+                if {$best_distance > $longest_stub} {
+                    set longest_stub $best_distance
+                    set longest_net [$net getName]
+                }
             }
         }
-        lassign $best bi bj blevel
-        dict set nodes "$pi $pj 1" 1
-        set step [expr {$bi >= $pi ? 1 : -1}]
-        for {set i $pi} {$i != $bi} {incr i $step} {
-            dict set nodes "$i $pj 2" 1
-            dict set nodes "[expr {$i + $step}] $pj 2" 1
-            lappend edges [list "$i $pj 2" "[expr {$i + $step}] $pj 2"]
-        }
-        dict set nodes "$bi $pj 2" 1
-        dict set nodes "$bi $pj 3" 1
-        set step [expr {$bj >= $pj ? 1 : -1}]
-        for {set j $pj} {$j != $bj} {incr j $step} {
-            dict set nodes "$bi $j 3" 1
-            dict set nodes "$bi [expr {$j + $step}] 3" 1
-            lappend edges [list "$bi $j 3" "$bi [expr {$j + $step}] 3"]
-        }
-        puts "eco: [$net getName] reaches a pin at gcell ($pi, $pj) outside its guides, $best_distance gcells away"
     }
 
     # Via stacks
@@ -269,6 +274,7 @@ foreach net [$block getNets] {
     puts $channel ")"
 }
 close $channel
+puts "eco: $stubs pin gcells reached outside the saved guides, the farthest $longest_stub gcells away (net $longest_net)"
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 grt::read_segments $segment_file
 global_route -start_incremental
