@@ -1,0 +1,108 @@
+Release 1.2 run, first attempt
+==============================
+
+Command and commit
+------------------
+
+From a clean clone of commit ed2b1bf in a folder outside the checkout, with
+its ``build`` a link to an empty folder and the locked limits beside the
+clone, with the default thread counts (8 threads, late stages on cores
+0-7)::
+
+    make signoff
+
+The run started at 22:29 UTC and stopped at 00:34 UTC, when the ECO stage
+failed after 405 s. Nothing in the clone was changed while it ran. Cores
+8-14 carried the flat comparison run flat-1 and other trials at the same
+time, so the stage times are not those of a quiet machine.
+
+The failure
+-----------
+
+The ECO stage extracts the routed database, loads its saved global routes
+into the router as segments, and repairs from the extraction. Loading the
+segments stopped::
+
+    eco: before, extracted SS: setup WNS -10.8 TNS -188.9 ps, hold WNS 16.7 TNS 0.0 ps
+    eco: before, extracted FF: setup WNS 147.4 TNS 0.0 ps, hold WNS -0.4 TNS -0.4 ps
+    eco: before, extracted: 0 slew and 0 capacitance violations at SS and FF
+    [ERROR GRT-0263] Pin(s) u_ring_store.refill_held_word\[79\]$_SDFFCE_PP0P_/CLK not covered in net clknet_leaf_190_clk_core_regs.
+
+The segments are built from the guides that the database keeps from the
+global-route stage, with a node in every gcell that a guide covers. The
+guides of this clock leaf do not cover the gcell of one of its registers.
+The detailed router had routed the net in full (0 router violations), so
+only the saved guides were out of date. The likeliest cause is a register
+that the legalisation after the global-route stage's repair moved into the
+next gcell, but that was not traced. Release 1.0's runs met no such pin.
+
+The ECO stage of commit e5b6b83 now gives a pin that no guide reaches a
+short route on M2 along the row and M3 along the column to the nearest gcell
+of its net, and prints each one. The run must be made again from a clean
+clone of a commit that holds that fix, so release 1.2 is not signed off.
+
+Stage times
+-----------
+
+============================== ============
+Stage                          Time (s)
+============================== ============
+synthesis                      380
+floorplan to power grid        96
+spare groups                   9
+global placement               495
+detailed placement             121
+scan stitching                 75
+tree                           1,738
+global routing                 1,532
+detailed routing               2,651
+ECO                            405, failed
+============================== ============
+
+Figures to the failure
+----------------------
+
+=============================== =========================================
+Stage                           Figures (func, SS unless noted)
+=============================== =========================================
+Synthesis                       111,139 cells, SLVT 15.8 %
+Spare groups                    51 groups, 1,632 spare cells, 408 hold ties,
+                                every cell site within 22.4 um of a group
+                                centre
+Global placement                WNS -248.6 ps, TNS -144,259 ps
+Detailed placement              WNS -0.4 ps, TNS -0.4 ps
+Tree, after repair              setup WNS -56.7 ps, TNS -800.4 ps; hold
+                                +15.1 ps, FF +6.2 ps
+Global routing, after repair    setup WNS -10.0 ps, TNS -366.0 ps; hold
+                                +22.7 ps, FF +7.6 ps; overflow 0
+Detailed routing                0 router violations, 0 antenna violations
+Extracted, before the ECO       setup WNS -10.8 ps, TNS -188.9 ps; hold
+                                +16.7 ps, FF -0.4 ps
+=============================== =========================================
+
+The worst paths after the tree run from u_line_packer.wr_line_valid through
+the logic mapped with the top level (the space manager's write handshake)
+and back into the line packer's head_line, the boundary that run units-4
+found costly (run record *Runs units-1 to units-3 and flat-1*).
+
+Congestion around the spare groups
+----------------------------------
+
+``scripts/congestion_map.tcl`` and ``scripts/congestion_map.py`` (the rules
+of ``make congestion-map``, run by hand on this run's global-route database
+from another folder) read the routing demand of the global route in 5 um
+tiles::
+
+    congestion_map: 1238 routed tiles of 5.0 um outside the macros, demand as a share of the tracks on M2 to M7
+    congestion_map: core median 0.374, 90th percentile 0.513, fullest tile 0.867
+    congestion_map: 7 of 51 groups touch a tile above the core's 90th percentile (g00, g12, g14, g15, g19, g20, g39)
+
+.. image:: images/congestion-release-1.2.png
+
+The crowded tiles lie along the south band under the ring, at the north
+ends of the western ring pair, in the south-west corner and at the L2 and
+vertex pins. g00, g12, g19 and g39 stand in the south band, g20 under ring
+bank 1, and g14 and g15 north of ring bank 0. The six groups in the bank
+channels lie in tiles of low demand (the channels' partial blockages keep
+cells, and so wires, out). No tile overflowed, and the fullest tile under a
+group holds 65 % of its tracks.
