@@ -75,7 +75,7 @@ $(eval $(call stage_rule,floorplan,synth,synth,$(STAMPS)/platform.stamp))
 $(eval $(call stage_rule,scan,floorplan,floorplan,))
 $(eval $(call stage_rule,tapcell,scan,scan,))
 $(eval $(call stage_rule,pdn,tapcell,tapcell,))
-$(eval $(call stage_rule,spares,pdn,pdn,))
+$(eval $(call stage_rule,spares,pdn,pdn,flow/spare_keepouts.txt))
 $(eval $(call stage_rule,place,spares,spares,))
 $(eval $(call stage_rule,detail_place,place,place,flow/scripts/fanout_tree.tcl))
 

@@ -435,10 +435,10 @@ module floe_gso #(
     );
 
     // Storage
-    // The space manager, ring store, L2 master, line fetcher, tile scanner
-    // and vertex decompressor are mapped together with this level. Their
-    // paths run through three or four of them in one cycle, and kept apart
-    // they missed setup by 0.3 to 0.5 ns after placement.
+    // The line packer, space manager, ring store, L2 master, line fetcher,
+    // tile scanner and vertex decompressor are mapped together with this
+    // level. Their paths run through three or four of them in one cycle, and
+    // kept apart they missed setup by 0.3 to 0.5 ns after placement.
 
     space_manager u_space_manager (
         .clk                   (clk_core),

@@ -1,8 +1,5 @@
 // Line packer
 
-// Synthesis maps this unit as a module of its own, so that a change in
-// another unit leaves its gates as they are.
-(* keep_hierarchy *)
 module line_packer (
   input  wire         clk,
   input  wire         rst,

@@ -78,6 +78,23 @@ proc inside {x y boxes {margin 0.0}} {
     return 0
 }
 
+# Keep groups out of the tiles where the routing crowds: those that the
+# global route of an earlier build of this base found above the core's 90th
+# percentile of demand (flow/spare_keepouts.txt)
+set crowded_boxes {}
+set channel [open $project/flow/spare_keepouts.txt]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+        continue
+    }
+    if {[llength $line] != 4 || ![string is double -strict [lindex $line 0]]} {
+        error "spares: cannot read '$line' in flow/spare_keepouts.txt"
+    }
+    lappend crowded_boxes $line
+}
+close $channel
+puts "spares: [llength $crowded_boxes] crowded tiles kept clear of groups"
+
 # Sample the area that standard cells can take
 lassign $core_box core_x0 core_y0 core_x1 core_y1
 set cell_points {}
@@ -90,7 +107,7 @@ for {set y [expr {$core_y0 + 1.0}]} {$y < $core_y1} {set y [expr {$y + $sample_s
         }
         lappend cell_points [list $x $y]
         if {$x > $core_x0 + 4.0 && $x < $core_x1 - 4.0 && $y > $core_y0 + 3.0 && $y < $core_y1 - 3.0
-            && ![inside $x $y $hard_boxes 3.0]} {
+            && ![inside $x $y $hard_boxes 3.0] && ![inside $x $y $crowded_boxes 2.5]} {
             if {[inside $x $y $channel_boxes 1.0]} {
                 lappend channel_points [list $x $y]
             } else {
