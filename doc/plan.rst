@@ -86,22 +86,25 @@ equivalence check then finds the unchanged units gate for gate, and a
 metal-only fix needs to touch only the unit that it changes. These units
 carry ``(* keep_hierarchy *)``:
 
-- vtx_in_slice, position_quantizer, strip_assembler, delta_coder and
-  line_packer
+- vtx_in_slice, position_quantizer, strip_assembler and delta_coder
 - both secded_encoder and both secded_decoder instances
 - record_store, setup_out_slice, reg_block and fabric_pipeline
 
-The space manager, ring store, L2 master, line fetcher, tile scanner and
-vertex decompressor are mapped together with the top level. Paths through
+The line packer, space manager, ring store, L2 master, line fetcher, tile
+scanner and vertex decompressor are mapped together with the top level. Paths through
 three or four of them end in one cycle. A tile match reaches the line fetch
 through the space manager's range check and the ring arbiter, for example.
 The mapper sees one module at a time, with every input arriving at the clock
 edge and every output due at the period, so it cannot shorten a path that is
-split across modules. Kept apart, these six units missed setup by 493 ps
-after placement. Merged, their worst path after placement came within
-1.5 ps of a flat synthesis's, and detailed placement met setup in both
-(run record *Runs units-1 to units-3 and flat-1*). A fix in one of them changes
-the gates of all six, and its equivalence is proved over the merged logic.
+split across modules. Kept apart, six of these units missed setup by
+493 ps after placement. Merged, their worst path after placement came
+within 1.5 ps of a flat synthesis's, but 2,207 endpoints still failed,
+most of them on the line packer's write handshake with the space manager,
+which the first release-1.2 run also found worst after the tree. With the
+line packer merged as well, TNS after global placement fell from -134 ns
+to -3.5 ns, as low as a flat synthesis's (run record *Runs units-1 to
+units-4 and flat-1*). A fix in one of these seven units changes the gates of
+all of them, and its equivalence is proved over the merged logic.
 The wrappers are mapped with the unit that holds them.
 
 flow/scripts/synth.sh flattens the mapped netlist afterwards without
@@ -652,7 +655,7 @@ Spare cells and revision ties
 -----------------------------
 
 A fix after tape-out is cheapest in the metal layers alone, so the base
-layers hold spare cells for it. flow/scripts/spares.tcl places 51 groups
+layers hold spare cells for it. flow/scripts/spares.tcl places 50 groups
 after the power grid and before global placement. Their cells are FIRM, so
 no placer or repair moves them, and do-not-touch, so that timing repair,
 the tree and the ECO stage leave them alone. The spare flip-flops are the
@@ -683,27 +686,33 @@ XOR2x1, XNOR2x1         2, 1  compares and parity
 TIEHIx1, TIELOx1        1, 1  new constants
 ======================= ===== ==================================================
 
-That is 32 cells a group and 1,632 in all, 1.4 % of the placed cells. The
-logic is RVT, as the fixes of release 1.1 were. The inputs of each row of a
-group are held low by TIELO cells of their own, at most ten pins each (408
-in all), so that a fix disconnects one spare input without touching the
-others. The outputs are open.
+That is 32 cells a group and 1,600 in all, about 1.4 % of the placed
+cells. The logic is RVT, as the fixes of release 1.1 were. The inputs of
+each row of a group are held low by TIELO cells of their own, at most ten
+pins each (400 in all), so that a fix disconnects one spare input without
+touching the others. The outputs are open.
 
 The groups start from a grid of 9 by 6 points, 27.6 x 25.9 um apart. Each
-point moves to the nearest place outside the macros, their halos and the
-bank channels, and a point with none within half a pitch is dropped. Then a
-group is added wherever a cell site still lies more than 24 um from a group
-centre. The middles of the bank channels lie 25 to 33 um from anything
-outside them, so six groups stand in the channels (g16 to g18, g24, g25 and
-g36). Every design cell lies within 30 um of a group, which the spare map
-checks on the final database.
+point moves to the nearest place outside the macros, their halos, the bank
+channels and the crowded tiles, and a point with none within half a pitch
+is dropped. Then a group is added wherever a cell site still lies more than
+24 um from a group centre. The middles of the bank channels lie 25 to 33 um
+from anything outside them, so five groups stand in the channels, whose
+partial blockages keep the routing there light. The crowded tiles are those
+of 5 um whose routing demand, in the global route of the first release-1.2
+run, lay above the core's 90th percentile (flow/spare_keepouts.txt, written
+by scripts/congestion_map.py). In that route 7 of 51 groups touched such a
+tile, and in the route of trial fallback-1, with the keep-outs, 2 of 50 did,
+both in the 92nd percentile (run record *Release 1.2 run, first attempt*).
+Every design cell lies within 30 um of a group, which the spare map checks
+on the final database.
 
 The spare flip-flops are clocked from clk_core ahead of the tree and are
 not stitched into the scan chains. Sign-off counts an unclocked register as
 unconstrained, and a fix that uses one finds its clock pin already on the
 balanced tree. A chain through the spares would have to be cut and stitched
 again by any fix that used one, so their scan enable, scan input and data
-input are tied low. The tree gets 102 more sinks, 0.6 % of its registers.
+input are tied low. The tree gets 100 more sinks, 0.6 % of its registers.
 Nothing observes the spares, so scan tests none of their faults. They are
 not part of the function, and no coverage figure of the project counts
 them.

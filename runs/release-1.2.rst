@@ -83,7 +83,7 @@ Extracted, before the ECO       setup WNS -10.8 ps, TNS -188.9 ps; hold
 The worst paths after the tree run from u_line_packer.wr_line_valid through
 the logic mapped with the top level (the space manager's write handshake)
 and back into the line packer's head_line, the boundary that run units-4
-found costly (run record *Runs units-1 to units-3 and flat-1*).
+found costly (run record *Runs units-1 to units-4 and flat-1*).
 
 Congestion around the spare groups
 ----------------------------------

@@ -72,6 +72,16 @@ units-3   ed2b1bf    global pl.  -119.7 func       -134,258 func     n.r.       
                      detail pl.  +4.5 func         0                 n.r.          n.r.      n.r.  22,028 with macros
 units-4   ed2b1bf    global pl.  -212.7 func       -3,489 func       n.r.          n.r.      n.r.  n.r.
 (edited)             detail pl.  -0.4 func         -0.4 func         n.r.          n.r.      n.r.  21,996 with macros
+release-  ed2b1bf    global pl.  -248.6 func       -144,259 func     n.r.          n.r.      n.r.  21,964 with macros
+1.2 (1st)            detail pl.  -0.4 func         -0.4 func         n.r.          n.r.      n.r.  22,017 with macros
+                     tree        -56.7 func        -800 func         +6.2 func FF  n.r.      n.r.  22,968 with macros
+                     global rt.  -10.0 func        -366 func         +7.6 func FF  0         n.r.  23,110 with macros
+                     detail rt.  -10.8 func SS     -189 func SS      -0.4 FF       n.r.      0     n.r.
+                     ECO         n.r. (GRT-0263)   n.r.              n.r.          n.r.      n.r.  n.r.
+fallback- 4aa454e    global pl.  -252.6 func       -3,866 func       n.r.          n.r.      n.r.  n.r.
+1                    detail pl.  +1.5 func         0                 n.r.          n.r.      n.r.  n.r.
+                     tree        -34.0 func        -1,316 func       +8.9 func FF  n.r.      n.r.  n.r.
+                     global rt.  -10.7 func        -117 func         +11.0 func FF 0         n.r.  n.r.
 flat-1    6e4daaa    global pl.  -211.3 func       -4,971 func       n.r.          n.r.      n.r.  21,653 with macros
 (flat)               detail pl.  -15.8 func        -17.3 func        n.r.          n.r.      n.r.  21,849 with macros
                      tree        -36.8 func        -288 func         +9.2 func FF  n.r.      n.r.  22,649 with macros
@@ -98,10 +108,17 @@ slew), full-6.rst (full-6, the flow of 4973a21 signed off, and full-7, its
 ECO repairing slew from the extraction), release-1.0.rst,
 release-1.0-rebuild.rst, eco-corrected-irq.rst (eco-irq-1 and eco-irq-2,
 release 1.1's functional ECO on release 1.0's final database) and
-release-1.1.rst (both releases from one clean ``make signoff``). DRC reads
+release-1.1.rst (both releases from one clean ``make signoff``),
+synth-units.rst (units-1 to units-4, flat-1 and fallback-1: the cost of
+kept synthesis units and which were merged), synth-stability.rst
+(stability-1 to stability-3) and release-1.2.rst (the first release 1.2
+run, stopped in the ECO stage, and its continuation from the routed
+database). DRC reads
 pass where the sign-off run's drc, lvs and routing checks passed.
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off run of each
 configuration made with --record. It is written by the ``signoff`` command
-itself (``SIGNOFF_ARGS=--record`` for release 1.0, ``ECO_SIGNOFF_ARGS=--record``
-for release 1.1), and later sign-off runs are held to it.
+itself, and later sign-off runs are held to it. Release 1.2 is a new base,
+so the file holds no row now: the rows of releases 1.0 and 1.1 are in
+runs/release-1.0.rst and runs/release-1.1.rst, and the next release run of
+``make signoff`` records release 1.2's.

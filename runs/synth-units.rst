@@ -1,5 +1,5 @@
-Runs units-1 to units-3 and flat-1: the cost of kept synthesis units
-=====================================================================
+Runs units-1 to units-4 and flat-1: the cost of kept synthesis units
+======================================================================
 
 Release 1.2 maps units of the plan as modules of their own, so that a fix in
 one unit leaves the gates of the others as they are (doc/plan.rst,
@@ -79,16 +79,34 @@ A trial that kept every unit and gave the mapper a delay target of 500 ps
 in place of 943.4 ps (``ABC_CLOCK_PERIOD_IN_PS``) gave the same netlist,
 cell for cell, so the target does not reach the mapping here.
 
-Release 1.2 therefore keeps vtx_in_slice, position_quantizer,
-strip_assembler, delta_coder, line_packer, the two secded_encoder and two
-secded_decoder instances, record_store, setup_out_slice, reg_block and
-fabric_pipeline, and maps the other six units with the top level.
+Release 1.2 first kept vtx_in_slice, position_quantizer, strip_assembler,
+delta_coder, line_packer, the two secded_encoder and two secded_decoder
+instances, record_store, setup_out_slice, reg_block and fabric_pipeline,
+and mapped the other six units with the top level (commit ed2b1bf, built by
+the first release-1.2 run).
 
 units-4 shows where the rest of that TNS lies: with the line packer merged
 as well, the TNS after global placement fell to -3,489 ps, flat-1's level.
-The line packer stays kept in release 1.2, since its detailed placement met
-setup within 0.4 ps either way, and the tree and global routing below were
-judged with it kept.
+The first release-1.2 run, built with the line packer kept, found its worst
+paths after the tree on that boundary too (runs/release-1.2.rst). Trial
+fallback-1 (commit 4aa454e) built units-4's synthesis with the spare
+keep-outs through global routing, and release 1.2 takes its synthesis from
+commit 41f70f8 on: the line packer is mapped with the top level.
+
+========================== ==================== ====================
+Figure (func, SS)          First release-1.2    fallback-1
+                           run (line packer     (line packer
+                           kept)                merged)
+========================== ==================== ====================
+Synthesized cells          111,139              110,910
+Global placement WNS / TNS -248.6 / -144,259    -252.6 / -3,866
+Detailed placement         -0.4 / -0.4          +1.5 / 0
+Tree, after repair         -56.7 / -800.4       -34.0 / -1,316.4
+Global routing, repaired   -10.0 / -366.0       -10.7 / -116.5
+========================== ==================== ====================
+
+The tree and global routing below compare the first release-1.2 run, with
+the line packer kept, to flat-1.
 
 After the tree and global routing
 ---------------------------------

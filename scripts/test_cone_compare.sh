@@ -61,11 +61,11 @@ expect space_manager_not_allowed 1 "u_space_manager" --changed u_reg_block "$bas
 expect space_manager_unit_cones 0 "(top)" --unit-cones --changed top "$base" "$variant"
 expect space_manager_unit_cones_not_allowed 1 "top" --unit-cones --changed u_reg_block "$base" "$variant"
 
-# One NAND2 of the line packer turned NOR2, with the register block allowed,
+# One NAND2 of the delta coder turned NOR2, with the register block allowed,
 # in whole cones and in unit cones with the top level allowed as well
-if edit_copy '^  NAND2x1_ASAP7_75t_[A-Z]* \\u_line_packer\.' 's/NAND2x1_/NOR2x1_/' "$work/nand_to_nor.v"; then
-    expect nand_to_nor 1 "u_line_packer" --changed u_reg_block "$base" "$work/nand_to_nor.v"
-    expect nand_to_nor_unit_cones 1 "u_line_packer" --unit-cones --changed u_reg_block --changed top \
+if edit_copy '^  NAND2x1_ASAP7_75t_[A-Z]* \\u_delta_coder\.' 's/NAND2x1_/NOR2x1_/' "$work/nand_to_nor.v"; then
+    expect nand_to_nor 1 "u_delta_coder" --changed u_reg_block "$base" "$work/nand_to_nor.v"
+    expect nand_to_nor_unit_cones 1 "u_delta_coder" --unit-cones --changed u_reg_block --changed top \
         "$base" "$work/nand_to_nor.v"
 else
     failed=$((failed + 2))
