@@ -14,7 +14,10 @@ e06900f in build r14e), which is signed off (SIGNOFF PASS). Release 1.0,
 commit 33d41c7, was built again from a clean clone by the release run, which
 also ended in SIGNOFF PASS and read the same figures.
 Each table of such figures names the hand-off file or report it was copied
-from, and after a new run you refresh the table from that file.
+from, and after a new run you refresh the table from that file. Release 1.2,
+which the head builds, keeps the outline, pins, clocks and budgets of these
+notes but has no signed-off layout yet, so its insertion delays and scan
+chains will differ from the figures of full-7 below.
 
 Outline and pins
 ----------------
