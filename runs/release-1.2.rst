@@ -106,3 +106,33 @@ bank 1, and g14 and g15 north of ring bank 0. The six groups in the bank
 channels lie in tiles of low demand (the channels' partial blockages keep
 cells, and so wires, out). No tile overflowed, and the fullest tile under a
 group holds 65 % of its tracks.
+
+Continuation from the routed database
+-------------------------------------
+
+Run release-1.2-cont took a copy of the run's build folder into a clean
+clone of commit a22b2af, whose stage inputs up to detailed routing are
+ed2b1bf's, so ``make signoff`` there found every stage up to detailed
+routing up to date and started with the ECO stage. It ran on cores 0-7. The
+fixed stage loaded the saved routes and repaired::
+
+    eco: 134275 pin gcells reached outside the saved guides, the farthest 3 gcells away (net scan_en_tree_1_18019610)
+    eco: global routes loaded in 390 s
+    eco: repaired, estimated SS: setup WNS -1.1 TNS -2.0 ps, hold WNS 22.6 TNS 0.0 ps
+    eco: repaired, estimated FF: setup WNS 152.4 TNS 0.0 ps, hold WNS 5.1 TNS 0.0 ps
+    eco: 6 cells added, 0 removed, 79 resized or moved; 196 nets to route again
+    eco: touched nets routed, 518 router violations, in 2164 s
+    eco: round 1, wires of 340 nets named by markers taken off
+
+A first attempt of the fix (commit e5b6b83) reached only the gcell of each
+pin's centre, found 41,059 pins one gcell outside their guides, and
+stopped on the same clock pin. The guides of clknet_leaf_190_clk_core_regs
+do cover the gcell of the register's pin centre (69, 174), and the pin's
+shapes reach into gcell (69, 173), so the router places that pin in the
+gcell below. The second fix reaches every gcell that a pin's shapes touch.
+
+The 518 router violations after routing the 196 repaired nets are more
+than release 1.0's ECO ever left (0 markers in full-7 and release-1.0). The
+cause was not traced. The continuation was still routing when the session's
+records were written, so it has no extracted result after the ECO and no
+sign-off run, and release 1.2 has no signed-off layout.

@@ -1,4 +1,4 @@
-Runs stability-1 and stability-2: synthesis stability of the kept units
+Runs stability-1 to stability-3: synthesis stability of the kept units
 ======================================================================
 
 Release 1.2 maps units of the plan as modules of their own, so that a
@@ -32,10 +32,46 @@ units that synthesis maps with the top level count as the top. Without the
 option, cones run on through every unit, which shows how far a change
 reaches through combinational outputs.
 
+Run stability-3
+---------------
+
+``make -j3 synth-stability`` at commit 41f70f8, where the line packer is
+mapped with the top level as well, in the build folder of this checkout on
+cores 8 to 14, and ``make cone-compare-test`` after it.
+
+=========================== ============= ========= ======= ======== ============== =========
+Comparison                  Allowed to    Endpoints Differ  Differ   Flip-flops     Verdict
+                            differ                  inside  outside  with a changed
+                                                                     cone
+=========================== ============= ========= ======= ======== ============== =========
+reg_block_constant, unit    u_reg_block   18,022    148     0        148 of 15,993  PASS
+cones
+space_manager_gate, unit    top           18,002    11,201  0        10,620 of      PASS
+cones                                                                15,973
+reg_block_constant, whole   none          18,022    --      148      148 of 15,993  report
+cones
+space_manager_gate, whole   none          18,002    --      13,269   12,630 of      report
+cones                                                                15,973
+flat, reg_block_constant    none          17,933    --      12,607   11,993 of      report
+                                                                     15,904
+=========================== ============= ========= ======= ======== ============== =========
+
+One reset value of the register block now moves the cones of 148 of 15,993
+flip-flops (0.9 %), all in the register block, against 11,993 of 15,904
+(75.4 %) in the flat synthesis and 11,050 of 15,886 in release 1.1's record
+(run eco-irq-1, counted by another method). The space manager's gate moves
+11,201 endpoints of the logic mapped with the top level, which now holds
+the line packer too, and no endpoint of a kept unit in unit cones. In whole
+cones 2,060 endpoints of kept units differ through that logic's
+combinational outputs. ``make cone-compare-test`` met 9 of 9 expectations
+on stability-3's netlists, with a NAND2 of the delta coder turned NOR2 in
+place of the line packer's.
+
 Run stability-2
 ---------------
 
-``make -j3 synth-stability`` at commit 6ac88b4 in the build folder of this
+Run stability-2 had the line packer kept. ``make -j3 synth-stability`` at
+commit 6ac88b4 in the build folder of this
 checkout, on cores 12 to 14 beside other runs. Each synthesis took 369 to
 433 s, each comparison 14 to 16 s.
 

@@ -17,7 +17,9 @@ release 1.1's function (the corrected-error interrupt), reads ID
 metal layers alone and proved by sign-off's own equivalence check: units
 are kept apart through synthesis, spare cell groups are spread over the
 core, and each bit of ID's revision byte is a tie cell with one of the
-opposite value beside it. @@STATUS12
+opposite value beside it. Release 1.2 is **not signed off yet**: its
+first release run stopped in the ECO stage on a router error in the flow,
+which is fixed, and its next release run is still to be made (below).
 
 ## Releases
 
@@ -28,7 +30,7 @@ locked limits beside the checkout, by the command below.
 | --- | --- | --- | --- | --- |
 | 1.0 | 94718ca | `make signoff` | SIGNOFF PASS, 29 passed with lock and record | runs/release-1.0-rebuild.rst; first built at 33d41c7, runs/release-1.0.rst |
 | 1.1 | f0cfd96 | `make signoff` (release 1.0, then release 1.1's ECO on it) | 1.0 SIGNOFF PASS; 1.1 SIGNOFF OPEN, equiv open under a `tool:` row | runs/release-1.1.rst (run from 80e08f4; f0cfd96 adds only records and the hand-off rule, and was not run again) |
-| 1.2 | @@COMMIT12 | `make signoff` | @@RESULT12 | runs/release-1.2.rst |
+| 1.2 | not cut | `make signoff` at the head | first run (ed2b1bf) stopped in the ECO stage; not signed off | runs/release-1.2.rst |
 
 Release 1.0 is signed off. Release 1.1, a functional ECO on release 1.0's
 final database, is not: equiv could not decide 58 SEC-DED parity trees
@@ -38,41 +40,113 @@ is what release 1.2's base is built to avoid.
 
 ## Release 1.2
 
-@@RELEASE12
+Release 1.2 carries release 1.1's function in rtl/ and tb/ and reads ID
+0x4753_0003. Each bit of the revision byte is a tie cell that synthesis,
+placement and routing keep, with a tie cell of the opposite value placed
+beside it, so that a later release can change the byte in the metal layers
+(doc/interface.rst, Registers). Ports, the other registers, clocks, modes,
+port budgets, the eight macros and the outline are release 1.1's.
 
-![Routed floe_gso, release 1.2](doc/images/routed.png)
+The first release run, one plain `make signoff` from a clean clone of
+ed2b1bf, routed the design with no overflow and no router violation, and
+then stopped in the ECO stage (runs/release-1.2.rst). The stage loads the
+routed database's saved global routes into the router, and the router
+refused them because one clock pin lay outside its net's saved guides
+(GRT-0263). The stage now reaches every pin's gcells outside the guides
+(commit a22b2af). A continuation of that run from its routed database
+with the fixed stage, in a copy of its build folder (run release-1.2-cont),
+loaded the routes, repaired setup to -1.1 ps by its estimate and hold to
++5.1 ps at FF, and was still routing the repair when this was written:
+the repaired nets first came out with 518 router violations, more than
+release 1.0's ECO ever left, and the cause was not traced
+(runs/release-1.2.rst).
 
-Synthesis maps twelve units as modules of their own (the compressor units,
-the SEC-DED coders, the record store, the setup slice, the register block
-and the fabric pipeline) and flattens the mapped netlist afterwards without
-changing a gate. The space manager, ring store, L2 master, line fetcher,
-tile scanner and vertex decompressor are mapped with the top level, because
-kept apart they missed setup by 493 ps after placement (doc/plan.rst,
-Synthesis units; runs/synth-units.rst). A synthesis with one reset value of
-the register block changed alters the cones of 124 of 15,993 flip-flops,
-all in the register block, where a flat synthesis alters 11,993 of 15,904
-(run stability-2, runs/synth-stability.rst, against 11,050 of 15,886 in
-release 1.1's record). A gate changed in the space manager alters only
-the logic mapped with the top level.
+Synthesis maps eleven units as modules of their own (the vertex slice,
+quantizer, strip assembler and delta coder, the four SEC-DED coders, the
+record store, the setup slice, the register block and the fabric pipeline)
+and flattens the mapped netlist afterwards without changing a gate. The
+line packer, space manager, ring store, L2 master, line fetcher, tile
+scanner and vertex decompressor are mapped with the top level: kept apart,
+six of them missed setup by 493 ps after placement, and the line packer's
+boundary with them held most of the remaining failing endpoints (doc/plan.rst,
+Synthesis units; runs/synth-units.rst). Keeping the units costs about 3 %
+more cells and 1.5 % more area than a flat synthesis of the same RTL, with
+setup after global routing within the scatter of placement. A synthesis with one reset value of the register block
+changed moves the cones of 148 of 15,993 flip-flops, all in the register
+block, where a flat synthesis moves 11,993 of 15,904 (run stability-3,
+runs/synth-stability.rst; release 1.1's record gave 11,050 of 15,886). A gate
+changed in the space manager moves only the logic mapped with the top
+level, cut at the kept units' edges.
 
-The core holds 51 groups of 32 spare cells (flip-flops, buffers, inverters,
+The core holds 50 groups of 32 spare cells (flip-flops, buffers, inverters,
 NAND, NOR, AND, OR, AO, OA, AOI, OAI, XOR, XNOR and tie cells), fixed before
 the clock tree with their inputs tied and outputs open (doc/plan.rst, Spare
 cells and revision ties). `make handoff` writes the spare map, each spare's
 name, master and place, and `make spare-map` checks it on the final
-database. @@SPARES12
+database.
+The spare flip-flops are clocked from clk_core and stay out of the scan
+chains. The groups keep out of the tiles that the first release run's global
+route found in the core's top decile of routing demand, where 7 of its 51
+groups had stood; in trial fallback-1 with the keep-outs, 2 of 50 touched
+such a tile, in the 92nd percentile.
 
-![Spare groups in red over the core, release 1.2](doc/images/spares.png)
-
-@@CONGESTION12
+![Spare groups in red over the core, trial fallback-1](doc/images/spares.png)
 
 ## Targets and results
 
-@@TARGETS12
+Release 1.2 has no sign-off run yet, so the table gives what its runs
+measured so far, each with the run that made it; sign-off figures of
+released builds are in runs/release-1.0.rst and runs/release-1.1.rst. The
+head builds the design of trial fallback-1 (the line packer mapped with the
+top level, spare groups clear of the crowded tiles); the first release run
+built the one before it.
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Vertices written and binned per cycle | at least 1.0 each | 1.000 and 1.000 on the RTL | bench, `signoff run --only lock,design,bench` on the release 1.2 RTL (17 of 17) |
+| First vertex of a pass | at most 11 cycles | 10 | same bench run |
+| ID | 0x4753_0003, revision bits metal-programmable | the bench reads 0x4753_0003; 8 revision ties, each with an opposite tie in the same row, abutting or at most 0.43 um away | bench; detailed placement of fallback-1 and the first release run |
+| Cells | about 48,000 (estimate); the locked limits plan 96,000 | 110,910 synthesized (111,139 with the line packer kept, 108,035 flat) | fallback-1; first release run; flat-1 |
+| Outline | 252.72 x 159.84 um (40,395 um2), 1.6 : 1 | unchanged; utilization 56.8 % after global placement, spare groups 0.5 % of it, against the plan's 52 % within 4 points (open in `signoff/pending`) | fallback-1 |
+| Spare cells | at least 1 % of the placed cells, every cell within 30 um of a group | 1,600 in 50 groups, 1.4 %; every cell site within 22.4 um of a group centre | fallback-1 |
+| Spare groups where the routing has room | -- | 2 of 50 groups touch a tile above the core's 90th percentile of routing demand (7 of 51 before the keep-outs) | fallback-1; first release run |
+| Synthesis stability | no register outside the changed unit with another cone | none, in cones cut at the kept units: 148 endpoints of the register block for its variant, 11,201 of the top level for the space manager's; 9 of 9 expectations of the cone test | stability-3 |
+| Setup at SS after global routing | met by sign-off | -10.7 ps (TNS -117 ps), overflow 0 | fallback-1 |
+| Setup and hold, extracted, routed | met at every corner in both modes | extracted before the ECO: setup -10.8 ps at SS (TNS -189 ps), hold -0.4 ps at FF; after the ECO's repair, by estimate: -1.1 ps and +5.1 ps; not signed off | first release run; release-1.2-cont |
+| DRC, LVS, IR drop, layers above M7, throughput, first vertex | met by sign-off | not yet run on release 1.2 (detailed routing left 0 router violations) | first release run |
+
 
 ## Open items
 
-@@OPEN12
+- Release 1.2 is not signed off. Its first release run stopped in the ECO
+  stage (GRT-0263), the stage is fixed, and the next release run, one plain
+  `make signoff` from a clean checkout of the head, is still to be made. It
+  takes about three hours to the sign-off run. The ECO stage's route of the repaired nets met 518
+  router violations in the continuation of the first run, which release
+  1.0's runs never did; whether the short routes that the fixed stage adds
+  for 134,275 pin gcells outside the saved guides play a part was not
+  traced.
+- The head's design, with the line packer mapped with the top level and the
+  spare keep-outs, was built only through global routing (trial
+  fallback-1), not through detailed routing and sign-off.
+- Utilization after global placement is 56.8 %, 0.8 points over the plan's
+  band of 52 % within 4 points, from release 1.1's logic, the kept units and
+  the spare groups inside the frozen outline. `signoff/pending` lists it
+  as `floorplan-check:utilization`, and the floorplan check in CI prints it
+  as open. Routing had no overflow.
+- The keep-outs of the spare groups come from the global route of the first
+  release run, a build with the line packer kept, and are committed as
+  `flow/spare_keepouts.txt` with the script that wrote them. A new global
+  route can crowd other tiles.
+- The stability check compares structure only and skips clock pins, and in
+  whole cones a change in the logic mapped with the top level reaches the
+  kept units through its combinational outputs (runs/synth-stability.rst).
+- The locked limits plan 96,000 cells, against about 48,000 in the
+  requirements.
+- Signoff's equivalence proof of surviving mutants stopped in yosys-abc on
+  an internal assertion in release 1.0's runs; release 1.2's mutant runs
+  are not yet made with the sign-off run.
+
 
 ## Repository
 
