@@ -11,7 +11,7 @@ removed, with a 1.06 GHz core clock and eight SRAM macros.
 
 ![Routed floe_gso, run full-7](doc/images/routed.png)
 
-The current release is 1.2, a new base with all layers new. It carries
+Release 1.2, which the head builds, is a new base with all layers new. It carries
 release 1.1's function (the corrected-error interrupt), reads ID
 0x4753_0003, and is built so that the next functional fix can be made in the
 metal layers alone and proved by sign-off's own equivalence check: units
@@ -71,8 +71,8 @@ six of them missed setup by 493 ps after placement, and the line packer's
 boundary with them held most of the remaining failing endpoints (doc/plan.rst,
 Synthesis units; runs/synth-units.rst). Keeping the units costs about 3 %
 more cells and 1.5 % more area than a flat synthesis of the same RTL, with
-setup after global routing within the scatter of placement. A synthesis with one reset value of the register block
-changed moves the cones of 148 of 15,993 flip-flops, all in the register
+setup after global routing within the scatter of placement. A synthesis
+with one reset value of the register block changed moves the cones of 148 of 15,993 flip-flops, all in the register
 block, where a flat synthesis moves 11,993 of 15,904 (run stability-3,
 runs/synth-stability.rst; release 1.1's record gave 11,050 of 15,886). A gate
 changed in the space manager moves only the logic mapped with the top
@@ -83,8 +83,7 @@ NAND, NOR, AND, OR, AO, OA, AOI, OAI, XOR, XNOR and tie cells), fixed before
 the clock tree with their inputs tied and outputs open (doc/plan.rst, Spare
 cells and revision ties). `make handoff` writes the spare map, each spare's
 name, master and place, and `make spare-map` checks it on the final
-database.
-The spare flip-flops are clocked from clk_core and stay out of the scan
+database. The spare flip-flops are clocked from clk_core and stay out of the scan
 chains. The groups keep out of the tiles that the first release run's global
 route found in the core's top decile of routing demand, where 7 of its 51
 groups had stood; in trial fallback-1 with the keep-outs, 2 of 50 touched
@@ -105,27 +104,27 @@ built the one before it.
 | --- | --- | --- | --- |
 | Vertices written and binned per cycle | at least 1.0 each | 1.000 and 1.000 on the RTL | bench, `signoff run --only lock,design,bench` on the release 1.2 RTL (17 of 17) |
 | First vertex of a pass | at most 11 cycles | 10 | same bench run |
+| Bench, mutants, coverage | all runs pass; 85 % and 70 % of mutants; 90 % of lines and branches | 17 of 17; 28 of 30 (93.3 %) and 18 of 20 (90 %), survivors 1, 2, 95 and 99 as in release 1.0; 99.2 % of lines, 98.2 % of branches | run ci-bench-12, `signoff run --only lock,design,bench,mutants,coverage` at 978dc16 |
 | ID | 0x4753_0003, revision bits metal-programmable | the bench reads 0x4753_0003; 8 revision ties, each with an opposite tie in the same row, abutting or at most 0.43 um away | bench; detailed placement of fallback-1 and the first release run |
 | Cells | about 48,000 (estimate); the locked limits plan 96,000 | 110,910 synthesized (111,139 with the line packer kept, 108,035 flat) | fallback-1; first release run; flat-1 |
 | Outline | 252.72 x 159.84 um (40,395 um2), 1.6 : 1 | unchanged; utilization 56.8 % after global placement, spare groups 0.5 % of it, against the plan's 52 % within 4 points (open in `signoff/pending`) | fallback-1 |
-| Spare cells | at least 1 % of the placed cells, every cell within 30 um of a group | 1,600 in 50 groups, 1.4 %; every cell site within 22.4 um of a group centre | fallback-1 |
+| Spare cells | at least 1 % of the placed cells, every cell within 30 um of a group | 1,600 in 50 groups, 1.3 % of the 118,620 other cells after global routing; every cell site within 22.4 um of a group centre (the spare map's check of the final database not yet run on release 1.2) | fallback-1 |
 | Spare groups where the routing has room | -- | 2 of 50 groups touch a tile above the core's 90th percentile of routing demand (7 of 51 before the keep-outs) | fallback-1; first release run |
 | Synthesis stability | no register outside the changed unit with another cone | none, in cones cut at the kept units: 148 endpoints of the register block for its variant, 11,201 of the top level for the space manager's; 9 of 9 expectations of the cone test | stability-3 |
 | Setup at SS after global routing | met by sign-off | -10.7 ps (TNS -117 ps), overflow 0 | fallback-1 |
 | Setup and hold, extracted, routed | met at every corner in both modes | extracted before the ECO: setup -10.8 ps at SS (TNS -189 ps), hold -0.4 ps at FF; after the ECO's repair, by estimate: -1.1 ps and +5.1 ps; not signed off | first release run; release-1.2-cont |
 | DRC, LVS, IR drop, layers above M7, throughput, first vertex | met by sign-off | not yet run on release 1.2 (detailed routing left 0 router violations) | first release run |
 
-
 ## Open items
 
 - Release 1.2 is not signed off. Its first release run stopped in the ECO
   stage (GRT-0263), the stage is fixed, and the next release run, one plain
   `make signoff` from a clean checkout of the head, is still to be made. It
-  takes about three hours to the sign-off run. The ECO stage's route of the repaired nets met 518
-  router violations in the continuation of the first run, which release
-  1.0's runs never did; whether the short routes that the fixed stage adds
-  for 134,275 pin gcells outside the saved guides play a part was not
-  traced.
+  takes about three hours to the sign-off run.
+- The ECO stage's route of the repaired nets met 518 router violations in
+  the continuation of the first run, which release 1.0's runs never did.
+  Whether the short routes that the fixed stage adds for 134,275 pin gcells
+  outside the saved guides play a part was not traced.
 - The head's design, with the line packer mapped with the top level and the
   spare keep-outs, was built only through global routing (trial
   fallback-1), not through detailed routing and sign-off.
@@ -143,10 +142,10 @@ built the one before it.
   kept units through its combinational outputs (runs/synth-stability.rst).
 - The locked limits plan 96,000 cells, against about 48,000 in the
   requirements.
-- Signoff's equivalence proof of surviving mutants stopped in yosys-abc on
-  an internal assertion in release 1.0's runs; release 1.2's mutant runs
-  are not yet made with the sign-off run.
-
+- Signoff's equivalence proof of surviving mutants stops in yosys-abc on an
+  internal assertion (run ci-bench-12 as in release 1.0's runs), so no
+  survivor was tried for equivalence; the mutant check passes on the counts
+  alone.
 
 ## Repository
 
