@@ -171,19 +171,18 @@ foreach net [$block getNets] {
         }
     }
 
-    # Reach every gcell that a pin touches and no guide covers, on M2 along
-    # the row and M3 along the column to the net's nearest node. The router
-    # may place a pin that straddles a gcell edge in either gcell, and in the
-    # release-1.2 run it placed the clock pin of one register of a clock
-    # leaf outside the leaf's saved guides (GRT-0263).
+    # Reach every gcell that a cell pin touches and no guide covers, on M2
+    # along the row and M3 along the column to the net's nearest node. The
+    # router may place a pin that straddles a gcell edge in either gcell,
+    # and in the release-1.2 run it placed the clock pin of one register of
+    # a clock leaf outside the leaf's saved guides (GRT-0263). Ports are left
+    # out, because they lie on M4 and M5 at the die edge, where stubs on M1
+    # to M3 would run through the pin area.
     set pin_boxes {}
     foreach iterm [$net getITerms] {
         if {[$iterm getSigType] ni {POWER GROUND}} {
             lappend pin_boxes [$iterm getBBox]
         }
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pin_boxes [$bterm getBBox]
     }
     foreach box $pin_boxes {
         for {set pi [expr {[$box xMin] / $pitch_x}]} {$pi <= ([$box xMax] - 1) / $pitch_x} {incr pi} {
