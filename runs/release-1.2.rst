@@ -132,7 +132,28 @@ shapes reach into gcell (69, 173), so the router places that pin in the
 gcell below. The second fix reaches every gcell that a pin's shapes touch.
 
 The 518 router violations after routing the 196 repaired nets are more
-than release 1.0's ECO ever left (0 markers in full-7 and release-1.0). The
-cause was not traced. The continuation was still routing when the session's
-records were written, so it has no extracted result after the ECO and no
-sign-off run, and release 1.2 has no signed-off layout.
+than release 1.0's ECO ever left (0 markers in full-7 and release-1.0).
+Rerouting the 340 nets that the markers named left 518 again. The markers
+lay along the west edge between y 80 and 120 um (258 of them, at the L2
+pins) and along the south edge, shorts, end-of-line and spacing errors on
+M2 and M3 between port nets and their neighbours. The stage had given stubs
+on M1 to M3 to the ports' gcells too, and the ports lie on M4 and M5 at the
+die edge, so commit 4350690 leaves ports out of the stubs. The second
+continuation below then counted 134,228 stubs against 134,275, so ports had
+only 47 of them, and they can be at most part of the cause, which stays
+open. The first continuation was meant to stop in its second round, but
+only its make and stage shell were stopped. Its OpenROAD session went on in
+the same folder, began routing the whole die again, and was stopped at
+02:36, half an hour into the second continuation, which it slowed and
+whose log holds two of its lines.
+
+A second continuation (run release-1.2-cont2) ran the same way from the
+same routed database with the ECO stage of 4350690 on ed2b1bf's design (a
+local commit of the clone, f20c129, since the head's RTL and spare stage
+had moved on). It loaded the routes and repaired to the same
+estimates as the first (setup -1.1 ps at SS, hold +5.1 ps at FF, 6 cells
+added and 79 resized or moved), and was still routing the 196 repaired nets
+when these records were written.
+
+Neither continuation reached a sign-off run, so release 1.2 has no
+signed-off layout.

@@ -55,11 +55,12 @@ refused them because one clock pin lay outside its net's saved guides
 (GRT-0263). The stage now reaches every pin's gcells outside the guides
 (commit a22b2af). A continuation of that run from its routed database
 with the fixed stage, in a copy of its build folder (run release-1.2-cont),
-loaded the routes, repaired setup to -1.1 ps by its estimate and hold to
-+5.1 ps at FF, and was still routing the repair when this was written:
-the repaired nets first came out with 518 router violations, more than
-release 1.0's ECO ever left, and the cause was not traced
-(runs/release-1.2.rst).
+loaded the routes and repaired setup to -1.1 ps by its estimate and hold
+to +5.1 ps at FF, but the repaired nets came out with 518 router
+violations along the L2 and south pins, more than release 1.0's ECO ever
+left. The stage now leaves ports out of its stubs (commit 4350690), but
+they had only 47 of the 134,275 stubs, so the cause of those violations is
+open (runs/release-1.2.rst). A second continuation with that change was still routing the repair when this was written.
 
 Synthesis maps eleven units as modules of their own (the vertex slice,
 quantizer, strip assembler and delta coder, the four SEC-DED coders, the
@@ -122,9 +123,8 @@ built the one before it.
   `make signoff` from a clean checkout of the head, is still to be made. It
   takes about three hours to the sign-off run.
 - The ECO stage's route of the repaired nets met 518 router violations in
-  the continuation of the first run, which release 1.0's runs never did.
-  Whether the short routes that the fixed stage adds for 134,275 pin gcells
-  outside the saved guides play a part was not traced.
+  the first continuation of the first run, which release 1.0's runs never
+  did, along the L2 and south pins. Its cause is not known.
 - The head's design, with the line packer mapped with the top level and the
   spare keep-outs, was built only through global routing (trial
   fallback-1), not through detailed routing and sign-off.
