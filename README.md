@@ -60,7 +60,8 @@ to +5.1 ps at FF, but the repaired nets came out with 518 router
 violations along the L2 and south pins, more than release 1.0's ECO ever
 left. The stage now leaves ports out of its stubs (commit 4350690), but
 they had only 47 of the 134,275 stubs, so the cause of those violations is
-open (runs/release-1.2.rst). A second continuation with that change was still routing the repair when this was written.
+open (runs/release-1.2.rst). A second continuation with that change was
+still routing the repair when this was written.
 
 Synthesis maps eleven units as modules of their own (the vertex slice,
 quantizer, strip assembler and delta coder, the four SEC-DED coders, the
