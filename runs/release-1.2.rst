@@ -152,8 +152,15 @@ same routed database with the ECO stage of 4350690 on ed2b1bf's design (a
 local commit of the clone, f20c129, since the head's RTL and spare stage
 had moved on). It loaded the routes and repaired to the same
 estimates as the first (setup -1.1 ps at SS, hold +5.1 ps at FF, 6 cells
-added and 79 resized or moved), and was still routing the 196 repaired nets
-when these records were written.
+added and 79 resized or moved), and then routed the 196 repaired nets with
+the same 518 router violations at the same places::
+
+    eco: touched nets routed, 518 router violations, in 2588 s
+
+So the port stubs were not the cause. The violations are the same in both
+continuations, at the L2 pins and along the south edge, and their cause is
+open. The second continuation was stopped there, with no extraction after
+the ECO.
 
 Neither continuation reached a sign-off run, so release 1.2 has no
 signed-off layout.

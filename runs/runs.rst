@@ -80,6 +80,8 @@ release-  ed2b1bf    global pl.  -248.6 func       -144,259 func     n.r.       
                      ECO         n.r. (GRT-0263)   n.r.              n.r.          n.r.      n.r.  n.r.
 release-  a22b2af    ECO         -1.1 est. SS      -2 est. SS        +5.1 est. FF  n.r.      518   n.r.
 1.2-cont                         (stopped)
+release-  f20c129    ECO         -1.1 est. SS      -2 est. SS        +5.1 est. FF  n.r.      518   n.r.
+1.2-cont2 (local)                (stopped)
 fallback- 4aa454e    global pl.  -252.6 func       -3,866 func       n.r.          n.r.      n.r.  n.r.
 1                    detail pl.  +1.5 func         0                 n.r.          n.r.      n.r.  n.r.
                      tree        -34.0 func        -1,316 func       +8.9 func FF  n.r.      n.r.  n.r.

@@ -60,8 +60,8 @@ to +5.1 ps at FF, but the repaired nets came out with 518 router
 violations along the L2 and south pins, more than release 1.0's ECO ever
 left. The stage now leaves ports out of its stubs (commit 4350690), but
 they had only 47 of the 134,275 stubs, so the cause of those violations is
-open (runs/release-1.2.rst). A second continuation with that change was
-still routing the repair when this was written.
+open: a second continuation with that change routed the repair with the
+same 518 violations at the same places (runs/release-1.2.rst).
 
 Synthesis maps eleven units as modules of their own (the vertex slice,
 quantizer, strip assembler and delta coder, the four SEC-DED coders, the
@@ -125,7 +125,9 @@ built the one before it.
   takes about three hours to the sign-off run.
 - The ECO stage's route of the repaired nets met 518 router violations in
   the first continuation of the first run, which release 1.0's runs never
-  did, along the L2 and south pins. Its cause is not known.
+  did, along the L2 and south pins, and so did a second continuation
+  without port stubs. Its cause is not known, and the next release run
+  meets the same stage on a new routed database.
 - The head's design, with the line packer mapped with the top level and the
   spare keep-outs, was built only through global routing (trial
   fallback-1), not through detailed routing and sign-off.
