@@ -283,10 +283,12 @@ puts "eco: global routes loaded in [elapsed]"
 # SS and FF. Runs full-4 and r14 signed off with signal slew up to 0.370 ns
 # against 0.32 on long nets that the global-route estimate read under its
 # margin.
-# Setup is repaired with 5 ps to spare: in run full-5 routing the repaired
-# die again cost the worst path 18 ps against the estimate.
+# Setup is repaired with 10 ps to spare on every violating endpoint: in run
+# full-5 routing the repaired die again cost the worst path 18 ps against the
+# estimate, and in the first continuation of the first release-1.2 run a
+# repair of a tenth of the endpoints with 5 ps to spare left -1.1 ps.
 repair_design -slew_margin 5
-repair_timing -setup -setup_margin 5 -repair_tns 10 -max_passes 5
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 5
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 report_corner_slack "eco: repaired, estimated"
 puts "eco: repaired in [elapsed]"
@@ -357,13 +359,15 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 global_connect
 puts "eco: global routes updated in [elapsed]"
 
-# Route the touched nets over the other wires. Where the router leaves
-# markers, the wires of every signal and clock net that a marker names are
-# taken off and routed again, twice at most; only if markers are still left
-# is every signal and clock wire taken off and the whole die routed from its
-# guides. Routing only the touched nets left 78 markers in run r12, most of
-# them spacing between the supply rails and the clock root nets; the whole
-# die routed again was clean but took 107 minutes (run full-5).
+# Route the die again from its guides. Every signal and clock wire is taken
+# off first, so that the router starts from the same state as in the route
+# stage. A router session opened on a routed database does not see the wires
+# as the session that routed them did: in probes eco-probe-a and eco-probe-b
+# (runs/release-1.2.rst) a first iteration on the unchanged routed database
+# of the first release-1.2 run found 36 to 87 violations in wires it had left
+# clean and stopped with DRT-1231 on a pin that no repair had touched, and
+# the continuations that routed only the touched nets and then the nets that
+# markers named held 518 violations through 30 iterations.
 source $project/flow/scripts/route_common.tcl
 
 # Route, and route again after DRT-1231. The router can stop with DRT-1231
@@ -443,33 +447,6 @@ nearest changed cell $nearest"
     }
 }
 
-# Signal and clock nets that the router's marker report names
-proc marker_nets {drc_report} {
-    global block
-    set nets [dict create]
-    if {![file exists $drc_report]} {
-        return {}
-    }
-    set channel [open $drc_report]
-    foreach line [split [read $channel] \n] {
-        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-            continue
-        }
-        foreach source [split [string trim $sources]] {
-            regsub {^net:} $source {} name
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                set net [$block findNet [string map {\\ {}} $name]]
-            }
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    close $channel
-    return [dict values $nets]
-}
-
 # Take the wires off a list of nets
 proc take_wires_off {nets} {
     global rerouted
@@ -485,30 +462,15 @@ proc take_wires_off {nets} {
     return $count
 }
 
+set nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+        lappend nets $net
+    }
+}
+set count [take_wires_off $nets]
+puts "eco: wires of $count nets taken off, the die is routed again from its guides"
 lassign [route_with_retries] markers antenna_nets
-puts "eco: touched nets routed, $markers router violations, in [elapsed]"
-for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
-    set nets [marker_nets $reports/eco_drc.rpt]
-    if {[llength $nets] == 0} {
-        puts "eco: the $markers markers name no signal or clock net"
-        break
-    }
-    set count [take_wires_off $nets]
-    puts "eco: round $round, wires of $count nets named by markers taken off"
-    lassign [route_with_retries] markers antenna_nets
-    puts "eco: round $round, $markers router violations, in [elapsed]"
-}
-if {$markers > 0} {
-    set nets {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-            lappend nets $net
-        }
-    }
-    set count [take_wires_off $nets]
-    puts "eco: wires of $count nets taken off, the die is routed again from its guides"
-    lassign [route_with_retries] markers antenna_nets
-}
 puts "eco: $markers router violations, $antenna_nets nets break antenna rules, $rerouted nets rerouted,\
 routed in [elapsed]"
 if {![design_is_routed -verbose]} {

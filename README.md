@@ -236,4 +236,4 @@ Other targets:
 | `make congestion-map` | the routing demand of the global route in 5 um tiles, with the tiles under each spare group ranked against the core's |
 | `make synth-stability` | the synthesis stability check (runs/synth-stability.rst); `make cone-compare-test` shows the cone comparison failing on bad inputs |
 | `make synth SYNTH_KEEP_UNITS=0` | the same RTL synthesized flat, for comparison |
-| `make eco` | the repair on the routed database in two rounds, each run when extracted setup, hold, slew or load misses: repair from the extraction, route the touched nets, then the nets that router markers name, and the whole die only if markers remain; `ECO_REPAIR=0` passes the database through. Full-7 routed its repair with 0 markers (runs/full-6.rst) |
+| `make eco` | the repair on the routed database in two rounds, each run when extracted setup, hold, slew or load misses: repair from the extraction, then take every signal and clock wire off and route the die again from its guides, since a router session opened on the routed database finds violations in wires it left clean (probes eco-probe-a and eco-probe-b, runs/release-1.2.rst); `ECO_REPAIR=0` passes the database through |
