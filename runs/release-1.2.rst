@@ -164,3 +164,32 @@ the ECO.
 
 Neither continuation reached a sign-off run, so release 1.2 has no
 signed-off layout.
+
+Probes of the router on the unchanged routed database
+-----------------------------------------------------
+
+Two probes opened the routed database of the first run (0 router
+violations when it was written) and ran one iteration of the detailed
+router, on cores 0-7 and 8-13 at the same time:
+
+- eco-probe-a read the database and ran the router with nothing changed.
+- eco-probe-b ran the ECO stage of commit 5fe4cd2 with the repair commands
+  taken out: the extraction was read, the saved routes loaded as segments
+  (134,228 stubs), the incremental global route opened and closed with no
+  net changed, and then the router ran.
+
+Both found violations in wires that the routing session had left clean,
+within its first iteration (probe a: 47 at 30 % of the iteration, 87 at
+90 %; probe b: 36 at 30 %, 64 at 90 %), and both then stopped with
+DRT-1231 on the scan input of u_vertex_decompressor.window_data[2][87], a
+pin that the continuations' repair had not touched either. That register
+has no spare cell, tie or repaired cell near it. So a router session opened
+on a routed database does not see the wires as the session that routed them
+did, and the 518 violations of the continuations are not caused by the
+repair or by the stubs. The reason inside the router was not traced.
+
+The ECO stage of commit 7edf4ed therefore takes every signal and clock wire
+off after the repair and routes the die again from its guides, as the route
+stage does, and repairs setup on every violating endpoint with 10 ps to
+spare (the continuations repaired a tenth of them with 5 ps and were left
+at -1.1 ps by estimate).
