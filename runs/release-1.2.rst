@@ -193,3 +193,25 @@ off after the repair and routes the die again from its guides, as the route
 stage does, and repairs setup on every violating endpoint with 10 ps to
 spare (the continuations repaired a tenth of them with 5 ps and were left
 at -1.1 ps by estimate).
+
+A third continuation (run release-1.2-cont3) ran the repair round of the
+ECO stage of commit 7edf4ed by hand on the same routed database, in a
+folder of its own, with 7 threads on cores 8-14 while the second release
+run used cores 0-7, and then the stage's extraction and report steps::
+
+    eco: repaired, estimated SS: setup WNS -4.5 TNS -12.9 ps, hold WNS 22.6 TNS 0.0 ps
+    eco: repaired, estimated FF: setup WNS 158.3 TNS 0.0 ps, hold WNS 5.1 TNS 0.0 ps
+    eco: 14 cells added, 0 removed, 67 resized or moved; 220 nets to route again
+    eco: wires of 121875 nets taken off, the die is routed again from its guides
+    eco: 0 router violations, 0 nets break antenna rules, 122095 nets rerouted, routed in 2998 s
+    eco: after, extracted SS: setup WNS -1.1 TNS -1.1 ps, hold WNS 23.0 TNS 0.0 ps
+    eco: after, extracted FF: setup WNS 149.7 TNS 0.0 ps, hold WNS 4.2 TNS 0.0 ps
+    eco: after, extracted: 0 slew and 0 capacitance violations at SS and FF
+
+The whole die routed clean in 50 minutes, and extracted setup came out
+3.4 ps better than the estimate, with one endpoint left
+(u_line_packer.head_line[14], -1.05 ps), which the stage's second round
+takes. Repairing every endpoint left a worse estimate (-4.5 ps) than
+repairing a tenth of them (-1.1 ps in the first continuation); the reason
+was not traced. This is the first release run's design (the line packer
+kept), not the head's.
