@@ -82,6 +82,11 @@ release-  a22b2af    ECO         -1.1 est. SS      -2 est. SS        +5.1 est. F
 1.2-cont                         (stopped)
 release-  f20c129    ECO         -1.1 est. SS      -2 est. SS        +5.1 est. FF  n.r.      518   n.r.
 1.2-cont2 (local)                (stopped)
+eco-probe 5fe4cd2    ECO route   n.r.              n.r.              n.r.          n.r.      87/64 n.r.
+-a, -b                           (one iteration,
+                                 DRT-1231)
+release-  7edf4ed    ECO         -4.5 est. SS      -13 est. SS       +5.1 est. FF  n.r.      0     n.r.
+1.2-cont3            extracted   -1.1 func SS      -1.1 func SS      +4.2 FF
 fallback- 4aa454e    global pl.  -252.6 func       -3,866 func       n.r.          n.r.      n.r.  n.r.
 1                    detail pl.  +1.5 func         0                 n.r.          n.r.      n.r.  n.r.
                      tree        -34.0 func        -1,316 func       +8.9 func FF  n.r.      n.r.  n.r.
@@ -116,7 +121,8 @@ release-1.1.rst (both releases from one clean ``make signoff``),
 synth-units.rst (units-1 to units-4, flat-1 and fallback-1: the cost of
 kept synthesis units and which were merged), synth-stability.rst
 (stability-1 to stability-3) and release-1.2.rst (the first release 1.2
-run, stopped in the ECO stage, and its continuation from the routed
+run, stopped in the ECO stage, its continuations from the routed
+database, and the probes eco-probe-a and eco-probe-b of the router on that
 database). DRC reads
 pass where the sign-off run's drc, lvs and routing checks passed.
 
