@@ -78,14 +78,12 @@ names = ["l2_arlen[3]", "l2_arlen[4]", "l2_arlen[5]", "l2_arlen[6]", "l2_arlen[7
          "l2_awlen[3]", "l2_awlen[4]", "l2_awlen[5]", "l2_awlen[6]", "l2_awlen[7]"]
 reason = "bursts stay in one aligned group of lines, at most eight beats"
 
-[[allow]]
-what = "constant_output"
-names = ["setup_out_data[0]", "setup_out_data[1]", "setup_out_data[2]", "setup_out_data[3]",
-         "setup_out_data[4]", "setup_out_data[5]", "setup_out_data[6]",
-         "setup_out_data[32]", "setup_out_data[33]", "setup_out_data[34]", "setup_out_data[35]",
-         "setup_out_data[36]", "setup_out_data[37]", "setup_out_data[38]",
-         "setup_out_data[94]", "setup_out_data[95]"]
-reason = "X and Y are rebuilt from 17-bit fixed point, so the low 7 mantissa bits are 0; Z is rebuilt from a fraction below 1, so its sign and top exponent bit are 0"
+# setup_out_data bits 0 to 6, 32 to 38, 94 and 95 are 0 by the vertex
+# format (X and Y are rebuilt from 17-bit fixed point, Z from a fraction
+# below 1), but the setup slice is a synthesis unit of its own, so its output
+# registers drive them and the netlist holds no constant output there. The
+# second release-1.2 run's structure check found none of the 16 (run
+# release-1.2-2), so they are not listed.
 
 # Inputs that the specification leaves unused
 [[allow]]
