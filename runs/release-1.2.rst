@@ -1,8 +1,192 @@
-Release 1.2 run, first attempt
-==============================
+Release 1.2 runs
+================
+
+Second release run (release-1.2-2)
+----------------------------------
+
+From a clean clone of commit 7edf4ed in a folder outside the checkout, with
+its ``build`` a link to an empty folder and the locked limits beside the
+clone, with the default thread counts (8 threads, late stages on cores
+0-7)::
+
+    make signoff
+
+The run started at 03:32 UTC. The GDS was written at 06:48, the sign-off
+run ended at 07:29 with SIGNOFF FAIL on one item, and ``make handoff`` and
+the own checks followed. Nothing in the clone was changed while it ran.
+Cores 8-14 carried continuation release-1.2-cont3 and the probes' analysis
+at the same time.
+
+Its only failure is in sign-off's structure check::
+
+    FAIL  structure    6 of 7 items passed, 60 s
+            fail listed: 16 [[allow]] names that match no finding: constant_output setup_out_data[0], ...
+    SIGNOFF FAIL floe_gso (not signed off): 27 passed; failed: structure; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The configuration still listed the 16 setup_out_data bits that the vertex
+format holds at 0 as constant outputs. In the flat synthesis of releases
+1.0 and 1.1 they were tied off; the setup slice is now a synthesis unit of
+its own, so its output registers drive them and no output is constant
+there. Commit 3611d9a removes those 16 names, with the reason in the
+configuration. Sign-off's structure check with that configuration, on
+this run's files (``signoff run --only structure`` from a clone of that
+commit with this run's build folder), passed 7 of 7. A whole sign-off run
+in the same way, without --record (run release-1.2-2-confirm), passed 28
+checks, structure among them, and failed only record, which had no row to
+compare with::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for floe_gso: run once with --record, and commit it
+    SIGNOFF FAIL floe_gso (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It gave the same 20 figures as the release run. Release 1.2 is not
+signed off until a release run from a commit with that change passes.
+
+Every other sign-off check passed: 27 passed, and frozen, antenna,
+rebuilt, levels, faults and record did not apply. The run was made with
+--record, since ``runs/signoff.csv`` held no row of the design, and wrote
+its 20 figures there, but that row is not committed, so that the release
+run that passes records its own.
+
+Stage times
+~~~~~~~~~~~
+
+============================== ============
+Stage                          Time (s)
+============================== ============
+synthesis                      322
+floorplan to power grid        99
+spare groups                   10
+global placement               312
+detailed placement             71
+scan stitching                 54
+tree                           935
+global routing                 1,180
+detailed routing               2,343
+ECO, two rounds                6,327
+finish                         110
+sign-off run                   about 2,470
+============================== ============
+
+Figures
+~~~~~~~
+
+=============================== =========================================
+Stage                           Figures (func, SS unless noted)
+=============================== =========================================
+Synthesis                       110,910 cells, SLVT 15.2 %
+Floorplan                       utilization 55.6 % of the frozen core
+Spare groups                    50 groups, 1,600 spare cells, 400 hold
+                                ties, every cell site within 22.4 um of a
+                                group centre, 123 crowded tiles kept clear
+Global placement                WNS -252.6 ps
+Detailed placement              WNS +1.5 ps
+Tree, after repair              setup WNS -34.0 ps, TNS -1,316 ps; hold
+                                +24.0 ps, FF +8.9 ps
+Global routing, after repair    setup WNS -10.7 ps, TNS -116.5 ps; hold
+                                +25.4 ps, FF +11.0 ps; overflow 0
+Detailed routing                0 router violations, 0 antenna violations
+Extracted, before the ECO       setup WNS -13.1 ps, TNS -29.6 ps; hold
+                                +19.5 ps, FF +1.6 ps
+ECO round 1                     4 cells added, 18 resized; the die routed
+                                again from its guides, 0 router
+                                violations; extracted setup -3.3 ps at one
+                                endpoint, 42 slew misses (one
+                                u_fabric_pipeline net, up to 339 ps
+                                against 320)
+ECO round 2                     1 cell added, 7 resized; routed again, 0
+                                router violations; extracted setup
+                                +0.4 ps, hold FF +5.4 ps, 0 slew and load
+                                misses
+Sign-off                        setup +0.35 ps at SS (func), +113 ps at
+                                TT, +165 ps at FF; hold +19.9 ps at SS,
+                                +12.2 ps at TT, +5.4 ps at FF; IR drop
+                                2.51 % VDD, 1.95 % VSS; clock slew
+                                37.8 ps at TT; signal slew 0.293 ns at
+                                most; 134.3 mW at TT; DRC 258 rules
+                                clean; LVS clean; no net above M7;
+                                1.0 written and 1.0 binned, first vertex
+                                10 cycles; die 40,395 um2
+=============================== =========================================
+
+The revision ties got their opposite ties at 0.162 um, and 0.540 um for
+bit 0.
+
+Setup at SS met by 0.35 ps, on a path from u_line_fetcher.range_line[0]
+to u_vertex_decompressor.desc_free[2]. The stage reroutes the whole die
+in each round, so each round's extraction moves by a few picoseconds
+against its estimate (-3.3 ps extracted after +10.0 ps estimated in round
+1, +0.4 ps after +10.0 ps in round 2).
+
+Hand-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` wrote and read back the views of the final database
+(550 s), with the spare map::
+
+    spare_map: PASS 1608 spares (1.36% of 118633 design cells), largest distance 22.57 um, 8 revision ties paired
+
+The 1,608 are the 1,600 spare cells and the 8 opposite revision ties. The
+own checks then began. While they ran, a ``make congestion-map`` started
+in a second clone that shared this run's build folder, with another
+thread count (7), found the scan stitching and tree stages out of date,
+re-ran scan stitching and deleted the tree stage's stamp, so the own
+check scan-shift began rebuilding the tree. The run's make was stopped at
+that point (07:49). The final database, GDS, hand-off views and sign-off
+report are the run's own (written before 07:40); the scan stitching of
+the shared folder was last written by the run's own scan-shift check at
+its own thread count (8) from the run's detailed placement, and the
+tree stage's stamp was written again from its unchanged inputs without
+running it. Then the eight own checks ran by hand in the run's clone,
+one after another, as ``make signoff`` runs them:
+
+=============== ========================================================
+Own check       Result on release-1.2-2's final database
+=============== ========================================================
+scan-shift      FAIL: 104 scan flops in no chain against 4 synchronizer
+                first stages; the 100 spare flip-flops, kept out of scan
+                by the plan, were counted
+slvt-share      PASS (15.2 %, within 28 %)
+grid-tracks     PASS; the grid holds 16.6 % of the M6 tracks and 41.6 %
+                of the M7 tracks over the core
+gds-layers      PASS, no shape above M7
+recycle-loop    FAIL: stopped with STA-2204 reading the output loads of
+                the spare flip-flops, whose outputs are open
+layout-figures  PASS
+fourstate       FAIL: compile; the kit ships no Verilog model of the tie
+                cells that drive the revision bits
+spare-map       PASS, as above
+=============== ========================================================
+
+The three misses are faults of the checks against the 1.2 base, not of the
+layout, and the head fixes them: scan_shift.sh allows the spare
+flip-flops (spare_*) outside the chains, recycle_loop.tcl skips them, and
+the four-state check models TIEHIx1 and TIELOx1 from their Liberty
+functions (scripts/fourstate/tie_cells.v). With those scripts, run by hand
+on this run's files: scan shift PASS (16 chains compared, 100 spare flops
+and 4 synchronizer first stages outside them), recycle loop PASS (35 tail
+registers, worst loop setup slack 178.2 ps), four-state PASS (23 control
+outputs known in 420 samples). They have not run inside a ``make
+signoff``.
+
+The spare map's own test (``scripts/test_spare_map.sh``) on this run's
+final database met 10 of its 11 expectations. Its case no_group removes
+group g00, and the farthest cell then lies 28.37 um from a group, under
+the 30 um limit, so the map still passes and the case misses. The case
+needs a group whose removal leaves a cell over 30 um away; it stays in as
+a listed miss.
+
+The layout picture of the run is runs/images/routed-release-1.2-2.png,
+and doc/images/spares.png was drawn again from its final database.
+
+.. image:: images/routed-release-1.2-2.png
+
+First release run (release-1.2-1)
+---------------------------------
+
 
 Command and commit
-------------------
+~~~~~~~~~~~~~~~~~~
 
 From a clean clone of commit ed2b1bf in a folder outside the checkout, with
 its ``build`` a link to an empty folder and the locked limits beside the
@@ -17,7 +201,7 @@ failed after 405 s. Nothing in the clone was changed while it ran. Cores
 time, so the stage times are not those of a quiet machine.
 
 The failure
------------
+~~~~~~~~~~~
 
 The ECO stage extracts the routed database, loads its saved global routes
 into the router as segments, and repairs from the extraction. Loading the
@@ -42,7 +226,7 @@ of its net, and prints each one. The run must be made again from a clean
 clone of a commit that holds that fix, so release 1.2 is not signed off.
 
 Stage times
------------
+~~~~~~~~~~~
 
 ============================== ============
 Stage                          Time (s)
@@ -60,7 +244,7 @@ ECO                            405, failed
 ============================== ============
 
 Figures to the failure
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 =============================== =========================================
 Stage                           Figures (func, SS unless noted)
@@ -86,7 +270,7 @@ and back into the line packer's head_line, the boundary that run units-4
 found costly (run record *Runs units-1 to units-4 and flat-1*).
 
 Congestion around the spare groups
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/congestion_map.tcl`` and ``scripts/congestion_map.py`` (the rules
 of ``make congestion-map``, run by hand on this run's global-route database
@@ -108,7 +292,7 @@ cells, and so wires, out). No tile overflowed, and the fullest tile under a
 group holds 65 % of its tracks.
 
 Continuation from the routed database
--------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run release-1.2-cont took a copy of the run's build folder into a clean
 clone of commit a22b2af, whose stage inputs up to detailed routing are
@@ -166,7 +350,7 @@ Neither continuation reached a sign-off run, so release 1.2 has no
 signed-off layout.
 
 Probes of the router on the unchanged routed database
------------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Two probes opened the routed database of the first run (0 router
 violations when it was written) and ran one iteration of the detailed

@@ -87,6 +87,10 @@ eco-probe 5fe4cd2    ECO route   n.r.              n.r.              n.r.       
                                  DRT-1231)
 release-  7edf4ed    ECO         -4.5 est. SS      -13 est. SS       +5.1 est. FF  n.r.      0     n.r.
 1.2-cont3            extracted   -1.1 func SS      -1.1 func SS      +4.2 FF
+release-  7edf4ed    global rt.  -10.7 func        -117 func         +11.0 func FF 0         n.r.  n.r.
+1.2-2                detail rt.  -13.1 func SS     -30 func SS       +1.6 FF       n.r.      0     n.r.
+                     ECO         +0.4 func SS      0                 +5.4 FF       n.r.      0     n.r.
+                     sign-off    +0.35 func SS     0                 +5.4 FF       n.r.      pass  15,992 cells
 fallback- 4aa454e    global pl.  -252.6 func       -3,866 func       n.r.          n.r.      n.r.  n.r.
 1                    detail pl.  +1.5 func         0                 n.r.          n.r.      n.r.  n.r.
                      tree        -34.0 func        -1,316 func       +8.9 func FF  n.r.      n.r.  n.r.
@@ -123,7 +127,8 @@ kept synthesis units and which were merged), synth-stability.rst
 (stability-1 to stability-3) and release-1.2.rst (the first release 1.2
 run, stopped in the ECO stage, its continuations from the routed
 database, and the probes eco-probe-a and eco-probe-b of the router on that
-database). DRC reads
+database; and the second release run, release-1.2-2, which failed only
+sign-off's structure check, and its confirmation run). DRC reads
 pass where the sign-off run's drc, lvs and routing checks passed.
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off run of each

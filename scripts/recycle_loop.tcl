@@ -68,6 +68,12 @@ proc register_names {cell} {
 set tail_cells {}
 set register_name {}
 foreach cell [all_registers -cells] {
+    # The spare flip-flops, whose outputs are open, are no tail registers,
+    # and reading their output loads stopped the check on release-1.2-2's
+    # final netlist with STA-2204
+    if {[string match spare_* [get_full_name $cell]]} {
+        continue
+    }
     foreach name [register_names $cell] {
         if {[string match $pattern $name]} {
             lappend tail_cells $cell

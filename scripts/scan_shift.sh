@@ -85,12 +85,15 @@ done < "$chains"
 [ "$count" -eq 16 ] || fail "$chains records $count chains, not 16"
 
 # Count the scan flops that no chain holds. Only the synchronizers' first
-# stages may stay out, since a chain must not end on one.
+# stages may stay out, since a chain must not end on one, and the spare
+# flip-flops (spare_*), which the plan keeps out of scan (doc/plan.rst, Spare
+# cells and revision ties).
 scan_flops=$(grep -cE '^\s*SDF\w+_ASAP7_75t_\w+\s' "$netlist" || true)
 first_stages=$(grep -cE '^\s*SDF\w+_ASAP7_75t_\w+\s+\S*first_stage\S*\s' "$netlist" || true)
-echo "scan_shift: $scan_flops scan flops, $chained in chains, $first_stages synchronizer first stages"
-[ $((scan_flops - chained)) -eq "$first_stages" ] || \
-    fail "$((scan_flops - chained)) scan flops lie in no chain, against $first_stages synchronizer first stages"
+spare_flops=$(grep -cE '^\s*SDF\w+_ASAP7_75t_\w+\s+spare_\S*\s' "$netlist" || true)
+echo "scan_shift: $scan_flops scan flops, $chained in chains, $first_stages synchronizer first stages, $spare_flops spare flops"
+[ $((scan_flops - chained)) -eq $((first_stages + spare_flops)) ] || \
+    fail "$((scan_flops - chained)) scan flops lie in no chain, against $first_stages synchronizer first stages and $spare_flops spare flops"
 
 # Build and run
 echo "scan_shift: compiling $netlist"

@@ -30,7 +30,7 @@ echo "fourstate: ${#rtl[@]} RTL files from $rtl_dir, macro models from tb/macros
 
 # Compile, keeping the kit model's specify notes out of the way
 if ! iverilog -g2012 -s floe_gso_fourstate_tb -o "$out/fourstate.vvp" \
-    scripts/fourstate/floe_gso_fourstate_tb.v "${rtl[@]}" tb/macros/*.v "$cells" \
+    scripts/fourstate/floe_gso_fourstate_tb.v "${rtl[@]}" tb/macros/*.v "$cells" scripts/fourstate/tie_cells.v \
     2> "$out/compile.log"; then
   grep -v 'sorry: ifnone' "$out/compile.log" || true
   echo "FOURSTATE FAIL: compile"
