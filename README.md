@@ -118,7 +118,7 @@ released builds are in runs/release-1.0.rst and runs/release-1.1.rst.
 | Cells | about 48,000 (estimate); the locked limits plan 96,000 | 110,910 synthesized, 100,396 logic cells with buffers and ties aside (108,035 flat) | release-1.2-2; flat-1 |
 | Outline | 252.72 x 159.84 um (40,395 um2), 1.6 : 1 | unchanged (sign-off goal met at 40,395 um2); utilization 57 % after global placement (56.8 % by the floorplan check of fallback-1, whose placement figures release-1.2-2 repeated) against the plan's 52 % within 4 points (open in `signoff/pending`), 59 % after routing | release-1.2-2 |
 | Spare cells | at least 1 % of the placed cells, every cell within 30 um of a group | 1,600 in 50 groups, 400 hold ties; the spare map of the final database: 1,608 with the 8 opposite revision ties, 1.36 % of 118,633 design cells, farthest cell 22.57 um from a group | release-1.2-2 (`make handoff`) |
-| Spare groups where the routing has room | -- | 2 of 50 groups touch a tile above the core's 90th percentile of routing demand (7 of 51 before the keep-outs) | fallback-1 (the same placement and global route as release-1.2-2); first release run |
+| Spare groups where the routing has room | -- | 2 of 50 groups touch a tile above the core's 90th percentile of routing demand (7 of 51 before the keep-outs) | fallback-1, whose figures release-1.2-2 repeated at every stage to global routing; first release run |
 | Synthesis stability | no register outside the changed unit with another cone | none, in cones cut at the kept units: 148 endpoints of the register block for its variant, 11,201 of the top level for the space manager's; 9 of 9 expectations of the cone test | stability-3 |
 | Setup, every corner and mode | met | +0.35 ps at SS, +113 ps at TT, +165 ps at FF (func); shift +1.54 ns | release-1.2-2 sign-off |
 | Hold, every corner and mode | met | +19.9 ps at SS, +12.2 ps at TT, +5.4 ps at FF (func and shift) | release-1.2-2 sign-off |
