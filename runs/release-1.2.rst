@@ -172,9 +172,11 @@ signoff``.
 The spare map's own test (``scripts/test_spare_map.sh``) on this run's
 final database met 10 of its 11 expectations. Its case no_group removes
 group g00, and the farthest cell then lies 28.37 um from a group, under
-the 30 um limit, so the map still passes and the case misses. The case
-needs a group whose removal leaves a cell over 30 um away; it stays in as
-a listed miss.
+the 30 um limit, so the map still passes and the case misses. The head's
+test removes the two south-west groups g00 and g05 instead; run by hand on
+this run's final database it met 11 of 11 expectations, the no_group case
+failing the map as it should. The first version's miss stays recorded
+here.
 
 The layout picture of the run is runs/images/routed-release-1.2-2.png,
 and doc/images/spares.png was drawn again from its final database.

@@ -69,19 +69,21 @@ EOF
 expect good PASS "largest distance" "$good" "$start"
 expect good_alone PASS "largest distance" "$good"
 
-# Remove the corner group g00, its hold ties and their nets. The design
-# cells in that corner are then more than 30 um from any other group.
+# Remove the south-west groups g00 and g05, their hold ties and their nets.
+# The design cells in that corner are then more than 30 um from any other
+# group. Removing g00 alone left the farthest cell 28.37 um from a group on
+# release-1.2-2's final database, under the limit, and the case missed.
 if make_case no_group '
 set nets {}
 foreach net [$block getNets] {
-    if {[string match spare_g00_* [$net getName]]} {
+    if {[regexp {^spare_g0[05]_} [$net getName]]} {
         $net setDoNotTouch 0
         lappend nets $net
     }
 }
 set removed 0
 foreach inst [$block getInsts] {
-    if {[string match spare_g00_* [$inst getName]]} {
+    if {[regexp {^spare_g0[05]_} [$inst getName]]} {
         $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
         incr removed
@@ -90,7 +92,7 @@ foreach inst [$block getInsts] {
 foreach net $nets {
     odb::dbNet_destroy $net
 }
-puts "case: $removed cells of group g00 removed"'; then
+puts "case: $removed cells of groups g00 and g05 removed"'; then
     expect no_group FAIL "from the nearest group|spare share" "$work/no_group.odb"
 fi
 

@@ -144,10 +144,11 @@ released builds are in runs/release-1.0.rst and runs/release-1.1.rst.
   release-1.2-2 on the spare flip-flops and on the tie cells, which the
   kit ships without a Verilog model. The head's scripts pass them on that
   run's files, run by hand; they have not passed inside `make signoff`.
-- The spare map's own test misses its no_group case on release-1.2-2's
-  final database: with group g00 removed the farthest cell is still
-  28.37 um from a group, under the 30 um limit. It stays as a listed miss
-  until the case removes a group whose loss breaks the limit.
+- The spare map's own test missed its no_group case on release-1.2-2's
+  final database: with group g00 removed the farthest cell was still
+  28.37 um from a group, under the 30 um limit. The case now removes g00
+  and g05 and meets, 11 of 11 by hand on that database
+  (runs/release-1.2.rst).
 - Setup at SS met by 0.35 ps in release-1.2-2. The ECO stage routes the
   whole die again in each round, and each round's extraction moved by a
   few picoseconds against its estimate (-3.3 ps after +10.0 ps estimated,
