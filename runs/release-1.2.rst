@@ -1,6 +1,135 @@
 Release 1.2 runs
 ================
 
+Release 1.2 is signed off by its third release run, release-1.2-3, below.
+The sections after it record the two runs before it, which did not sign
+off, and the runs and probes made between them.
+
+Release run (release-1.2-3)
+---------------------------
+
+From a clean clone of commit d4f14c9 in a folder outside the checkout, with
+its ``build`` a link to an empty folder and the locked limits beside the
+clone, with the default thread counts (8 threads, late stages on cores
+0-7)::
+
+    make signoff
+
+The run started at 08:42 UTC. The GDS was written at 12:10, the sign-off
+run ended at 12:55 with SIGNOFF PASS, and ``make handoff`` and the eight
+own checks followed, ending at 13:14. No other run used the machine
+while it ran, and nothing in the clone was changed by hand: at the end
+``git status`` showed only ``runs/signoff.csv``, which the sign-off run
+writes (below). ::
+
+    SIGNOFF PASS floe_gso: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+record did not apply because ``runs/signoff.csv`` held no row of the
+design, so the run was made with --record (``make signoff`` adds it
+while the file holds no row) and wrote its 20 main figures there. That
+row is committed from the clone unchanged, and later sign-off runs are
+held to it. frozen, antenna, rebuilt, levels and faults do not apply to
+this design (no frozen views, no antenna rules in the kit, no rebuilt
+views, no hardened macro, no listed fault).
+
+The stage inputs of d4f14c9 equal those of release-1.2-2 (7edf4ed); the
+commits between changed the sign-off configuration, the own checks and
+the spare map's test only. Every stage repeated release-1.2-2's figures
+exactly (the table of that run below): the same slack at every stage's
+end, the same ECO rounds (4 cells added and 18 resized, then 1 added and
+7 resized) and the same 0 router violations. Of the sign-off report's 113
+figures only the bench's run time differs (18.0 s against 15.4 s). The
+layout picture is the same file as release-1.2-2's
+(runs/images/routed-release-1.2-2.png), and the README shows it.
+
+Stage times
+~~~~~~~~~~~
+
+============================== ============
+Stage                          Time (s)
+============================== ============
+synthesis                      321
+floorplan to power grid        94
+spare groups                   9
+global placement               276
+detailed placement             64
+scan stitching                 57
+tree                           927
+global routing                 1,219
+detailed routing               2,614
+ECO, two rounds                6,781
+finish                         97
+sign-off run                   about 2,720
+hand-off views                 566
+own checks                     about 510
+============================== ============
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+=============================== =========================================
+Figure                          release-1.2-3
+=============================== =========================================
+Setup                           +0.35 ps at SS (func), +113 ps at TT,
+                                +165 ps at FF; shift +1.54 ns
+Hold                            +19.9 ps at SS, +12.2 ps at TT, +5.4 ps
+                                at FF
+Clocks and ports                clock slew 37.8 ps at TT; port skew
+                                28.8 ps of 47.2 for clk_core, 45.1 of 50
+                                for clk_fabric at SS
+Electrical                      signal slew 0.293 ns, load 15.5 fF
+IR drop                         2.51 % VDD, 1.95 % VSS
+Power                           134.3 mW at TT on the workload
+DRC, LVS, layers                258 rules clean; LVS clean; nothing above
+                                M7; die 40,395 um2, cell area 15,992 um2
+Bench                           17 of 17; 1.0 written and 1.0 binned per
+                                cycle; first vertex 10 cycles
+Mutants, coverage               28 of 30 and 18 of 20 (survivors 1, 2,
+                                95, 99); lines 99.2 %, branches 98.2 %
+Equivalence, gate-level         15,993 registers proved; 24 of 24
+=============================== =========================================
+
+The recorded row (runs/signoff.csv) gives setup_slack_ns 0.000352,
+hold_slack_ns 0.005375, power_mw 134.345, synth_cells 110910 and
+wire_length_um 954155.
+
+Hand-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` wrote and read back the views of the final database
+(558 s, and 8 s for the manifest), with the spare map::
+
+    spare_map: PASS 1608 spares (1.36% of 118633 design cells), largest distance 22.57 um, 8 revision ties paired
+
+The map's header names the database's commit as d4f14c9 "dirty", because
+the sign-off run had written ``runs/signoff.csv`` in the clone before it.
+The map is the same as release-1.2-2's but for the paths and commit in
+its header.
+
+=============== ========================================================
+Own check       Result in release-1.2-3 (inside ``make signoff``)
+=============== ========================================================
+scan-shift      PASS: 16,093 scan flops, 15,989 in 16 chains, 4
+                synchronizer first stages and 100 spare flops outside
+                them; 1,195 shift cycles, the longest chain 1,067 flops
+slvt-share      PASS: SLVT 15.2 % of the synthesized cells, 10.0 % of the
+                placed ones (within 28 %)
+grid-tracks     PASS: the grid holds 16.6 % of the M6 tracks and 41.6 %
+                of the M7 tracks over the core; IR drop 2.51 % VDD,
+                1.95 % VSS beside it
+gds-layers      PASS, no shape above M7
+recycle-loop    PASS: worst loop setup slack 178.2 ps
+layout-figures  PASS
+fourstate       PASS: 23 control outputs known in 420 samples
+spare-map       PASS, 1,608 spares, 1.36 %, farthest cell 22.57 um
+=============== ========================================================
+
+The three checks that failed in release-1.2-2 (scan-shift, recycle-loop
+and fourstate) passed here with the scripts of d4f14c9, and the make
+ended without an error. ``signoff/pending`` kept its one row,
+floorplan-check:utilization (README, Open items), which no check of
+``make signoff`` writes or removes.
+
 Second release run (release-1.2-2)
 ----------------------------------
 

@@ -90,7 +90,11 @@ release-  7edf4ed    ECO         -4.5 est. SS      -13 est. SS       +5.1 est. F
 release-  7edf4ed    global rt.  -10.7 func        -117 func         +11.0 func FF 0         n.r.  n.r.
 1.2-2                detail rt.  -13.1 func SS     -30 func SS       +1.6 FF       n.r.      0     n.r.
                      ECO         +0.4 func SS      0                 +5.4 FF       n.r.      0     n.r.
-                     sign-off    +0.35 func SS     0                 +5.4 FF       n.r.      pass  15,992 cells
+                     sign-off    +0.35 func SS     0                 +5.4 FF       n.r.      pass  15,992 + 6,742
+release-  d4f14c9    global rt.  -10.7 func        -117 func         +11.0 func FF 0         n.r.  n.r.
+1.2-3                detail rt.  -13.1 func SS     -30 func SS       +1.6 FF       n.r.      0     n.r.
+                     ECO         +0.4 func SS      0                 +5.4 FF       n.r.      0     n.r.
+                     sign-off    +0.35 func SS     0                 +5.4 FF       n.r.      pass  15,992 + 6,742
 fallback- 4aa454e    global pl.  -252.6 func       -3,866 func       n.r.          n.r.      n.r.  n.r.
 1                    detail pl.  +1.5 func         0                 n.r.          n.r.      n.r.  n.r.
                      tree        -34.0 func        -1,316 func       +8.9 func FF  n.r.      n.r.  n.r.
@@ -127,13 +131,14 @@ kept synthesis units and which were merged), synth-stability.rst
 (stability-1 to stability-3) and release-1.2.rst (the first release 1.2
 run, stopped in the ECO stage, its continuations from the routed
 database, and the probes eco-probe-a and eco-probe-b of the router on that
-database; and the second release run, release-1.2-2, which failed only
-sign-off's structure check, and its confirmation run). DRC reads
+database; the second release run, release-1.2-2, which failed only
+sign-off's structure check, and its confirmation run; and the release
+run, release-1.2-3, which signed release 1.2 off). DRC reads
 pass where the sign-off run's drc, lvs and routing checks passed.
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off run of each
 configuration made with --record. It is written by the ``signoff`` command
-itself, and later sign-off runs are held to it. Release 1.2 is a new base,
-so the file holds no row now: the rows of releases 1.0 and 1.1 are in
-runs/release-1.0.rst and runs/release-1.1.rst, and the next release run of
-``make signoff`` records release 1.2's.
+itself, and later sign-off runs are held to it. It holds release 1.2's
+row, written by the release run release-1.2-3 and committed unchanged;
+the rows of releases 1.0 and 1.1 are in runs/release-1.0.rst and
+runs/release-1.1.rst.

@@ -9,7 +9,7 @@ lines back, corrects and decompresses them, and sends the vertices to
 rasterizer setup. It is one flat block, `floe_gso`, on ASAP7 with M8 and M9
 removed, with a 1.06 GHz core clock and eight SRAM macros.
 
-![Routed floe_gso, run full-7](doc/images/routed.png)
+![Routed floe_gso, release 1.2, run release-1.2-3](doc/images/routed.png)
 
 Release 1.2, which the head builds, is a new base with all layers new. It carries
 release 1.1's function (the corrected-error interrupt), reads ID
@@ -17,12 +17,11 @@ release 1.1's function (the corrected-error interrupt), reads ID
 metal layers alone and proved by sign-off's own equivalence check: units
 are kept apart through synthesis, spare cell groups are spread over the
 core, and each bit of ID's revision byte is a tie cell with one of the
-opposite value beside it. Release 1.2 is **not signed off yet**: its
-second release run (release-1.2-2) passed 27 sign-off checks and failed
-one, the structure check, on 16 names that the sign-off configuration
-still allowed as constant outputs and that are no longer constant. The
-configuration is fixed, and a release run from a commit with that fix is
-still to be made (below).
+opposite value beside it. Release 1.2 is **signed off**: its release
+run (release-1.2-3), one plain `make signoff` from a clean clone of
+commit d4f14c9, ended in SIGNOFF PASS with the locked limits, and every
+own check passed (below). One plan target stays open: utilization after
+global placement (Open items).
 
 ## Releases
 
@@ -33,7 +32,7 @@ locked limits beside the checkout, by the command below.
 | --- | --- | --- | --- | --- |
 | 1.0 | 94718ca | `make signoff` | SIGNOFF PASS, 29 passed with lock and record | runs/release-1.0-rebuild.rst; first built at 33d41c7, runs/release-1.0.rst |
 | 1.1 | f0cfd96 | `make signoff` (release 1.0, then release 1.1's ECO on it) | 1.0 SIGNOFF PASS; 1.1 SIGNOFF OPEN, equiv open under a `tool:` row | runs/release-1.1.rst (run from 80e08f4; f0cfd96 adds only records and the hand-off rule, and was not run again) |
-| 1.2 | not cut | `make signoff` at the head | release-1.2-2 (7edf4ed): SIGNOFF FAIL, 27 passed, structure failed on 16 stale allow names (fixed in 3611d9a); first run (ed2b1bf) stopped in the ECO stage; not signed off | runs/release-1.2.rst |
+| 1.2 | d4f14c9 | `make signoff` | SIGNOFF PASS, 28 passed, recorded in runs/signoff.csv; every own check passed | runs/release-1.2.rst (release-1.2-3; the runs before it, release-1.2-1 and release-1.2-2, did not sign off) |
 
 Release 1.0 is signed off. Release 1.1, a functional ECO on release 1.0's
 final database, is not: equiv could not decide 58 SEC-DED parity trees
@@ -50,19 +49,21 @@ beside it, so that a later release can change the byte in the metal layers
 (doc/interface.rst, Registers). Ports, the other registers, clocks, modes,
 port budgets, the eight macros and the outline are release 1.1's.
 
-The second release run (release-1.2-2), one plain `make signoff` from a
-clean clone of 7edf4ed, built the layout to GDS in 3 h 16 min and
-passed every sign-off check but one (runs/release-1.2.rst): setup met by
-0.35 ps at SS, hold by 5.4 ps at FF, IR drop 2.51 % on VDD, DRC and LVS
-clean. Structure failed because the configuration still allowed 16
-setup_out_data bits as constant outputs: the vertex format holds them at
-0, but the setup slice is now a synthesis unit of its own, and its output
-registers drive them. Commit 3611d9a removes those names. With it, a
-sign-off run on that run's files (release-1.2-2-confirm, without
---record) passed 28 checks and failed only record, which had no row to
-compare with. Release 1.2 is signed
-off only by a release run from a commit with that change, which is still
-to be made; its stage inputs are those of release-1.2-2.
+The release run (release-1.2-3), one plain `make signoff` from a clean
+clone of d4f14c9 with the locked limits beside it, built the layout to
+GDS in 3 h 27 min and ended in SIGNOFF PASS, 28 checks passed
+(runs/release-1.2.rst): setup met by 0.35 ps at SS, hold by 5.4 ps at FF,
+IR drop 2.51 % on VDD, DRC and LVS clean. It recorded release 1.2's row
+of runs/signoff.csv. `make handoff` wrote and read back the views and the
+spare map, and the eight own checks passed inside the same make.
+
+The second release run (release-1.2-2, from 7edf4ed) had the same stage
+inputs and gave the same figures, but failed sign-off's structure check:
+the configuration still allowed 16 setup_out_data bits as constant
+outputs, which the kept setup slice's registers now drive. Commit
+3611d9a removed those names. Three own checks also failed there, on the
+spare flip-flops and on the tie cells' missing Verilog models; d4f14c9's
+scripts pass them.
 
 The ECO stage repairs from the extraction and then routes the whole die
 again from its guides. Routing only the repaired nets did not converge:
@@ -70,7 +71,7 @@ a router session opened on the routed database found violations in wires
 it had left clean, with nothing changed (probes eco-probe-a and
 eco-probe-b), and the continuations of the first release run held 518
 router violations through 30 iterations. Routing the whole die takes
-about 50 minutes a round, and release-1.2-2 needed two rounds.
+about 50 minutes a round, and release-1.2-3 needed two rounds.
 
 Synthesis maps eleven units as modules of their own (the vertex slice,
 quantizer, strip assembler and delta coder, the four SEC-DED coders, the
@@ -100,56 +101,45 @@ route found in the core's top decile of routing demand, where 7 of its 51
 groups had stood; in trial fallback-1 with the keep-outs, 2 of 50 touched
 such a tile, in the 92nd percentile.
 
-![Spare groups in red over the core, run release-1.2-2](doc/images/spares.png)
+![Spare groups in red over the core, run release-1.2-2 (the same final database as release-1.2-3)](doc/images/spares.png)
 
 ## Targets and results
 
-Release 1.2 is not signed off yet. The table gives the figures of its
-second release run, release-1.2-2, whose sign-off run failed only the
-structure check (above), and of the runs named; sign-off figures of
-released builds are in runs/release-1.0.rst and runs/release-1.1.rst.
+The table gives release 1.2's figures from its release run,
+release-1.2-3, and from the runs named; sign-off figures of releases 1.0
+and 1.1 are in runs/release-1.0.rst and runs/release-1.1.rst.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Vertices written and binned per cycle | at least 1.0 each | 1.000 and 1.000 | release-1.2-2 (sign-off's bench) |
-| First vertex of a pass | at most 11 cycles | 10 | release-1.2-2 |
-| Bench, mutants, coverage | all runs pass; 85 % and 70 % of mutants; 90 % of lines and branches | 17 of 17; 28 of 30 (93.3 %) and 18 of 20 (90 %), survivors 1, 2, 95 and 99 as in release 1.0; 99.2 % of lines, 98.2 % of branches; gate-level simulation 24 of 24 | release-1.2-2 |
-| ID | 0x4753_0003, revision bits metal-programmable | the bench reads 0x4753_0003; 8 revision ties, each with an opposite tie in the same row, 0.162 um away (0.540 um for bit 0) | release-1.2-2 |
-| Cells | about 48,000 (estimate); the locked limits plan 96,000 | 110,910 synthesized, 100,396 logic cells with buffers and ties aside (108,035 flat) | release-1.2-2; flat-1 |
-| Outline | 252.72 x 159.84 um (40,395 um2), 1.6 : 1 | unchanged (sign-off goal met at 40,395 um2); utilization 57 % after global placement (56.8 % by the floorplan check of fallback-1, whose placement figures release-1.2-2 repeated) against the plan's 52 % within 4 points (open in `signoff/pending`), 59 % after routing | release-1.2-2 |
-| Spare cells | at least 1 % of the placed cells, every cell within 30 um of a group | 1,600 in 50 groups, 400 hold ties; the spare map of the final database: 1,608 with the 8 opposite revision ties, 1.36 % of 118,633 design cells, farthest cell 22.57 um from a group | release-1.2-2 (`make handoff`) |
-| Spare groups where the routing has room | -- | 2 of 50 groups touch a tile above the core's 90th percentile of routing demand (7 of 51 before the keep-outs) | fallback-1, whose figures release-1.2-2 repeated at every stage to global routing; first release run |
+| Vertices written and binned per cycle | at least 1.0 each | 1.000 and 1.000 | release-1.2-3 (sign-off's bench) |
+| First vertex of a pass | at most 11 cycles | 10 | release-1.2-3 |
+| Bench, mutants, coverage | all runs pass; 85 % and 70 % of mutants; 90 % of lines and branches | 17 of 17; 28 of 30 (93.3 %) and 18 of 20 (90 %), survivors 1, 2, 95 and 99 as in release 1.0; 99.2 % of lines, 98.2 % of branches; gate-level simulation 24 of 24 | release-1.2-3 |
+| ID | 0x4753_0003, revision bits metal-programmable | the bench reads 0x4753_0003; 8 revision ties, each with an opposite tie in the same row, 0.162 um away (0.540 um for bit 0) | release-1.2-3 |
+| Cells | about 48,000 (estimate); the locked limits plan 96,000 | 110,910 synthesized, 100,396 logic cells with buffers and ties aside (108,035 flat) | release-1.2-3; flat-1 |
+| Outline | 252.72 x 159.84 um (40,395 um2), 1.6 : 1 | unchanged (sign-off goal met at 40,395 um2); utilization 57 % after global placement (56.8 % by the floorplan check of fallback-1, whose placement figures release-1.2-3 repeated) against the plan's 52 % within 4 points (open in `signoff/pending`), 59 % after routing | release-1.2-3 |
+| Spare cells | at least 1 % of the placed cells, every cell within 30 um of a group | 1,600 in 50 groups, 400 hold ties; the spare map of the final database: 1,608 with the 8 opposite revision ties, 1.36 % of 118,633 design cells, farthest cell 22.57 um from a group | release-1.2-3 (`make handoff`) |
+| Spare groups where the routing has room | -- | 2 of 50 groups touch a tile above the core's 90th percentile of routing demand (7 of 51 before the keep-outs) | fallback-1, whose figures release-1.2-2 and release-1.2-3 repeated at every stage to global routing; first release run |
 | Synthesis stability | no register outside the changed unit with another cone | none, in cones cut at the kept units: 148 endpoints of the register block for its variant, 11,201 of the top level for the space manager's; 9 of 9 expectations of the cone test | stability-3 |
-| Setup, every corner and mode | met | +0.35 ps at SS, +113 ps at TT, +165 ps at FF (func); shift +1.54 ns | release-1.2-2 sign-off |
-| Hold, every corner and mode | met | +19.9 ps at SS, +12.2 ps at TT, +5.4 ps at FF (func and shift) | release-1.2-2 sign-off |
-| Clocks and port budgets | clock slew at most 60 ps; port skew within budget | clock slew 37.8 ps at TT; port skew 28.8 ps of 47.2 for clk_core, 45.1 of 50 for clk_fabric at SS (func) | release-1.2-2 sign-off |
-| Signal slew and load | 0.32 ns, 23.04 fF | 0.293 ns, 15.5 fF | release-1.2-2 sign-off |
-| IR drop | at most 3 % per rail | 2.51 % VDD, 1.95 % VSS | release-1.2-2 sign-off |
-| Power | -- | 134.3 mW at TT on the workload, clock 16.0 mW | release-1.2-2 sign-off |
-| DRC, LVS, layers above M7 | clean with the stock decks; nothing above M7 | DRC 258 rules clean; LVS clean; 0 nets above M7 | release-1.2-2 sign-off |
-| Grid's share of the tracks | reported beside the IR drop | 16.6 % of M6 and 41.6 % of M7 over the core | release-1.2-2 (grid-tracks) |
-| Own checks | every one passes | slvt-share, grid-tracks, gds-layers, layout-figures and spare-map passed; scan-shift, recycle-loop and fourstate failed on the spare flip-flops and the tie cells' models, and pass with the head's scripts on the same files (not yet inside `make signoff`) | release-1.2-2 |
-| Structure | sign-off's structure check passes | failed: 16 allowed constant outputs match no finding; passed (7 of 7) with commit 3611d9a's configuration on the same files | release-1.2-2; release-1.2-2 structure check with 3611d9a |
+| Setup, every corner and mode | met | +0.35 ps at SS, +113 ps at TT, +165 ps at FF (func); shift +1.54 ns | release-1.2-3 sign-off |
+| Hold, every corner and mode | met | +19.9 ps at SS, +12.2 ps at TT, +5.4 ps at FF (func and shift) | release-1.2-3 sign-off |
+| Clocks and port budgets | clock slew at most 60 ps; port skew within budget | clock slew 37.8 ps at TT; port skew 28.8 ps of 47.2 for clk_core, 45.1 of 50 for clk_fabric at SS (func) | release-1.2-3 sign-off |
+| Signal slew and load | 0.32 ns, 23.04 fF | 0.293 ns, 15.5 fF | release-1.2-3 sign-off |
+| IR drop | at most 3 % per rail | 2.51 % VDD, 1.95 % VSS | release-1.2-3 sign-off |
+| Power | -- | 134.3 mW at TT on the workload, clock 16.0 mW | release-1.2-3 sign-off |
+| DRC, LVS, layers above M7 | clean with the stock decks; nothing above M7 | DRC 258 rules clean; LVS clean; 0 nets above M7 | release-1.2-3 sign-off |
+| Grid's share of the tracks | reported beside the IR drop | 16.6 % of M6 and 41.6 % of M7 over the core | release-1.2-3 (grid-tracks) |
+| Own checks | every one passes | all eight passed inside `make signoff`: scan-shift (16 chains, 100 spare flops outside them), slvt-share (15.2 %), grid-tracks, gds-layers, recycle-loop (+178.2 ps), layout-figures, fourstate (23 outputs known), spare-map | release-1.2-3 |
+| Structure | sign-off's structure check passes | 7 of 7 (it failed in release-1.2-2 on 16 stale allowed constant outputs, removed in 3611d9a) | release-1.2-3 |
 
 ## Open items
 
-- Release 1.2 is not signed off. Its second release run (release-1.2-2)
-  failed sign-off's structure check on 16 stale allow names and passed
-  every other check. The configuration is fixed (3611d9a), and the next
-  release run, one plain `make signoff` from a clean checkout of a commit
-  with that fix, is still to be made; it takes about four hours to the end
-  of the sign-off run. runs/signoff.csv holds no row of release 1.2 until
-  that run records one.
-- Three own checks (scan-shift, recycle-loop, fourstate) failed in
-  release-1.2-2 on the spare flip-flops and on the tie cells, which the
-  kit ships without a Verilog model. The head's scripts pass them on that
-  run's files, run by hand; they have not passed inside `make signoff`.
 - The spare map's own test missed its no_group case on release-1.2-2's
   final database: with group g00 removed the farthest cell was still
   28.37 um from a group, under the 30 um limit. The case now removes g00
   and g05 and meets, 11 of 11 by hand on that database
   (runs/release-1.2.rst).
-- Setup at SS met by 0.35 ps in release-1.2-2. The ECO stage routes the
+- Setup at SS met by 0.35 ps in release-1.2-3 (and in release-1.2-2,
+  which it repeated). The ECO stage routes the
   whole die again in each round, and each round's extraction moved by a
   few picoseconds against its estimate (-3.3 ps after +10.0 ps estimated,
   then +0.4 ps after +10.0 ps), so a run whose inputs differ can miss by
@@ -176,7 +166,7 @@ released builds are in runs/release-1.0.rst and runs/release-1.1.rst.
 - The locked limits plan 96,000 cells, against about 48,000 in the
   requirements.
 - Signoff's equivalence proof of surviving mutants stops in yosys-abc on an
-  internal assertion (release-1.2-2 as in release 1.0's runs), so no
+  internal assertion (release-1.2-3 as in release 1.0's runs), so no
   survivor was tried for equivalence; the mutant check passes on the counts
   alone.
 
