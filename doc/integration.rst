@@ -8,16 +8,13 @@ product, without M8 and M9. What the block does at its ports is specified in
 the interface specification, which wins where it differs from these notes.
 
 Figures taken from a layout name the run that made them. They come from
-run full-7 (RTL commit d0c4c10, stage inputs of commit 4973a21 to
-detailed routing in build r14, and the ECO, finish and sign-off of commit
-e06900f in build r14e), which is signed off (SIGNOFF PASS). Release 1.0,
-commit 33d41c7, was built again from a clean clone by the release run, which
-also ended in SIGNOFF PASS and read the same figures.
+run release-1.2-3, the release run of release 1.2 (commit d4f14c9, one
+``make signoff`` from a clean clone), which ended in SIGNOFF PASS.
 Each table of such figures names the hand-off file or report it was copied
-from, and after a new run you refresh the table from that file. Release 1.2,
-which the head builds, keeps the outline, pins, clocks and budgets of these
-notes but has no signed-off layout yet, so its insertion delays and scan
-chains will differ from the figures of full-7 below.
+from, and after a new run you refresh the table from that file. Release 1.2
+keeps the outline, pins, clocks and budgets of releases 1.0 and 1.1; its
+insertion delays, timing, power and scan chains are its own. The figures of
+release 1.0 (run full-7) are in runs/release-1.0.rst.
 
 Outline and pins
 ----------------
@@ -48,8 +45,8 @@ clocks, resets, ``scan_en``,  south  M5    25    x 122.364          x 130.380
 tiler, ``tile_*``             south  M5    36    x 139.020          x 140.700
 ============================= ====== ===== ===== ================== =================
 
-The table is taken from ``floe_gso_pins.txt`` in the hand-off of run full-7,
-which lists every port with its edge, layer, extent and pitch. All 1,672 pins
+The table is taken from ``floe_gso_pins.txt`` in the hand-off of run
+release-1.2-3, which lists every port with its edge, layer, extent and pitch. All 1,672 pins
 are placed, and the abstract LEF carries the same shapes.
 
 Clocks
@@ -80,20 +77,21 @@ port, so you can balance the chip's tree against them.
 =================================== ======================= ============
 Clock sinks                         Insertion at SS (ps)    Skew (ps)
 =================================== ======================= ============
-clk_core registers                  251.1 to 386.1, mean    135.0
-                                    306.7
-clk_core SRAM clock pins            331.7 to 346.4, mean    14.7
-                                    338.3
-clk_ctrl registers                  mean 330.5              4.6
-clk_fabric registers                mean 214.9              57.4
+clk_core registers                  321.5 to 398.2, mean    76.7
+                                    351.7
+clk_core SRAM clock pins            367.8 to 384.8, mean    17.1
+                                    374.8
+clk_ctrl registers                  mean 354.5              6.4
+clk_fabric registers                173.3 to 288.5, mean    115.2
+                                    218.4
 =================================== ======================= ============
 
-The figures are those of run full-7, from the layout-figures check of its
-hand-off (extracted parasitics). The clk_core skew includes delay chains at
+The figures are those of run release-1.2-3, from the layout-figures check
+of its hand-off (``layout_figures_SS.txt``, extracted parasitics). The clk_core skew includes delay chains at
 some clock gates, which clock their registers later on purpose. The
-registers at the ports of each clock lie within 45.4 ps (clk_core), 2.7 ps
-(clk_ctrl) and 37.1 ps (clk_fabric) of each other at SS, by the sign-off
-run's clocks check.
+registers at the ports of each clock lie within 28.8 ps (clk_core), 3.8 ps
+(clk_ctrl) and 45.1 ps (clk_fabric) of each other at SS, by the sign-off
+run's clocks check, against budgets of 47.2, 94.3 and 50 ps.
 
 Port budgets
 ------------
@@ -144,14 +142,14 @@ derated by 10%, and these figures are estimates.
 ======== ======================= =======================
 Corner   Setup WNS (ps)          Hold WNS (ps)
 ======== ======================= =======================
-SS       +5.6                    +23.3
-TT       +148.9                  +16.5
-FF       +195.4                  +4.7
+SS       +0.4                    +19.9
+TT       +133.3                  +12.2
+FF       +177.8                  +5.4
 ======== ======================= =======================
 
 The figures are from the ``handoff: extracted`` lines of the hand-off log of
-run full-7. The sign-off run of full-7 read +5.6 ps of setup at SS and
-+5.5 ps of hold at FF, with the driving cells.
+run release-1.2-3. Its sign-off run read +0.35 ps of setup at SS and
++5.4 ps of hold at FF, with the driving cells.
 
 Resets
 ------
@@ -246,17 +244,17 @@ below is for the array as given.
 =========================== ================= ================= ====================
 Rail                        Power             Current           Static IR drop
 =========================== ================= ================= ====================
-VDD                         133.5 mW          191 mA at 0.7 V   2.48% (17.4 mV)
-VSS                         133.5 mW          191 mA at 0.7 V   1.94% (13.6 mV)
+VDD                         134.3 mW          192 mA at 0.7 V   2.51% (17.6 mV)
+VSS                         134.3 mW          192 mA at 0.7 V   1.95% (13.7 mV)
 =========================== ================= ================= ====================
 
-The figures are from the sign-off report of run full-7, with the power on
-the testbench workload at TT, macros included, 67.6 mW of it in the eight
-SRAMs. The SRAM power rests on their typical-only view and is an estimate.
+The figures are from the sign-off report of run release-1.2-3, with the
+power on the testbench workload at TT, macros included, 67.5 mW of it in
+the eight SRAMs. The SRAM power rests on their typical-only view and is an estimate.
 
 Within the block the static drop is held to 3% of the supply on each rail,
-from ideal supplies at the feed points. Full-7 meets it, with the worst drop
-at the record SRAMs. The drop in the supply
+from ideal supplies at the feed points. Release-1.2-3 meets it, with the
+worst drop at the record SRAMs. The drop in the supply
 network, package and bumps of the chip up to the feed points adds to the
 drop in the block. Your budget for the chip is therefore the total allowed at
 the cells less the 3% of the block.
@@ -269,13 +267,14 @@ from the sign-off report of the same run.
 ========= ========== ========== =========== =========== ==================
 Rail      M6, core   M7, core   M6, macros  M7, macros  Static IR drop
 ========= ========== ========== =========== =========== ==================
-VDD       8.2%       20.7%      8.0%        21.9%       2.48% (limit 3%)
-VSS       8.3%       20.9%      8.6%        20.9%       1.94% (limit 3%)
+VDD       8.2%       20.7%      8.0%        21.9%       2.51% (limit 3%)
+VSS       8.3%       20.9%      8.6%        20.9%       1.95% (limit 3%)
 both      16.6%      41.6%      16.6%       42.8%
 ========= ========== ========== =========== =========== ==================
 
 The table is taken from ``floe_gso_tracks.txt`` in the hand-off of run
-full-7, and the hand-off of the release run reads the same. The power grid
+release-1.2-3; the grid is release 1.0's, whose hand-off read the same
+shares. The power grid
 stage reports one track more a strap for the same straps (Floe-GSO plan,
 Power grid).
 
@@ -301,16 +300,17 @@ chain with an odd number of flip-flops returns its input inverted.
 =========== ============ ============ ==========
 Chains      Clock        Flip-flops   Inverts
 =========== ============ ============ ==========
-0 to 4,     clk_core     1,061 each   yes
-6 to 8,
-10 to 12
-5, 9, 13    clk_core     1,062 each   no
-14          clk_ctrl     175          yes
+0, 1,       clk_core     1,066 each   no
+3 to 8,
+10 to 13
+2, 9        clk_core     1,067 each   yes
+14          clk_ctrl     193          yes
 15          clk_fabric   870          no
 =========== ============ ============ ==========
 
-The table is taken from ``scan_chains.txt`` of run full-7 (build r14e,
-15,902 scan flip-flops). The chains are stitched after placement, so their
+The table is taken from ``scan_chains.txt`` of run release-1.2-3 (15,989
+scan flip-flops in chains). The 100 spare flip-flops stay out of the
+chains. The chains are stitched after placement, so their
 order and lengths follow the layout and change from run to run.
 The four first stages of the reset synchronizers are not scanned.
 
@@ -376,8 +376,8 @@ database. HANDOFF_RUN names the run in the manifest, and defaults to the
 build folder's name. Releases 1.0 and 1.1 are rebuilt from their own
 commits, as the README's release table gives.
 
-The whole build takes several hours. In full-6 and full-7, on eight
-cores, synthesis took 6 minutes, global placement 7, the tree 15, global
-routing 20, detailed routing 36, the ECO stage 27 (one repair round) and the
-sign-off run about 40. In full-4, on a slower machine, global routing took
-24 minutes, detailed routing 75 and the sign-off run 78.
+The whole build takes several hours. In release-1.2-3, on eight cores,
+synthesis took 5 minutes, global placement 5, the tree 15, global routing
+20, detailed routing 44, the ECO stage 113 (two repair rounds, each routing
+the whole die again), the sign-off run about 45, the hand-off views 9 and
+the own checks about 9: 4 h 31 min in all (runs/release-1.2.rst).
