@@ -130,6 +130,14 @@ ended without an error. ``signoff/pending`` kept its one row,
 floorplan-check:utilization (README, Open items), which no check of
 ``make signoff`` writes or removes.
 
+After the run, the spare map's own test (``scripts/test_spare_map.sh``,
+which ``make spare-map-test`` runs) ran on the run's final and spare-stage
+databases from d4f14c9's clone, with its work folder outside the build, on
+cores 8-14 (2 min 19 s). It met 11 of 11 expectations: the map passes on
+the final database alone and with its start database, and fails on each
+spoiled copy, no_group among them (group g00 and g05 removed; a hold tie
+then lies 40.80 um from the nearest group).
+
 Second release run (release-1.2-2)
 ----------------------------------
 

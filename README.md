@@ -117,7 +117,7 @@ and 1.1 are in runs/release-1.0.rst and runs/release-1.1.rst.
 | ID | 0x4753_0003, revision bits metal-programmable | the bench reads 0x4753_0003; 8 revision ties, each with an opposite tie in the same row, 0.162 um away (0.540 um for bit 0) | release-1.2-3 |
 | Cells | about 48,000 (estimate); the locked limits plan 96,000 | 110,910 synthesized, 100,396 logic cells with buffers and ties aside (108,035 flat) | release-1.2-3; flat-1 |
 | Outline | 252.72 x 159.84 um (40,395 um2), 1.6 : 1 | unchanged (sign-off goal met at 40,395 um2); utilization 57 % after global placement (56.8 % by the floorplan check of fallback-1, whose placement figures release-1.2-3 repeated) against the plan's 52 % within 4 points (open in `signoff/pending`), 59 % after routing | release-1.2-3 |
-| Spare cells | at least 1 % of the placed cells, every cell within 30 um of a group | 1,600 in 50 groups, 400 hold ties; the spare map of the final database: 1,608 with the 8 opposite revision ties, 1.36 % of 118,633 design cells, farthest cell 22.57 um from a group | release-1.2-3 (`make handoff`) |
+| Spare cells | at least 1 % of the placed cells, every cell within 30 um of a group | 1,600 in 50 groups, 400 hold ties; the spare map of the final database: 1,608 with the 8 opposite revision ties, 1.36 % of 118,633 design cells, farthest cell 22.57 um from a group; the map's own test met 11 of 11 expectations on that database | release-1.2-3 (`make handoff`; the test after the run) |
 | Spare groups where the routing has room | -- | 2 of 50 groups touch a tile above the core's 90th percentile of routing demand (7 of 51 before the keep-outs) | fallback-1, whose figures release-1.2-2 and release-1.2-3 repeated at every stage to global routing; first release run |
 | Synthesis stability | no register outside the changed unit with another cone | none, in cones cut at the kept units: 148 endpoints of the register block for its variant, 11,201 of the top level for the space manager's; 9 of 9 expectations of the cone test | stability-3 |
 | Setup, every corner and mode | met | +0.35 ps at SS, +113 ps at TT, +165 ps at FF (func); shift +1.54 ns | release-1.2-3 sign-off |
@@ -133,11 +133,6 @@ and 1.1 are in runs/release-1.0.rst and runs/release-1.1.rst.
 
 ## Open items
 
-- The spare map's own test missed its no_group case on release-1.2-2's
-  final database: with group g00 removed the farthest cell was still
-  28.37 um from a group, under the 30 um limit. The case now removes g00
-  and g05 and meets, 11 of 11 by hand on that database
-  (runs/release-1.2.rst).
 - Setup at SS met by 0.35 ps in release-1.2-3 (and in release-1.2-2,
   which it repeated). The ECO stage routes the
   whole die again in each round, and each round's extraction moved by a
