@@ -620,16 +620,16 @@ Clock slew at the register pins, TT             60 ps          the specification
 The layout-figures check measures the first three on the final database,
 and the sign-off run the fourth.
 
-=============================================== ============ ============ ============ ============
-Measured, extracted                             full-2       full-3       full-4       full-7
-=============================================== ============ ============ ============ ============
-Mean register insertion delay, SS               348.5 ps     334.6 ps     306.7 ps     306.7 ps
-Register skew, SS                               88.1 ps      98.5 ps      136.6 ps     135.0 ps
-Register skew, FF                               52.5 ps      64.3 ps      77.7 ps      75.7 ps
-SRAM clock pins against the mean register, SS   +36.3 ps     +19.5 ps     +31.4 ps     +31.6 ps
-Clock slew at the register pins, TT             137.6 ps     43.3 ps      85.7 ps      40.4 ps
-Clock network power on the workload             19.4 mW      19.1 mW      15.4 mW      15.7 mW
-=============================================== ============ ============ ============ ============
+=============================================== ============ ============ ============ ============ ==============
+Measured, extracted                             full-2       full-3       full-4       full-7       release-1.2-3
+=============================================== ============ ============ ============ ============ ==============
+Mean register insertion delay, SS               348.5 ps     334.6 ps     306.7 ps     306.7 ps     351.7 ps
+Register skew, SS                               88.1 ps      98.5 ps      136.6 ps     135.0 ps     76.7 ps
+Register skew, FF                               52.5 ps      64.3 ps      77.7 ps      75.7 ps      57.6 ps
+SRAM clock pins against the mean register, SS   +36.3 ps     +19.5 ps     +31.4 ps     +31.6 ps     +23.1 ps
+Clock slew at the register pins, TT             137.6 ps     43.3 ps      85.7 ps      40.4 ps      37.8 ps
+Clock network power on the workload             19.4 mW      19.1 mW      15.4 mW      15.7 mW      16.0 mW
+=============================================== ============ ============ ============ ============ ==============
 
 In full-4 the cloned gates and their delay chains took the clock gate
 enables out of the worst paths (setup -9.5 ps against -75.3 ps in full-3),
@@ -650,6 +650,13 @@ are as in full-4, because the tree and its delay chains are built the same
 way, and clock power rose by 0.3 mW. The SRAM clock pins still arrive
 31.6 ps after the register mean, outside the 20 ps target, but hold at the
 SRAM inputs met at FF (+5.5 ps worst over the block, sign-off of full-7).
+
+Release 1.2's release run (release-1.2-3) builds the tree the same way on
+its own netlist, with the spare flip-flops on clk_core. Mean insertion at
+SS is 351.7 ps, register skew 76.7 ps at SS, and the SRAM clock pins
+arrive 23.1 ps after the register mean, still outside the 20 ps target;
+hold at FF met by 5.4 ps in its sign-off run. The figures come from the
+layout-figures check of that run's hand-off and from its sign-off run.
 
 Spare cells and revision ties
 -----------------------------
@@ -748,7 +755,8 @@ M7     vertical     0.544 um two every 5.376 um               20.7 to 20.9 %
 ====== ============ ======== ================================ ==================
 
 The track shares are those of the hand-off track report of run full-7, which
-the release run read again (scripts/grid_tracks.tcl, on the final database).
+the release run read again (scripts/grid_tracks.tcl, on the final database),
+as did release 1.2's release run, release-1.2-3.
 Over the macros alone they are 8.0 to 8.6 % on M6 and 20.9 to 21.9 % on M7.
 The power grid stage's own report (flow/scripts/pdn.tcl) gives 9.4 to 9.5 %
 and 23.0 to 23.3 % for the same straps, because it divides the strap width,
@@ -802,7 +810,8 @@ clock tree and the data logic at 15 % activity add about 6 mW. The power of
 the workload run replaces it.
 
 The estimate was far below the design as built. The workload power of run
-full-7 was 133.5 mW on the 0.040 mm2 die (3.3 W/mm2), 191 mA on each rail.
+full-7 was 133.5 mW on the 0.040 mm2 die (3.3 W/mm2), 191 mA on each rail,
+and that of release 1.2's release run (release-1.2-3) 134.3 mW, 192 mA.
 
 Each rail is fed from bumps on a 50 um square array, with the VSS array offset
 by 25 um from the VDD array, and each pad is 16 um across. A pad lands on
