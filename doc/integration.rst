@@ -219,10 +219,11 @@ Tiler
 
 The tiler requests one pass per tile and groups passes into batches. Within a
 batch it requests tiles in strictly increasing raster order, each at most
-once. It must close the last batch of a render pass only while
-tile_emit_idle is high, and must close the open batch, or open a new one,
-whenever tile_store_full is high. The interface specification gives the
-full rules.
+once. Its request for the last tile of the screen must have batch_last set,
+because no later request could close that batch. It must close the last batch
+of a render pass only while tile_emit_idle is high, and must close the open
+batch, or open a new one, whenever tile_store_full is high. The interface
+specification gives the full rules.
 
 Power
 -----

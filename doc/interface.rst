@@ -158,7 +158,8 @@ cfg_irq        out   1     Interrupt, level, active high
 
 The slave accepts one write and one read at a time. A write completes when
 both its address and its data have been accepted, in either order, and its
-response follows on the next control edge. The slave therefore serves at most
+response follows on the next control edge. The data of a read follow on the
+control edge after its address is accepted. The slave therefore serves at most
 one write and one read every three control cycles. Address bits [1:0] are
 ignored. A write to a read-only register answers OKAY and changes nothing.
 Byte strobes apply to the read-write fields byte by byte, and IRQ_STATUS and
@@ -395,11 +396,10 @@ record of that vertex commits, which is no earlier than the fifth cycle. It is
 therefore low while a primitive is open, that is, after a vertex without end
 of primitive.
 
-tile_store_full is high while the record store has no free slot, while the
-lines in use are within 24 lines of RING_SIZE, or while all four spill ranges
-are in use. Emit can then stall until a batch frees storage, and the tiler
-must close the open batch, or open a new one, without waiting for
-tile_emit_idle.
+tile_store_full is high while the record store has no free slot, while more
+than RING_SIZE - 24 lines are in use, or while all four spill ranges are in
+use. Emit can then stall until a batch frees storage, and the tiler must close
+the open batch, or open a new one, without waiting for tile_emit_idle.
 
 Note that RING_SIZE must hold at least the longest primitive, which the
 smallest setting (1,024 lines) does.
@@ -426,8 +426,10 @@ Seen from the ports, a primitive is in the batch when its last vertex was
 accepted at least two cycles before the last cycle with tile_emit_idle high,
 up to the request. A primitive whose last vertex is accepted after the
 request is not in the batch. Within a batch the tiler must request tiles in
-strictly increasing tile index, each at most once. A record in a batch is
-visited by the passes of that batch only.
+strictly increasing tile index, each at most once. The request for the last
+tile of the screen, (TILES.X_M1 + 1) * (TILES.Y_M1 + 1) - 1, must have
+batch_last set. A record in a batch is visited by the passes of that batch
+only.
 
 For each pass the block sends, in record order, each vertex of each record of
 the batch whose box holds (x, y). Passes are answered in request order. The
@@ -439,11 +441,12 @@ high and with setup_out_side, setup_out_data and setup_out_error zero. A beat
 with setup_out_pass_end high and end of primitive low is therefore always a
 token.
 
-Once a pass of tile T has been sent, the records whose last_tile is at most T
-are freed, in record order. Once the last pass of a batch has been sent, all
-records of the batch are freed. The block frees one record per cycle while
-records remain to be freed. The tiler can send the first pass of the next
-batch while the previous batch is still being sent, and the block starts
+Records are freed once the block has read the lines of a pass, which can be
+before setup has taken the last beats of the pass. A pass of tile T frees the
+records whose last_tile is at most T, in record order, and the last pass of a
+batch frees all records of the batch. The block frees one record per cycle
+while records remain to be freed. The tiler can send the first pass of the
+next batch while the previous batch is still being sent, and the block starts
 scanning it at once.
 
 The tiler closes the last batch of a render pass only while tile_emit_idle is
@@ -460,7 +463,9 @@ primitive, was uncorrectable. With setup_out_error high, setup_out_data and
 the primitive ID are undefined, but the strip cut and end of primitive bits
 and the number of vertices are still those of the record. A corrected single
 error is invisible at the port. It counts in ECC_CORRECTED and sets
-IRQ_STATUS.CORRECTED.
+IRQ_STATUS.CORRECTED. A line is decoded, and its error counted, each time a
+pass reads it. Refill copies lines from L2 without decoding or correcting
+them.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -554,7 +559,8 @@ COMMAND            [1]                     Write 1 to flip bit INJECT_BIT of the
                                            line written
 COMMAND            [2]                     Write 1 to flip bits INJECT_BIT and
                                            INJECT_BIT + 1 (mod 128) of the next line
-                                           written
+                                           written. With bits 1 and 2 both set, bit 2
+                                           acts
 INJECT_BIT         [6:0]                   Codeword bit for COMMAND
 ================== ======== ============== =============================================
 
@@ -634,10 +640,12 @@ Where requests meet
        CORRECTED.
    * - Error injection and a line written in the same cycle
      - The injection applies to the first line loaded into the encoders in or
-       after the cycle of the command pulse in the core. When two lines are
-       loaded in one cycle, the older one takes it. INJECT_BIT is sampled at
-       the pulse. A second command before the flip lands replaces the first,
-       and a core reset cancels a pending flip.
+       after the cycle of the command pulse in the core. Lines are loaded in
+       line order, one or two a cycle, and the two lines of a first vertex can
+       be loaded in different cycles. When two lines are loaded in one cycle,
+       the older one takes it. INJECT_BIT is sampled at the pulse. A second
+       command before the flip lands replaces the first, and a core reset
+       cancels a pending flip.
    * - A spilled line read by the binner and refilled at the same time
      - Both are valid, and the binner takes whichever arrives first. The
        order of vertices does not change.
@@ -695,17 +703,20 @@ rst_core_n     vtx_in_ready, tile_req_ready and setup_out_valid drop. All vertic
                their reset values. IRQ_STATUS keeps its bits, and the clearing of the
                counters sets none of them. The fabric pass-through is unaffected.
 rst_ctrl_n     cfg_awready, cfg_wready, cfg_arready, cfg_bvalid and cfg_rvalid drop, and all
-               registers return to their reset values except STATUS and the three counters, which
-               the core domain holds. cfg_irq is therefore low from the sixth rising clk_ctrl
-               edge after rst_ctrl_n falls. The counters keep counting, but an increase seen at a
-               control edge while the control logic is in reset sets no IRQ_STATUS bit, also
-               after the release. An access accepted before the port closes gets no response. The
-               AXI4-Lite master shares this reset. The core domain keeps running with the
-               configuration it has and takes the reset values at its next idle cycle.
+               registers return to their reset values except STATUS and the three counters,
+               which the core domain holds. cfg_irq is therefore low from the sixth rising
+               clk_ctrl edge after rst_ctrl_n falls. The counters keep counting, but an
+               increase seen at a control edge while the control logic is in reset sets no
+               IRQ_STATUS bit, also after the release. A response not taken by the third rising
+               clk_ctrl edge after rst_ctrl_n falls is dropped. A COMMAND write acts if the
+               later of its address and data was accepted before the third rising clk_ctrl edge
+               after rst_ctrl_n falls, and not if it was accepted at that edge. The AXI4-Lite
+               master shares this reset. The core domain keeps running with the configuration
+               it has and takes the reset values at its next idle cycle.
 rst_fabric_n   fabric_out_valid drops and the three pipeline stages are emptied. Beats in
-               flight are lost, and so is any beat offered before the release or in the first
-               two clk_fabric cycles after it. Each beat offered from the third cycle after
-               the release comes out. No other domain is affected.
+               flight are lost, and so are the beats sampled before the release and at the
+               first three rising clk_fabric edges after it. The beats sampled from the fourth
+               edge on come out. No other domain is affected.
 rst_l2_n       Clears the L2 port without a drain. l2_awvalid, l2_wvalid and l2_arvalid are
                low from the fifth rising clk_core edge after rst_l2_n falls. It is asserted
                only while rst_core_n is asserted. It is needed at power-up, when the
