@@ -94,6 +94,11 @@ flow: report
 floorplan-check: place
 	$(OPENROAD) scripts/check_floorplan.tcl
 
+# The floorplan check against pending rows better and worse than its figure
+.PHONY: floorplan-check-test
+floorplan-check-test: place
+	THREADS=$(THREADS) scripts/test_check_floorplan.sh $(FLOW_DIR)/place.odb $(BUILD)/checks/floorplan_check_test
+
 ci-flow: place
 	@for mode in func shift; do CI_MODE=$$mode $(OPENROAD) flow/scripts/ci_checks.tcl > $(FLOW_DIR)/ci_$$mode.log 2>&1 \
 		|| { grep "^ci:" $(FLOW_DIR)/ci_$$mode.log; exit 1; }; grep "^ci:" $(FLOW_DIR)/ci_$$mode.log; done
@@ -212,7 +217,7 @@ endef
 # branch with its log.
 # Print the time of every step at the end, since the CI figures in the README
 # hold only for the machine that measured them.
-.PHONY: ci-bench ci-place ci-func ci-shift ci-floorplan ci-early
+.PHONY: ci-bench ci-place ci-func ci-shift ci-floorplan ci-floorplan-test ci-early
 ci:
 	@test "$$(nproc)" -ge 15 || echo "ci: $$(nproc) cores here, the CI_*_CPUS sets assume 15"
 	@mkdir -p $(CI_DIR)
@@ -220,7 +225,7 @@ ci:
 	@start=$$(date +%s); \
 	stages_before=$$(cat $(STAMPS)/times.txt 2>/dev/null | wc -l || true); \
 	status=0; \
-	$(MAKE) --no-print-directory -k -j 6 ci-bench ci-func ci-shift ci-floorplan ci-early || status=$$?; \
+	$(MAKE) --no-print-directory -k -j 6 ci-bench ci-func ci-shift ci-floorplan ci-floorplan-test ci-early || status=$$?; \
 	echo "ci: step times in seconds on $$(nproc) cores of $$(hostname)"; \
 	{ cat $(CI_DIR)/times.txt; tail -n +$$(( stages_before + 1 )) $(STAMPS)/times.txt; } 2>/dev/null | sed 's/^/ci:   /'; \
 	if [ $$status -ne 0 ]; then echo "ci: FAILED after $$(( $$(date +%s) - start )) s"; exit 1; fi; \
@@ -247,6 +252,9 @@ ci-shift: ci-place
 
 ci-floorplan: ci-place
 	$(call ci_step,ci-floorplan,$(CI_FLOORPLAN_CPUS),^check_floorplan:,$(call CI_OPENROAD,$(CI_FLOORPLAN_CPUS)) scripts/check_floorplan.tcl)
+
+ci-floorplan-test: ci-floorplan
+	$(call ci_step,ci-floorplan-test,$(CI_FLOORPLAN_CPUS),^test_check_floorplan:,env THREADS=1 scripts/test_check_floorplan.sh $(FLOW_DIR)/place.odb $(CI_DIR)/ci-floorplan-test/cases)
 
 ci-early: ci-place
 	$(call ci_step,ci-early,$(CI_EARLY_CPUS),.,signoff run signoff/floe_gso.toml -j $(call ci_cores,$(CI_EARLY_CPUS)) \

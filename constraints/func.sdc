@@ -117,14 +117,16 @@ set_port_budget clk_fabric $fabric_period 50 {scan_in[15] scan_out[15]}
 # bounds their paths to one core period and cuts their hold, since the
 # synchronizer takes any arrival. In shift mode it times them as ports
 # against the registers' mean clock arrival, hold too, over the same path
-# into the first stage. The flow reads this file only, so there the reset
-# ports take that shift-mode reference as single-cycle paths, and keep their
-# hold check so that the first stages get hold repair.
+# into the first stage. The flow reads this file only, so before the tree
+# the reset ports take that shift-mode reference as single-cycle paths, and
+# keep their hold check so that the first stages get hold repair. Once the
+# tree is built, the flow sets their delays and bounds itself
+# (bound_reset_ports in flow/scripts/cts_corners.tcl).
 set resets [get_ports {rst_core_n rst_ctrl_n rst_fabric_n rst_l2_n}]
 foreach {clock ports} {clk_core {rst_core_n rst_l2_n} clk_ctrl rst_ctrl_n clk_fabric rst_fabric_n} {
     if {[info exists ::env(SIGNOFF_MODE)]} {
         set_input_delay 0 -clock $clock [get_ports $ports]
-    } else {
+    } elseif {![info exists ::clock_tree_built] || !$::clock_tree_built} {
         set_input_delay 0 {*}[at_mean_arrival $clock] [get_ports $ports]
     }
 }

@@ -7,25 +7,41 @@ set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_di
 set failures 0
 set open_items 0
 
-# A miss whose item stands in signoff/pending as floorplan-check:ITEM, with
-# its reason, is reported as open and does not fail the check, as sign-off
-# treats its own pending rows
+# A miss whose item stands in signoff/pending as floorplan-check:ITEM is
+# reported as open and does not fail the check while its figure is no worse
+# than the figure that the row gives, the first number before a % in its
+# reason. A figure further from the target than the row's, or a row that
+# gives no figure, fails. PENDING_FILE names another file of rows.
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "$project/signoff/pending"}]
 set pending {}
-if {[file exists $project/signoff/pending]} {
-    set channel [open $project/signoff/pending]
+if {[file exists $pending_file]} {
+    set channel [open $pending_file]
     foreach line [split [read $channel] \n] {
-        if {[regexp {^floorplan-check:(\S+)\s+\S} $line -> item]} {
-            lappend pending $item
+        if {[regexp {^floorplan-check:(\S+)\s+(\S.*)$} $line -> item reason]} {
+            set figure ""
+            regexp {([0-9]+(?:\.[0-9]+)?)\s*%} $reason -> figure
+            dict set pending $item $figure
         }
     }
     close $channel
 }
 
-proc fail {message {item ""}} {
-    global failures open_items pending
-    if {$item ne "" && $item in $pending} {
-        puts "check_floorplan: OPEN $message (floorplan-check:$item in signoff/pending)"
-        incr open_items
+# Report a miss. MEASURED and TARGET, in the units of the row's figure, say
+# how far the design is from the target, to compare with a pending row.
+proc fail {message {item ""} {measured ""} {target ""}} {
+    global failures open_items pending pending_file
+    if {$item ne "" && [dict exists $pending $item]} {
+        set listed [dict get $pending $item]
+        if {$listed eq "" || $measured eq ""} {
+            puts "check_floorplan: FAIL $message (floorplan-check:$item in $pending_file gives no figure to compare)"
+            incr failures
+        } elseif {abs([format %.1f $measured] - $target) > abs($listed - $target) + 1e-9} {
+            puts "check_floorplan: FAIL $message, worse than the $listed % of floorplan-check:$item in $pending_file"
+            incr failures
+        } else {
+            puts "check_floorplan: OPEN $message, no worse than the $listed % of floorplan-check:$item in $pending_file"
+            incr open_items
+        }
         return
     }
     puts "check_floorplan: FAIL $message"
@@ -85,7 +101,7 @@ set aspect_measured [expr {$core_width / $core_height}]
 set tolerance 4.0
 if {abs($measured - 100 * $utilization) > $tolerance} {
     fail [format "utilization %.1f%% is not within %.0f points of %.0f%% (spare groups %.1f%% of it)" \
-        $measured $tolerance [expr {100 * $utilization}] $spare_share] utilization
+        $measured $tolerance [expr {100 * $utilization}] $spare_share] utilization $measured [expr {100 * $utilization}]
 } else {
     pass [format "utilization %.1f%% (cells, taps and macros over the core; spare groups %.1f%% of it)" \
         $measured $spare_share]
@@ -382,7 +398,7 @@ if {$failures} {
     exit 1
 }
 if {$open_items} {
-    puts "check_floorplan: every other target met, $open_items open in signoff/pending"
+    puts "check_floorplan: every other target met, $open_items open in $pending_file"
 } else {
     puts "check_floorplan: all targets met"
 }

@@ -245,6 +245,7 @@ check_placement -verbose
 # Report
 estimate_parasitics -placement
 report_corner_slack "cts: after repair"
+report_reset_bounds "cts: reset port"
 report_clock_figures
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area

@@ -77,15 +77,69 @@ proc read_mode_sdc {mode {port_hold_margin 0}} {
         error $message
     }
 
-    # Bound the reset ports by the shift budget. Sign-off holds test_mode at
-    # 0 in this mode, so a reset port's only functional path ends at its
-    # synchronizer's first stage; the paths through the test-mode bypass of
-    # reset_sync belong to shift mode, whose period is 5 ns.
     if {$mode eq "func" && ![info exists ::env(SIGNOFF_MODE)]} {
-        set_max_delay 2500 -from [get_ports {rst_core_n rst_ctrl_n rst_fabric_n rst_l2_n}]
+        bound_reset_ports
     }
     set_propagated_clock [all_clocks]
     puts "stage: read $mode.sdc with the tree built, port hold margin $port_hold_margin ps"
+}
+
+# Bound the reset ports once the tree is built, in the functional mode of the
+# flow. A reset port reaches its synchronizer's first stage and, with test_mode
+# left free in the flow, every endpoint behind reset_sync's test-mode bypass.
+# Sign-off holds test_mode at 0 in this mode and bounds the first path to one
+# core period from the port, ignoring clock latency, as constraints/func.sdc
+# does under SIGNOFF_MODE. The flow gives it the same bound: the late arrival
+# starts from a virtual clock without latency, while the early arrival keeps
+# the registers' mean clock arrival so that the first stages get hold repair.
+# The bypass paths belong to shift mode, whose period is 5 ns, and take 2.5 ns.
+# An endpoint is a bypass endpoint when test_mode reaches it too, since the
+# bypass is test_mode's multiplexer; the others must be exactly one first
+# stage a port.
+proc bound_reset_ports {} {
+    set period [format %.1f [get_property [get_clocks clk_core] period]]
+    create_clock -name reset_launch -period $period
+    set test_reach {}
+    foreach pin [get_fanout -from [get_ports test_mode] -endpoints_only -flat] {
+        dict set test_reach [get_full_name $pin] 1
+    }
+    set ::reset_first_stages {}
+    set bypass {}
+    foreach {port clock} {rst_core_n clk_core rst_ctrl_n clk_ctrl rst_fabric_n clk_fabric rst_l2_n clk_core} {
+        set_input_delay -min 0 {*}[at_mean_arrival $clock] [get_ports $port]
+        set_input_delay -max 0 -clock reset_launch -add_delay [get_ports $port]
+        set first {}
+        foreach pin [get_fanout -from [get_ports $port] -endpoints_only -flat] {
+            set name [get_full_name $pin]
+            if {![dict exists $test_reach $name]} {
+                lappend first $pin
+            } elseif {[get_ports -quiet $name] eq ""} {
+                lappend bypass $pin
+            }
+        }
+        if {[llength $first] != 1 || ![string match {u_*_reset.first_stage*/D} [get_full_name [lindex $first 0]]]} {
+            error "bound_reset_ports: $port reaches [llength $first] endpoints outside test_mode's reach\
+                ([lmap pin [lrange $first 0 4] {get_full_name $pin}]), not one synchronizer first stage"
+        }
+        set_max_delay $period -ignore_clock_latency -from [get_ports $port] -to $first
+        dict set ::reset_first_stages $port [get_full_name [lindex $first 0]]
+    }
+    set_max_delay 2500 -ignore_clock_latency -from [get_ports {rst_core_n rst_ctrl_n rst_fabric_n rst_l2_n}] -to $bypass
+    puts "stage: reset ports bound to $period ps into their first stages ([dict values $::reset_first_stages])\
+        and to 2500 ps into [llength $bypass] bypass endpoints"
+}
+
+# Report the setup path of each reset port into its first stage, with the
+# bound that it gets
+proc report_reset_bounds {label} {
+    if {![info exists ::reset_first_stages]} {
+        error "report_reset_bounds: the reset ports are not bound in this session"
+    }
+    dict for {port pin} $::reset_first_stages {
+        puts "$label: $port into [get_property [get_pins $pin] full_name]"
+        report_checks -path_delay max -from [get_ports $port] -to [get_pins $pin] -group_path_count 1 \
+            -fields {slew cap} -digits 1
+    }
 }
 
 # Print setup and hold at every corner of the session

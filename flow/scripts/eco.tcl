@@ -34,6 +34,7 @@ if {$::env(ECO_STEP) eq "report"} {
         read_spef -corner $corner $eco_dir/5_2_eco.spef
     }
     report_corner_slack "eco: after, extracted"
+    report_reset_bounds "eco: reset port"
     puts "eco: after, extracted: [sta::max_slew_violation_count] slew and\
 [sta::max_capacitance_violation_count] capacitance violations at SS and FF"
     report_check_types -max_slew -max_capacitance -violators
