@@ -149,8 +149,9 @@ and 1.1 are in runs/release-1.0.rst and runs/release-1.1.rst.
 - Utilization after global placement is 56.8 %, 0.8 points over the plan's
   band of 52 % within 4 points, from release 1.1's logic, the kept units and
   the spare groups inside the frozen outline. `signoff/pending` lists it
-  as `floorplan-check:utilization`, and the floorplan check in CI prints it
-  as open. Routing had no overflow.
+  as `floorplan-check:utilization` with that figure. The floorplan check in
+  CI prints it as open while the measured figure is no further from the
+  band than 56.8 %, and fails once it is. Routing had no overflow.
 - The keep-outs of the spare groups come from the global route of the first
   release run, a build with the line packer kept, and are committed as
   `flow/spare_keepouts.txt` with the script that wrote them. A new global
@@ -198,14 +199,16 @@ The test command, which CI runs, is:
 
 It runs the sign-off of the RTL beside the flow, each branch on cores of its
 own of the 15-core CI machine. The four checks of the placed design start
-together once placement is done.
+together once placement is done, and the floorplan check's own test follows
+the floorplan check on its core.
 
 | Step | Cores | What it runs |
 | --- | --- | --- |
 | `ci-bench` | 0-6 | `signoff run signoff/floe_gso.toml --only lock,design,bench,mutants,coverage` |
 | `ci-place` | 7-14, 8 threads | synthesis and every stage through global placement |
 | `ci-func`, `ci-shift` | 12, 13 | `flow/scripts/ci_checks.tcl` in each mode: unconstrained endpoints, SDC queries that match nothing, exceptions, macros and supplies |
-| `ci-floorplan` | 14 | `scripts/check_floorplan.tcl`, the floorplan and scan targets; a miss listed in `signoff/pending` as `floorplan-check:ITEM` is printed as open and does not fail it |
+| `ci-floorplan` | 14 | `scripts/check_floorplan.tcl`, the floorplan and scan targets; a miss listed in `signoff/pending` as `floorplan-check:ITEM` is printed as open and does not fail it while the measured figure is no worse than the row's |
+| `ci-floorplan-test` | 14, after `ci-floorplan` | `scripts/test_check_floorplan.sh`: the floorplan check on the placed database with pending rows equal to, looser than and better than the measured utilization, without a figure and missing; the better row, the row without a figure and the missing row must fail it |
 | `ci-early` | 0-11 | `signoff run --early` on the placed database |
 
 Each step writes its log to `build/ci/STEP/`, and each sign-off run has its
@@ -246,6 +249,7 @@ Other targets:
 | `make flow` | every stage through detailed placement and its timing report |
 | `make signoff-run` | every stage to GDS and the full sign-off run alone, into `build/signoff/full/` |
 | `make handoff` | the hand-off views and the spare map, read back, into `build/handoff/` (doc/integration.rst) |
+| `make floorplan-check-test` | the floorplan check against pending rows better and worse than its measured utilization, on the placed database |
 | `make spare-map` | the spare map and its checks on the final database; `make spare-map-test` shows them failing on spoiled databases |
 | `make spare-image` | the picture of the spare groups, doc/images/spares.png |
 | `make congestion-map` | the routing demand of the global route in 5 um tiles, with the tiles under each spare group ranked against the core's |
