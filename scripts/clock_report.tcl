@@ -26,6 +26,9 @@ proc clock_sink_latencies {scene} {
     sta::worst_slack_cmd max
     set roots {}
     foreach clock [all_clocks] {
+        if {[$clock is_virtual]} {
+            continue
+        }
         set name [get_name $clock]
         set port [lindex [get_property $clock sources] 0]
         dict set roots $name [dict get [clock_arrivals $port $scene] $name]

@@ -77,10 +77,10 @@ proc read_mode_sdc {mode {port_hold_margin 0}} {
         error $message
     }
 
+    set_propagated_clock [all_clocks]
     if {$mode eq "func" && ![info exists ::env(SIGNOFF_MODE)]} {
         bound_reset_ports
     }
-    set_propagated_clock [all_clocks]
     puts "stage: read $mode.sdc with the tree built, port hold margin $port_hold_margin ps"
 }
 
@@ -92,6 +92,8 @@ proc read_mode_sdc {mode {port_hold_margin 0}} {
 # does under SIGNOFF_MODE. The flow gives it the same bound: the late arrival
 # starts from a virtual clock without latency, while the early arrival keeps
 # the registers' mean clock arrival so that the first stages get hold repair.
+# A session that read the constraints before the tree holds the ports' late
+# arrival from their own clock, which goes first.
 # The bypass paths belong to shift mode, whose period is 5 ns, and take 2.5 ns.
 # An endpoint is a bypass endpoint when test_mode reaches it too, since the
 # bypass is test_mode's multiplexer; the others must be exactly one first
@@ -106,6 +108,7 @@ proc bound_reset_ports {} {
     set ::reset_first_stages {}
     set bypass {}
     foreach {port clock} {rst_core_n clk_core rst_ctrl_n clk_ctrl rst_fabric_n clk_fabric rst_l2_n clk_core} {
+        unset_input_delay -max -clock $clock [get_ports $port]
         set_input_delay -min 0 {*}[at_mean_arrival $clock] [get_ports $port]
         set_input_delay -max 0 -clock reset_launch -add_delay [get_ports $port]
         set first {}
