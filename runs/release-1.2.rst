@@ -1,12 +1,137 @@
 Release 1.2 runs
 ================
 
-Release 1.2 is signed off by its third release run, release-1.2-3, below.
-The sections after it record the two runs before it, which did not sign
-off, and the runs and probes made between them.
+Release 1.2 is signed off by its release run release-1.2-4, below, made
+after the flow's bound on the reset ports changed. The sections after it
+record release-1.2-3, which signed off the flow before that change, the two
+runs before it, which did not sign off, and the runs and probes made
+between them.
 
-Release run (release-1.2-3)
+Release run (release-1.2-4)
 ---------------------------
+
+Release 1.2 was laid out again from the clock tree on after a change to
+the flow's constraints. Every stage after the tree used to bound every path from the
+four reset ports by 2,500 ps, although the reason for it, the test-mode
+bypass of the reset synchronizers, covers only the paths behind the
+bypass. Each reset port's path into its synchronizer's first stage now
+takes sign-off's bound in every stage after the tree: one core period from
+the port, ignoring clock latency (bound_reset_ports in
+flow/scripts/cts_corners.tcl). Only the 5,375 endpoints that test_mode
+also reaches keep 2,500 ps. The floorplan check now fails a miss listed in
+``signoff/pending`` when the measured figure is worse than the row's.
+
+The run started from a clean clone of commit 39e9e94 in a folder outside
+the checkout, with its ``build`` a link to an empty folder and the locked
+limits beside the clone, with the default thread counts (8 threads, late
+stages on cores 0-7)::
+
+    make signoff SIGNOFF_ARGS=--record
+
+Its tree stage stopped after repair, at 23:37 UTC, on the clock report:
+the virtual launch clock of the reset ports has no source. The same
+stage's log also showed that its session, which reads the constraints
+before the tree and again after it, kept the reset ports' late arrival
+from the first reading, so their paths were still timed from the
+registers' mean clock arrival. Commit 937d0e3 mends both, and changes no
+input of the stages before the tree. The clone was brought to 937d0e3
+(``git pull``) and the same command ran again at 23:42. Synthesis to scan
+stitching were up to date by the content of their inputs and were not
+run again; the tree and every later stage ran. The GDS was written at
+03:01. ``make handoff-views`` was started in the same clone once the
+finish stage was done, beside the sign-off run, as ``make -j2 signoff``
+would run it; the make of the release found the views up to date by
+their inputs. The sign-off run ended
+at 03:39::
+
+    SIGNOFF PASS floe_gso: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+record wrote its 20 figures to ``runs/signoff.csv`` instead of comparing
+them, as --record asks; they equal release-1.2-3's row in every figure,
+so the committed file is unchanged (setup_slack_ns 0.000352,
+hold_slack_ns 0.005375, power_mw 134.345).
+``make handoff`` read back every view and wrote the spare map (``spare_map:
+PASS 1608 spares (1.36% of 118633 design cells), largest distance 22.57
+um, 8 revision ties paired``), and the eight own checks passed inside the
+same make, which ended at 03:49 without an error: scan-shift, slvt-share
+(15.2 %), grid-tracks (16.6 % of the M6 tracks), gds-layers,
+recycle-loop (+178.2 ps), layout-figures, fourstate (23 outputs known)
+and spare-map. ``git status`` in the clone showed no change at the end.
+The layout picture is the same file as release-1.2-3's. The spare map's
+own test (``make spare-map-test``) was not run on this run's database.
+
+Every stage from the tree on gave release-1.2-3's figures: after the
+tree's repair, setup -34.0 ps (TNS -1,316.4 ps) and hold +24.0 ps at SS,
++8.9 ps at FF; after global routing's repair -10.7 ps (TNS -116.5 ps), no
+overflow; 0 router violations; the same ECO rounds (4 cells added and 18
+resized, then 1 added and 7 resized, each round routing the whole die
+again with 0 violations); extracted after the ECO +0.4 ps setup at SS and
++5.4 ps hold at FF. The reset ports' paths into their first stages met
+their new bound by at least 739 ps at every stage, so the bound changed
+no repair.
+
+============================== ============
+Stage                          Time (s)
+============================== ============
+synthesis                      313
+floorplan to power grid        79
+spare groups                   7
+global placement               265
+detailed placement             62
+scan stitching                 51
+tree (second attempt)          1,065
+global routing                 1,468
+detailed routing               2,646
+ECO, two rounds                6,404
+finish                         105
+============================== ============
+
+The first tree stage ran 956 s before it stopped.
+
+Reset port bounds
+~~~~~~~~~~~~~~~~~
+
+The setup path of each reset port into its first stage at SS, on the tree
+stage's database (4_cts.odb) of this run. Before: the flow's reading of
+the constraints at eacbb4c, the commit before the change, in a session of
+its own on that database. After: the tree stage's own report
+(``cts: reset port``), the same as in the global-route, route, ECO and
+finish stages, which read the constraints the same way.
+
+============= ================================= =================================
+Port          Before: bound, arrival, slack     After: bound, arrival, slack
+============= ================================= =================================
+rst_core_n    2,500 ps from the mean clock      943.4 ps from the port, 171.7 ps,
+              arrival (384.1 ps), 555.8 ps,     +740.0 ps
+              +2,227.6 ps
+rst_ctrl_n    2,500 ps, 483.7 ps, +2,279.8 ps   943.4 ps, 112.7 ps, +795.3 ps
+rst_fabric_n  2,500 ps, 310.3 ps, +2,324.9 ps   943.4 ps, 86.0 ps, +822.6 ps
+rst_l2_n      2,500 ps, 547.2 ps, +2,235.9 ps   943.4 ps, 163.0 ps, +750.3 ps
+============= ================================= =================================
+
+Before the change, the arrival counted from the registers' mean clock
+arrival and the required time added the first stage's own clock latency,
+so each path had about 2.8 ns. After it, each path is held to the
+943.4 ps that sign-off gives it. The ECO stage's extracted report gives
++741.2 ps (rst_core_n), +799.3 ps (rst_ctrl_n), +830.2 ps (rst_fabric_n)
+and +739.8 ps (rst_l2_n) against the same bound, so no stage had a reset
+port path to repair, and no row in ``signoff/pending`` stands for one.
+
+The before figures come from this session, run with the clone's build
+and a worktree of eacbb4c as PROJECT_DIR::
+
+    source $::env(PROJECT_DIR)/flow/scripts/cts_corners.tcl
+    open_corners $::env(REPORT_DB) {SS FF}
+    read_mode_sdc func 20
+    estimate_parasitics -placement
+    foreach port {rst_core_n rst_ctrl_n rst_fabric_n rst_l2_n} {
+        set name [string map {rst_ u_ _n _reset} $port]
+        set pin [get_pins $name.first_stage*/D]
+        report_checks -path_delay max -from [get_ports $port] -to $pin -group_path_count 1
+    }
+
+Release run of d4f14c9 (release-1.2-3)
+---------------------------------------
 
 From a clean clone of commit d4f14c9 in a folder outside the checkout, with
 its ``build`` a link to an empty folder and the locked limits beside the

@@ -95,6 +95,11 @@ release-  d4f14c9    global rt.  -10.7 func        -117 func         +11.0 func 
 1.2-3                detail rt.  -13.1 func SS     -30 func SS       +1.6 FF       n.r.      0     n.r.
                      ECO         +0.4 func SS      0                 +5.4 FF       n.r.      0     n.r.
                      sign-off    +0.35 func SS     0                 +5.4 FF       n.r.      pass  15,992 + 6,742
+release-  937d0e3    tree        -34.0 func        -1,316 func       +8.9 func FF  n.r.      n.r.  n.r.
+1.2-4                global rt.  -10.7 func        -117 func         +11.0 func FF 0         n.r.  n.r.
+                     detail rt.  -13.1 func SS     -30 func SS       +1.6 FF       n.r.      0     n.r.
+                     ECO         +0.4 func SS      0                 +5.4 FF       n.r.      0     n.r.
+                     sign-off    +0.35 func SS     0                 +5.4 FF       n.r.      pass  15,992 + 6,742
 fallback- 4aa454e    global pl.  -252.6 func       -3,866 func       n.r.          n.r.      n.r.  n.r.
 1                    detail pl.  +1.5 func         0                 n.r.          n.r.      n.r.  n.r.
                      tree        -34.0 func        -1,316 func       +8.9 func FF  n.r.      n.r.  n.r.
@@ -133,12 +138,14 @@ run, stopped in the ECO stage, its continuations from the routed
 database, and the probes eco-probe-a and eco-probe-b of the router on that
 database; the second release run, release-1.2-2, which failed only
 sign-off's structure check, and its confirmation run; and the release
-run, release-1.2-3, which signed release 1.2 off). DRC reads
+run, release-1.2-3, which signed off d4f14c9's flow; and release-1.2-4,
+which signed off the flow with the reset ports bounded as sign-off bounds
+them). DRC reads
 pass where the sign-off run's drc, lvs and routing checks passed.
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off run of each
 configuration made with --record. It is written by the ``signoff`` command
 itself, and later sign-off runs are held to it. It holds release 1.2's
-row, written by the release run release-1.2-3 and committed unchanged;
+row, renewed by the release run release-1.2-4 and committed unchanged;
 the rows of releases 1.0 and 1.1 are in runs/release-1.0.rst and
 runs/release-1.1.rst.

@@ -9,7 +9,7 @@ lines back, corrects and decompresses them, and sends the vertices to
 rasterizer setup. It is one flat block, `floe_gso`, on ASAP7 with M8 and M9
 removed, with a 1.06 GHz core clock and eight SRAM macros.
 
-![Routed floe_gso, release 1.2, run release-1.2-3](doc/images/routed.png)
+![Routed floe_gso, release 1.2, run release-1.2-4 (the same picture as release-1.2-3)](doc/images/routed.png)
 
 Release 1.2, which the head builds, is a new base with all layers new. It carries
 release 1.1's function (the corrected-error interrupt), reads ID
@@ -18,8 +18,8 @@ metal layers alone and proved by sign-off's own equivalence check: units
 are kept apart through synthesis, spare cell groups are spread over the
 core, and each bit of ID's revision byte is a tie cell with one of the
 opposite value beside it. Release 1.2 is **signed off**: its release
-run (release-1.2-3), one plain `make signoff` from a clean clone of
-commit d4f14c9, ended in SIGNOFF PASS with the locked limits, and every
+run (release-1.2-4), `make signoff SIGNOFF_ARGS=--record` in a clean
+clone at commit 937d0e3, ended in SIGNOFF PASS with the locked limits, and every
 own check passed (below). One plan target stays open: utilization after
 global placement (Open items).
 
@@ -32,7 +32,7 @@ locked limits beside the checkout, by the command below.
 | --- | --- | --- | --- | --- |
 | 1.0 | 94718ca | `make signoff` | SIGNOFF PASS, 29 passed with lock and record | runs/release-1.0-rebuild.rst; first built at 33d41c7, runs/release-1.0.rst |
 | 1.1 | f0cfd96 | `make signoff` (release 1.0, then release 1.1's ECO on it) | 1.0 SIGNOFF PASS; 1.1 SIGNOFF OPEN, equiv open under a `tool:` row | runs/release-1.1.rst (run from 80e08f4; f0cfd96 adds only records and the hand-off rule, and was not run again) |
-| 1.2 | d4f14c9 | `make signoff` | SIGNOFF PASS, 28 passed, recorded in runs/signoff.csv; every own check passed | runs/release-1.2.rst (release-1.2-3; the runs before it, release-1.2-1 and release-1.2-2, did not sign off) |
+| 1.2 | 937d0e3 | `make signoff SIGNOFF_ARGS=--record` | SIGNOFF PASS, 28 passed, recorded in runs/signoff.csv; every own check passed | runs/release-1.2.rst (release-1.2-4; release-1.2-3 signed off d4f14c9's flow, and the runs before it, release-1.2-1 and release-1.2-2, did not sign off) |
 
 Release 1.0 is signed off. Release 1.1, a functional ECO on release 1.0's
 final database, is not: equiv could not decide 58 SEC-DED parity trees
@@ -49,13 +49,22 @@ beside it, so that a later release can change the byte in the metal layers
 (doc/interface.rst, Registers). Ports, the other registers, clocks, modes,
 port budgets, the eight macros and the outline are release 1.1's.
 
-The release run (release-1.2-3), one plain `make signoff` from a clean
-clone of d4f14c9 with the locked limits beside it, built the layout to
-GDS in 3 h 27 min and ended in SIGNOFF PASS, 28 checks passed
-(runs/release-1.2.rst): setup met by 0.35 ps at SS, hold by 5.4 ps at FF,
-IR drop 2.51 % on VDD, DRC and LVS clean. It recorded release 1.2's row
-of runs/signoff.csv. `make handoff` wrote and read back the views and the
-spare map, and the eight own checks passed inside the same make.
+The release run (release-1.2-4), `make signoff SIGNOFF_ARGS=--record` in
+a clean clone at 937d0e3 with the locked limits beside it, ended in SIGNOFF
+PASS, 28 checks passed (runs/release-1.2.rst): setup met by 0.35 ps at SS,
+hold by 5.4 ps at FF, IR drop 2.51 % on VDD, DRC and LVS clean. It
+wrote release 1.2's row of runs/signoff.csv again, with every figure
+unchanged. `make handoff` wrote and
+read back the views and the spare map, and the eight own checks passed
+inside the same make. Every stage after the tree holds each reset port's
+path into its synchronizer's first stage to sign-off's bound of one core
+period from the port, and only the endpoints behind the synchronizers'
+test-mode bypass keep the flow's 2,500 ps. The clone's stages through scan
+stitching were built at 39e9e94, whose inputs to them are the same, before
+its first tree stage stopped on the clock report (mended in 937d0e3).
+Every stage from the tree on gave the figures of release-1.2-3, the
+release run of d4f14c9, whose flow bound every reset port path by
+2,500 ps after the tree.
 
 The second release run (release-1.2-2, from 7edf4ed) had the same stage
 inputs and gave the same figures, but failed sign-off's structure check:
@@ -106,35 +115,36 @@ such a tile, in the 92nd percentile.
 ## Targets and results
 
 The table gives release 1.2's figures from its release run,
-release-1.2-3, and from the runs named; sign-off figures of releases 1.0
+release-1.2-4, and from the runs named; release-1.2-3, the release run of
+d4f14c9's flow, gave the same figures at every stage; sign-off figures of releases 1.0
 and 1.1 are in runs/release-1.0.rst and runs/release-1.1.rst.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Vertices written and binned per cycle | at least 1.0 each | 1.000 and 1.000 | release-1.2-3 (sign-off's bench) |
-| First vertex of a pass | at most 11 cycles | 10 | release-1.2-3 |
-| Bench, mutants, coverage | all runs pass; 85 % and 70 % of mutants; 90 % of lines and branches | 17 of 17; 28 of 30 (93.3 %) and 18 of 20 (90 %), survivors 1, 2, 95 and 99 as in release 1.0; 99.2 % of lines, 98.2 % of branches; gate-level simulation 24 of 24 | release-1.2-3 |
-| ID | 0x4753_0003, revision bits metal-programmable | the bench reads 0x4753_0003; 8 revision ties, each with an opposite tie in the same row, 0.162 um away (0.540 um for bit 0) | release-1.2-3 |
+| Vertices written and binned per cycle | at least 1.0 each | 1.000 and 1.000 | release-1.2-4 (sign-off's bench) |
+| First vertex of a pass | at most 11 cycles | 10 | release-1.2-4 |
+| Bench, mutants, coverage | all runs pass; 85 % and 70 % of mutants; 90 % of lines and branches | 17 of 17; 28 of 30 (93.3 %) and 18 of 20 (90 %), survivors 1, 2, 95 and 99 as in release 1.0; 99.2 % of lines, 98.2 % of branches; gate-level simulation 24 of 24 | release-1.2-4 |
+| ID | 0x4753_0003, revision bits metal-programmable | the bench reads 0x4753_0003; 8 revision ties, each with an opposite tie in the same row, 0.162 um away (0.540 um for bit 0) | release-1.2-4 |
 | Cells | about 48,000 (estimate); the locked limits plan 96,000 | 110,910 synthesized, 100,396 logic cells with buffers and ties aside (108,035 flat) | release-1.2-3; flat-1 |
 | Outline | 252.72 x 159.84 um (40,395 um2), 1.6 : 1 | unchanged (sign-off goal met at 40,395 um2); utilization 57 % after global placement (56.8 % by the floorplan check of fallback-1, whose placement figures release-1.2-3 repeated) against the plan's 52 % within 4 points (open in `signoff/pending`), 59 % after routing | release-1.2-3 |
 | Spare cells | at least 1 % of the placed cells, every cell within 30 um of a group | 1,600 in 50 groups, 400 hold ties; the spare map of the final database: 1,608 with the 8 opposite revision ties, 1.36 % of 118,633 design cells, farthest cell 22.57 um from a group; the map's own test met 11 of 11 expectations on that database | release-1.2-3 (`make handoff`; the test after the run) |
 | Spare groups where the routing has room | -- | 2 of 50 groups touch a tile above the core's 90th percentile of routing demand (7 of 51 before the keep-outs) | fallback-1, whose figures release-1.2-2 and release-1.2-3 repeated at every stage to global routing; first release run |
 | Synthesis stability | no register outside the changed unit with another cone | none, in cones cut at the kept units: 148 endpoints of the register block for its variant, 11,201 of the top level for the space manager's; 9 of 9 expectations of the cone test | stability-3 |
-| Setup, every corner and mode | met | +0.35 ps at SS, +113 ps at TT, +165 ps at FF (func); shift +1.54 ns | release-1.2-3 sign-off |
-| Hold, every corner and mode | met | +19.9 ps at SS, +12.2 ps at TT, +5.4 ps at FF (func and shift) | release-1.2-3 sign-off |
-| Clocks and port budgets | clock slew at most 60 ps; port skew within budget | clock slew 37.8 ps at TT; port skew 28.8 ps of 47.2 for clk_core, 45.1 of 50 for clk_fabric at SS (func) | release-1.2-3 sign-off |
-| Signal slew and load | 0.32 ns, 23.04 fF | 0.293 ns, 15.5 fF | release-1.2-3 sign-off |
-| IR drop | at most 3 % per rail | 2.51 % VDD, 1.95 % VSS | release-1.2-3 sign-off |
-| Power | -- | 134.3 mW at TT on the workload, clock 16.0 mW | release-1.2-3 sign-off |
-| DRC, LVS, layers above M7 | clean with the stock decks; nothing above M7 | DRC 258 rules clean; LVS clean; 0 nets above M7 | release-1.2-3 sign-off |
-| Grid's share of the tracks | reported beside the IR drop | 16.6 % of M6 and 41.6 % of M7 over the core | release-1.2-3 (grid-tracks) |
-| Own checks | every one passes | all eight passed inside `make signoff`: scan-shift (16 chains, 100 spare flops outside them), slvt-share (15.2 %), grid-tracks, gds-layers, recycle-loop (+178.2 ps), layout-figures, fourstate (23 outputs known), spare-map | release-1.2-3 |
-| Structure | sign-off's structure check passes | 7 of 7 (it failed in release-1.2-2 on 16 stale allowed constant outputs, removed in 3611d9a) | release-1.2-3 |
+| Setup, every corner and mode | met | +0.35 ps at SS, +113 ps at TT, +165 ps at FF (func); shift +1.54 ns | release-1.2-4 sign-off |
+| Hold, every corner and mode | met | +19.9 ps at SS, +12.2 ps at TT, +5.4 ps at FF (func and shift) | release-1.2-4 sign-off |
+| Clocks and port budgets | clock slew at most 60 ps; port skew within budget | clock slew 37.8 ps at TT; port skew 28.8 ps of 47.2 for clk_core, 45.1 of 50 for clk_fabric at SS (func) | release-1.2-4 sign-off |
+| Signal slew and load | 0.32 ns, 23.04 fF | 0.293 ns, 15.5 fF | release-1.2-4 sign-off |
+| IR drop | at most 3 % per rail | 2.51 % VDD, 1.95 % VSS | release-1.2-4 sign-off |
+| Power | -- | 134.3 mW at TT on the workload, clock 16.0 mW | release-1.2-4 sign-off |
+| DRC, LVS, layers above M7 | clean with the stock decks; nothing above M7 | DRC 258 rules clean; LVS clean; 0 nets above M7 | release-1.2-4 sign-off |
+| Grid's share of the tracks | reported beside the IR drop | 16.6 % of M6 and 41.6 % of M7 over the core | release-1.2-4 (grid-tracks) |
+| Own checks | every one passes | all eight passed inside `make signoff`: scan-shift (16 chains, 100 spare flops outside them), slvt-share (15.2 %), grid-tracks, gds-layers, recycle-loop (+178.2 ps), layout-figures, fourstate (23 outputs known), spare-map | release-1.2-4 |
+| Structure | sign-off's structure check passes | 7 of 7 (it failed in release-1.2-2 on 16 stale allowed constant outputs, removed in 3611d9a) | release-1.2-4 |
 
 ## Open items
 
-- Setup at SS met by 0.35 ps in release-1.2-3 (and in release-1.2-2,
-  which it repeated). The ECO stage routes the
+- Setup at SS met by 0.35 ps in release-1.2-4 (and in release-1.2-2 and
+  release-1.2-3, which it repeated). The ECO stage routes the
   whole die again in each round, and each round's extraction moved by a
   few picoseconds against its estimate (-3.3 ps after +10.0 ps estimated,
   then +0.4 ps after +10.0 ps), so a run whose inputs differ can miss by
